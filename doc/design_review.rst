@@ -1,0 +1,176 @@
+Pathein-XBAR design review
+==========================
+
+The plan of the crossbar was reviewed against the requirements before design
+work began. The reviewers worked concrete cases through it and recomputed its
+budgets. Findings R1 to R10 came from that review and are fixed in *Pathein-XBAR
+design specification* and *Pathein-XBAR interface*. Cases C1 to C6 came from a
+second review of the fixed plan. C1 adds the output ``xb_rsp_ready`` to the
+top's port list, so it was reviewed as an architecture change.
+
+The covering runs use these names:
+
+- ``+test=NAME``, a run of the top-level testbench (workload, all_pairs,
+  mixed, age, held, power, rail_loss, resets, regs).
+- ``make model``, the two protocol models (link protocol model, allocator
+  pipeline model).
+- The cycle model, which measures throughput before the RTL is trusted.
+- The CI floorplan check and the early sign-off run of the placed top.
+- The top's power and IR checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a registered grant, a buffer write before the request and a
+       registered credit, the inter-stage credit loop is seven cycles. At
+       ``DEPTH`` 3 a link then carries at most 3/7 of a flit a cycle, and a
+       network about 5.5 flits a cycle against the 6.4 required.
+     - serious
+     - A five-cycle loop. A flit that arrives at an empty queue requests in
+       its arrival cycle, and ``in_credit`` leaves from the allocator's
+       decision.
+     - Cycle model at ``DEPTH`` 3 and 8. ``+test=workload`` on the ``DEPTH`` 8
+       build (at least 8.8 per network) and on a ``DEPTH`` 3 build (at least
+       6.4).
+   * - R2
+     - The first outline, 330 by 220 um, leaves 1,880 um2 beside the eight
+       tiles for about 5,000 um2 of top cells, and two tile columns are wider
+       than 330 um.
+     - serious
+     - An outline of about 345 by 230 um with bands and channels sized by
+       their contents, final figures from the first synthesis.
+     - CI floorplan check. Early sign-off run of the placed top.
+   * - R3
+     - Age compares modulo 1024 are not transitive. With heads aged 0, 400
+       and 800, each one beats another, no requester wins and the output
+       stops. A data flit's payload read as an age does the same.
+     - serious
+     - Each tile compares the time waited, ``min(age_now - age, 511)``, which
+       is a total order. Only headers carry an age.
+     - ``+test=age``. Allocator pipeline model.
+   * - R4
+     - A header wins an output, and in the next cycle its data flit is a new
+       head that counts as the youngest, so the input picks another queue.
+       The held output idles for as long as the input keeps picking others.
+     - serious
+     - The packet that holds an output wins its input's pick ahead of any age
+       compare.
+     - ``+test=held`` (flits of a packet leave in consecutive cycles).
+       ``+test=mixed``.
+   * - R5
+     - Seven inputs send single flits to one slice and the oldest header is a
+       three-flit write. Each returning credit is used at once, three never
+       gather, and the write never requests.
+     - serious
+     - The output is claimed for the oldest header that lacks credits and
+       grants nothing else until that header goes.
+     - ``+test=held`` (the write leaves within about ten cycles of becoming
+       the oldest at its output). Allocator pipeline model.
+   * - R6
+     - A cluster that sampled ``xb_ready`` high starts a packet just as it
+       falls, and its header reaches a tile after every tile reported idle.
+       A cluster that stalls mid-packet also leaves every tile idle with a
+       packet open. The drain ends and cuts packets.
+     - serious
+     - The drain waits for the reaction time, for every ingress port between
+       packets, for empty edge and link registers, and for idle tiles over
+       several cycles.
+     - ``+test=power``. Link protocol model.
+   * - R7
+     - A slice holds six unconsumed flits when a core reset restores eight
+       credits at its output, so the block can overrun it. Flits lost in the
+       link stages leave an output short of credit for good.
+     - serious
+     - ``xb_link_rst``, asserted whenever the credit state is reset.
+       Endpoints reload credits and discard unconsumed flits and partial
+       packets. The tiles always reset with the core.
+     - ``+test=resets``. Link protocol model.
+   * - R8
+     - With the fabric off, an APB read of a tile raises ``cfg_req``, the
+       clamp holds ``cfg_ack`` at 0 and ``apb_pready`` never rises, which also
+       blocks the write that would power the fabric up.
+     - serious
+     - While the fabric is not running, tile accesses complete at once with
+       ``apb_pslverr`` and no ``cfg_req``. The clamps close only with no tile
+       access outstanding.
+     - ``+test=power`` (accesses in every cycle of both sequences).
+       ``+test=regs``.
+   * - R9
+     - With one bump of each net per 7,500 um2 and one source point a bump,
+       the top's drop at the estimated peak is 2.8 to 3.3%, above its share.
+     - serious
+     - Each net's M8 and M9 straps run under each of its own bumps, and the
+       sources lie along the straps under each bump's pad. The limit is
+       shared as 0.3% in the tile and 2.1% in the top.
+     - The top's power and IR checks with the activity of
+       ``+test=workload``.
+   * - R10
+     - VDD_XB collapses with the clamps open. The link and edge registers
+       capture unknown values, which reach the slice outputs a cycle later.
+     - minor
+     - The rail may fall only after ``xb_off_ready``. On an unexpected fall the
+       controller clamps on the synchronized signal, drops the readies,
+       asserts ``xb_link_rst`` and sets PG_LOST. The synchronizer's cycles of
+       unknown values are stated as an error case.
+     - ``+test=rail_loss``.
+   * - C1
+     - A single ready signal stops the slices as well as the clusters. A slice
+       with a full reply queue stops consuming requests, returns no credits,
+       and the request tiles never become idle, so the drain never ends.
+     - serious
+     - Separate ``xb_ready`` for clusters and ``xb_rsp_ready`` for slices. The
+       request network drains first while slices still reply, then the reply
+       network. Clusters consume replies unconditionally.
+     - ``+test=power`` (slices with finite reply queues). Link protocol model.
+   * - C2
+     - A header that waits more than 1,023 ticks reads young again, and ties
+       at saturation go to the lower port. At a slice that returns one credit
+       every 45 cycles, cluster 0's stream then wins over cluster 1 for good.
+     - serious
+     - Sticky saturation per queued header, with saturated headers leaving a
+       tile re-aged to ``age_now - 511``. Ties in both allocator stages go to
+       the least recently granted input.
+     - ``+test=age`` (slow-credit case, within the bound in *Pathein-XBAR
+       interface*, section Order and contention). Allocator pipeline model.
+   * - C3
+     - A reset cuts a three-flit packet after its header. The cluster sends
+       the two remaining data flits after ``xb_link_rst`` falls, and the tile
+       queues them without a header.
+     - serious
+     - ``xb_link_rst`` aborts packets at the endpoints, and the first flit
+       after it is a header. The tile drops an unexpected data flit, returns
+       its credit and sets an ERROR bit.
+     - ``+test=resets``. ``+test=regs`` (unexpected data flit). Link protocol
+       model.
+   * - C4
+     - Software writes FAB_CTRL.on = 1 just after ``xb_off_ready`` rises. The
+       fabric powers up while the board, having seen ``xb_off_ready``, removes
+       VDD_XB.
+     - serious
+     - ``xb_off_ready``, the clamps and the tile reset are held until power
+       good has been seen low. The wake is remembered, and the power-up
+       waits for power good to rise again.
+     - ``+test=power`` (early wake). Link protocol model.
+   * - C5
+     - VDD_XB falls while a tile register read is outstanding. The clamp holds
+       ``cfg_ack`` at 0 and ``apb_pready`` never rises.
+     - serious
+     - The clamps close at once, the access is cancelled and APB completes it
+       with ``apb_pslverr``.
+     - ``+test=rail_loss``.
+   * - C6
+     - A packet pauses between its header and its data flit, which the
+       interface allows. In the gap the input started another header, held
+       two outputs, and the priority of the holding packet no longer named
+       one packet. One held output then idled while the other streamed.
+     - minor
+     - An input with an unfinished packet starts no other header. Gaps inside
+       packets stay legal.
+     - ``+test=mixed`` (gaps inside packets). Allocator pipeline model.

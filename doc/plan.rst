@@ -1,0 +1,644 @@
+Pathein-XBAR design specification
+=================================
+
+Pathein-XBAR is the GPU's memory crossbar. It connects 16 shader clusters to
+16 L2 slices through two independent networks. The request network carries
+traffic from clusters to slices and the reply network carries traffic from
+slices to clusters, so a reply never waits behind a request. Each network has
+two stages of two switch tiles. The switch tile ``xb_tile`` is hardened once
+and placed eight times. The top level ``pathein_xbar`` contains the edge
+registers, the link pipelines, the isolation clamps, the fabric power
+controller and the APB register block.
+
+The tiles sit on the switched rail VDD_XB, which the board turns off when the
+GPU idles. The top sits on the always-on rail VDD, so its configuration
+survives while the fabric is off. The kit is ASAP7 and the core clock runs at
+1.2 GHz (833.3 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+Everything seen at the ports and registers of both levels is specified in
+*Pathein-XBAR interface*. This document covers the structure, the floorplan,
+the clocks and the derivation of the main sizes and margins. Figures marked
+"estimate" come from hand calculation and are replaced by the figures of the
+runs as these are recorded.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Supplies
+     - Routing
+   * - Tile
+     - ``xb_tile``
+     - eight, listed below
+     - VDD_XB, VSS
+     - M1 to M6, pins and power grid up to M6
+   * - Top
+     - ``pathein_xbar``
+     - one
+     - VDD, VDD_XB, VSS
+     - signals up to M7, M8 and M9 for power
+
+The tile instances are numbered as follows. The number is used for the scan
+ports and for the tile register windows.
+
+======  ===============  ========  =======
+Number  Instance         Network   Stage
+======  ===============  ========  =======
+0       ``u_req_s1_0``   request   1
+1       ``u_req_s1_1``   request   1
+2       ``u_req_s2_0``   request   2
+3       ``u_req_s2_1``   request   2
+4       ``u_rsp_s1_0``   reply     1
+5       ``u_rsp_s1_1``   reply     1
+6       ``u_rsp_s2_0``   reply     2
+7       ``u_rsp_s2_1``   reply     2
+======  ===============  ========  =======
+
+The tile has one parameter, ``DEPTH``, the number of buffer entries per input.
+It is 8 by default and accepted from 3 to 10. The top instantiates the tile
+without a parameter override and has no logic of its own that depends on
+``DEPTH``. A build at another depth is made by editing a copy of the tile's
+default.
+
+Flit and packet
+---------------
+
+A flit is 72 bits wide, with a 64-bit payload and an 8-bit control field. The
+field layout is given in *Pathein-XBAR interface*, section Flit format. A
+packet is one header flit followed by zero, one or two data flits, and each
+flit carries the packet's destination. Only the header carries an address, a
+tag and an age.
+
+Flow control is credit based with virtual cut-through. A sender starts a
+packet only when it holds credits for the whole packet, and a tile output that
+has started a packet stays with it until its last flit. Because a packet is at
+most three flits and a buffer holds at least three, a started packet can
+always complete, and the shared input buffers cannot deadlock. Endpoints
+follow the same rule when they inject.
+
+Network and routing
+-------------------
+
+Endpoint ``id`` (0 to 15) attaches to stage-1 tile ``id[0]`` on input
+``id[3:1]`` and is fed by stage-2 tile ``id[0]`` on output ``id[3:1]``. Stage-1
+output ``p`` drives one link to stage-2 tile ``p[0]``, which receives it on
+input ``{p[2:1], t}``, where ``t`` is the number of the sending stage-1 tile.
+Each pair of stage-1 and stage-2 tiles is therefore joined by four links.
+
+The tile routes by the strap ``route_stage``, tied to 0 on stage-1 tiles and to
+1 on stage-2 tiles. A stage-1 tile sends a flit for destination ``d`` to output
+``d[2:0]``, and a stage-2 tile sends it to output ``d[3:1]``. Every source
+reaches every destination over exactly one path, so order per source and
+destination pair follows from the first-in, first-out queues. With this
+numbering each inter-stage link runs straight north or south and moves by at
+most one port pitch.
+
+Tile
+----
+
+Input buffer and queues
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight inputs has a flop buffer of ``DEPTH`` entries, shared by
+eight virtual output queues (VOQ), one per output. Each VOQ is first in, first
+out. An arriving flit is written into a free entry straight from the tile pins
+and appended to the VOQ of its output. There is no input register. The entry
+data registers are written through per-entry clock gates (``xb_clock_gate``,
+test enable on ``scan_en``), which replace the load multiplexers of 72 flops
+per entry. Entry data registers are not reset.
+
+The queue-head state of each VOQ is registered: head entry, valid, header
+flag, length, saturated bit and the inputs of the age compares. The allocator
+reads only this state, the incoming flits of the current cycle and the
+incoming credits.
+
+Each input also tracks, in arrival order, whether a packet is open, that is,
+whether its header has arrived and not all of its data flits. The tile uses
+this to reject a data flit that arrives with no packet open (*Pathein-XBAR
+interface*, section Errors at the tile ports). The credit of a rejected flit
+goes out through a small per-input counter of pending credits when it
+coincides with a grant credit.
+
+Allocator
+~~~~~~~~~
+
+Allocation takes one cycle, from the registered queue-head state to a
+registered grant. It is separable. The input stage picks one head per input and
+the output stage picks one input per output. Both stages are matrix arbiters.
+
+- The age order is the time a header has waited, not its raw stamp. Each tile
+  receives its network's age counter as ``age_now`` and computes
+  ``w = min((age_now - age) mod 1024, 511)`` for each queued header. This is a
+  total order, so a slow endpoint can never leave an output with no winner.
+- The pairwise compares of ``w`` (greater and equal) between the heads that
+  meet in each stage are computed in the cycle before and registered. The
+  allocator combines them with a least-recently-granted (LRG) matrix, which
+  breaks ties in both stages.
+- A head whose compares are not yet registered counts as the youngest for that
+  cycle and stays eligible. This covers a new head and a flit that requests in
+  its arrival cycle.
+- A flit that arrives at an empty VOQ requests in its arrival cycle. This also
+  holds for the data flits of a packet that holds an output, so a packet
+  streams at one flit a cycle when its flits arrive back to back.
+
+A header is eligible when its output is not held by another packet, is not
+claimed for another input, and has at least ``len`` credits. The credit pulse
+that arrives in the current cycle is added to the count combinationally. A
+data flit of the packet that holds the output needs one credit.
+
+Saturation
+~~~~~~~~~~
+
+Each buffered header keeps a saturated bit. The bit is set at arrival when the
+subtraction already gives 511 or more, and later when ``age_now`` equals
+``age + 511``. Because ``age_now`` steps by one, the equality cannot be missed.
+A saturated header keeps ``w = 511`` however long it waits, so it never wraps
+back to young. Saturated headers tie among themselves and the LRG matrix
+orders them.
+
+A saturated header leaves the tile with its age field rewritten to
+``age_now - 511`` (modulo 1024), so the next tile also sees it saturated at
+arrival. Every other flit leaves unchanged.
+
+Held outputs and open packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A header that wins output ``o`` holds ``o`` until its last flit has been
+granted. While an input has a granted packet that is not finished, the input
+stage picks only that packet's VOQ, ahead of any age compare, and starts no
+other header. This holds even in a cycle in which the next data flit has not
+arrived yet, because gaps inside a packet are allowed. Data-flit payload bits
+are never read as an age.
+
+Output claim
+~~~~~~~~~~~~
+
+When the oldest header that wants output ``o`` lacks credits for its whole
+packet, ``o`` is claimed for that header's input. A claimed output grants
+nothing else until the credits have arrived and that header has been granted.
+This keeps a three-flit packet from starving behind single flits that use each
+returning credit at once.
+
+Crossbar and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The grant is registered. In the next cycle the crossbar reads the granted
+entry and drives ``out_valid`` and ``out_flit`` directly, without an output
+register. The crossbar is a one-hot AND-OR select per output, from the grant
+flops and the entry flops.
+
+The input credit ``in_credit`` leaves the tile in the allocation cycle,
+straight from the allocator's decision, one pulse for each granted flit. The
+entry is freed at the same edge. This is safe because the crossbar reads the
+entry in the next cycle, and a new flit is written into it no earlier than the
+edge that ends that cycle.
+
+Each output has a credit counter that starts at ``DEPTH`` after reset,
+because the receiver downstream, a tile or an endpoint, has ``DEPTH`` entries.
+The tile reports ``idle`` when its buffers are empty and its output counters
+are full.
+
+Register unit
+~~~~~~~~~~~~~
+
+The register unit counts flits per output and blocked cycles per input, and
+records errors and status. It is reached over a small synchronous bus from the
+top. Its state is lost when VDD_XB is off. The register map is in
+*Pathein-XBAR interface*, section Tile registers.
+
+Top
+---
+
+Edge registers and age stamping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block data port has one register stage in both directions. An ingress
+port registers flit and valid on the way in and the credit on the way out, and
+an egress port does the reverse. An ingress edge register overwrites the age field of a
+header with the network's copy of the age counter. The request network stamps
+in the south band and the reply network in the north band.
+
+The age counter is a 10-bit counter in the core domain whose rate is set by
+the register AGE_TICK. Two register copies of it, one per network, feed
+both the stamping and the ``age_now`` input of that network's tiles, so
+stamps and waited times are taken from the same value.
+
+Link pipelines
+~~~~~~~~~~~~~~
+
+Each inter-stage link has two register stages, for flits and credits alike.
+Stage 1 is placed in the channel beside the source tile and stage 2 in the
+channel beside the destination tile. There are 16 links per network.
+
+Clamps and tile clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile output passes an isolation clamp (``xb_clamp``, one AND cell a bit)
+before any top logic: ``out_valid``, ``out_flit``, ``in_credit``, ``cfg_rdata``,
+``cfg_ack``, ``idle`` and ``scan_out``. The clamp enable is::
+
+    clamp_enable = (clamps_open & power_good_sync) | test_mode
+
+``clamps_open`` is a register of the power controller and ``power_good_sync``
+is ``xb_power_good`` after a two-flop synchronizer. Because the synchronizer
+output enters the enable directly, the clamps close in the same cycle in which
+the controller learns of a rail loss.
+
+Each tile clock passes its own always-on clock gate (``xb_clock_gate``) at the
+top. Its enable is the controller's tile-clock request, or an active core
+reset, or ``test_mode``. Its test enable is ``scan_en``. The core reset term
+lets a reset reach the tile flops while the fabric clocks are stopped.
+
+The tile reset is the synchronized core reset or the controller's tile reset.
+
+Power controller
+~~~~~~~~~~~~~~~~
+
+The fabric power controller runs on the core clock. It sequences power-up,
+the drain and power-down, and reacts to an unexpected rail loss. It drives the
+clamps, the tile clock gates and the tile reset, and the outputs ``xb_ready``,
+``xb_rsp_ready``, ``xb_link_rst`` and ``xb_off_ready``. The states and the
+rules of each sequence are given in *Pathein-XBAR interface*, section Fabric
+power.
+
+To judge the drain it watches the ``idle`` outputs of the tiles, the valid bits
+of the edge and link registers, and a flag per ingress port that
+is set by a multi-flit header and cleared by its last data flit.
+
+APB slave and handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``apb_clk``. It forwards each access to the core side by
+a four-phase request and acknowledge handshake through ``xb_sync``
+synchronizers. Address, write flag and write data are held stable while the
+request is high and are read by the core side only after the synchronized
+request rises. The core side returns read data and an error bit that are held
+stable while the acknowledge is high. The core side holds the registers of the
+power controller and the age counter, and drives the tile register bus.
+
+Resets are synchronous everywhere, because ASAP7's scan flops have no
+asynchronous reset. ``core_rst_n`` and ``apb_rst_n`` each enter through a
+two-flop synchronizer.
+
+Power domains
+-------------
+
+There are two supplies and a common ground:
+
+- VDD is always on and feeds the top's cells, including the clamps, the tile
+  clock gates, the power controller and the APB block.
+- VDD_XB is switched by the board regulator and feeds the eight tiles. Each
+  tile has its own VDD_XB grid.
+
+The UPF describes this intent as follows:
+
+- ``PD_TOP``, the top level, on VDD and VSS.
+- ``PD_TILE``, the eight tile instances, on VDD_XB and VSS.
+- An isolation strategy with clamp value 0, placed at the top (parent side) on
+  the outputs of ``PD_TILE``, with the clamp enable as its control. The clamp
+  cells already exist in the RTL, so the strategy names them and no cells are
+  inserted.
+
+Both rails run at the same voltage, so no level shifters are needed. No state
+is retained in the tiles. They restart by synchronous reset.
+
+Floorplan
+---------
+
+The block is a rectangle of about 345 by 230 um (estimate), with an aspect
+ratio of 1.5:1. The request network fills the west column and the reply
+network the east column, so all links run north or south over the tiles on
+M7 and no bundle crosses between the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West column (R0)
+     - East column (MX)
+   * - north band
+     - slice edge registers
+     - slice edge registers, reply age stamp
+   * - row 3
+     - ``u_req_s2_1``
+     - ``u_rsp_s1_0``
+   * - row 2
+     - ``u_req_s2_0``
+     - ``u_rsp_s1_1``
+   * - row 1
+     - ``u_req_s1_1``
+     - ``u_rsp_s2_0``
+   * - row 0
+     - ``u_req_s1_0``
+     - ``u_rsp_s2_1``
+   * - south band
+     - cluster edge registers, request age stamp
+     - cluster edge registers
+
+- A tile is about 170 by 52 um (estimate). Its input ports lie along one long
+  edge (A) and its output ports along the other (B), port ``k`` in the
+  ``k``-th eighth of the edge. Request tiles are placed R0, with edge A facing
+  south. Reply tiles are placed MX, with edge A facing north.
+- The APB slave, the power controller and the age counter sit at the
+  south-west corner, where the core clock enters.
+- Link stage 1 sits in the channel beside the source tile and stage 2 in the
+  channel beside the destination tile. The clamps sit next to the tile pins
+  they serve.
+- The central channel between the columns carries the clock trunk and the
+  tile register bus.
+
+Pins are placed as follows:
+
+- ``cl_req_*`` on the west half and ``cl_rsp_*`` on the east half of the south
+  edge. The pins of cluster ``id`` lie below tile port ``id[3:1]``.
+- ``sl_req_*`` on the west half and ``sl_rsp_*`` on the east half of the north
+  edge, placed the same way above the stage-2 and stage-1 tiles.
+- ``core_clk``, ``apb_clk``, the resets, the APB ports, ``xb_*``, ``scan_en``,
+  ``test_mode`` and the scan ports near the south-west corner, on the south and
+  west edges.
+
+Clocking
+--------
+
+The core clock enters at the south-west corner. A trunk runs east along the
+south band to the central channel and up that channel, and branches into each
+row channel to the tile clock gates, the tile clock pins and the channel
+registers. The two bands get spines of their own from the trunk. Each tile
+clock passes its always-on clock gate at the top, and clock gates in both
+levels sit behind the wrapper whose test enable is ``scan_en``.
+
+=======================================  ===================================
+Item                                     Budget
+=======================================  ===================================
+Insertion, top tree and gate to tile     380 ps
+Insertion, inside the tile               220 ps
+Insertion, total at every corner         650 ps at most (600 ps planned)
+Skew over all registers, flat            120 ps at most
+Edge register offset from mean arrival   42 ps at most (5% of the period)
+=======================================  ===================================
+
+The APB clock is a separate small tree from the same corner, asynchronous to
+the core clock. In scan shift both clock ports carry 100 MHz.
+
+Test
+----
+
+Scan is muxed-D on all flops, with one clock per chain and chains of at most
+about 1,000 flops. No chain ends on the first stage of a synchronizer.
+
+- Each tile has eight chains of about 975 flops (estimate, 7,800 flops over 8
+  chains). The tile scan outputs pass the clamps like the other tile outputs.
+- The top has 16 chains of about 625 flops (estimate, 10,000 flops over 16).
+  The flops of the APB domain are kept on chains of their own.
+- The block has 80 scan inputs and 80 scan outputs, mapped as in
+  *Pathein-XBAR interface*, section Block ports.
+- In the RTL the tile chains pass straight through the top (through the clamps
+  on the way out) and the top chains' outputs are tied to 0. The chains are
+  stitched by location after placement.
+- ``test_mode`` holds the clamps open and the tile clock gates enabled.
+
+At most 32% of the cells are SLVT.
+
+Sizes and margins
+-----------------
+
+Cell and flop counts
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's flops at ``DEPTH`` 8 are estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile item
+     - Flops
+   * - Entry data, 8 inputs x 8 entries x 72 bits
+     - 4,608
+   * - Entry and queue-head state
+     - about 1,100
+   * - Allocator (compares, LRG matrices, grants)
+     - about 1,450
+   * - Output credits, held and claimed outputs
+     - about 100
+   * - Register unit (16 counters of 32 bits, errors, read data)
+     - about 570
+   * - Total
+     - about 7,800
+
+Each stage meets 8 heads, or 28 pairs, in each of 16 groups (8 inputs and 8
+outputs). The registered compares take 2 bits a pair (greater and equal), or
+16 x 28 x 2 = 896 flops, and the LRG matrices one bit a pair, or 448 flops.
+Most of the tile's other cells are in the entry read and crossbar
+multiplexers, two levels of 8:1 selection over 576 bits on each side, and in
+the allocator. We estimate the tile at about 37,000 cells. The first synthesis
+settles both totals.
+
+The top's flops follow from its ports and links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top item
+     - Flops
+   * - Edge registers, 64 ports x 74 bits (flit, valid and credit)
+     - 4,736
+   * - Link registers, 32 links x 2 stages x 74 bits
+     - 4,736
+   * - Controller, APB slave, handshake, age counter, synchronizers
+     - about 500
+   * - Total
+     - about 10,000
+
+The clamps add one cell per clamped tile output. A tile has 592 link and
+credit outputs (584 on ``out_valid`` and ``out_flit``, 8 on ``in_credit``) and
+42 others (32 ``cfg_rdata``, ``cfg_ack``, ``idle`` and 8 ``scan_out``), so the
+top holds 8 x 634 = 5,072 clamps. With the stamping, the controller and the
+buffers of the long links we estimate the top at about 30,000 cells of its
+own, and the block at 8 x 37,000 + 30,000 = 326,000 cells placed. ``DEPTH`` is
+set after the first synthesis to bring the total nearest 330,000.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+A scan flop (``SDFHx1_ASAP7_75t_R``) takes 1.35 x 0.27 um = 0.3645 um2 and a
+clamp (``AND2x2_ASAP7_75t_R``) 0.0875 um2. At 62% utilization the tile's
+7,800 flops (2,840 um2) and about 29,200 other cells (about 2,630 um2 at an
+average of 0.09 um2) need about 8,820 um2, for example 170 by 52 um
+(estimate).
+
+Two tile columns and the central channel set the width,
+2 x 170 + 5 = 345 um. A 1.5:1 outline is then 230 um high, and four tile rows
+leave 230 - 4 x 52 = 22 um for two bands and three row channels. The outline
+is 79,350 um2, of which 8,630 um2 lie outside the tiles. At 62% this holds
+about 5,350 um2 of cells against the top's estimated 5,000 um2.
+
+Each band and channel is sized by what it holds (estimates below). The row
+channels below list one column, and the reply column holds the same counts
+mirrored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Cell area
+     - Width at 62%
+   * - South band (345 um long)
+     - cluster edge registers (2,368 flops), clamps of the tile edges facing
+       it, request stamp, APB slave, controller, age counter
+     - about 1,240 um2
+     - about 5.8 um
+   * - Row channel 0-1
+     - link stage 1 of ``u_req_s1_0`` (592 flops), 592 clamps
+     - about 270 um2
+     - about 2.5 um
+   * - Row channel 1-2
+     - link stage 1 of ``u_req_s1_1`` and stage 2 of ``u_req_s2_0``
+       (1,184 flops), 592 clamps
+     - about 480 um2
+     - about 4.6 um
+   * - Row channel 2-3
+     - link stage 2 of ``u_req_s2_1`` (592 flops), 592 clamps
+     - about 270 um2
+     - about 2.5 um
+   * - North band (345 um long)
+     - slice edge registers (2,368 flops), clamps of the tile edges facing it,
+       reply stamp
+     - about 930 um2
+     - about 4.4 um
+
+The five regions need about 19.8 um of the 22 um. The south band is the
+fullest because it holds the controller and the APB block besides its edge
+registers. The two outer row channels need the least, but they also carry the
+clock branches and hold buffers, so they are drawn wider than their cells
+alone require. The central channel is about 5 um. All channels stay far
+below the specification's limit of 12 um. The floorplan script sets the final
+widths from the synthesized cells, rounded to whole rows of 0.27 um.
+
+At most 592 top wires cross any one tile on M7: the eight ingress ports of
+``u_req_s1_1`` over ``u_req_s1_0``, the eight links of ``u_req_s1_0`` over
+``u_req_s1_1``, the eight links that reach ``u_req_s2_1`` over ``u_req_s2_0``,
+and the eight egress ports of ``u_req_s2_0`` over ``u_req_s2_1``, mirrored in
+the east column. A tile is 170 um wide, which gives about 2,650 M7 tracks at
+the 64 nm pitch, so the crossing wires take about a quarter of them. M7 also
+carries the straps that join the M8 and M9 mesh to the tiles' M6 power pins.
+
+Each half of the south edge holds 16 ports of 74 pins, 1,184 pins over
+172.5 um, about one pin every third M5 track at the 48 nm pitch. The north
+edge is the same.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The farthest tile flops lie about 600 um of route from the clock entry: about
+170 um along the south band, up to about 215 um up the central channel, and
+up to about 220 um inside a tile from its clock pin. We split the insertion
+in proportion to these lengths and charge the clock gate to the top. The top
+tree carries the clock over the first 390 um and through the always-on clock
+gate (380 ps, estimate). The tile tree spans about 220 um and fans out to
+about 7,800 flops (220 ps, estimate). The planned total of 600 ps leaves
+50 ps for the spread between corners and for estimation error.
+
+The flat skew limit of 120 ps covers the top and tile registers together,
+because each tile port path runs between a tile flop and a top register
+placed beside the tile pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the edge registers. We
+assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load on each data port. The
+time left inside the block is the period less the external budget and the
+setup uncertainty of 25 ps.
+
+===========  ============  ==========================
+Ports        External      Left inside the block
+===========  ============  ==========================
+``cl_*``     375 ps        433 ps
+``sl_*``     330 ps        478 ps
+``apb_p*``   2.5 ns        2.475 ns (on ``apb_clk``)
+===========  ============  ==========================
+
+An edge register sits beside its pin, so each port path is one register, a
+short wire and at most an input buffer. The 433 ps also absorbs the edge
+register's offset from the mean arrival, at most 42 ps.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The top places its link and edge registers beside the tile pins. A tile input
+therefore arrives within about 120 ps of the clock, made of the launching
+register's clock-to-output delay (about 55 ps at SS, estimate), the wire to the
+pin (about 15 ps) and an allowance of 50 ps for local skew. A tile output has
+about 120 ps to reach its register, made of the clamp (about 20 ps), the wire
+(about 15 ps), the register's setup (about 35 ps) and the same skew allowance.
+
+The tile constraints use 120 ps for both. This leaves the tile
+833.3 - 120 - 25 = 688 ps from an input pin to a register and from a register
+to an output pin. Two paths run from input pins to output pins in one cycle,
+the arrival-cycle request to ``in_credit`` and the incoming ``out_credit`` to
+``in_credit``. They have 833.3 - 240 - 25 = 568 ps and are the tile's critical
+paths.
+
+Credit loops and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit loop is the number of cycles from one use of a credit to the next use
+of the same credit, with no contention. The loops follow from the pipeline.
+
+- Ingress, 3 cycles. The endpoint launches a flit at edge 0, the edge register
+  captures it at edge 1, the tile grants it in its arrival cycle and sends
+  ``in_credit`` in cycle 1, the edge register captures the credit at edge 2,
+  and the endpoint uses it in cycle 2 to launch at edge 3.
+- Egress, 4 cycles. The tile allocates in cycle 0 and drives the flit in
+  cycle 1, the edge register holds it in cycle 2, the endpoint takes it at
+  edge 3 and returns the credit from a register in cycle 3, and the credit edge
+  register presents it to the tile in cycle 4, when it can be used.
+- Inter-stage, 5 cycles. The grant register takes one cycle and the two link
+  stages two more. The downstream tile allocates the flit in its arrival
+  cycle, which adds none, and the credit takes two link stages back.
+
+A port with ``DEPTH`` credits and an ``L``-cycle loop carries at most
+``DEPTH / L`` flits a cycle. At ``DEPTH`` 8 no loop limits a port. At
+``DEPTH`` 3 the ingress ports still run at full rate, the egress ports at
+3/4 and the inter-stage links at 3/5 = 60%.
+
+Each network has 16 inter-stage links, so the link ceiling at ``DEPTH`` 3 is
+9.6 flits a cycle. Random traffic holds a link at about 80% of its ceiling,
+about 7.7 flits a cycle (estimate), and *Pathein-XBAR design review*, R1,
+estimated 7.0. The specification asks for 40% of peak, 6.4 flits a cycle per
+network, at ``DEPTH`` 3, and for 55%, 8.8 flits a cycle, at ``DEPTH`` 8. A seven-cycle loop
+(registered credit, no arrival-cycle request) would give 3/7 = 43% per link and
+about 5.5 flits a cycle, which is why the tile requests in the arrival cycle
+and sends ``in_credit`` from the allocator's decision. The cycle model and the
+workload run of the testbench measure both figures.
+
+IR drop
+~~~~~~~
+
+The specification's limit is 3% of each supply at 1.25 times the peak
+workload's power. Drop scales with current, so at the peak workload's power
+itself the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, so we
+share the 2.4% between them:
+
+- 0.3% inside a tile, from its M6 pins through M5 and M6 straps and M1 and M2
+  rails to the cells. The tile is only 52 um high, so these paths are short.
+- 2.1% in the top's grid, from the bumps through the M8 and M9 mesh and the M7
+  straps to the tile pins and the channel rows.
+
+Bumps sit on a 50 um grid over the whole block, and bump ``(i, j)`` carries
+VDD, VDD_XB or VSS as ``(i + j) mod 3`` gives 0, 1 or 2. Each net thus has one
+bump for each 3 x 2,500 = 7,500 um2, about ten or eleven bumps of each net
+over the block. With one source point per bump, *Pathein-XBAR design
+review*, R9, scaled the drop to about 5% per W/mm2 of power density. At the
+estimated peak of 0.55 to 0.65 W/mm2 on VDD_XB this gives 2.8 to 3.3%, above
+the top's 2.1%. Each net's
+M8 and M9 straps therefore run under each of its own bumps, and the IR
+analysis takes its sources along the straps under each bump's pad rather than
+at one point. The grid is checked on the first placed netlist with a power
+estimate from the workload run.
