@@ -1,0 +1,46 @@
+# TOP LEVEL
+TOP_DIR := $(BUILD)/pathein_xbar
+TOP_RTL := rtl/pathein_xbar.v $(sort $(wildcard rtl/xb_top_*.v)) rtl/xb_clamp.v rtl/xb_clock_gate.v rtl/xb_sync.v
+TOP_SDC := constraints/pathein_xbar_func.sdc constraints/pathein_xbar_ports.sdc
+
+# The tile is a macro at the top, seen through its abstract and its slow-corner timing view.
+TOP_TILE_LEF ?= $(BUILD)/xb_tile/views/xb_tile.lef
+TOP_TILE_LIB ?= $(BUILD)/xb_tile/views/xb_tile_SS.lib
+TOP_ENV := RESULTS_DIR=$(TOP_DIR) SDC_FILE=constraints/pathein_xbar_func.sdc \
+    TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+TOP_LAYOUT_TCL := flow/top/load.tcl flow/top/scan.tcl flow/common/read_kit.tcl flow/common/scan.tcl
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.def
+place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/placed.png
+check-floorplan-top: $(TOP_DIR)/placed.def
+	CHECK_LEVEL=top DEF_FILE=$< TILE_LEF=$(TOP_TILE_LEF) \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# Synthesis reads no tile RTL: the tile's timing view stands for it, as a cell of its own.
+$(TOP_DIR)/synth.sha: FORCE $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_LIB)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(SYNTH_DONT_USE)"
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sha
+	LIB_FILES="$(LIB_FILES) $(TOP_TILE_LIB)" \
+	    $(call run_synthesis,pathein_xbar,$(TOP_RTL),constraints/pathein_xbar_func.sdc,$(TOP_DIR))
+
+$(TOP_DIR)/floorplan.sha: FORCE $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_LAYOUT_TCL) \
+    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/common/tracks.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES)"
+
+$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.odb $(TOP_DIR)/bumps.csv &: $(TOP_DIR)/floorplan.sha
+	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+$(TOP_DIR)/placed.sha: FORCE $(TOP_DIR)/floorplan.def $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
+
+$(TOP_DIR)/placed.def $(TOP_DIR)/placed.odb &: $(TOP_DIR)/placed.sha
+	$(TOP_ENV) $(call run_layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+	    openroad -no_splash -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
