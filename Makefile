@@ -1,0 +1,75 @@
+BUILD := build
+STAMP := sh flow/common/stamp.sh
+
+.PHONY: flow
+flow: place-tile views-tile
+
+include tools/tools.mk
+-include tools/top.mk
+-include tb/bench.mk
+-include model/model.mk
+
+# TILE
+TILE_DIR := $(BUILD)/xb_tile
+TILE_RTL ?= $(sort $(wildcard rtl/xb_tile.v rtl/xb_tile_*.v)) rtl/xb_clock_gate.v
+TILE_SDC := constraints/xb_tile_func.sdc constraints/xb_tile_clock.sdc constraints/xb_tile_ports.sdc
+TILE_VIEW_SDC := constraints/xb_tile_view.sdc constraints/xb_tile_clock.sdc constraints/xb_tile_ports.sdc
+TILE_VIEWS := $(TILE_DIR)/views/xb_tile.lef $(foreach corner,SS TT FF,$(TILE_DIR)/views/xb_tile_$(corner).lib)
+TILE_ENV := DESIGN_NAME=xb_tile RESULTS_DIR=$(TILE_DIR) SDC_FILE=constraints/xb_tile_func.sdc
+
+.PHONY: synth-tile floorplan-tile place-tile views-tile
+synth-tile: $(TILE_DIR)/synth.v
+floorplan-tile: $(TILE_DIR)/floorplan.def
+place-tile: $(TILE_DIR)/placed.def $(TILE_DIR)/placed.png
+views-tile: $(TILE_VIEWS)
+
+# Each stage reruns when the content of its inputs changes, not their dates:
+# its stamp holds a hash of them and is rewritten only when that changes.
+$(TILE_DIR)/synth.sha: FORCE $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(SYNTH_DONT_USE)"
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sha
+	$(call run_synthesis,xb_tile,$(TILE_RTL),constraints/xb_tile_func.sdc,$(TILE_DIR))
+
+$(TILE_DIR)/floorplan.sha: FORCE $(TILE_DIR)/synth.v $(TILE_SDC) flow/tile/floorplan.tcl \
+    flow/tile/taps.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/read_kit.tcl \
+    flow/common/tracks.tcl flow/common/scan.tcl flow/common/cell_report.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES)"
+
+$(TILE_DIR)/floorplan.def $(TILE_DIR)/floorplan.odb &: $(TILE_DIR)/floorplan.sha
+	$(TILE_ENV) $(call run_layout,flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
+
+$(TILE_DIR)/placed.sha: FORCE $(TILE_DIR)/floorplan.def $(TILE_SDC) flow/tile/place.tcl flow/common/cell_report.tcl \
+    flow/common/read_kit.tcl flow/common/scan.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
+
+$(TILE_DIR)/placed.def $(TILE_DIR)/placed.odb &: $(TILE_DIR)/placed.sha
+	$(TILE_ENV) $(call run_layout,flow/tile/place.tcl,$(TILE_DIR)/place.log)
+
+$(TILE_DIR)/placed.png: $(TILE_DIR)/placed.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	    openroad -no_splash -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(TILE_DIR)/picture.log; exit 1; }
+
+# Timing views are written one corner to a session, because a session with
+# several corners gives every view the slow corner's clock-to-output times.
+$(TILE_DIR)/views.sha: FORCE $(TILE_DIR)/placed.def $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/abstract.tcl \
+    flow/common/read_kit.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TILE_DIR)/views/xb_tile_%.lib: $(TILE_DIR)/views.sha
+	@mkdir -p $(@D)
+	$(TILE_ENV) CORNER=$* LIB_FILES="$(KIT_LIBS_$*)" SDC_FILE=constraints/xb_tile_view.sdc \
+	    $(call run_layout,flow/tile/views.tcl,$(TILE_DIR)/views/xb_tile_$*.log)
+
+$(TILE_DIR)/views/xb_tile.lef: $(TILE_DIR)/views.sha flow/tile/abstract.tcl
+	@mkdir -p $(@D)
+	$(TILE_ENV) $(call run_layout,flow/tile/abstract.tcl,$(TILE_DIR)/views/xb_tile_lef.log)
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: FORCE
+FORCE:

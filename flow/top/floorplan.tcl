@@ -1,0 +1,138 @@
+source flow/top/load.tcl
+read_verilog $results/synth.v
+link_design pathein_xbar
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set tile_master [[ord::get_db] findMaster xb_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+        set site [$lib findSite $::env(PLACE_SITE)]
+    }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# TOP CELL AREA
+
+# The top's own cells count with their scan flops and with the buffer that every port gets.
+source flow/top/scan.tcl
+set port_buffer BUFx2_ASAP7_75t_R
+set cell_area [scan::added_area $block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set cell_area [expr {$cell_area + [scan::area [$inst getMaster]]}]
+    }
+}
+set port_count [llength [$block getBTerms]]
+set cell_area [expr {$cell_area + $port_count * [scan::area [[ord::get_db] findMaster $port_buffer]]}]
+
+# OUTLINE
+
+# Two columns of four tiles at 1.5:1. A side channel along the west and east edges reaches
+# the pins on the tiles' short edges. The central channel is the narrowest, up to 12 um, that
+# holds the top's cells at 62% once placed. Placement adds about a third to them at this
+# level, in buffers on the links over the tiles and sizing at the tile pins. One row above and
+# below each tile and two sites beside it stay free, so that the tile pins can be reached
+# without crossing cell pins.
+set utilization 0.62
+set placement_growth 1.35
+set side_sites 30
+set halo_x [expr {2 * $site_width}]
+set halo_y $row_height
+set tile_sites [expr {int(ceil($tile_width / $site_width))}]
+set tile_rows [expr {int(ceil($tile_height / $row_height))}]
+
+# place_macro puts a tile on the routing tracks, off the row grid, which costs one more row
+# at each of its long edges.
+set tile_keepout [expr {($tile_sites * $site_width + 2 * $halo_x) * (($tile_rows + 2) * $row_height + 2 * $halo_y)}]
+set widest_center [expr {int(floor(12.0 / $site_width))}]
+for {set center_sites 40} {1} {incr center_sites} {
+    set die_width [expr {(2 * $tile_sites + $center_sites + 2 * $side_sites) * $site_width}]
+    set row_count [expr {int(round($die_width / 1.5 / $row_height))}]
+    set die_height [expr {$row_count * $row_height}]
+    set row_area [expr {$die_width * $die_height - 8 * $tile_keepout}]
+    if {$placement_growth * $cell_area <= $utilization * $row_area || $center_sites == $widest_center} break
+}
+
+# Weights of south band, row channels 0-1, 1-2 and 2-3, north band. The channel between rows 1
+# and 2 carries the stage-2 end of every link and the first stage of the links back.
+set channel_weights {1.0 0.9 1.1 0.9 1.0}
+set spare_rows [expr {$row_count - 4 * $tile_rows}]
+set weight_sum [tcl::mathop::+ {*}$channel_weights]
+set channel_rows {}
+foreach weight $channel_weights {
+    lappend channel_rows [expr {int(floor($spare_rows * $weight / $weight_sum))}]
+}
+lset channel_rows 2 [expr {[lindex $channel_rows 2] + $spare_rows - [tcl::mathop::+ {*}$channel_rows]}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
+source flow/common/tracks.tcl
+
+puts [format "outline %.3f x %.3f um, channels of %s rows, central channel %.3f um, side channels %.3f um" \
+    $die_width $die_height $channel_rows [expr {$center_sites * $site_width}] [expr {$side_sites * $site_width}]]
+puts [format "top cells with scan flops and port buffers %.1f um2, %.1f%% of the free area, %.1f%% once placed" \
+    $cell_area [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * $placement_growth * $cell_area / $row_area}]]
+
+# TILES
+
+# Request tiles face north in the west column, reply tiles are mirrored in the east column,
+# each column listed from the south.
+set west_x [expr {$side_sites * $site_width}]
+set east_x [expr {($side_sites + $tile_sites + $center_sites) * $site_width}]
+set columns [list \
+    [list $west_x R0 {u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1}] \
+    [list $east_x MX {u_rsp_s2_1 u_rsp_s2_0 u_rsp_s1_1 u_rsp_s1_0}]]
+foreach column $columns {
+    lassign $column x orientation instances
+    set y_rows [lindex $channel_rows 0]
+    foreach instance $instances channel [lrange $channel_rows 1 end] {
+        place_macro -macro_name $instance -location [list $x [expr {$y_rows * $row_height}]] \
+            -orientation $orientation
+        [$block findInst $instance] setPlacementStatus FIRM
+        set y_rows [expr {$y_rows + $tile_rows + $channel}]
+    }
+}
+
+# ROWS AND TAPS
+
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# POWER
+
+source flow/top/pdn.tcl
+
+# PINS
+
+source flow/top/pins.tcl
+
+# SCAN FLOPS
+
+puts "scan flops: [top_scan::swap_flops $block scan_en]"
+
+# UTILIZATION
+
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "top cells %.1f um2 in %.1f um2 of rows, utilization %.1f%%" \
+    $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+
+check_power_grid -net VDD
+check_power_grid -net VDD_XB
+check_power_grid -net VSS
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

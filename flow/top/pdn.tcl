@@ -1,0 +1,96 @@
+# SUPPLY NETS
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_XB -inst_pattern {^u_(req|rsp)_s[12]_[01]$} -pin_pattern {^VDD_XB$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_XB
+
+# BUMP GRID
+
+# Bumps sit on a 50 um grid centred on the die. Bump (i, j) carries VDD, VDD_XB or VSS as
+# (i + j) mod 3 is 0, 1 or 2, so each net has one bump for every three grid points.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_nets {VDD VDD_XB VSS}
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set bump_columns [expr {int(round($die_width / $bump_pitch))}]
+set bump_rows [expr {int(round($die_height / $bump_pitch))}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# STANDARD CELL GRID
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M7 straps cross the channels and the tiles alike. Over a channel the VDD and VSS straps drop
+# to the rails, over a tile the VDD_XB and VSS straps land on its M6 pins.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VDD_XB VSS}
+
+# Each bump row and column gets one M8 and one M9 strap of every net, centred under the bumps.
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_step [expr {$mesh_width + $mesh_spacing}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_y0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_x0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
+
+# The cut pitches keep V6 cuts 45 nm apart and the M8 to M9 arrays within the spacing rules,
+# which the default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILE PINS
+
+define_pdn_grid -name tiles -macro -cells xb_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# BUMP SOURCES
+
+# The drop analysis feeds each net at points along its own M9 strap under each of its pads.
+set straps {}
+foreach net_name $bump_nets {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list \
+                [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2}] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+
+set csv [open $results/bumps.csv w]
+puts $csv "net,layer,x,y"
+for {set i 0} {$i < $bump_columns} {incr i} {
+    for {set j 0} {$j < $bump_rows} {incr j} {
+        set net_name [lindex $bump_nets [expr {($i + $j) % 3}]]
+        set x [expr {$bump_x0 + $i * $bump_pitch}]
+        set y [expr {$bump_y0 + $j * $bump_pitch}]
+        set points 0
+        foreach strap [dict get $straps $net_name] {
+            lassign $strap strap_x low high
+            if {abs($strap_x - $x) > $bump_pad / 2} continue
+            for {set step -3} {$step <= 3} {incr step} {
+                set point_y [expr {$y + 2.0 * $step}]
+                if {$point_y < $low || $point_y > $high} continue
+                puts $csv [format "%s,M9,%.3f,%.3f" $net_name $strap_x $point_y]
+                incr points
+            }
+        }
+        if {!$points} {
+            error "no $net_name strap on M9 under the bump at ($x, $y)"
+        }
+    }
+}
+close $csv

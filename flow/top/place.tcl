@@ -1,0 +1,58 @@
+source flow/top/load.tcl
+read_db $results/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Placement leaves scan_en free, so that it gets a buffer tree and the shift paths get hold
+# repair. The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+source flow/top/scan.tcl
+
+# GLOBAL PLACEMENT
+
+# The flops at the tile pins have 120 ps on the top's side, so the slack weights are raised
+# well above the default to hold them at their pins.
+global_placement -timing_driven -density 0.75 -timing_driven_net_weight_max 15 \
+    -timing_driven_nets_percentage 30
+
+# SCAN CHAINS
+
+set lengths [top_scan::stitch_chains $block 64 16 2.0]
+puts "scan chains: $lengths"
+
+# REPAIR
+
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+repair_timing -setup
+
+# LEGALIZATION
+
+detailed_placement
+
+# Legalization moves the flops at the tile pins by a few sites, which costs their 120 ps paths
+# tens of picoseconds, so timing is repaired once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# TIMING AT PLACEMENT
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/placed_electrical.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $results/placed.odb
+write_def $results/placed.def
