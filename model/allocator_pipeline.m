@@ -1,0 +1,598 @@
+const
+  -- SIZE
+  INPUTS: 2;
+  OUTPUTS: 2;
+  DEPTH: 3;
+  MAX_LENGTH: 3;
+  SATURATED: 1;                    -- stands for 511
+  WRAP: 4;                         -- stands for 1024
+  TICK_GAP: 1;                     -- most cycles in a row without an age tick
+  BYPASS_LIMIT: 3;
+  SINGLES_ONLY: false;             -- every input sends one-flit packets to output 0
+
+  -- FIXES, SWITCHED OFF ONE AT A TIME BY MAKE MODEL-FAULTS
+  OUTPUT_CLAIM: true;              -- R5
+  LRG_TIES: true;                  -- C2
+  STICKY_SATURATION: true;         -- C2
+  OPEN_PACKET_HOLDS_INPUT: true;   -- C6
+
+type
+  Input: 0..INPUTS - 1;
+  Output: 0..OUTPUTS - 1;
+  Length: 0..MAX_LENGTH;           -- 0 on a data flit
+  Remaining: 0..MAX_LENGTH - 1;
+  Waited: 0..WRAP - 1;
+  Slot: 0..DEPTH - 1;
+  Count: 0..DEPTH;
+  Arrival: 0..OUTPUTS * MAX_LENGTH + 2;   -- none, data flit, a header per output and length, a saturated one-flit header
+  Single: 0..2;                           -- none, a one-flit packet to output 0, the same arriving saturated
+
+  Entry: record
+    length: Length;
+    waited: Waited;                -- headers only
+    saturated: boolean;            -- headers only
+  end;
+
+  Queue: record
+    entries: array [Slot] of Entry;
+    count: Count;
+  end;
+
+  Credits: array [Output] of Count;
+  Arrivals: array [Input] of Arrival;
+  Picks: array [Input] of Output;
+  Winners: array [Output] of Input;
+
+var
+  -- INPUT SIDE
+  queue: array [Input] of array [Output] of Queue;
+  registered: array [Input] of array [Output] of boolean;    -- head was a head all through the cycle before
+  input_older: array [Input] of array [Output] of array [Output] of boolean;
+  input_priority: array [Input] of array [Output] of array [Output] of boolean;  -- LRG, row ahead of column
+  open: array [Input] of record
+    output: Output;
+    left: Remaining;               -- data flits still to grant
+  end;
+
+  -- OUTPUT SIDE
+  output_older: array [Output] of array [Input] of array [Input] of boolean;
+  output_priority: array [Output] of array [Input] of array [Input] of boolean;
+  held: array [Output] of Input;
+  claim: array [Output] of Input;
+  credit: Credits;
+  grant: array [Output] of record  -- registered grant, read by the crossbar in the next cycle
+    input: Input;
+    length: Length;
+  end;
+
+  -- UPSTREAM SENDERS AND DOWNSTREAM SINKS
+  sender: array [Input] of record
+    output: Output;
+    left: Remaining;
+  end;
+  sink: array [Output] of record
+    count: Count;                  -- flits whose credit has not been returned
+    source: Input;
+    left: Remaining;
+  end;
+
+  bypassed: array [Input] of array [Output] of 0..BYPASS_LIMIT;
+  since_tick: 0..TICK_GAP;
+
+-- TABLE LOOKUPS
+
+function occupancy(i: Input): 0..DEPTH * OUTPUTS;
+var total: 0..DEPTH * OUTPUTS;
+begin
+  total := 0;
+  for o: Output do
+    total := total + queue[i][o].count;
+  end;
+  return total;
+end;
+
+function is_header(i: Input; o: Output): boolean;
+begin
+  return queue[i][o].count > 0 & queue[i][o].entries[0].length > 0;
+end;
+
+function waited(e: Entry): Waited;
+begin
+  if e.saturated | e.waited > SATURATED then
+    return SATURATED;
+  end;
+  return e.waited;
+end;
+
+-- ARBITRATION
+
+function input_beats(i: Input; a: Output; b: Output): boolean;
+begin
+  if registered[i][a] & registered[i][b] then
+    if input_older[i][a][b] then
+      return true;
+    end;
+    if input_older[i][b][a] then
+      return false;
+    end;
+  elsif registered[i][a] then
+    return true;
+  elsif registered[i][b] then
+    return false;
+  end;
+  if LRG_TIES then
+    return input_priority[i][a][b];
+  end;
+  return a < b;
+end;
+
+function output_beats(o: Output; a: Input; b: Input): boolean;
+begin
+  if registered[a][o] & registered[b][o] then
+    if output_older[o][a][b] then
+      return true;
+    end;
+    if output_older[o][b][a] then
+      return false;
+    end;
+  elsif registered[a][o] then
+    return true;
+  elsif registered[b][o] then
+    return false;
+  end;
+  if LRG_TIES then
+    return output_priority[o][a][b];
+  end;
+  return a < b;
+end;
+
+function eligible(i: Input; o: Output; available: Credits): boolean;
+begin
+  return is_header(i, o)
+         & isundefined(held[o])
+         & (isundefined(claim[o]) | claim[o] = i)
+         & available[o] >= queue[i][o].entries[0].length;
+end;
+
+-- ENVIRONMENT
+
+function arrival_output(a: Arrival): Output;
+begin
+  if a = OUTPUTS * MAX_LENGTH + 2 then
+    return 0;
+  end;
+  return (a - 2) / MAX_LENGTH;
+end;
+
+function arrival_length(a: Arrival): Length;
+begin
+  if a = OUTPUTS * MAX_LENGTH + 2 then
+    return 1;
+  end;
+  return (a - 2) % MAX_LENGTH + 1;
+end;
+
+function single(s: Single): Arrival;
+begin
+  if s = 2 then
+    return OUTPUTS * MAX_LENGTH + 2;
+  end;
+  return s * 2;
+end;
+
+function legal(i: Input; a: Arrival): boolean;
+begin
+  if a = 0 then
+    return true;
+  elsif a = 1 then
+    return sender[i].left > 0;
+  end;
+  return sender[i].left = 0 & occupancy(i) + arrival_length(a) <= DEPTH;
+end;
+
+procedure arrive(i: Input; a: Arrival);
+var o: Output;
+begin
+  if a = 0 then
+    return;
+  end;
+  if occupancy(i) = DEPTH then
+    error "input buffer overflow";
+  end;
+
+  if a = 1 then
+    o := sender[i].output;
+    queue[i][o].entries[queue[i][o].count].length := 0;
+    sender[i].left := sender[i].left - 1;
+    if sender[i].left = 0 then
+      undefine sender[i].output;
+    end;
+  else
+    o := arrival_output(a);
+    queue[i][o].entries[queue[i][o].count].length := arrival_length(a);
+    if a = OUTPUTS * MAX_LENGTH + 2 then
+      queue[i][o].entries[queue[i][o].count].waited := SATURATED;
+      queue[i][o].entries[queue[i][o].count].saturated := STICKY_SATURATION;
+    else
+      queue[i][o].entries[queue[i][o].count].waited := 0;
+      queue[i][o].entries[queue[i][o].count].saturated := false;
+    end;
+    if arrival_length(a) > 1 then
+      sender[i].output := o;
+      sender[i].left := arrival_length(a) - 1;
+    end;
+  end;
+  queue[i][o].count := queue[i][o].count + 1;
+end;
+
+procedure receive(o: Output; i: Input; length: Length);
+begin
+  if sink[o].count = DEPTH then
+    error "flit sent to a full sink";
+  end;
+  sink[o].count := sink[o].count + 1;
+
+  if length > 0 then
+    if sink[o].left > 0 then
+      error "header inside an open packet on an output";
+    end;
+    if length > 1 then
+      sink[o].source := i;
+      sink[o].left := length - 1;
+    end;
+  else
+    if sink[o].left = 0 then
+      error "data flit without a header on an output";
+    end;
+    if sink[o].source != i then
+      error "packets interleaved on an output";
+    end;
+    sink[o].left := sink[o].left - 1;
+    if sink[o].left = 0 then
+      undefine sink[o].source;
+    end;
+  end;
+end;
+
+-- GRANT
+
+procedure pop(i: Input; o: Output);
+begin
+  for s: Slot do
+    if s + 1 < queue[i][o].count then
+      queue[i][o].entries[s] := queue[i][o].entries[s + 1];
+    else
+      undefine queue[i][o].entries[s];
+    end;
+  end;
+  queue[i][o].count := queue[i][o].count - 1;
+end;
+
+procedure make_most_recent_input(o: Output; i: Input);
+begin
+  for x: Input do
+    output_priority[o][i][x] := false;
+    output_priority[o][x][i] := x != i;
+  end;
+end;
+
+procedure make_most_recent_output(i: Input; o: Output);
+begin
+  for x: Output do
+    input_priority[i][o][x] := false;
+    input_priority[i][x][o] := x != o;
+  end;
+end;
+
+procedure give(i: Input; o: Output; var available: Credits);
+var length: Length;
+begin
+  length := queue[i][o].entries[0].length;
+  if available[o] < 1 | available[o] < length then
+    error "credit underflow";
+  end;
+  pop(i, o);
+  credit[o] := available[o] - 1;
+  grant[o].input := i;
+  grant[o].length := length;
+  bypassed[i][o] := 0;
+
+  if length > 0 then
+    make_most_recent_output(i, o);
+    make_most_recent_input(o, i);
+    if !isundefined(claim[o]) & claim[o] = i then
+      undefine claim[o];
+    end;
+    if length > 1 then
+      open[i].output := o;
+      open[i].left := length - 1;
+      held[o] := i;
+    end;
+  else
+    open[i].left := open[i].left - 1;
+    if open[i].left = 0 then
+      undefine held[o];
+      undefine open[i].output;
+    end;
+  end;
+end;
+
+-- ONE CLOCK CYCLE
+
+procedure clock(arrival: Arrivals; returned_first: boolean; returned_second: boolean;
+                tick: boolean);
+var
+  available: Credits;
+  pick: Picks;
+  winner: Winners;
+  was_head: array [Input] of array [Output] of boolean;
+  oldest: Input;
+  grants: 0..OUTPUTS;
+begin
+  -- CROSSBAR
+  for o: Output do
+    if !isundefined(grant[o].input) then
+      receive(o, grant[o].input, grant[o].length);
+      undefine grant[o];
+    end;
+  end;
+
+  -- RETURNED CREDITS
+  for o: Output do
+    available[o] := credit[o];
+    if (o = 0 & returned_first) | (o = 1 & returned_second) then
+      if credit[o] = DEPTH then
+        error "output credit overflow";
+      end;
+      available[o] := credit[o] + 1;
+      sink[o].count := sink[o].count - 1;
+    end;
+  end;
+
+  -- ARRIVALS
+  for i: Input do
+    for o: Output do
+      was_head[i][o] := queue[i][o].count > 0;
+    end;
+  end;
+  for i: Input do
+    arrive(i, arrival[i]);
+  end;
+
+  -- INPUT STAGE
+  undefine pick;
+  for i: Input do
+    if open[i].left > 0 & (OPEN_PACKET_HOLDS_INPUT | queue[i][open[i].output].count > 0) then
+      if queue[i][open[i].output].count > 0 & available[open[i].output] > 0 then
+        if is_header(i, open[i].output) then
+          error "header ahead of the data flits of an open packet";
+        end;
+        pick[i] := open[i].output;
+      end;
+    else
+      for o: Output do
+        if eligible(i, o, available) then
+          if isundefined(pick[i]) then
+            pick[i] := o;
+          elsif input_beats(i, o, pick[i]) then
+            pick[i] := o;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- OUTPUT STAGE
+  undefine winner;
+  for o: Output do
+    for i: Input do
+      if !isundefined(pick[i]) then
+        if pick[i] = o then
+          if isundefined(winner[o]) then
+            winner[o] := i;
+          elsif output_beats(o, i, winner[o]) then
+            winner[o] := i;
+          end;
+        end;
+      end;
+    end;
+    if !isundefined(held[o]) & !isundefined(winner[o]) then
+      assert winner[o] = held[o] "held output granted to another input";
+    end;
+  end;
+
+  -- OUTPUT CLAIM
+  for o: Output do
+    if OUTPUT_CLAIM & isundefined(held[o]) & isundefined(claim[o]) then
+      undefine oldest;
+      for i: Input do
+        if is_header(i, o) then
+          if isundefined(oldest) then
+            oldest := i;
+          elsif output_beats(o, i, oldest) then
+            oldest := i;
+          end;
+        end;
+      end;
+      if !isundefined(oldest) then
+        if queue[oldest][o].entries[0].length > available[o] then
+          claim[o] := oldest;
+        end;
+      end;
+    end;
+  end;
+
+  -- STARVATION COUNT
+  -- A waiting header is passed over when another input starts a packet on its
+  -- output while its own input is between packets, or when its own input starts
+  -- a packet elsewhere while it was eligible. Gaps inside a packet are the
+  -- sender's own and are not counted.
+  for i: Input do
+    for o: Output do
+      if is_header(i, o) & (isundefined(winner[o]) | winner[o] != i) then
+        if (open[i].left = 0 & !isundefined(winner[o]) & is_header(winner[o], o))
+           | (eligible(i, o, available)
+              & exists x: Output do x != o & !isundefined(winner[x]) & winner[x] = i & is_header(i, x) end) then
+          if bypassed[i][o] = BYPASS_LIMIT then
+            error "header starved";
+          end;
+          bypassed[i][o] := bypassed[i][o] + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- PROGRESS
+  -- With every credit home and no packet waiting for a flit from its sender,
+  -- nothing outside the tile can hold a flit back.
+  if (exists i: Input do occupancy(i) > 0 end)
+     & (forall o: Output do available[o] = DEPTH end)
+     & (forall i: Input do sender[i].left = 0 end)
+     & (forall o: Output do isundefined(winner[o]) end) then
+    error "tile holds flits and grants nothing";
+  end;
+
+  -- GRANTS
+  for i: Input do
+    grants := 0;
+    for o: Output do
+      if !isundefined(winner[o]) then
+        if winner[o] = i then
+          grants := grants + 1;
+        end;
+      end;
+    end;
+    if grants > 1 then
+      error "input sends two flits in one cycle";
+    end;
+  end;
+  for o: Output do
+    if isundefined(winner[o]) then
+      credit[o] := available[o];
+    else
+      give(winner[o], o, available);
+    end;
+  end;
+
+  -- COMPARES FOR THE NEXT CYCLE
+  for i: Input do
+    for o: Output do
+      registered[i][o] := was_head[i][o] & (isundefined(winner[o]) | winner[o] != i);
+    end;
+  end;
+  for i: Input do
+    for a: Output do
+      for b: Output do
+        input_older[i][a][b] := registered[i][a] & registered[i][b] & is_header(i, a) & is_header(i, b)
+                                & waited(queue[i][a].entries[0]) > waited(queue[i][b].entries[0]);
+      end;
+    end;
+  end;
+  for o: Output do
+    for a: Input do
+      for b: Input do
+        output_older[o][a][b] := registered[a][o] & registered[b][o] & is_header(a, o) & is_header(b, o)
+                                 & waited(queue[a][o].entries[0]) > waited(queue[b][o].entries[0]);
+      end;
+    end;
+  end;
+
+  -- AGE TICK
+  if tick then
+    for i: Input do
+      for o: Output do
+        for s: Slot do
+          if s < queue[i][o].count & queue[i][o].entries[s].length > 0 then
+            alias e: queue[i][o].entries[s] do
+              if STICKY_SATURATION then
+                if !e.saturated then
+                  e.waited := e.waited + 1;
+                  e.saturated := e.waited = SATURATED;
+                end;
+              else
+                e.waited := (e.waited + 1) % WRAP;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  since_tick := 0;
+  undefine queue;
+  for i: Input do
+    for o: Output do
+      queue[i][o].count := 0;
+      registered[i][o] := false;
+      bypassed[i][o] := 0;
+    end;
+    for a: Output do
+      for b: Output do
+        input_older[i][a][b] := false;
+        input_priority[i][a][b] := a < b;
+      end;
+    end;
+    undefine open[i].output;
+    open[i].left := 0;
+    undefine sender[i].output;
+    sender[i].left := 0;
+  end;
+  for o: Output do
+    for a: Input do
+      for b: Input do
+        output_older[o][a][b] := false;
+        output_priority[o][a][b] := a < b;
+      end;
+    end;
+    undefine held[o];
+    undefine claim[o];
+    credit[o] := DEPTH;
+    undefine grant[o];
+    sink[o].count := 0;
+    undefine sink[o].source;
+    sink[o].left := 0;
+  end;
+end;
+
+-- Unless SINGLES_ONLY, input 0 sends packets of 1 to 3 flits to either output,
+-- fresh only. Inputs 1 and 2 send one-flit packets to output 0 only, fresh or
+-- saturated, as from an upstream tile. This keeps the state count down.
+ruleset first: Arrival; second: Single; third: Single; returned_first: boolean;
+        returned_second: boolean; tick: boolean do
+  rule "clock"
+    legal(0, first)
+    & (SINGLES_ONLY -> first = 0 | first = 2 | first = OUTPUTS * MAX_LENGTH + 2)
+    & (!SINGLES_ONLY -> first != OUTPUTS * MAX_LENGTH + 2)
+    & (INPUTS > 1 -> legal(1, single(second)))
+    & (INPUTS > 2 -> legal(2, single(third)))
+    & (INPUTS < 2 -> second = 0)
+    & (INPUTS < 3 -> third = 0)
+    & (returned_first -> sink[0].count > 0)
+    & (returned_second -> sink[1].count > 0)
+    & (!tick -> since_tick < TICK_GAP)
+  ==>
+  var arrival: Arrivals;
+  begin
+    arrival[0] := first;
+    if INPUTS > 1 then
+      arrival[1] := single(second);
+    end;
+    if INPUTS > 2 then
+      arrival[2] := single(third);
+    end;
+    clock(arrival, returned_first, returned_second, tick);
+    since_tick := tick ? 0 : since_tick + 1;
+  end;
+end;
+
+-- CHECKS
+
+invariant "output credits conserved"
+  forall o: Output do
+    credit[o] + sink[o].count + (isundefined(grant[o].input) ? 0 : 1) = DEPTH
+  end;
+

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TIME_LIMIT = 300
+
+
+def properties(text):
+    found = []
+    for kind, name in re.findall(r'^(invariant|liveness)\s+"([^"]+)"', text, re.M):
+        found.append(f"{kind} {name}")
+    for name in re.findall(r'\b(?:error|assert\b[^"\n]*)\s*"([^"]+)"', text):
+        found.append(f"assertion {name}")
+    return found
+
+
+def set_constant(text, name, value):
+    pattern = re.compile(rf"^(\s*{name}:\s*)[^;]+;", re.M)
+    if not pattern.search(text):
+        sys.exit(f"{name} is not a constant of the model")
+    return pattern.sub(rf"\g<1>{value};", text)
+
+
+def first_error(log):
+    match = re.search(r'liveness property "([^"]+)" violated', log)
+    if match:
+        return f"liveness {match.group(1)} violated"
+    match = re.search(r"error trace for the error:\s*\n\s*(.+)", log)
+    if not match:
+        return "error"
+    message = match.group(1).strip()
+    return re.sub(r"^(Assertion failed:\s*)?\S+:\d+\.\d+-\d+:\s*", "", message)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("model")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--without", help="switch a fix off and expect the model to fail")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    arguments = parser.parse_args()
+
+    if shutil.which("rumur") is None:
+        print("rumur is not installed (Debian package rumur)")
+        return 1
+
+    source = pathlib.Path(arguments.model)
+    text = source.read_text()
+    name = source.stem
+    for setting in arguments.set:
+        constant, value = setting.split("=")
+        text = set_constant(text, constant, value)
+        name = f"{name}_{constant.lower()}_{value}"
+    if arguments.without:
+        text = set_constant(text, arguments.without, "false")
+        name = f"{name}_without_{arguments.without.lower()}"
+    build = pathlib.Path(arguments.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    (build / f"{name}.m").write_text(text)
+
+    # GENERATE AND COMPILE
+    subprocess.run(["rumur", "--quiet", "--threads", str(arguments.threads),
+                    "--deadlock-detection", "stuck", "--pack-state", "off",
+                    "--set-capacity", str(256 << 20),
+                    "--output", str(build / f"{name}.c"), str(build / f"{name}.m")], check=True)
+    subprocess.run(["cc", "-O2", "-mcx16", "-o", str(build / name), str(build / f"{name}.c"),
+                    "-lpthread"], check=True)
+
+    # RUN
+    start = time.monotonic()
+    try:
+        run = subprocess.run([str(build / name)], capture_output=True, text=True, timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired:
+        print(f"{name}: did not finish within {TIME_LIMIT} s")
+        return 1
+    seconds = time.monotonic() - start
+    log = run.stdout + run.stderr
+    (build / f"{name}.log").write_text(log)
+    counts = re.search(r"(\d+) states, (\d+) rules fired", log)
+    size = f"{counts.group(1)} states, {counts.group(2)} rules" if counts else "no state count"
+    passed = run.returncode == 0 and "No error found" in log
+
+    # REPORT
+    if arguments.without:
+        if passed:
+            print(f"{name}: FAIL, no error found without {arguments.without} ({size}, {seconds:.0f} s)")
+            return 1
+        print(f"{name}: found without {arguments.without}: {first_error(log)} ({size}, {seconds:.0f} s)")
+        return 0
+    if not passed:
+        print(f"{name}: FAIL, {first_error(log)} ({size}, {seconds:.0f} s), trace in {build / name}.log")
+        return 1
+    print(f"{name}: no error ({size}, {seconds:.0f} s)")
+    for checked in properties(text):
+        print(f"  checked {checked}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,30 @@
+MODEL_BUILD ?= build/models
+MODEL_THREADS ?= 4
+MODEL_CHECK = python3 model/check.py --build $(MODEL_BUILD) --threads $(MODEL_THREADS)
+
+# Allocator sizes: two inputs with packets of 1 to 3 flits, three inputs for
+# the tie order, and one input at DEPTH 4 for a second packet inside a gap.
+ALLOCATOR_PACKETS :=
+ALLOCATOR_THREE_INPUTS := --set INPUTS=3 --set SINGLES_ONLY=true
+ALLOCATOR_DEEP := --set INPUTS=1 --set DEPTH=4
+
+.PHONY: model model-faults cycle-model
+
+cycle-model:
+	python3 model/cycle_model.py
+
+model:
+	$(MODEL_CHECK) model/link_protocol.m
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_PACKETS)
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_THREE_INPUTS)
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_DEEP)
+
+# Each fix is switched off in turn, and the model must find its case again.
+model-faults:
+	$(MODEL_CHECK) model/link_protocol.m --without SEPARATE_READY
+	$(MODEL_CHECK) model/link_protocol.m --without DRAIN_WAITS_FOR_PACKETS
+	$(MODEL_CHECK) model/link_protocol.m --without OFF_HOLDS_UNTIL_RAIL_LOW
+	$(MODEL_CHECK) model/link_protocol.m --without ABORT_ON_LINK_RESET
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_PACKETS) --without OUTPUT_CLAIM
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_THREE_INPUTS) --without LRG_TIES
+	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_DEEP) --without OPEN_PACKET_HOLDS_INPUT
