@@ -1,0 +1,1994 @@
+module pathein_xbar_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // CONSTANTS
+    localparam int NET_REQ = 0;
+    localparam int NET_RSP = 1;
+    localparam int PORTS = 16;
+    localparam int TILES = 8;
+    localparam int APB_BOUND = 16;
+    localparam int SATURATED = 511;
+
+    localparam logic [1:0] OP_READ = 2'd0;
+    localparam logic [1:0] OP_WRITE = 2'd1;
+
+    localparam logic [11:0] ADDR_FAB_CTRL = 12'h000;
+    localparam logic [11:0] ADDR_FAB_STATUS = 12'h004;
+    localparam logic [11:0] ADDR_AGE_TICK = 12'h008;
+    localparam logic [11:0] ADDR_AGE_NOW = 12'h00C;
+
+    localparam int REG_OUT_FLITS = 'h00;
+    localparam int REG_IN_BLOCKED = 'h08;
+    localparam int REG_ERROR = 'h10;
+    localparam int REG_STATUS = 'h11;
+    localparam int REG_PARAM = 'h12;
+
+    typedef struct packed {
+        logic [15:0] stall;     // idle cycles between header and first data flit
+        logic young;            // data payload reads as a fresh age
+        logic [1:0] op;
+        logic [1:0] len;
+        logic [3:0] dest;
+    } packet_t;
+
+    typedef struct packed {
+        logic [31:0] sent;
+        logic [71:0] flit;
+    } entry_t;
+
+    typedef struct packed {
+        logic [31:0] cycle;
+        logic [31:0] sent;
+        logic [3:0] src;
+        logic [71:0] flit;
+    } arrival_t;
+
+    // DUT PORTS
+    logic core_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic apb_clk = 1'b0;
+    logic apb_rst_n = 1'b0;
+    logic [15:0] cl_req_valid = '0;
+    logic [1151:0] cl_req_flit = '0;
+    wire [15:0] cl_req_credit;
+    wire [15:0] cl_rsp_valid;
+    wire [1151:0] cl_rsp_flit;
+    logic [15:0] cl_rsp_credit = '0;
+    wire [15:0] sl_req_valid;
+    wire [1151:0] sl_req_flit;
+    logic [15:0] sl_req_credit = '0;
+    logic [15:0] sl_rsp_valid = '0;
+    logic [1151:0] sl_rsp_flit = '0;
+    wire [15:0] sl_rsp_credit;
+    logic apb_psel = 1'b0;
+    logic apb_penable = 1'b0;
+    logic apb_pwrite = 1'b0;
+    logic [11:0] apb_paddr = '0;
+    logic [31:0] apb_pwdata = '0;
+    wire [31:0] apb_prdata;
+    wire apb_pready;
+    wire apb_pslverr;
+    logic xb_power_good = 1'b1;
+    wire xb_ready;
+    wire xb_rsp_ready;
+    wire xb_link_rst;
+    wire xb_off_ready;
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [79:0] scan_in = '0;
+    wire [79:0] scan_out;
+
+    pathein_xbar dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .apb_clk       (apb_clk),
+        .apb_rst_n     (apb_rst_n),
+        .cl_req_valid  (cl_req_valid),
+        .cl_req_flit   (cl_req_flit),
+        .cl_req_credit (cl_req_credit),
+        .cl_rsp_valid  (cl_rsp_valid),
+        .cl_rsp_flit   (cl_rsp_flit),
+        .cl_rsp_credit (cl_rsp_credit),
+        .sl_req_valid  (sl_req_valid),
+        .sl_req_flit   (sl_req_flit),
+        .sl_req_credit (sl_req_credit),
+        .sl_rsp_valid  (sl_rsp_valid),
+        .sl_rsp_flit   (sl_rsp_flit),
+        .sl_rsp_credit (sl_rsp_credit),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .xb_power_good (xb_power_good),
+        .xb_ready      (xb_ready),
+        .xb_rsp_ready  (xb_rsp_ready),
+        .xb_link_rst   (xb_link_rst),
+        .xb_off_ready  (xb_off_ready),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // Request network from clusters to slices, reply network back
+    wire [15:0] egress_valid [2];
+    wire [1151:0] egress_flit [2];
+    wire [15:0] ingress_credit [2];
+
+    assign egress_valid[NET_REQ] = sl_req_valid;
+    assign egress_valid[NET_RSP] = cl_rsp_valid;
+    assign egress_flit[NET_REQ] = sl_req_flit;
+    assign egress_flit[NET_RSP] = cl_rsp_flit;
+    assign ingress_credit[NET_REQ] = cl_req_credit;
+    assign ingress_credit[NET_RSP] = sl_rsp_credit;
+
+    // RUN SETTINGS
+    real core_period_ns = 0.8333;
+    real apb_period_ns = 5.0;
+    string test_name = "workload";
+    int seed = 1;
+    int depth = 8;
+    bit depth_given = 1'b0;
+    bit trace = 1'b0;
+    int watchdog_cycles = 40000;
+
+    int unsigned cycle = 0;
+    int error_count = 0;
+    bit bench_active = 1'b0;
+    bit [31:0] rng_state = 32'h1234_5678;
+
+    // TRANSMIT ENDPOINTS
+    int tx_credits [2][PORTS];
+    bit tx_busy [2][PORTS];
+    int tx_left [2][PORTS];
+    int tx_stall [2][PORTS];
+    logic [3:0] tx_dest [2][PORTS];
+    logic [1:0] tx_op [2][PORTS];
+    bit tx_young [2][PORTS];
+    int tx_delay [2][PORTS];            // reaction delay on the ready input, 0 to 3 cycles
+    packet_t packet_queue [2][PORTS][$];
+    int gen_permille [2][PORTS];
+    int gen_dest [2][PORTS];            // -1 for a random destination
+    int gen_len_min [2];
+    int gen_len_max [2];
+    logic [1:0] gen_op [2];
+    int gap_permille [2];
+    int gap_max;
+    bit tx_pause [2];                   // no new packet starts
+    bit junk_when_idle;
+    bit raw_pending [2][PORTS];
+    logic [71:0] raw_flit [2][PORTS];
+    bit spurious_credit [2][PORTS];
+
+    // Late starts on a falling xb_ready
+    bit force_armed;
+    int force_cycle [PORTS];
+    int force_stall_port;
+    int force_long_stall_port;
+    int forced_starts;
+    int rise_starts;
+
+    // RECEIVE ENDPOINTS
+    logic [4:0] rx_buffer [2][PORTS][$];   // {last flit of packet, source}
+    bit rx_open [2][PORTS];
+    int rx_src [2][PORTS];
+    int rx_left [2][PORTS];
+    int consume_permille [2][PORTS];
+    int consume_period [2][PORTS];
+    bit rx_hold [2][PORTS];
+    bit rx_ignore [2][PORTS];
+    bit strict_stream;
+
+    // Slices answering requests
+    bit respond [PORTS];
+    int reply_limit;
+    int reply_len;
+
+    // Endpoint outputs for the next edge
+    logic [15:0] next_valid [2];
+    logic [1151:0] next_flit [2];
+    logic [15:0] next_credit [2];
+
+    // SCOREBOARD
+    entry_t expect_queue [2][PORTS][PORTS][$];
+    int outstanding [2];
+    longint delivered [2];
+    int pair_flits [2][PORTS][PORTS];
+    int tile_flits [TILES][8];
+    int age_ref [2];
+    bit age_ref_valid [2];
+    bit age_check_on;
+    int age_tick;
+    bit age_tick_reset;                 // AGE_TICK returns to 0 with the next xb_link_rst
+    int reaged [2];
+    int max_wait [2];
+
+    bit watch_on;
+    int watch_net;
+    int watch_port;
+    arrival_t watch_log [$];
+
+    // SEQUENCE MONITOR
+    logic [7:0] ready_hist;
+    logic [7:0] rsp_ready_hist;
+    bit prev_ready;
+    bit prev_rsp_ready;
+    bit prev_link;
+    bit prev_off;
+    bit link_seen;
+    bit on_value;
+    bit drain_requested;
+    bit off_latched;
+    bit power_low_since_off;
+    bit expect_quiet;
+    int unsigned core_reset_start;
+    int unsigned last_core_reset;
+    int unsigned last_power_low;
+    int unsigned power_fall_cycle;
+    bit prev_power_good;
+    int unsigned ready_fall_cycle;
+    int unsigned rsp_fall_cycle;
+    int unsigned link_fall_cycle;
+    int unsigned powerup_trigger;      // core reset release, rail return or wake write
+    bit powerup_exact;                 // trigger time known to the cycle
+    int ready_changes;
+
+    // APB
+    int apb_ticket_next;
+    int apb_ticket_serving;
+    bit background_on;
+    bit background_done;
+    int background_ok;
+    int background_refused;
+
+    // HELPERS
+    function automatic bit [31:0] rand32();
+        rng_state = rng_state ^ (rng_state << 13);
+        rng_state = rng_state ^ (rng_state >> 17);
+        rng_state = rng_state ^ (rng_state << 5);
+        return rng_state;
+    endfunction
+
+    function automatic int rand_below(int limit);
+        return int'(rand32() % limit);
+    endfunction
+
+    function automatic bit chance(int permille);
+        return rand_below(1000) < permille;
+    endfunction
+
+    function automatic void fail(string message);
+        error_count = error_count + 1;
+        $display("BENCH FAIL cycle %0d: %s", cycle, message);
+        if (error_count >= 5) begin
+            $display("BENCH FAIL after %0d errors", error_count);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string message);
+        $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic logic [71:0] masked(logic [71:0] flit);
+        logic [71:0] result;
+        result = flit;
+        if (flit[69:68] != 2'd0)
+            result[63:54] = '0;
+        return result;
+    endfunction
+
+    function automatic logic [11:0] tile_address(int tile, int register);
+        return 12'h800 + 12'(tile * 'h100) + 12'(register * 4);
+    endfunction
+
+    function automatic int route_stage(int tile);
+        return (tile % 4) >= 2 ? 1 : 0;
+    endfunction
+
+    function automatic int expected_status_idle(int tile);
+        return 1 + 2 * route_stage(tile);
+    endfunction
+
+    // Tile outputs along the route of one flit
+    function automatic void count_route(int net, int src, int dst);
+        int first_tile;
+        int second_tile;
+        first_tile = (net == NET_REQ ? 0 : 4) + (src % 2);
+        second_tile = (net == NET_REQ ? 2 : 6) + (dst % 2);
+        tile_flits[first_tile][dst % 8] += 1;
+        tile_flits[second_tile][dst / 2] += 1;
+    endfunction
+
+    function automatic int total_outstanding();
+        return outstanding[NET_REQ] + outstanding[NET_RSP];
+    endfunction
+
+    function automatic void clear_scoreboard();
+        for (int n = 0; n < 2; n++) begin
+            for (int s = 0; s < PORTS; s++) begin
+                for (int d = 0; d < PORTS; d++)
+                    expect_queue[n][s][d].delete();
+            end
+            outstanding[n] = 0;
+            age_ref_valid[n] = 1'b0;
+        end
+        if (age_tick_reset) begin
+            age_tick = 0;
+            age_tick_reset = 1'b0;
+        end
+        for (int t = 0; t < TILES; t++) begin
+            for (int o = 0; o < 8; o++)
+                tile_flits[t][o] = 0;
+        end
+    endfunction
+
+    // FLIT BUILDERS
+    function automatic logic [71:0] header_flit(logic [1:0] op, logic [1:0] len, logic [3:0] dest);
+        return {op, len, dest, rand32(), rand32()};
+    endfunction
+
+    function automatic logic [71:0] data_flit(int net, logic [1:0] op, logic [3:0] dest, bit young);
+        logic [63:0] payload;
+        payload = {rand32(), rand32()};
+        if (young && age_ref_valid[net])
+            payload[63:54] = 10'(cycle + age_ref[net]);
+        return {op, 2'b00, dest, payload};
+    endfunction
+
+    function automatic packet_t random_packet(int net, int port);
+        packet_t packet;
+        int span;
+        span = gen_len_max[net] - gen_len_min[net] + 1;
+        packet.dest = gen_dest[net][port] < 0 ? 4'(rand_below(PORTS)) : 4'(gen_dest[net][port]);
+        packet.len = 2'(gen_len_min[net] + rand_below(span));
+        packet.op = gen_op[net];
+        packet.stall = '0;
+        packet.young = 1'b0;
+        return packet;
+    endfunction
+
+    // RECEIVE STEP
+    function automatic void check_age(int net, entry_t entry, logic [71:0] flit);
+        int waited;
+        int stamp;
+        int apparent;
+        waited = int'(cycle - entry.sent);
+        stamp = int'(flit[63:54]);
+        if (waited > max_wait[net])
+            max_wait[net] = waited;
+        if (!age_check_on || age_tick != 0)
+            return;
+        if (!age_ref_valid[net]) begin
+            if (waited < 200) begin
+                age_ref[net] = (stamp - int'(entry.sent)) & 1023;
+                age_ref_valid[net] = 1'b1;
+            end
+            return;
+        end
+        apparent = (int'(cycle) + age_ref[net] - stamp) & 1023;
+        // A header that reached 511 inside a tile leaves it re-aged to read exactly saturated there
+        if (apparent == waited && waited <= SATURATED + 3)
+            ;
+        else if (waited >= SATURATED - 8 && apparent >= SATURATED - 6 && apparent <= SATURATED + 9)
+            reaged[net] += 1;
+        else if (waited < SATURATED)
+            fail($sformatf("net %0d: header stamped %0d after waiting %0d cycles reads as %0d", net, stamp, waited, apparent));
+        else
+            fail($sformatf("net %0d: header waited %0d cycles but its age reads %0d, not saturated", net, waited, apparent));
+    endfunction
+
+    function automatic void receive(int net, int port, logic [71:0] flit);
+        int src;
+        bit found;
+        entry_t entry;
+        string name;
+        name = net == NET_REQ ? "slice" : "cluster";
+        src = -1;
+        if (flit[67:64] != 4'(port))
+            fail($sformatf("%s %0d received a flit for %0d", name, port, flit[67:64]));
+        if (flit[69:68] != 2'd0) begin
+            if (rx_open[net][port])
+                fail($sformatf("%s %0d: header inside an open packet", name, port));
+            found = 1'b0;
+            for (int s = 0; s < PORTS && !found; s++) begin
+                if (expect_queue[net][s][port].size() > 0) begin
+                    if (masked(expect_queue[net][s][port][0].flit) == masked(flit)) begin
+                        found = 1'b1;
+                        src = s;
+                    end
+                end
+            end
+            if (!found) begin
+                fail($sformatf("%s %0d: unexpected header %018h", name, port, flit));
+                return;
+            end
+            entry = expect_queue[net][src][port].pop_front();
+            check_age(net, entry, flit);
+            rx_open[net][port] = flit[69:68] > 2'd1;
+            rx_src[net][port] = src;
+            rx_left[net][port] = int'(flit[69:68]) - 1;
+        end else begin
+            if (!rx_open[net][port]) begin
+                fail($sformatf("%s %0d: data flit outside a packet %018h", name, port, flit));
+                return;
+            end
+            src = rx_src[net][port];
+            if (expect_queue[net][src][port].size() == 0 || expect_queue[net][src][port][0].flit != flit) begin
+                fail($sformatf("%s %0d: data flit %018h from %0d out of order or corrupt", name, port, flit, src));
+                return;
+            end
+            entry = expect_queue[net][src][port].pop_front();
+            rx_left[net][port] -= 1;
+            rx_open[net][port] = rx_left[net][port] > 0;
+        end
+        outstanding[net] -= 1;
+        delivered[net] += 1;
+        pair_flits[net][src][port] += 1;
+        count_route(net, src, port);
+        rx_buffer[net][port].push_back({!rx_open[net][port], 4'(src)});
+        if (rx_buffer[net][port].size() > depth)
+            fail($sformatf("%s %0d: receive buffer overflow", name, port));
+        if (watch_on && net == watch_net && port == watch_port)
+            watch_log.push_back({cycle, entry.sent, 4'(src), flit});
+    endfunction
+
+    function automatic void rx_step(int net, int port);
+        bit take;
+        logic [4:0] item;
+        logic [71:0] flit;
+        if (xb_link_rst) begin
+            rx_buffer[net][port].delete();
+            rx_open[net][port] = 1'b0;
+            rx_ignore[net][port] = 1'b0;
+            return;
+        end
+        flit = egress_flit[net][72 * port +: 72];
+        if (egress_valid[net][port]) begin
+            if ($isunknown(flit))
+                fail($sformatf("net %0d port %0d: unknown flit", net, port));
+            else if (rx_ignore[net][port])
+                ;
+            else
+                receive(net, port, flit);
+        end else if (strict_stream && rx_open[net][port]) begin
+            fail($sformatf("net %0d port %0d: gap inside a packet", net, port));
+        end
+        take = 1'b0;
+        if (rx_buffer[net][port].size() > 0 && !rx_hold[net][port]) begin
+            if (consume_period[net][port] > 0)
+                take = (cycle % consume_period[net][port]) == 0;
+            else
+                take = chance(consume_permille[net][port]);
+            if (net == NET_REQ && respond[port] && packet_queue[NET_RSP][port].size() >= reply_limit)
+                take = 1'b0;
+        end
+        if (take) begin
+            item = rx_buffer[net][port].pop_front();
+            next_credit[net][port] = 1'b1;
+            if (net == NET_REQ && respond[port] && item[4]) begin
+                packet_t reply;
+                reply.dest = item[3:0];
+                reply.len = 2'(reply_len);
+                reply.op = OP_READ;
+                reply.stall = '0;
+                reply.young = 1'b0;
+                packet_queue[NET_RSP][port].push_back(reply);
+            end
+        end else if (spurious_credit[net][port]) begin
+            next_credit[net][port] = 1'b1;
+            spurious_credit[net][port] = 1'b0;
+        end
+    endfunction
+
+    // TRANSMIT STEP
+    function automatic void send(int net, int port, logic [71:0] flit);
+        next_valid[net][port] = 1'b1;
+        next_flit[net][72 * port +: 72] = flit;
+        tx_credits[net][port] -= 1;
+        expect_queue[net][port][flit[67:64]].push_back({cycle, flit});
+        outstanding[net] += 1;
+    endfunction
+
+    function automatic void tx_step(int net, int port);
+        bit ready_seen;
+        packet_t packet;
+        tx_credits[net][port] += int'(ingress_credit[net][port]);
+        if (tx_credits[net][port] > depth)
+            fail($sformatf("net %0d port %0d: transmit credits above %0d", net, port, depth));
+        if (junk_when_idle)
+            next_flit[net][72 * port +: 72] = {8'(rand32()), rand32(), rand32()};
+        if (xb_link_rst) begin
+            tx_credits[net][port] = depth;
+            tx_busy[net][port] = 1'b0;
+            raw_pending[net][port] = 1'b0;
+            return;
+        end
+        ready_seen = net == NET_REQ ? ready_hist[tx_delay[net][port]] : rsp_ready_hist[tx_delay[net][port]];
+
+        // Data flits of an open packet
+        if (tx_busy[net][port]) begin
+            if (tx_stall[net][port] > 0) begin
+                tx_stall[net][port] -= 1;
+                return;
+            end
+            if (gap_permille[net] > 0 && chance(gap_permille[net])) begin
+                tx_stall[net][port] = rand_below(gap_max);
+                return;
+            end
+            send(net, port, data_flit(net, tx_op[net][port], tx_dest[net][port], tx_young[net][port]));
+            tx_left[net][port] -= 1;
+            tx_busy[net][port] = tx_left[net][port] > 0;
+            return;
+        end
+
+        // Protocol breaking flit for the register checks
+        if (raw_pending[net][port]) begin
+            if (tx_credits[net][port] > 0) begin
+                next_valid[net][port] = 1'b1;
+                next_flit[net][72 * port +: 72] = raw_flit[net][port];
+                tx_credits[net][port] -= 1;
+                raw_pending[net][port] = 1'b0;
+            end
+            return;
+        end
+
+        // New packet
+        if (net == NET_REQ && force_cycle[port] == int'(cycle)) begin
+            packet.dest = 4'(rand_below(PORTS));
+            packet.len = 2'd3;
+            packet.op = OP_WRITE;
+            packet.stall = port == force_stall_port ? 16'd20 : port == force_long_stall_port ? 16'd80 : 16'd0;
+            packet.young = 1'b0;
+            packet_queue[net][port].push_front(packet);
+        end
+        if (packet_queue[net][port].size() == 0 && gen_permille[net][port] > 0 && chance(gen_permille[net][port]))
+            packet_queue[net][port].push_back(random_packet(net, port));
+        if (packet_queue[net][port].size() == 0 || !ready_seen || tx_pause[net])
+            return;
+        packet = packet_queue[net][port][0];
+        if (tx_credits[net][port] < int'(packet.len))
+            return;
+        void'(packet_queue[net][port].pop_front());
+        if (net == NET_REQ && force_cycle[port] == int'(cycle))
+            forced_starts += 1;
+        if (net == NET_REQ && ready_hist[0] && !ready_hist[1])
+            rise_starts += 1;
+        send(net, port, header_flit(packet.op, packet.len, packet.dest));
+        tx_busy[net][port] = packet.len > 2'd1;
+        tx_left[net][port] = int'(packet.len) - 1;
+        tx_stall[net][port] = int'(packet.stall);
+        tx_dest[net][port] = packet.dest;
+        tx_op[net][port] = packet.op;
+        tx_young[net][port] = packet.young;
+    endfunction
+
+    // SEQUENCE MONITOR STEP
+    function automatic void monitor_step();
+        bit ready;
+        bit rsp_ready;
+        bit link;
+        bit off;
+        bit recent_reset;
+        bit recent_loss;
+        ready = xb_ready;
+        rsp_ready = xb_rsp_ready;
+        link = xb_link_rst;
+        off = xb_off_ready;
+        if (!core_rst_n)
+            last_core_reset = cycle;
+        if (!xb_power_good)
+            last_power_low = cycle;
+        if (!xb_power_good && prev_power_good)
+            power_fall_cycle = cycle;
+        prev_power_good = xb_power_good;
+        recent_reset = (cycle - last_core_reset) < 8;
+        recent_loss = (cycle - last_power_low) < 8;
+        ready_hist = {ready_hist[6:0], ready};
+        rsp_ready_hist = {rsp_ready_hist[6:0], rsp_ready};
+
+        // Unknown values are allowed only in the synchronizer window after the rail falls
+        if ((cycle - power_fall_cycle) > 5 && $isunknown({ready, rsp_ready, link, off, sl_req_valid, cl_rsp_valid,
+                                                         cl_req_credit, sl_rsp_credit}))
+            fail("unknown value on a control output");
+
+        if (trace && {ready, rsp_ready, link, off} != {prev_ready, prev_rsp_ready, prev_link, prev_off})
+            $display("cycle %0d: ready %0d rsp_ready %0d link_rst %0d off_ready %0d core_rst_n %0d power_good %0d",
+                     cycle, ready, rsp_ready, link, off, core_rst_n, xb_power_good);
+
+        // Levels
+        if (ready && !rsp_ready)
+            fail("xb_ready high while xb_rsp_ready is low");
+        if ((ready || rsp_ready) && link)
+            fail("a ready output is high during xb_link_rst");
+        if (off && (ready || rsp_ready || !link))
+            fail("xb_off_ready high with a ready output high or xb_link_rst low");
+        if (off && (sl_req_valid != 0 || cl_rsp_valid != 0 || cl_req_credit != 0 || sl_rsp_credit != 0))
+            fail("valid or credit output high while the fabric is off");
+        if (!core_rst_n && (cycle - last_power_low) > 8 && core_reset_cycles() > 4 && (!link || ready || rsp_ready))
+            fail("core reset without xb_link_rst");
+        if (expect_quiet && (!link || ready || rsp_ready || sl_req_valid != 0 || cl_rsp_valid != 0
+                             || cl_req_credit != 0 || sl_rsp_credit != 0))
+            fail("outputs not clamped after the rail was lost");
+
+        // Edges
+        if (!link && prev_link) begin
+            link_fall_cycle = cycle;
+            if (cycle - powerup_trigger < 26)
+                fail($sformatf("xb_link_rst fell %0d cycles after the power-up began", cycle - powerup_trigger));
+            if (powerup_exact && cycle - powerup_trigger > 34)
+                fail($sformatf("xb_link_rst fell only %0d cycles after the power-up began", cycle - powerup_trigger));
+        end
+        if (ready && !prev_ready) begin
+            ready_changes += 1;
+            if (cycle - link_fall_cycle > 3)
+                fail($sformatf("xb_ready rose %0d cycles after xb_link_rst fell", cycle - link_fall_cycle));
+            if (!on_value)
+                fail("xb_ready rose while FAB_CTRL.on is 0");
+            if (recent_loss || recent_reset)
+                fail("xb_ready rose without power good or during reset");
+            if (off_latched && !power_low_since_off)
+                fail("power-up before the rail went down after xb_off_ready");
+            off_latched = 1'b0;
+            drain_requested = 1'b0;
+        end
+        if (!ready && prev_ready) begin
+            ready_changes += 1;
+            ready_fall_cycle = cycle;
+            if (on_value && !recent_reset && !recent_loss)
+                fail("xb_ready fell without a drain, a reset or a rail loss");
+            if (force_armed) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    if (tx_delay[NET_REQ][p] > 0)
+                        force_cycle[p] = int'(cycle) + tx_delay[NET_REQ][p] - 1;
+                end
+                force_armed = 1'b0;
+            end
+        end
+        if (rsp_ready && !prev_rsp_ready)
+            ready_changes += 1;
+        if (!rsp_ready && prev_rsp_ready) begin
+            ready_changes += 1;
+            rsp_fall_cycle = cycle;
+            if (on_value && !recent_reset && !recent_loss)
+                fail("xb_rsp_ready fell without a drain, a reset or a rail loss");
+            if (drain_requested && !recent_reset && !recent_loss && cycle - ready_fall_cycle < 16)
+                fail($sformatf("xb_rsp_ready fell %0d cycles after xb_ready", cycle - ready_fall_cycle));
+        end
+        if (link && !prev_link && on_value && !recent_reset && !recent_loss)
+            fail("xb_link_rst rose without a drain, a reset or a rail loss");
+        if (off && !prev_off) begin
+            if (drain_requested && !recent_reset && !recent_loss && cycle - rsp_fall_cycle < 20)
+                fail($sformatf("xb_off_ready rose %0d cycles after xb_rsp_ready fell", cycle - rsp_fall_cycle));
+            off_latched = 1'b1;
+            power_low_since_off = 1'b0;
+            if (!drain_requested && !recent_loss && !recent_reset)
+                fail("xb_off_ready rose without a drain request");
+            if (drain_requested)
+                check_drained_at_off();
+        end
+        if (off_latched && !xb_power_good)
+            power_low_since_off = 1'b1;
+        if (!off && prev_off && off_latched && !power_low_since_off && !recent_reset)
+            fail("xb_off_ready fell before the rail went down");
+        prev_ready = ready;
+        prev_rsp_ready = rsp_ready;
+        prev_link = link;
+        prev_off = off;
+    endfunction
+
+    function automatic int unsigned core_reset_cycles();
+        return cycle - core_reset_start;
+    endfunction
+
+    function automatic void check_drained_at_off();
+        for (int n = 0; n < 2; n++) begin
+            if (outstanding[n] != 0)
+                fail($sformatf("xb_off_ready with %0d flits of net %0d undelivered", outstanding[n], n));
+            for (int p = 0; p < PORTS; p++) begin
+                if (rx_open[n][p])
+                    fail($sformatf("xb_off_ready with a partial packet at net %0d port %0d", n, p));
+                if (tx_busy[n][p])
+                    fail($sformatf("xb_off_ready while net %0d port %0d is inside a packet", n, p));
+            end
+        end
+    endfunction
+
+    // CORE CLOCK EDGE
+    always @(posedge core_clk) begin : endpoints
+        cycle = cycle + 1;
+        for (int n = 0; n < 2; n++) begin
+            next_valid[n] = '0;
+            next_flit[n] = '0;
+            next_credit[n] = '0;
+        end
+        if (bench_active) begin
+            if (int'(cycle) > watchdog_cycles) begin
+                $display("BENCH FAIL watchdog at cycle %0d", cycle);
+                $finish;
+            end
+            monitor_step();
+            if (xb_link_rst && !link_seen)
+                clear_scoreboard();
+            link_seen = xb_link_rst;
+            for (int n = 0; n < 2; n++) begin
+                for (int p = 0; p < PORTS; p++)
+                    rx_step(n, p);
+            end
+            for (int n = 0; n < 2; n++) begin
+                for (int p = 0; p < PORTS; p++)
+                    tx_step(n, p);
+            end
+        end
+        cl_req_valid <= next_valid[NET_REQ];
+        cl_req_flit <= next_flit[NET_REQ];
+        sl_rsp_valid <= next_valid[NET_RSP];
+        sl_rsp_flit <= next_flit[NET_RSP];
+        sl_req_credit <= next_credit[NET_REQ];
+        cl_rsp_credit <= next_credit[NET_RSP];
+    end
+
+    // CLOCKS AND WAITS
+    task automatic run_core_clock();
+        forever begin
+            #(core_period_ns / 2.0);
+            core_clk = ~core_clk;
+        end
+    endtask
+
+    task automatic run_apb_clock(real offset_ns);
+        #(offset_ns);
+        forever begin
+            #(apb_period_ns / 2.0);
+            apb_clk = ~apb_clk;
+        end
+    endtask
+
+    task automatic cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic apb_cycles(int count);
+        repeat (count) @(negedge apb_clk);
+    endtask
+
+    task automatic wait_ready(int limit, string where);
+        int waited;
+        waited = 0;
+        while (!(xb_ready && xb_rsp_ready) && waited < limit) begin
+            @(negedge core_clk);
+            waited += 1;
+        end
+        if (!(xb_ready && xb_rsp_ready))
+            fail($sformatf("%s: fabric not ready after %0d cycles", where, limit));
+    endtask
+
+    task automatic wait_off(int limit, string where);
+        int waited;
+        waited = 0;
+        while (!xb_off_ready && waited < limit) begin
+            @(negedge core_clk);
+            waited += 1;
+        end
+        if (!xb_off_ready)
+            fail($sformatf("%s: no xb_off_ready after %0d cycles", where, limit));
+    endtask
+
+    // APB MASTER
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
+        int waited;
+        int ticket;
+        ticket = apb_ticket_next;
+        apb_ticket_next += 1;
+        while (apb_ticket_serving != ticket)
+            @(posedge apb_clk);
+        rdata = '0;
+        error = 1'b0;
+        aborted = 1'b0;
+        @(posedge apb_clk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= write;
+        apb_paddr <= address;
+        apb_pwdata <= wdata;
+        @(posedge apb_clk);
+        apb_penable <= 1'b1;
+        waited = 0;
+        forever begin
+            @(posedge apb_clk);
+            if (!apb_rst_n) begin
+                aborted = 1'b1;
+                break;
+            end
+            waited += 1;
+            if (apb_pready) begin
+                rdata = apb_prdata;
+                error = apb_pslverr;
+                break;
+            end
+            if (waited >= APB_BOUND) begin
+                fail($sformatf("APB access to %03h: no pready within %0d cycles", address, APB_BOUND));
+                aborted = 1'b1;
+                break;
+            end
+        end
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_ticket_serving += 1;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output bit error);
+        bit aborted;
+        apb_access(1'b0, address, '0, rdata, error, aborted);
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output bit error);
+        logic [31:0] rdata;
+        bit aborted;
+        apb_access(1'b1, address, wdata, rdata, error, aborted);
+    endtask
+
+    task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+        logic [31:0] rdata;
+        bit error;
+        apb_read(address, rdata, error);
+        if (error)
+            fail($sformatf("read of %03h: unexpected pslverr", address));
+        else if ((rdata & mask) != expected)
+            fail($sformatf("read of %03h: %08h, expected %08h under mask %08h", address, rdata, expected, mask));
+    endtask
+
+    task automatic expect_write(logic [11:0] address, logic [31:0] wdata);
+        bit error;
+        apb_write(address, wdata, error);
+        if (error)
+            fail($sformatf("write of %03h: unexpected pslverr", address));
+    endtask
+
+    task automatic expect_refused(bit write, logic [11:0] address);
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        apb_access(write, address, 32'h5a5a_0001, rdata, error, aborted);
+        if (!aborted && !error)
+            fail($sformatf("%s of %03h: pslverr expected", write ? "write" : "read", address));
+        if (!aborted && rdata != 0)
+            fail($sformatf("refused access to %03h returned data %08h", address, rdata));
+    endtask
+
+    task automatic write_age_tick(int value);
+        age_tick = value;
+        age_ref_valid[NET_REQ] = 1'b0;
+        age_ref_valid[NET_RSP] = 1'b0;
+        expect_write(ADDR_AGE_TICK, 32'(value));
+    endtask
+
+    task automatic write_fab_ctrl(bit on);
+        on_value = on;
+        if (on && !xb_ready) begin
+            powerup_trigger = cycle;
+            powerup_exact = 1'b0;
+        end
+        if (!on)
+            drain_requested = 1'b1;
+        expect_write(ADDR_FAB_CTRL, {31'd0, on});
+    endtask
+
+    // Tile accesses in the background, judged by the xb_ready level around each one
+    task automatic apb_background();
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        bit write;
+        bit ready_before;
+        int changes_before;
+        int tile;
+        int index;
+        index = 0;
+        while (background_on) begin
+            tile = index % TILES;
+            write = index % 3 == 2;
+            ready_before = xb_ready;
+            changes_before = ready_changes;
+            if (write)
+                apb_access(1'b1, tile_address(tile, REG_ERROR), 32'd0, rdata, error, aborted);
+            else
+                apb_access(1'b0, tile_address(tile, REG_PARAM), 32'd0, rdata, error, aborted);
+            if (!aborted) begin
+                if (error) begin
+                    background_refused += 1;
+                    if (rdata != 0)
+                        fail($sformatf("refused tile access returned %08h", rdata));
+                    if (ready_before && ready_changes == changes_before)
+                        fail($sformatf("tile %0d access refused while the fabric was ready", tile));
+                end else begin
+                    background_ok += 1;
+                    if (!write && rdata != 32'(depth))
+                        fail($sformatf("tile %0d PARAM read %08h", tile, rdata));
+                    if (!ready_before && ready_changes == changes_before)
+                        fail($sformatf("tile %0d access served while the fabric was not ready", tile));
+                end
+            end
+            index += 1;
+        end
+        background_done = 1'b1;
+    endtask
+
+    task automatic start_background();
+        background_on = 1'b1;
+        background_done = 1'b0;
+        fork
+            apb_background();
+        join_none
+    endtask
+
+    task automatic stop_background();
+        background_on = 1'b0;
+        wait (background_done);
+    endtask
+
+    // RESETS AND POWER
+    task automatic core_reset(int length);
+        @(negedge core_clk);
+        core_reset_start = cycle;
+        core_rst_n = 1'b0;
+        on_value = 1'b1;
+        age_tick_reset = 1'b1;
+        drain_requested = 1'b0;
+        off_latched = 1'b0;
+        repeat (length) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        powerup_trigger = cycle;
+        powerup_exact = 1'b1;
+    endtask
+
+    task automatic apb_reset(int length);
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        repeat (length) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+    endtask
+
+    task automatic set_power(bit level);
+        #(real'(rand_below(1000)) * core_period_ns / 1000.0);
+        xb_power_good = level;
+        if (level) begin
+            powerup_trigger = cycle;
+            powerup_exact = 1'b1;
+        end
+    endtask
+
+    task automatic learn_depth();
+        logic [31:0] rdata;
+        bit error;
+        apb_read(tile_address(0, REG_PARAM), rdata, error);
+        if (error || rdata[3:0] < 3 || rdata[3:0] > 10 || rdata[31:4] != 0) begin
+            fail($sformatf("PARAM of tile 0 reads %08h (pslverr %0d)", rdata, error));
+            return;
+        end
+        if (depth_given && int'(rdata[3:0]) != depth)
+            fail($sformatf("PARAM reads DEPTH %0d, the run expects %0d", rdata[3:0], depth));
+        if (total_outstanding() != 0)
+            fail("traffic before DEPTH was known");
+        depth = int'(rdata[3:0]);
+        for (int n = 0; n < 2; n++) begin
+            for (int p = 0; p < PORTS; p++)
+                tx_credits[n][p] = depth;
+        end
+        $display("DEPTH %0d", depth);
+    endtask
+
+    // TRAFFIC CONTROL
+    task automatic set_traffic(int net, int permille, int len_min, int len_max);
+        gen_len_min[net] = len_min;
+        gen_len_max[net] = len_max;
+        for (int p = 0; p < PORTS; p++) begin
+            gen_permille[net][p] = permille;
+            gen_dest[net][p] = -1;
+        end
+    endtask
+
+    task automatic stop_traffic();
+        for (int n = 0; n < 2; n++) begin
+            for (int p = 0; p < PORTS; p++)
+                gen_permille[n][p] = 0;
+        end
+    endtask
+
+    task automatic set_consume(int net, int permille);
+        for (int p = 0; p < PORTS; p++) begin
+            consume_permille[net][p] = permille;
+            consume_period[net][p] = 0;
+            rx_hold[net][p] = 1'b0;
+        end
+    endtask
+
+    task automatic queue_packet(int net, int port, int dest, int len, logic [1:0] op, int stall, bit young);
+        packet_t packet;
+        packet.dest = 4'(dest);
+        packet.len = 2'(len);
+        packet.op = op;
+        packet.stall = 16'(stall);
+        packet.young = young;
+        packet_queue[net][port].push_back(packet);
+    endtask
+
+    function automatic bit endpoints_quiet();
+        for (int n = 0; n < 2; n++) begin
+            if (outstanding[n] != 0)
+                return 1'b0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (tx_busy[n][p] || packet_queue[n][p].size() != 0 || raw_pending[n][p])
+                    return 1'b0;
+                if (rx_buffer[n][p].size() != 0)
+                    return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Stop new packets, let every sink run and require every flit and credit back
+    task automatic drain_traffic(int limit, string where);
+        int waited;
+        stop_traffic();
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        waited = 0;
+        while (!endpoints_quiet() && waited < limit) begin
+            @(negedge core_clk);
+            waited += 1;
+        end
+        if (!endpoints_quiet()) begin
+            fail($sformatf("%s: %0d request and %0d reply flits undelivered after %0d cycles",
+                           where, outstanding[NET_REQ], outstanding[NET_RSP], limit));
+            return;
+        end
+        cycles(16);
+        for (int n = 0; n < 2; n++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                if (tx_credits[n][p] != depth)
+                    fail($sformatf("%s: net %0d port %0d holds %0d credits, not %0d", where, n, p, tx_credits[n][p], depth));
+            end
+        end
+    endtask
+
+    // Every tile output counter against the flits seen at the endpoints
+    task automatic check_out_flits();
+        logic [31:0] rdata;
+        bit error;
+        for (int t = 0; t < TILES; t++) begin
+            for (int o = 0; o < 8; o++) begin
+                apb_read(tile_address(t, REG_OUT_FLITS + o), rdata, error);
+                if (error || rdata != 32'(tile_flits[t][o]))
+                    fail($sformatf("tile %0d OUT_FLITS[%0d] reads %0d (pslverr %0d), expected %0d",
+                                   t, o, rdata, error, tile_flits[t][o]));
+            end
+        end
+    endtask
+
+    task automatic check_tile_idle();
+        for (int t = 0; t < TILES; t++) begin
+            expect_read(tile_address(t, REG_STATUS), 32'(expected_status_idle(t)), 32'hffff_ffff);
+            expect_read(tile_address(t, REG_ERROR), 32'd0, 32'hffff_ffff);
+        end
+    endtask
+
+    // TESTS
+    task automatic test_workload();
+        longint start_count [2];
+        real start_ns;
+        int warm;
+        int window;
+        warm = 300;
+        window = 1500;
+        set_traffic(NET_REQ, 1000, 1, 1);
+        set_traffic(NET_RSP, 1000, 1, 1);
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        cycles(warm);
+        start_count[NET_REQ] = delivered[NET_REQ];
+        start_count[NET_RSP] = delivered[NET_RSP];
+        start_ns = $realtime;
+        cycles(window);
+        $display("FIGURE request_flits_per_cycle %0.3f", real'(delivered[NET_REQ] - start_count[NET_REQ]) / real'(window));
+        $display("FIGURE reply_flits_per_cycle %0.3f", real'(delivered[NET_RSP] - start_count[NET_RSP]) / real'(window));
+        $display("FIGURE window_start_ns %0.1f", start_ns);
+        $display("FIGURE window_end_ns %0.1f", $realtime);
+        drain_traffic(2000, "workload");
+    endtask
+
+    task automatic test_all_pairs();
+        packet_t list [$];
+        packet_t packet;
+        int pick;
+        for (int n = 0; n < 2; n++) begin
+            for (int s = 0; s < PORTS; s++) begin
+                list.delete();
+                for (int d = 0; d < PORTS; d++) begin
+                    for (int len = 1; len <= 3; len++) begin
+                        packet.dest = 4'(d);
+                        packet.len = 2'(len);
+                        packet.op = len == 1 ? OP_READ : OP_WRITE;
+                        packet.stall = '0;
+                        packet.young = 1'b0;
+                        list.push_back(packet);
+                    end
+                end
+                while (list.size() > 0) begin
+                    pick = rand_below(list.size());
+                    packet_queue[n][s].push_back(list[pick]);
+                    list.delete(pick);
+                end
+            end
+        end
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        drain_traffic(3000, "all_pairs");
+        for (int n = 0; n < 2; n++) begin
+            for (int s = 0; s < PORTS; s++) begin
+                for (int d = 0; d < PORTS; d++) begin
+                    if (pair_flits[n][s][d] != 6)
+                        fail($sformatf("net %0d: %0d flits from %0d to %0d, expected 6", n, pair_flits[n][s][d], s, d));
+                end
+            end
+        end
+        check_out_flits();
+        check_tile_idle();
+    endtask
+
+    task automatic test_mixed();
+        int phases;
+        phases = 12;
+        set_traffic(NET_REQ, 0, 1, 3);
+        set_traffic(NET_RSP, 0, 1, 3);
+        gen_op[NET_REQ] = OP_WRITE;
+        gen_op[NET_RSP] = OP_READ;
+        gap_permille[NET_REQ] = 150;
+        gap_permille[NET_RSP] = 150;
+        gap_max = 6;
+        junk_when_idle = 1'b1;
+        for (int phase = 0; phase < phases; phase++) begin
+            for (int n = 0; n < 2; n++) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    gen_permille[n][p] = 200 + rand_below(800);
+                    consume_permille[n][p] = rand_below(4) == 0 ? 1000 : 200 + rand_below(800);
+                    rx_hold[n][p] = rand_below(16) == 0;
+                    tx_delay[n][p] = rand_below(4);
+                end
+            end
+            cycles(200);
+        end
+        drain_traffic(3000, "mixed");
+        gap_permille[NET_REQ] = 0;
+        gap_permille[NET_RSP] = 0;
+        check_out_flits();
+        check_tile_idle();
+    endtask
+
+    task automatic test_age();
+        int hold;
+        int release_cycle;
+        int probe_seen;
+        int slow_slice;
+
+        // Slice 5 withholds its credits under load
+        note("slice 5 withholds its credits");
+        hold = 1000;
+        slow_slice = 5;
+        set_traffic(NET_REQ, 300, 1, 3);
+        set_traffic(NET_RSP, 300, 1, 3);
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = slow_slice;
+        watch_log.delete();
+        cycles(100);
+        rx_hold[NET_REQ][slow_slice] = 1'b1;
+        cycles(hold);
+        release_cycle = int'(cycle);
+        rx_hold[NET_REQ][slow_slice] = 1'b0;
+        cycles(200);
+        drain_traffic(1500, "age release");
+        foreach (watch_log[i]) begin
+            if (int'(watch_log[i].sent) < release_cycle && int'(watch_log[i].cycle) > release_cycle + 700)
+                fail($sformatf("flit sent at %0d reached slice %0d at %0d, 700 cycles after the release",
+                               watch_log[i].sent, slow_slice, watch_log[i].cycle));
+            if (int'(watch_log[i].cycle - watch_log[i].sent) > hold + 700)
+                fail($sformatf("flit waited %0d cycles", watch_log[i].cycle - watch_log[i].sent));
+        end
+        if (reaged[NET_REQ] == 0)
+            fail("no saturated header seen while slice 5 was held");
+        $display("age: %0d re-aged headers, longest wait %0d cycles", reaged[NET_REQ], max_wait[NET_REQ]);
+
+        // Slow credit at slice 0, cluster 0 streaming, then cluster 1
+        note("slow credit at slice 0");
+        watch_port = 0;
+        watch_log.delete();
+        consume_period[NET_REQ][0] = 45;
+        gen_permille[NET_REQ][0] = 1000;
+        gen_dest[NET_REQ][0] = 0;
+        gen_len_min[NET_REQ] = 1;
+        gen_len_max[NET_REQ] = 1;
+        cycles(1100);
+        queue_packet(NET_REQ, 1, 0, 1, OP_READ, 0, 1'b0);
+        probe_seen = -1;
+        for (int waited = 0; waited < 1000 && probe_seen < 0; waited++) begin
+            cycles(1);
+            foreach (watch_log[i]) begin
+                if (watch_log[i].src == 4'd1)
+                    probe_seen = i;
+            end
+        end
+        cycles(3 * 45);
+        check_slow_credit(probe_seen);
+        watch_on = 1'b0;
+        drain_traffic(2000, "age slow credit");
+        check_tie_break();
+        check_oldest_first();
+    endtask
+
+    // Eight heads at u_req_s1_0 output 0, one per input, leave in the order of their ages
+    task automatic check_oldest_first();
+        note("oldest first at u_req_s1_0 output 0");
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = 0;
+        watch_log.delete();
+        rx_hold[NET_REQ][0] = 1'b1;
+        for (int i = 0; i < 2 * depth; i++)
+            queue_packet(NET_REQ, 0, 0, 1, OP_READ, 0, 1'b0);
+        cycles(60);
+        for (int k = 7; k >= 0; k--) begin
+            queue_packet(NET_REQ, 2 * k, 0, 1, OP_READ, 0, 1'b0);
+            cycles(6);
+        end
+        cycles(30);
+        rx_hold[NET_REQ][0] = 1'b0;
+        cycles(60);
+        watch_on = 1'b0;
+        if (watch_log.size() != 2 * depth + 8) begin
+            fail($sformatf("%0d of %0d flits reached slice 0", watch_log.size(), 2 * depth + 8));
+            return;
+        end
+        for (int k = 0; k < 8; k++) begin
+            if (watch_log[2 * depth + k].src != 4'(14 - 2 * k))
+                fail($sformatf("head %0d at slice 0 came from cluster %0d, expected cluster %0d by age",
+                               k, watch_log[2 * depth + k].src, 14 - 2 * k));
+        end
+    endtask
+
+    // Same-cycle heads from u_req_s1_0 inputs 1 and 2 tie, so the input granted less recently goes first
+    task automatic check_tie_break();
+        note("tie-break between clusters 2 and 4");
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = 0;
+        queue_packet(NET_REQ, 2, 0, 1, OP_READ, 0, 1'b0);
+        cycles(20);
+        watch_log.delete();
+        for (int pair = 0; pair < 6; pair++) begin
+            queue_packet(NET_REQ, 2, 0, 1, OP_READ, 0, 1'b0);
+            queue_packet(NET_REQ, 4, 0, 1, OP_READ, 0, 1'b0);
+            cycles(20);
+        end
+        watch_on = 1'b0;
+        if (watch_log.size() != 12) begin
+            fail($sformatf("%0d of 12 tie-break flits arrived", watch_log.size()));
+            return;
+        end
+        for (int pair = 0; pair < 6; pair++) begin
+            if (watch_log[2 * pair].sent != watch_log[2 * pair + 1].sent)
+                fail("tie-break flits were not sent in one cycle");
+            if (watch_log[2 * pair].src != 4'd4)
+                fail($sformatf("pair %0d: cluster %0d went first, not the less recently granted cluster 4",
+                               pair, watch_log[2 * pair].src));
+        end
+    endtask
+
+    // The probe from cluster 1 must not starve behind a saturated stream
+    task automatic check_slow_credit(int probe);
+        int probe_wait;
+        if (probe < 0) begin
+            fail("cluster 1 never reached the slow slice");
+            return;
+        end
+        probe_wait = int'(watch_log[probe].cycle - watch_log[probe].sent);
+        if (probe_wait > SATURATED + 3 * 45 + 40)
+            fail($sformatf("cluster 1 waited %0d cycles at the slow slice", probe_wait));
+        $display("age: cluster 1 served after %0d cycles behind the stream", probe_wait);
+    endtask
+
+    // Flits of one packet leave in consecutive cycles, and a 3-flit write waits only for its elders
+    task automatic test_held();
+        int write_sent;
+        int write_seen;
+        int last_before;
+        int passed;
+        bit found;
+
+        strict_stream = 1'b1;
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        for (int round = 0; round < 300; round++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                if (packet_queue[NET_REQ][p].size() < 2)
+                    queue_packet(NET_REQ, p, p % 4, 1 + (p + round) % 3, OP_WRITE, 0, 1'b1);
+                if (packet_queue[NET_RSP][p].size() < 2)
+                    queue_packet(NET_RSP, p, (p * 5) % 4, 1 + (p + round) % 3, OP_READ, 0, 1'b1);
+            end
+            cycles(2);
+        end
+        drain_traffic(1500, "held packets");
+        strict_stream = 1'b0;
+
+        // Seven inputs of tile u_req_s1_0 flood slice 0 while cluster 0 sends a 3-flit write
+        note("3-flit write against seven single-flit streams");
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = 0;
+        for (int trial = 0; trial < 3; trial++) begin
+            watch_log.delete();
+            consume_period[NET_REQ][0] = 2;
+            for (int k = 1; k < 8; k++) begin
+                gen_permille[NET_REQ][2 * k] = 1000;
+                gen_dest[NET_REQ][2 * k] = 0;
+            end
+            gen_len_min[NET_REQ] = 1;
+            gen_len_max[NET_REQ] = 1;
+            cycles(120 + 17 * trial);
+            queue_packet(NET_REQ, 0, 0, 3, OP_WRITE, 0, 1'b0);
+            cycles(2);
+            found = 1'b0;
+            for (int waited = 0; waited < 400 && !found; waited++) begin
+                foreach (watch_log[i]) begin
+                    if (watch_log[i].src == 4'd0 && watch_log[i].flit[69:68] == 2'd3)
+                        found = 1'b1;
+                end
+                if (!found)
+                    cycles(1);
+            end
+            if (!found) begin
+                fail("the 3-flit write never reached slice 0");
+                break;
+            end
+            write_sent = -1;
+            write_seen = -1;
+            last_before = -1;
+            foreach (watch_log[i]) begin
+                if (write_seen < 0) begin
+                    if (watch_log[i].src == 4'd0 && watch_log[i].flit[69:68] == 2'd3) begin
+                        write_sent = int'(watch_log[i].sent);
+                        write_seen = int'(watch_log[i].cycle);
+                    end else begin
+                        last_before = int'(watch_log[i].cycle);
+                    end
+                end
+            end
+            passed = 0;
+            foreach (watch_log[i]) begin
+                if (int'(watch_log[i].cycle) < write_seen && int'(watch_log[i].sent) > write_sent + 2)
+                    fail($sformatf("flit from cluster %0d sent at %0d overtook the write sent at %0d",
+                                   watch_log[i].src, watch_log[i].sent, write_sent));
+                if (int'(watch_log[i].cycle) > write_seen && int'(watch_log[i].sent) + 2 < write_sent)
+                    passed += 1;
+            end
+            // A head counts as youngest in its first cycle, so the write may take the claim from one such head
+            if (passed > 2)
+                fail($sformatf("the write passed %0d older flits", passed));
+            if (last_before >= 0 && write_seen - last_before > 12)
+                fail($sformatf("the write left %0d cycles after the last older flit", write_seen - last_before));
+            $display("held: write waited %0d cycles, %0d after the last older flit", write_seen - write_sent,
+                     write_seen - last_before);
+            stop_traffic();
+            drain_traffic(1000, "held write");
+        end
+        watch_on = 1'b0;
+    endtask
+
+    task automatic test_power();
+        // Reads outstanding at every slice, finite reply queues
+        note("drain with reads outstanding");
+        for (int p = 0; p < PORTS; p++)
+            respond[p] = 1'b1;
+        reply_limit = 2;
+        reply_len = 3;
+        set_traffic(NET_REQ, 700, 1, 1);
+        gen_op[NET_REQ] = OP_READ;
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 400);
+        for (int p = 0; p < PORTS; p++) begin
+            tx_delay[NET_REQ][p] = p % 4;
+            tx_delay[NET_RSP][p] = (p + 1) % 4;
+        end
+        cycles(400);
+        start_background();
+        write_fab_ctrl(1'b0);
+        wait_off(4000, "drain with reads outstanding");
+        note("off");
+        stop_traffic();
+
+        // Early wake, remembered until the rail has cycled
+        note("early wake while off");
+        for (int t = 0; t < TILES; t++) begin
+            expect_refused(1'b0, tile_address(t, REG_OUT_FLITS));
+            expect_refused(1'b1, tile_address(t, REG_IN_BLOCKED));
+        end
+        tx_pause[NET_REQ] = 1'b1;
+        tx_pause[NET_RSP] = 1'b1;
+        write_fab_ctrl(1'b1);
+        cycles(150);
+        if (xb_ready || !xb_off_ready)
+            fail("early wake acted on before the rail went down");
+        set_power(1'b0);
+        cycles(60);
+        set_power(1'b1);
+        wait_ready(400, "power-up after early wake");
+        stop_background();
+        check_reset_values();
+        expect_read(ADDR_FAB_STATUS, 32'h0000_00b0, 32'hffff_fff0);
+
+        // Replies left over from before the drain go out now
+        tx_pause[NET_REQ] = 1'b0;
+        tx_pause[NET_RSP] = 1'b0;
+        set_consume(NET_RSP, 1000);
+        cycles(200);
+        for (int p = 0; p < PORTS; p++)
+            respond[p] = 1'b0;
+        drain_traffic(2000, "after first power-up");
+
+        // Late packet starts on the falling xb_ready, two of them stalled 20 and 80 cycles
+        note("drain with late packet starts");
+        set_traffic(NET_RSP, 150, 1, 3);
+        gen_op[NET_RSP] = OP_READ;
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        for (int p = 0; p < PORTS; p++)
+            tx_delay[NET_REQ][p] = 1 + p % 3;
+        force_stall_port = 5;
+        force_long_stall_port = 8;
+        forced_starts = 0;
+        cycles(60);
+        force_armed = 1'b1;
+        start_background();
+        write_fab_ctrl(1'b0);
+        wait_off(2000, "drain with late starts");
+        note("off");
+        force_armed = 1'b0;
+        if (forced_starts != PORTS)
+            fail($sformatf("%0d of %0d late packets started", forced_starts, PORTS));
+        stop_traffic();
+        set_power(1'b0);
+        cycles(40);
+        set_power(1'b1);
+        cycles(100);
+        if (xb_ready)
+            fail("power-up without FAB_CTRL.on");
+        write_fab_ctrl(1'b1);
+        wait_ready(400, "second power-up");
+        stop_background();
+        if (background_ok == 0 || background_refused == 0)
+            fail($sformatf("background tile accesses: %0d served, %0d refused", background_ok, background_refused));
+        $display("power: background tile accesses %0d served, %0d refused", background_ok, background_refused);
+        for (int p = 0; p < PORTS; p++)
+            force_cycle[p] = -1;
+        expect_read(ADDR_FAB_STATUS, 32'h0000_00b0, 32'hffff_fff0);
+        set_traffic(NET_REQ, 400, 1, 3);
+        set_traffic(NET_RSP, 400, 1, 3);
+        cycles(300);
+        drain_traffic(2000, "after second power-up");
+        check_out_flits();
+
+        // Short power cycles with the tile accesses at a new phase each time
+        note("short power cycles");
+        for (int trial = 0; trial < 6; trial++) begin
+            cycles(rand_below(40));
+            start_background();
+            write_fab_ctrl(1'b0);
+            wait_off(500, "short drain");
+            set_power(1'b0);
+            cycles(10 + rand_below(10));
+            set_power(1'b1);
+            cycles(rand_below(20));
+            write_fab_ctrl(1'b1);
+            wait_ready(400, "short power-up");
+            cycles(rand_below(40));
+            stop_background();
+        end
+        $display("power: background tile accesses %0d served, %0d refused", background_ok, background_refused);
+        set_traffic(NET_REQ, 400, 1, 3);
+        set_traffic(NET_RSP, 400, 1, 3);
+        cycles(100);
+        drain_traffic(2000, "after short power cycles");
+    endtask
+
+    // Tile registers right after a power-up
+    task automatic check_reset_values();
+        for (int t = 0; t < TILES; t++) begin
+            expect_read(tile_address(t, REG_OUT_FLITS + t), 32'd0, 32'hffff_ffff);
+            expect_read(tile_address(t, REG_IN_BLOCKED + (t + 3) % 8), 32'd0, 32'hffff_ffff);
+            expect_read(tile_address(t, REG_ERROR), 32'd0, 32'hffff_ffff);
+            expect_read(tile_address(t, REG_STATUS), 32'(expected_status_idle(t)), 32'hffff_ffff);
+            expect_read(tile_address(t, REG_PARAM), 32'(depth), 32'hffff_ffff);
+        end
+    endtask
+
+    task automatic test_rail_loss();
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        set_traffic(NET_REQ, 500, 1, 3);
+        set_traffic(NET_RSP, 500, 1, 3);
+        set_consume(NET_REQ, 700);
+        set_consume(NET_RSP, 700);
+        // The loss falls at a later point of the tile read in every trial, so some trial meets
+        // the read while the core side waits for the tile
+        for (int trial = 0; trial < 16; trial++) begin
+            set_traffic(NET_REQ, 500, 1, 3);
+            set_traffic(NET_RSP, 500, 1, 3);
+            cycles(60);
+            fork
+                apb_access(1'b0, tile_address(trial % TILES, REG_PARAM), 32'd0, rdata, error, aborted);
+                begin
+                    @(posedge apb_clk);
+                    #(4.0 + 0.5 * trial);
+                    set_power(1'b0);
+                end
+            join
+            if (aborted)
+                fail("tile access during the loss did not complete");
+            if (error && rdata != 0)
+                fail($sformatf("cancelled tile access returned %08h", rdata));
+            if (!error && rdata != 32'(depth))
+                fail($sformatf("tile access during the loss returned %08h", rdata));
+            cycles(5);
+            expect_quiet = 1'b1;
+            cycles(40);
+            expect_read(ADDR_FAB_STATUS, 32'h0000_0100, 32'hffff_ffb0);
+            expect_refused(1'b0, tile_address(7 - trial % TILES, REG_STATUS));
+            expect_write(ADDR_FAB_STATUS, 32'h0000_0100);
+            expect_read(ADDR_FAB_STATUS, 32'h0000_0000, 32'hffff_ffb0);
+            expect_quiet = 1'b0;
+            set_power(1'b1);
+            wait_ready(400, "power-up after the loss");
+            expect_read(ADDR_FAB_STATUS, 32'h0000_00b0, 32'hffff_fff0);
+        end
+        cycles(200);
+        drain_traffic(2000, "rail loss");
+        check_tile_idle();
+    endtask
+
+    task automatic test_resets();
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        int starts_before;
+
+        set_traffic(NET_REQ, 600, 1, 3);
+        set_traffic(NET_RSP, 600, 1, 3);
+        set_consume(NET_REQ, 300);
+        set_consume(NET_RSP, 300);
+        write_age_tick(5);
+
+        // Core reset alone, slow sinks
+        note("core reset alone");
+        cycles(300);
+        starts_before = rise_starts;
+        core_reset(32);
+        wait_ready(200, "power-up after core reset");
+        cycles(2);
+        if (rise_starts == starts_before)
+            fail("no packet started in the first cycle of xb_ready");
+        expect_read(ADDR_AGE_TICK, 32'd0, 32'hffff_ffff);
+        expect_read(ADDR_FAB_CTRL, 32'd1, 32'hffff_ffff);
+
+        // APB reset alone, in each cycle of a transfer
+        note("APB reset in each cycle of a transfer");
+        for (int offset = 0; offset < 8; offset++) begin
+            fork
+                apb_access(1'b0, ADDR_FAB_CTRL, 32'd0, rdata, error, aborted);
+                begin
+                    @(posedge apb_clk);
+                    apb_cycles(offset);
+                    apb_reset(4);
+                end
+            join
+            if (!aborted && (error || rdata != 32'd1))
+                fail($sformatf("read cut by an APB reset returned %08h, pslverr %0d", rdata, error));
+            expect_read(ADDR_FAB_CTRL, 32'd1, 32'hffff_ffff);
+            cycles(20);
+        end
+
+        // Core reset in each cycle of a transfer
+        note("core reset in each cycle of a transfer");
+        for (int offset = 0; offset < 8; offset++) begin
+            write_age_tick(3);
+            starts_before = rise_starts;
+            fork
+                apb_access(1'b0, ADDR_AGE_TICK, 32'd0, rdata, error, aborted);
+                begin
+                    @(posedge apb_clk);
+                    apb_cycles(offset);
+                    core_reset(32);
+                end
+            join
+            if (!aborted && error && rdata != 0)
+                fail($sformatf("refused read returned %08h", rdata));
+            if (!aborted && !error && rdata != 32'd3 && rdata != 32'd0)
+                fail($sformatf("read across a core reset returned %08h", rdata));
+            wait_ready(200, "power-up after core reset in a transfer");
+            cycles(2);
+            if (rise_starts == starts_before)
+                fail("no packet started in the first cycle of xb_ready");
+            expect_read(ADDR_AGE_TICK, 32'd0, 32'hffff_ffff);
+            cycles(30 + rand_below(60));
+        end
+
+        // Both resets from a random state, then an access at once
+        note("both resets together");
+        for (int trial = 0; trial < 3; trial++) begin
+            cycles(50 + rand_below(200));
+            fork
+                core_reset(32);
+                begin
+                    #(real'(rand_below(1000)) * core_period_ns / 1000.0);
+                    apb_reset(4);
+                    apb_access(1'b0, ADDR_FAB_CTRL, 32'd0, rdata, error, aborted);
+                    if (aborted || (error && rdata != 0) || (!error && rdata != 32'd1))
+                        fail($sformatf("first access after both resets: %08h, pslverr %0d", rdata, error));
+                end
+            join
+            wait_ready(200, "power-up after both resets");
+            expect_read(ADDR_FAB_CTRL, 32'd1, 32'hffff_ffff);
+            expect_read(tile_address(trial, REG_PARAM), 32'(depth), 32'hffff_ffff);
+        end
+        cycles(200);
+        drain_traffic(3000, "resets");
+        check_tile_idle();
+    endtask
+
+    task automatic test_regs();
+        logic [31:0] rdata;
+        logic [31:0] first;
+        logic [31:0] second;
+        bit error;
+        int first_cycle;
+        int stamps [$];
+        int ticks;
+
+        // Top registers
+        expect_read(ADDR_FAB_CTRL, 32'd1, 32'hffff_ffff);
+        expect_read(ADDR_FAB_STATUS, 32'h0000_00b0, 32'hffff_fff0);
+        expect_read(ADDR_AGE_TICK, 32'd0, 32'hffff_ffff);
+        write_age_tick('h1a5);
+        expect_read(ADDR_AGE_TICK, 32'h0000_00a5, 32'hffff_ffff);
+        write_age_tick(0);
+        expect_refused(1'b0, 12'h010);
+        expect_refused(1'b0, 12'h100);
+        expect_refused(1'b0, 12'h7fc);
+        expect_refused(1'b1, 12'h020);
+        expect_refused(1'b1, 12'h400);
+
+        // AGE_NOW rate at one tick every 64 cycles
+        note("age counter rate");
+        write_age_tick(63);
+        apb_read(ADDR_AGE_NOW, first, error);
+        first_cycle = int'(cycle);
+        cycles(640);
+        apb_read(ADDR_AGE_NOW, second, error);
+        ticks = int'((second - first) & 32'h3ff);
+        if (first[31:10] != 0 || second[31:10] != 0 || ticks < 9 || ticks > 11)
+            fail($sformatf("AGE_NOW went from %0d to %0d over 640 cycles at AGE_TICK 63", first, second));
+
+        // Header stamps follow AGE_TICK
+        age_check_on = 1'b0;
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = 3;
+        set_consume(NET_REQ, 1000);
+        set_consume(NET_RSP, 1000);
+        for (int rate = 0; rate < 2; rate++) begin
+            int spacing;
+            spacing = rate == 0 ? 128 : 7;
+            // The divider may finish its old count first, so let it settle
+            if (rate == 1) begin
+                write_age_tick(0);
+                cycles(300);
+            end
+            watch_log.delete();
+            for (int i = 0; i < 4; i++) begin
+                queue_packet(NET_REQ, 6, 3, 1, OP_READ, 0, 1'b0);
+                cycles(spacing);
+            end
+            cycles(30);
+            if (watch_log.size() != 4) begin
+                fail($sformatf("%0d stamp probes arrived, expected 4", watch_log.size()));
+            end else begin
+                for (int i = 1; i < 4; i++) begin
+                    int step;
+                    step = int'(10'(watch_log[i].flit[63:54] - watch_log[i - 1].flit[63:54]));
+                    if (step != (rate == 0 ? 2 : 7))
+                        fail($sformatf("stamps %0d cycles apart differ by %0d at AGE_TICK %0d",
+                                       spacing, step, rate == 0 ? 63 : 0));
+                end
+            end
+        end
+        watch_on = 1'b0;
+        age_check_on = 1'b1;
+
+        // Reset values and the unused window of every tile
+        for (int t = 0; t < TILES; t++) begin
+            expect_read(tile_address(t, REG_PARAM), 32'(depth), 32'hffff_ffff);
+            expect_read(tile_address(t, REG_STATUS), 32'(expected_status_idle(t)), 32'hffff_ffff);
+            expect_read(tile_address(t, REG_ERROR), 32'd0, 32'hffff_ffff);
+            expect_read(tile_address(t, 'h13 + t), 32'd0, 32'hffff_ffff);
+        end
+
+        // Counters after known traffic, then cleared by a write
+        note("tile counters");
+        set_traffic(NET_REQ, 400, 1, 3);
+        set_traffic(NET_RSP, 400, 1, 3);
+        cycles(300);
+        drain_traffic(2000, "counter traffic");
+        check_out_flits();
+        for (int t = 0; t < TILES; t++) begin
+            expect_write(tile_address(t, REG_OUT_FLITS + t), 32'hffff_ffff);
+            expect_read(tile_address(t, REG_OUT_FLITS + t), 32'd0, 32'hffff_ffff);
+            tile_flits[t][t] = 0;
+            expect_write(tile_address(t, REG_IN_BLOCKED + (7 - t)), 32'd1);
+            expect_read(tile_address(t, REG_IN_BLOCKED + (7 - t)), 32'd0, 32'hffff_ffff);
+        end
+
+        // Claimed output: slice 0 full, one more flit waits at u_req_s2_0 input 0
+        expect_write(tile_address(2, REG_IN_BLOCKED + 1), 32'd0);
+        rx_hold[NET_REQ][0] = 1'b1;
+        for (int i = 0; i <= depth; i++)
+            queue_packet(NET_REQ, 0, 0, 1, OP_READ, 0, 1'b0);
+        // Held outputs: cluster 2 opens a 3-flit packet to slice 2 and pauses
+        queue_packet(NET_REQ, 2, 2, 3, OP_WRITE, 3000, 1'b0);
+        cycles(60);
+        expect_read(tile_address(0, REG_STATUS), 32'h0000_0400, 32'hffff_ffff);
+        expect_read(tile_address(2, REG_STATUS), 32'h0001_0202, 32'hffff_ffff);
+        expect_read(tile_address(1, REG_STATUS), 32'h0000_0001, 32'hffff_ffff);
+        expect_write(tile_address(2, REG_IN_BLOCKED + 0), 32'd0);
+        apb_read(tile_address(2, REG_IN_BLOCKED + 0), first, error);
+        first_cycle = int'(cycle);
+        cycles(400);
+        apb_read(tile_address(2, REG_IN_BLOCKED + 0), second, error);
+        if (error || int'(second - first) < int'(cycle) - first_cycle - 12 || int'(second - first) > int'(cycle) - first_cycle + 12)
+            fail($sformatf("IN_BLOCKED of a stuck input rose by %0d over %0d cycles", second - first, int'(cycle) - first_cycle));
+        expect_read(tile_address(2, REG_IN_BLOCKED + 1), 32'd0, 32'hffff_ffff);
+        rx_hold[NET_REQ][0] = 1'b0;
+        tx_stall[NET_REQ][2] = 0;
+        drain_traffic(1000, "held and claimed outputs");
+        expect_read(tile_address(0, REG_STATUS), 32'h0000_0001, 32'hffff_ffff);
+        expect_read(tile_address(2, REG_STATUS), 32'h0000_0003, 32'hffff_ffff);
+
+        // Unexpected data flit at u_req_s1_0 input 2 is dropped and flagged
+        note("unexpected data flit");
+        raw_flit[NET_REQ][4] = {OP_WRITE, 2'b00, 4'd3, rand32(), rand32()};
+        raw_pending[NET_REQ][4] = 1'b1;
+        cycles(30);
+        expect_read(tile_address(0, REG_ERROR), 32'h0000_0400, 32'hffff_ffff);
+        expect_read(tile_address(1, REG_ERROR), 32'd0, 32'hffff_ffff);
+        expect_write(tile_address(0, REG_ERROR), 32'h0000_0400);
+        expect_read(tile_address(0, REG_ERROR), 32'd0, 32'hffff_ffff);
+
+        // Stray data flits that meet grant credits of the same input, which slice 3 keeps backed up
+        gen_permille[NET_REQ][4] = 1000;
+        gen_dest[NET_REQ][4] = 3;
+        gen_len_min[NET_REQ] = 1;
+        gen_len_max[NET_REQ] = 1;
+        consume_period[NET_REQ][3] = 3;
+        cycles(40);
+        for (int i = 0; i < 12; i++) begin
+            cycles(7 + i % 5);
+            raw_flit[NET_REQ][4] = {OP_WRITE, 2'b00, 4'd3, rand32(), rand32()};
+            raw_pending[NET_REQ][4] = 1'b1;
+        end
+        drain_traffic(500, "stray data flits");
+        expect_read(tile_address(0, REG_ERROR), 32'h0000_0400, 32'hffff_ffff);
+        expect_write(tile_address(0, REG_ERROR), 32'h0000_0400);
+
+        // Credit returned to a full counter: slice 4 and cluster 6
+        spurious_credit[NET_REQ][4] = 1'b1;
+        spurious_credit[NET_RSP][6] = 1'b1;
+        cycles(20);
+        expect_read(tile_address(2, REG_ERROR), 32'h0000_0004, 32'hffff_ffff);
+        expect_read(tile_address(6, REG_ERROR), 32'h0000_0008, 32'hffff_ffff);
+        expect_write(tile_address(2, REG_ERROR), 32'h0000_0004);
+        expect_write(tile_address(6, REG_ERROR), 32'h0000_0008);
+        expect_read(tile_address(2, REG_ERROR), 32'd0, 32'hffff_ffff);
+        expect_read(tile_address(6, REG_ERROR), 32'd0, 32'hffff_ffff);
+        drain_traffic(500, "after error injection");
+        check_out_flits();
+
+        // Header inside an open packet at u_req_s1_0 input 4, cleared only by a core reset
+        note("header inside an open packet");
+        rx_ignore[NET_REQ][7] = 1'b1;
+        raw_flit[NET_REQ][8] = {OP_WRITE, 2'd3, 4'd7, rand32(), rand32()};
+        raw_pending[NET_REQ][8] = 1'b1;
+        cycles(4);
+        raw_flit[NET_REQ][8] = {OP_READ, 2'd1, 4'd7, rand32(), rand32()};
+        raw_pending[NET_REQ][8] = 1'b1;
+        cycles(30);
+        apb_read(tile_address(0, REG_ERROR), rdata, error);
+        if (error || rdata[20] != 1'b1)
+            fail($sformatf("ERROR of tile 0 reads %08h after a header inside an open packet", rdata));
+        core_reset(32);
+        wait_ready(200, "power-up after the endpoint error");
+        expect_read(tile_address(0, REG_ERROR), 32'd0, 32'hffff_ffff);
+        set_traffic(NET_REQ, 300, 1, 3);
+        cycles(100);
+        drain_traffic(1000, "after the endpoint error");
+    endtask
+
+    // MAIN
+    initial begin : main
+        real apb_offset;
+        if ($value$plusargs("test=%s", test_name))
+            ;
+        if ($value$plusargs("seed=%d", seed))
+            ;
+        if ($value$plusargs("period_ns=%f", core_period_ns))
+            ;
+        trace = $test$plusargs("trace");
+        if ($value$plusargs("depth=%d", depth))
+            depth_given = 1'b1;
+        rng_state = 32'h9e37_79b9 ^ 32'(seed * 32'h85eb_ca6b);
+        if (rng_state == 0)
+            rng_state = 32'h1;
+        for (int i = 0; i < 8; i++)
+            void'(rand32());
+
+        // Bench state
+        cycle = 0;
+        error_count = 0;
+        bench_active = 1'b0;
+        for (int n = 0; n < 2; n++) begin
+            gen_len_min[n] = 1;
+            gen_len_max[n] = 1;
+            gen_op[n] = OP_READ;
+            gap_permille[n] = 0;
+            tx_pause[n] = 1'b0;
+            outstanding[n] = 0;
+            delivered[n] = 0;
+            age_ref[n] = 0;
+            age_ref_valid[n] = 1'b0;
+            reaged[n] = 0;
+            max_wait[n] = 0;
+            for (int p = 0; p < PORTS; p++) begin
+                tx_credits[n][p] = depth;
+                tx_busy[n][p] = 1'b0;
+                tx_left[n][p] = 0;
+                tx_stall[n][p] = 0;
+                tx_dest[n][p] = '0;
+                tx_op[n][p] = '0;
+                tx_young[n][p] = 1'b0;
+                tx_delay[n][p] = 0;
+                gen_permille[n][p] = 0;
+                gen_dest[n][p] = -1;
+                raw_pending[n][p] = 1'b0;
+                raw_flit[n][p] = '0;
+                spurious_credit[n][p] = 1'b0;
+                rx_open[n][p] = 1'b0;
+                rx_src[n][p] = 0;
+                rx_left[n][p] = 0;
+                consume_permille[n][p] = 1000;
+                consume_period[n][p] = 0;
+                rx_hold[n][p] = 1'b0;
+                rx_ignore[n][p] = 1'b0;
+                for (int d = 0; d < PORTS; d++)
+                    pair_flits[n][p][d] = 0;
+            end
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            respond[p] = 1'b0;
+            force_cycle[p] = -1;
+        end
+        clear_scoreboard();
+        gap_max = 4;
+        junk_when_idle = 1'b0;
+        force_armed = 1'b0;
+        force_stall_port = -1;
+        force_long_stall_port = -1;
+        forced_starts = 0;
+        rise_starts = 0;
+        strict_stream = 1'b0;
+        reply_limit = 4;
+        reply_len = 3;
+        age_check_on = 1'b1;
+        age_tick = 0;
+        age_tick_reset = 1'b0;
+        watch_on = 1'b0;
+        watch_net = 0;
+        watch_port = 0;
+        ready_hist = '0;
+        rsp_ready_hist = '0;
+        prev_ready = 1'b0;
+        prev_rsp_ready = 1'b0;
+        prev_link = 1'b1;
+        prev_off = 1'b0;
+        link_seen = 1'b1;
+        on_value = 1'b1;
+        drain_requested = 1'b0;
+        off_latched = 1'b0;
+        power_low_since_off = 1'b0;
+        expect_quiet = 1'b0;
+        last_core_reset = 0;
+        last_power_low = 0;
+        power_fall_cycle = 0;
+        prev_power_good = 1'b1;
+        core_reset_start = 0;
+        ready_fall_cycle = 0;
+        rsp_fall_cycle = 0;
+        link_fall_cycle = 0;
+        powerup_trigger = 0;
+        powerup_exact = 1'b0;
+        ready_changes = 0;
+        apb_ticket_next = 0;
+        apb_ticket_serving = 0;
+        background_on = 1'b0;
+        background_done = 1'b1;
+        background_ok = 0;
+        background_refused = 0;
+
+        case (test_name)
+            "workload": watchdog_cycles = 6000;
+            "age": watchdog_cycles = 12000;
+            "power": watchdog_cycles = 20000;
+            "regs": watchdog_cycles = 20000;
+            "resets": watchdog_cycles = 12000;
+            default: watchdog_cycles = 10000;
+        endcase
+
+        apb_offset = real'(rand_below(5000)) / 1000.0;
+        fork
+            run_core_clock();
+            run_apb_clock(apb_offset);
+        join_none
+
+        // Power-on reset, both domains
+        core_rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        xb_power_good = 1'b1;
+        cycles(10);
+        bench_active = 1'b1;
+        core_reset_start = 0;
+        cycles(30);
+        apb_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        powerup_trigger = cycle;
+        powerup_exact = 1'b1;
+        wait_ready(300, "power-on");
+        learn_depth();
+
+        case (test_name)
+            "workload": test_workload();
+            "all_pairs": test_all_pairs();
+            "mixed": test_mixed();
+            "age": test_age();
+            "held": test_held();
+            "power": test_power();
+            "rail_loss": test_rail_loss();
+            "resets": test_resets();
+            "regs": test_regs();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        $display("FIGURE cycles %0d", cycle);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL with %0d errors", error_count);
+        $finish;
+    end
+
+endmodule
