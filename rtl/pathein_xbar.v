@@ -93,6 +93,8 @@ module pathein_xbar (
     wire         power_lost;
     wire         fabric_on;
     wire [7:0]   age_tick;
+    wire         fabric_ready;
+    wire         fabric_rsp_ready;
     wire [9:0]   age_count;
     wire [9:0]   request_stamp;
     wire [9:0]   reply_stamp;
@@ -132,8 +134,8 @@ module pathein_xbar (
         .cfg_busy      (cfg_busy),
         .power_good    (power_good),
         .state         (fabric_state),
-        .ready         (xb_ready),
-        .rsp_ready     (xb_rsp_ready),
+        .ready         (fabric_ready),
+        .rsp_ready     (fabric_rsp_ready),
         .off_ready     (xb_off_ready),
         .link_rst      (link_rst),
         .tile_clock_on (tile_clock_on),
@@ -143,6 +145,10 @@ module pathein_xbar (
     );
 
     assign xb_link_rst = flush;
+
+    // The ready registers clear one cycle after the synchronized reset, so mask them at once
+    assign xb_ready = fabric_ready & ~core_rst;
+    assign xb_rsp_ready = fabric_rsp_ready & ~core_rst;
 
     // APB SLAVE AND REGISTER BRIDGE
     wire        handshake_request;
