@@ -1,0 +1,61 @@
+include = "signoff/pathein_xbar.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pathein_xbar/synth.v"
+def = "build/pathein_xbar/final.def"
+gds = "build/pathein_xbar/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pathein_xbar_func.sdc"]
+
+[[mode]]
+name = "fabric_off"
+sdc = ["constraints/pathein_xbar_fabric_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pathein_xbar_shift.sdc"]
+
+[[macro]]
+name = "xb_tile"
+lef = "build/xb_tile/views/xb_tile.lef"
+gds = "build/xb_tile/final.gds"
+lib = { slow = "build/xb_tile/views/xb_tile_SS.lib", typical = "build/xb_tile/views/xb_tile_TT.lib", fast = "build/xb_tile/views/xb_tile_FF.lib" }
+
+# The endpoints register the status outputs like the flit ports.
+[[timing.port]]
+name = "xb_*"
+modes = ["func", "fabric_off"]
+output_ns = [0.0, 0.375]
+
+# Scan shift runs at 10 ns, and the functional budgets are kept as they are.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched into sixteen chains after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["xb_power_good"]
+reason = "the board's power-good signal is asynchronous and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func", "fabric_off"]
+reason = "each reset enters through its own two-flop synchronizer"

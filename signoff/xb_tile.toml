@@ -1,0 +1,31 @@
+include = "signoff/xb_tile.limits.toml"
+design = "designs/xb_tile.json"
+patience = 2
+
+[files]
+synth = "build/xb_tile/synth.v"
+def = "build/xb_tile/final.def"
+gds = "build/xb_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xb_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xb_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan"
+
+# The top places its link and edge registers beside the tile pins, so each
+# data port gets 120 ps of the cycle on the outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.12]
+output_ns = [0.0, 0.12]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
