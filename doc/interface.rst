@@ -209,7 +209,7 @@ Packets and credits
 -------------------
 
 A packet is a header followed by ``len - 1`` data flits. Flow control is by
-credits on each endpoint port, with virtual cut-through. ``DEPTH`` is 8 in
+credits on each endpoint port, with virtual cut-through. ``DEPTH`` is 4 in
 this block, and the tiles report it in their PARAM register.
 
 Sending endpoints (clusters on ``cl_req``, slices on ``sl_rsp``) must keep

@@ -1,6 +1,6 @@
 // Switch tile with eight input and eight output ports of the memory crossbar.
 module xb_tile #(
-    parameter DEPTH = 8
+    parameter DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst,
