@@ -12,7 +12,3 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 120 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# STRAPS
-# route_stage is tied to a constant at the top for each tile instance and never
-# changes while the clock runs, so no path starts from it.
-set_false_path -from [get_ports route_stage]
