@@ -1,0 +1,42 @@
+# CONTINUOUS INTEGRATION
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+
+ci: ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+
+# Each own check must fail on its bad input
+ci-selftest:
+	! python3 scripts/check_figure.py --log tests/cases/throughput_low.log \
+	    --figure request_flits_per_cycle --min 6.4 --key selftest_throughput
+	! python3 scripts/check_figure.py --log tests/cases/throughput_missing.log \
+	    --figure request_flits_per_cycle --min 6.4 --key selftest_throughput
+	! env CHECK_LEVEL=top DEF_FILE=tests/cases/check_floorplan_bad.def \
+	    TILE_LEF=tests/cases/check_floorplan_tile.lef \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/selftest_floorplan.log 2>&1
+	@echo "PASS own checks fail on their bad inputs"
+
+ci-function:
+	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_xb_tile_function
+	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
+
+ci-flow: place-tile place-top
+
+ci-early: ci-flow
+	signoff run signoff/xb_tile.toml --early $(BUILD)/xb_tile/placed.def --out $(SIGNOFF_OUT)/ci_xb_tile_early
+	signoff run signoff/pathein_xbar.toml --early $(BUILD)/pathein_xbar/placed.def --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
+
+ci-floorplan: ci-flow
+	CHECK_LEVEL=tile DEF_FILE=$(BUILD)/xb_tile/placed.def \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-floorplan-top
+
+# Throughput at the two depths that the specification names
+ci-throughput: $(BENCH_DIR)/depth3/obj/V$(BENCH_TOP) $(BENCH_DIR)/depth8/obj/V$(BENCH_TOP)
+	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=3 BENCH_BINARY=$(BENCH_DIR)/depth3/obj/V$(BENCH_TOP)
+	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=3.log" \
+	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min 6.4 --key depth3_throughput
+	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=8 BENCH_BINARY=$(BENCH_DIR)/depth8/obj/V$(BENCH_TOP)
+	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=8.log" \
+	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min 8.8 --key depth8_throughput
