@@ -43,3 +43,18 @@ run_synthesis = DESIGN_NAME=$(1) VERILOG_FILES="$(2)" SDC_FILE=$(3) RESULTS_DIR=
 run_layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# LAYOUT SETTINGS
+# Session settings of the router, sourced by every layout script from the
+# clock tree on, and options of its own for single commands
+export LAYOUT_SETTINGS := tools/layout.tcl
+export GLOBAL_ROUTE_ARGS :=
+export DETAILED_ROUTE_ARGS :=
+TILE_CTS_ARGS := -max_skew 40
+
+# $(call stream_gds,DEF,GDS,LEF FILES,GDS FILES)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+stream_gds = klayout -zz -r flow/common/gds.py -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(1) -rd gds_file=$(2) \
+    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(3)" -rd cell_gds="$(KIT_GDS) $(4)" > $(2:.gds=_gds.log) 2>&1 \
+    || { tail -n 20 $(2:.gds=_gds.log); exit 1; }

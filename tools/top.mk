@@ -44,3 +44,54 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TILE_LEF=$(TOP_TILE_LEF) \
 	    openroad -no_splash -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
+
+# CLOCK TREE TO GDS
+# From the clock tree on, the top is timed at the slow and fast corners at once, each with the
+# tile's view of that corner.
+TOP_TILE_LIB_FF ?= $(BUILD)/xb_tile/views/xb_tile_FF.lib
+TOP_TILE_GDS ?= $(BUILD)/xb_tile/final.gds
+TOP_CTS_ARGS := -max_skew 80
+TOP_CORNER_ENV := $(TOP_ENV) SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)" \
+    TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
+TOP_CORNER_TCL := $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) flow/top/load_corners.tcl \
+    flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
+TOP_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
+
+.PHONY: cts-top global-route-top route-top final-top
+cts-top: $(TOP_DIR)/cts.odb
+global-route-top: $(TOP_DIR)/groute.odb
+route-top: $(TOP_DIR)/routed.odb
+final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+
+$(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/top/cts.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(TOP_CTS_ARGS)"
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.sha
+	$(TOP_CORNER_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+
+$(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/top/global_route.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(GLOBAL_ROUTE_ARGS)"
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
+	$(TOP_CORNER_ENV) $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/groute.log)
+
+$(TOP_DIR)/routed.sha: FORCE $(TOP_DIR)/groute.odb $(TOP_CORNER_TCL) flow/top/route.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/routed.sha
+	$(TOP_CORNER_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+
+$(TOP_DIR)/final.sha: FORCE $(TOP_DIR)/routed.odb $(TOP_CORNER_TCL) flow/top/final.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(RCX_RULES)"
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
+	$(TOP_CORNER_ENV) $(call run_layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+
+# The tile's cell comes from its own GDS, which holds exactly what its abstract stands for.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/common/gds.py
+	$(call stream_gds,$<,$@,$(TOP_TILE_LEF),$(TOP_TILE_GDS))
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+	    openroad -no_splash -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/final_picture.log; exit 1; }
