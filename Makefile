@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tools/top.mk
 -include tb/bench.mk
 -include model/model.mk
+include scripts/ci.mk
 
 # TILE
 TILE_DIR := $(BUILD)/xb_tile
@@ -52,10 +53,55 @@ $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.def flow/common/picture.tcl
 	    openroad -no_splash -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(TILE_DIR)/picture.log; exit 1; }
 
-# Timing views are written one corner to a session, because a session with
-# several corners gives every view the slow corner's clock-to-output times.
-$(TILE_DIR)/views.sha: FORCE $(TILE_DIR)/placed.def $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/abstract.tcl \
-    flow/common/read_kit.tcl
+# The layout from the clock tree on is timed at both corners at once, slow for
+# setup and fast for hold.
+TILE_CORNER_ENV := $(TILE_ENV) SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)"
+TILE_CORNER_TCL := $(TILE_SDC) flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
+TILE_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
+
+.PHONY: cts-tile global-route-tile route-tile final-tile
+cts-tile: $(TILE_DIR)/cts.odb
+global-route-tile: $(TILE_DIR)/groute.odb
+route-tile: $(TILE_DIR)/routed.odb
+final-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
+
+$(TILE_DIR)/cts.sha: FORCE $(TILE_DIR)/placed.odb $(TILE_CORNER_TCL) flow/tile/cts.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(TILE_CTS_ARGS)"
+
+$(TILE_DIR)/cts.odb $(TILE_DIR)/cts.def &: $(TILE_DIR)/cts.sha
+	$(TILE_CORNER_ENV) CTS_ARGS="$(TILE_CTS_ARGS)" $(call run_layout,flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
+
+$(TILE_DIR)/groute.sha: FORCE $(TILE_DIR)/cts.odb $(TILE_CORNER_TCL) flow/tile/global_route.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(GLOBAL_ROUTE_ARGS)"
+
+$(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.sha
+	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/global_route.tcl,$(TILE_DIR)/groute.log)
+
+$(TILE_DIR)/routed.sha: FORCE $(TILE_DIR)/groute.odb $(TILE_CORNER_TCL) flow/tile/route.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
+
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/routed.sha
+	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/route.tcl,$(TILE_DIR)/route.log)
+
+$(TILE_DIR)/final.sha: FORCE $(TILE_DIR)/routed.odb $(TILE_CORNER_TCL) flow/tile/final.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(RCX_RULES)"
+
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.sha
+	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/final.tcl,$(TILE_DIR)/final.log)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/common/gds.py
+	$(call stream_gds,$<,$@)
+
+$(TILE_DIR)/final.png: $(TILE_DIR)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	    openroad -no_splash -no_init -exit flow/common/picture.tcl > $(TILE_DIR)/final_picture.log 2>&1 \
+	    || { tail -n 20 $(TILE_DIR)/final_picture.log; exit 1; }
+
+# Timing views come from the routed tile with its extracted wires, one corner
+# to a session, because a session with several corners gives every view the
+# slow corner's clock-to-output times.
+$(TILE_DIR)/views.sha: FORCE $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_VIEW_SDC) flow/tile/views.tcl \
+    flow/tile/abstract.tcl flow/common/read_kit.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TILE_DIR)/views/xb_tile_%.lib: $(TILE_DIR)/views.sha

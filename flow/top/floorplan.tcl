@@ -31,35 +31,38 @@ set cell_area [expr {$cell_area + $port_count * [scan::area [[ord::get_db] findM
 
 # OUTLINE
 
-# Two columns of four tiles at 1.5:1. A side channel along the west and east edges reaches
-# the pins on the tiles' short edges. The central channel is the narrowest, up to 12 um, that
-# holds the top's cells at 62% once placed. Placement adds about a third to them at this
-# level, in buffers on the links over the tiles and sizing at the tile pins. One row above and
+# Two columns of four tiles at 1.5:1. Only M7 is free over the tiles and it runs north to
+# south, so every wire that runs east or west does so in the bands and the row channels, and
+# their height decides whether the top routes. At 1.5:1 that height comes only from a wider
+# outline, so the side channels take the widest gap that is allowed, 12 um, and the central
+# channel 10 um, which leaves the rows near 60% once placed. With a 10 um central channel
+# and 6.5 um side channels the cells filled the bands and row channels to 80%, and global
+# routing did not close.
+# The side channels carry the cfg and scan nets of a column of tiles to the tiles' short edges
+# and have no rows. Cells there would send their wires across the tiles. One row above and
 # below each tile and two sites beside it stay free, so that the tile pins can be reached
 # without crossing cell pins.
-set utilization 0.62
-set placement_growth 1.35
-set side_sites 30
 set halo_x [expr {2 * $site_width}]
 set halo_y $row_height
 set tile_sites [expr {int(ceil($tile_width / $site_width))}]
 set tile_rows [expr {int(ceil($tile_height / $row_height))}]
+set tile_rounding [expr {$tile_sites * $site_width - $tile_width}]
+set side_sites [expr {int(floor((12.0 - $tile_rounding) / $site_width))}]
+set center_sites [expr {int(floor((10.0 - $tile_rounding) / $site_width))}]
+set die_width [expr {(2 * $tile_sites + $center_sites + 2 * $side_sites) * $site_width}]
+set row_count [expr {int(round($die_width / 1.5 / $row_height))}]
+set die_height [expr {$row_count * $row_height}]
 
 # place_macro puts a tile on the routing tracks, off the row grid, which costs one more row
 # at each of its long edges.
 set tile_keepout [expr {($tile_sites * $site_width + 2 * $halo_x) * (($tile_rows + 2) * $row_height + 2 * $halo_y)}]
-set widest_center [expr {int(floor(12.0 / $site_width))}]
-for {set center_sites 40} {1} {incr center_sites} {
-    set die_width [expr {(2 * $tile_sites + $center_sites + 2 * $side_sites) * $site_width}]
-    set row_count [expr {int(round($die_width / 1.5 / $row_height))}]
-    set die_height [expr {$row_count * $row_height}]
-    set row_area [expr {$die_width * $die_height - 8 * $tile_keepout}]
-    if {$placement_growth * $cell_area <= $utilization * $row_area || $center_sites == $widest_center} break
-}
+set row_area [expr {($die_width - 2 * $side_sites * $site_width) * $die_height - 8 * $tile_keepout}]
 
 # Weights of south band, row channels 0-1, 1-2 and 2-3, north band. The channel between rows 1
-# and 2 carries the stage-2 end of every link and the first stage of the links back.
-set channel_weights {1.0 0.9 1.1 0.9 1.0}
+# and 2 carries the stage-2 end of every link and the first stage of the links back. The bands
+# hold the edge registers with their port buffers and the hold cells of every input port, and
+# with equal weights they filled to 75% and spilled into the central channel.
+set channel_weights {1.6 0.9 1.1 0.9 1.6}
 set spare_rows [expr {$row_count - 4 * $tile_rows}]
 set weight_sum [tcl::mathop::+ {*}$channel_weights]
 set channel_rows {}
@@ -68,14 +71,15 @@ foreach weight $channel_weights {
 }
 lset channel_rows 2 [expr {[lindex $channel_rows 2] + $spare_rows - [tcl::mathop::+ {*}$channel_rows]}]
 
+set side_width [expr {$side_sites * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
+    -core_area [list $side_width 0 [expr {$die_width - $side_width}] $die_height] -site $::env(PLACE_SITE)
 source flow/common/tracks.tcl
 
 puts [format "outline %.3f x %.3f um, channels of %s rows, central channel %.3f um, side channels %.3f um" \
     $die_width $die_height $channel_rows [expr {$center_sites * $site_width}] [expr {$side_sites * $site_width}]]
-puts [format "top cells with scan flops and port buffers %.1f um2, %.1f%% of the free area, %.1f%% once placed" \
-    $cell_area [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * $placement_growth * $cell_area / $row_area}]]
+puts [format "top cells with scan flops and port buffers %.1f um2, %.1f%% of the free area" \
+    $cell_area [expr {100.0 * $cell_area / $row_area}]]
 
 # TILES
 
@@ -96,6 +100,21 @@ foreach column $columns {
         set y_rows [expr {$y_rows + $tile_rows + $channel}]
     }
 }
+
+# CENTRAL CHANNEL
+
+# Cells between the columns reach the tile pins only through the row channels, because M7, the
+# one layer over the tiles, runs north to south. Global placement put 7,000 cells there, and at
+# the first global route 3,300 nets had to cross into it through the row channels, which have
+# 2,000 tracks for them. A soft blockage keeps global placement out between the bands, and
+# leaves the place to clock tree and repair cells.
+set dbu [$block getDbUnitsPerMicron]
+set south_band [expr {[lindex $channel_rows 0] * $row_height}]
+set north_band [expr {$die_height - [lindex $channel_rows end] * $row_height}]
+set blockage [odb::dbBlockage_create $block \
+    [expr {round(($west_x + $tile_sites * $site_width) * $dbu)}] [expr {round($south_band * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($north_band * $dbu)}]]
+$blockage setSoft
 
 # ROWS AND TAPS
 

@@ -38,8 +38,11 @@ set mesh_spacing 2.0
 set mesh_step [expr {$mesh_width + $mesh_spacing}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
     -offset [expr {$bump_y0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
+
+# Stripe offsets count from the core, which starts past the west side channel.
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$bump_x0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
+    -offset [expr {$bump_x0 - $core_x - $mesh_step}] -nets $bump_nets -extend_to_boundary
 
 # The cut pitches keep V6 cuts 45 nm apart and the M8 to M9 arrays within the spacing rules,
 # which the default arrays break.

@@ -2,12 +2,20 @@ source flow/top/load.tcl
 read_db $results/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+
+# The top's long wires run on M4 to M7, over the tiles and along the channels. The platform's
+# signal wire value, a mean that the lower layers weigh on, made 3,500 of them too slow for
+# their slew limits, and their 5,000 buffers had no room left in the channels. M6 and M7
+# values went too far the other way, and global routing then found paths 200 ps late.
+set_wire_rc -signal -layers {M4 M5}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Placement leaves scan_en free, so that it gets a buffer tree and the shift paths get hold
-# repair. The sign-off modes hold it by case analysis.
-unset_case_analysis [get_ports scan_en]
+# Placement leaves the test controls and scan inputs free, so that they get buffers and the
+# shift paths get hold repair. Held by case analysis, the scan inputs that pass straight to the
+# tile chains and test_mode kept unbuffered wires of 300 um with edges up to 1.5 ns. The
+# sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 set block [ord::get_db_block]
 source flow/top/scan.tcl

@@ -1,0 +1,64 @@
+set results $::env(RESULTS_DIR)
+
+source flow/common/read_corners.tcl
+read_db $results/placed.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M6 -clock M4-M6
+unset_case_analysis [get_ports scan_en]
+source $::env(LAYOUT_SETTINGS)
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19. The tree
+# is routed on M4 to M6, so M5's value gives the builder a truer insertion.
+set_wire_rc -clock -layer M5
+
+# Strong SLVT buffers keep the tree to five or six levels. With BUFx12 at
+# most, insertion was 214 to 230 ps, and with BUFx24 191 to 210 ps.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+    {*}$::env(CTS_ARGS)
+report_cts -out_file $results/cts_tree.rpt
+
+# The tree's cells sit where the builder found room, so they are legalized
+# before timing is read on them.
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean arrival at the tile's registers, which
+# only exists once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_min_period
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner ff -digits 1 > $results/cts_hold.rpt
+report_clock_skew -digits 1 > $results/cts_skew.rpt
+report_clock_skew -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $results/cts.odb
+write_def $results/cts.def
