@@ -45,6 +45,18 @@ module pathein_xbar_tb;
         logic [71:0] flit;
     } arrival_t;
 
+    typedef struct packed {
+        logic [31:0] tick;
+        logic [71:0] flit;
+    } scripted_t;
+
+    typedef struct packed {
+        logic [3:0] port;
+        logic [3:0] first;
+        logic [3:0] second;
+        logic [31:0] sent;
+    } order_check_t;
+
     // DUT PORTS
     logic core_clk = 1'b0;
     logic core_rst_n = 1'b0;
@@ -162,6 +174,8 @@ module pathein_xbar_tb;
     int gap_max;
     bit tx_pause [2];                   // no new packet starts
     bit junk_when_idle;
+    int gen_dest_span [2];              // random destinations below this port
+    scripted_t script [2][PORTS][$];    // flits placed on a fixed cycle
     bit raw_pending [2][PORTS];
     logic [71:0] raw_flit [2][PORTS];
     bit spurious_credit [2][PORTS];
@@ -208,6 +222,16 @@ module pathein_xbar_tb;
     bit age_tick_reset;                 // AGE_TICK returns to 0 with the next xb_link_rst
     int reaged [2];
     int max_wait [2];
+
+    bit log_on;
+    arrival_t arrivals [2][PORTS][$];
+
+    // Blocked cycles per first-stage tile input, rebuilt from the port timing
+    int blocked_model [2][PORTS];
+    int blocked_sends [2][PORTS];
+    int blocked_credits [2][PORTS];
+    logic [1:0] recent_sends [2][PORTS];
+    bit blocked_known [2][PORTS];
 
     bit watch_on;
     int watch_net;
@@ -346,7 +370,7 @@ module pathein_xbar_tb;
         packet_t packet;
         int span;
         span = gen_len_max[net] - gen_len_min[net] + 1;
-        packet.dest = gen_dest[net][port] < 0 ? 4'(rand_below(PORTS)) : 4'(gen_dest[net][port]);
+        packet.dest = gen_dest[net][port] < 0 ? 4'(rand_below(gen_dest_span[net])) : 4'(gen_dest[net][port]);
         packet.len = 2'(gen_len_min[net] + rand_below(span));
         packet.op = gen_op[net];
         packet.stall = '0;
@@ -437,6 +461,8 @@ module pathein_xbar_tb;
             fail($sformatf("%s %0d: receive buffer overflow", name, port));
         if (watch_on && net == watch_net && port == watch_port)
             watch_log.push_back({cycle, entry.sent, 4'(src), flit});
+        if (log_on)
+            arrivals[net][port].push_back({cycle, entry.sent, 4'(src), flit});
     endfunction
 
     function automatic void rx_step(int net, int port);
@@ -492,13 +518,35 @@ module pathein_xbar_tb;
         next_valid[net][port] = 1'b1;
         next_flit[net][72 * port +: 72] = flit;
         tx_credits[net][port] -= 1;
+        blocked_sends[net][port] += 1;
+        recent_sends[net][port][0] = 1'b1;
         expect_queue[net][port][flit[67:64]].push_back({cycle, flit});
         outstanding[net] += 1;
+    endfunction
+
+    // A flit sent at cycle k is in the first-stage tile from cycle k + 2, and the credit seen at
+    // cycle m left the tile in cycle m - 1, so this step closes cycle m - 1 of the tile input.
+    function automatic void blocked_step(int net, int port);
+        int present;
+        present = blocked_sends[net][port] - int'(recent_sends[net][port][0]) - int'(recent_sends[net][port][1])
+                  - blocked_credits[net][port];
+        if (present > 0 && !ingress_credit[net][port])
+            blocked_model[net][port] += 1;
+        blocked_credits[net][port] += int'(ingress_credit[net][port]);
+        recent_sends[net][port] = {recent_sends[net][port][0], 1'b0};
+        if (xb_link_rst) begin
+            blocked_model[net][port] = 0;
+            blocked_sends[net][port] = 0;
+            blocked_credits[net][port] = 0;
+            recent_sends[net][port] = '0;
+            blocked_known[net][port] = 1'b1;
+        end
     endfunction
 
     function automatic void tx_step(int net, int port);
         bit ready_seen;
         packet_t packet;
+        blocked_step(net, port);
         tx_credits[net][port] += int'(ingress_credit[net][port]);
         if (tx_credits[net][port] > depth)
             fail($sformatf("net %0d port %0d: transmit credits above %0d", net, port, depth));
@@ -511,6 +559,17 @@ module pathein_xbar_tb;
             return;
         end
         ready_seen = net == NET_REQ ? ready_hist[tx_delay[net][port]] : rsp_ready_hist[tx_delay[net][port]];
+
+        // Scripted flits
+        if (script[net][port].size() > 0 && int'(script[net][port][0].tick) <= int'(cycle)) begin
+            scripted_t item;
+            item = script[net][port].pop_front();
+            if (int'(item.tick) != int'(cycle) || tx_credits[net][port] < 1 || tx_busy[net][port])
+                fail($sformatf("net %0d port %0d: flit scripted for cycle %0d cannot go", net, port, item.tick));
+            else
+                send(net, port, item.flit);
+            return;
+        end
 
         // Data flits of an open packet
         if (tx_busy[net][port]) begin
@@ -534,6 +593,7 @@ module pathein_xbar_tb;
                 next_valid[net][port] = 1'b1;
                 next_flit[net][72 * port +: 72] = raw_flit[net][port];
                 tx_credits[net][port] -= 1;
+                blocked_known[net][port] = 1'b0;
                 raw_pending[net][port] = 1'b0;
             end
             return;
@@ -1025,7 +1085,7 @@ module pathein_xbar_tb;
             if (outstanding[n] != 0)
                 return 1'b0;
             for (int p = 0; p < PORTS; p++) begin
-                if (tx_busy[n][p] || packet_queue[n][p].size() != 0 || raw_pending[n][p])
+                if (tx_busy[n][p] || packet_queue[n][p].size() != 0 || raw_pending[n][p] || script[n][p].size() != 0)
                     return 1'b0;
                 if (rx_buffer[n][p].size() != 0)
                     return 1'b0;
@@ -1077,6 +1137,63 @@ module pathein_xbar_tb;
         for (int t = 0; t < TILES; t++) begin
             expect_read(tile_address(t, REG_STATUS), 32'(expected_status_idle(t)), 32'hffff_ffff);
             expect_read(tile_address(t, REG_ERROR), 32'd0, 32'hffff_ffff);
+        end
+    endtask
+
+    // SCRIPTED TRAFFIC
+    function automatic void script_flit(int net, int port, int tick, logic [71:0] flit);
+        int size;
+        size = script[net][port].size();
+        if (tick <= int'(cycle) || (size > 0 && int'(script[net][port][size - 1].tick) >= tick))
+            fail($sformatf("net %0d port %0d: flit scripted out of order for cycle %0d", net, port, tick));
+        else
+            script[net][port].push_back({32'(tick), flit});
+    endfunction
+
+    // Header at tick, data flits after a gap
+    function automatic void script_packet(int net, int port, int tick, int dest, int len, int gap);
+        logic [1:0] op;
+        op = len == 1 ? OP_READ : OP_WRITE;
+        script_flit(net, port, tick, header_flit(op, 2'(len), 4'(dest)));
+        for (int k = 1; k < len; k++)
+            script_flit(net, port, tick + gap + k, data_flit(net, op, 4'(dest), 1'b0));
+    endfunction
+
+    task automatic wait_until(int tick);
+        while (int'(cycle) < tick)
+            cycles(1);
+    endtask
+
+    function automatic int find_arrival(int net, int port, int src, int sent);
+        foreach (arrivals[net][port][k]) begin
+            if (int'(arrivals[net][port][k].src) == src && int'(arrivals[net][port][k].sent) == sent)
+                return k;
+        end
+        return -1;
+    endfunction
+
+    function automatic void clear_arrivals();
+        for (int n = 0; n < 2; n++) begin
+            for (int p = 0; p < PORTS; p++)
+                arrivals[n][p].delete();
+        end
+    endfunction
+
+    // IN_BLOCKED of both first-stage tiles of a network, exact, with the network quiet
+    task automatic check_in_blocked(int net);
+        logic [31:0] rdata;
+        bit error;
+        int tile;
+        for (int p = 0; p < PORTS; p++) begin
+            tile = (net == NET_REQ ? 0 : 4) + p % 2;
+            if (!blocked_known[net][p]) begin
+                fail($sformatf("net %0d port %0d: blocked cycles unknown after a stray flit", net, p));
+                continue;
+            end
+            apb_read(tile_address(tile, REG_IN_BLOCKED + p / 2), rdata, error);
+            if (error || rdata != 32'(blocked_model[net][p]))
+                fail($sformatf("tile %0d IN_BLOCKED[%0d] reads %0d (pslverr %0d), expected %0d",
+                               tile, p / 2, rdata, error, blocked_model[net][p]));
         end
     endtask
 
@@ -1291,6 +1408,250 @@ module pathein_xbar_tb;
                 fail($sformatf("pair %0d: cluster %0d went first, not the less recently granted cluster 4",
                                pair, watch_log[2 * pair].src));
         end
+    endtask
+
+    // Two first-stage inputs send to one output in the same cycle, one of them granted there just before,
+    // so the other goes first. Every pair of inputs meets at every output, in both tiles at once.
+    task automatic check_output_ties();
+        order_check_t checks [$];
+        int pairs [4][2];
+        int start;
+        int first;
+        int second;
+        int dest;
+        int index_first;
+        int index_second;
+
+        note("least recently granted input at every output");
+        clear_arrivals();
+        log_on = 1'b1;
+        for (int round = 0; round < 7; round++) begin
+            pairs[0][0] = round;
+            pairs[0][1] = 7;
+            for (int k = 1; k < 4; k++) begin
+                pairs[k][0] = (round + k) % 7;
+                pairs[k][1] = (round + 7 - k) % 7;
+            end
+            for (int shift = 0; shift < 8; shift++) begin
+                for (int side = 0; side < 2; side++) begin
+                    start = int'(cycle) + 3;
+                    for (int k = 0; k < 4; k++) begin
+                        for (int tile = 0; tile < 2; tile++) begin
+                            first = 2 * pairs[k][1 - side] + tile;
+                            second = 2 * pairs[k][side] + tile;
+                            dest = (2 * k + shift) % 8 + 8 * tile;
+                            script_packet(NET_REQ, second, start, dest, 1, 0);
+                            script_packet(NET_REQ, first, start + 2, dest, 1, 0);
+                            script_packet(NET_REQ, second, start + 2, dest, 1, 0);
+                            checks.push_back({4'(dest), 4'(first), 4'(second), 32'(start + 2)});
+                        end
+                    end
+                    wait_until(start + 3);
+                end
+            end
+        end
+        cycles(20);
+        log_on = 1'b0;
+        foreach (checks[i]) begin
+            index_first = find_arrival(NET_REQ, checks[i].port, checks[i].first, checks[i].sent);
+            index_second = find_arrival(NET_REQ, checks[i].port, checks[i].second, checks[i].sent);
+            if (index_first < 0 || index_second < 0)
+                fail($sformatf("tie at slice %0d sent at %0d did not arrive", checks[i].port, checks[i].sent));
+            else if (index_first > index_second)
+                fail($sformatf("tie at slice %0d sent at %0d: cluster %0d went before the less recently granted cluster %0d",
+                               checks[i].port, checks[i].sent, checks[i].second, checks[i].first));
+        end
+    endtask
+
+    // One input of u_req_s1_0 queues a head for each of four outputs that other inputs hold with
+    // open packets. The outputs are released together, and the heads leave one a cycle, oldest
+    // first, with equal ages in least-recently-granted order. The outputs were granted to the
+    // input in reverse order just before, so age and LRG order disagree.
+    task automatic check_input_order(bit tied);
+        int groups [6][4];
+        int outputs [4];
+        int stamps [4];
+        int seen [4];
+        int order [4];
+        int width;
+        int start;
+        int holder;
+        int index;
+        int step;
+        int hold_gap;
+        bit missing;
+
+        groups = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{0, 1, 4, 5}, '{2, 3, 6, 7}, '{0, 1, 6, 7}, '{2, 3, 4, 5}};
+        width = depth < 4 ? depth : 4;
+        hold_gap = 8;
+        note(tied ? "input order of heads with equal ages" : "input order of heads by age");
+        // Ties need heads stamped in one tick, so the counter runs slowly here
+        if (tied)
+            write_age_tick(255);
+        log_on = 1'b1;
+        for (int input_port = 0; input_port < 8; input_port++) begin
+            for (int group = 0; group < 6; group++) begin
+                for (int direction = 0; direction < 2; direction++) begin
+                    clear_arrivals();
+                    for (int j = 0; j < width; j++)
+                        outputs[j] = groups[group][direction == 0 ? j : 3 - j];
+
+                    // Grants in reverse order
+                    start = int'(cycle) + 3;
+                    for (int j = 0; j < width; j++)
+                        script_packet(NET_REQ, 2 * input_port, start + 2 * j, outputs[width - 1 - j] + 8, 1, 0);
+
+                    // Holders, then the heads
+                    start += 10;
+                    for (int j = 0; j < width; j++) begin
+                        holder = (input_port + 1 + j) % 8;
+                        script_packet(NET_REQ, 2 * holder, start, outputs[j], 3, hold_gap);
+                    end
+                    for (int j = 0; j < width; j++)
+                        script_packet(NET_REQ, 2 * input_port, start + 3 + j, outputs[j] + 8, 1, 0);
+                    wait_until(start + hold_gap + 20);
+
+                    missing = 1'b0;
+                    for (int j = 0; j < width; j++) begin
+                        index = find_arrival(NET_REQ, outputs[j] + 8, 2 * input_port, start + 3 + j);
+                        if (index < 0) begin
+                            missing = 1'b1;
+                        end else begin
+                            seen[j] = int'(arrivals[NET_REQ][outputs[j] + 8][index].cycle);
+                            stamps[j] = int'(arrivals[NET_REQ][outputs[j] + 8][index].flit[63:54]);
+                        end
+                    end
+                    if (missing) begin
+                        fail($sformatf("input %0d order round: a head did not arrive", input_port));
+                        continue;
+                    end
+
+                    // Expected order: older first, then the output granted longest ago (higher j)
+                    for (int j = 0; j < width; j++)
+                        order[j] = j;
+                    for (int a = 0; a < width; a++) begin
+                        for (int b = a + 1; b < width; b++) begin
+                            step = (stamps[order[b]] - stamps[order[a]]) & 1023;
+                            if ((step > 512) || (step == 0 && order[b] > order[a])) begin
+                                index = order[a];
+                                order[a] = order[b];
+                                order[b] = index;
+                            end
+                        end
+                    end
+                    for (int k = 1; k < width; k++) begin
+                        if (seen[order[k]] != seen[order[k - 1]] + 1)
+                            fail($sformatf("input %0d: head for output %0d (stamp %0d) left at %0d, head for output %0d (stamp %0d) at %0d",
+                                           input_port, outputs[order[k - 1]], stamps[order[k - 1]], seen[order[k - 1]],
+                                           outputs[order[k]], stamps[order[k]], seen[order[k]]));
+                    end
+                end
+            end
+        end
+        log_on = 1'b0;
+        clear_arrivals();
+        if (tied)
+            write_age_tick(0);
+    endtask
+
+    // Two groups of four u_req_s1_0 inputs stream single flits to one output each while one input
+    // of each group sends a write. Once the write is the oldest head, nothing younger passes it.
+    // Every input writes to every output, with 3-flit and 2-flit writes.
+    task automatic check_claims();
+        int writer [2];
+        int slice [2];
+        int len;
+        int write_sent;
+        int write_seen;
+        int last_before;
+        int passed;
+        int waited;
+        bit found;
+
+        note("claimed outputs for every input and output");
+        strict_stream = 1'b1;
+        for (int pass = 0; pass < 2; pass++) begin
+            len = pass == 0 ? 3 : 2;
+            for (int base = 0; base < 4; base++) begin
+                for (int output_port = 0; output_port < 8; output_port++) begin
+                    clear_arrivals();
+                    log_on = 1'b1;
+                    gen_len_min[NET_REQ] = 1;
+                    gen_len_max[NET_REQ] = 1;
+                    for (int g = 0; g < 2; g++) begin
+                        writer[g] = (base + 4 * g + pass) % 8;
+                        slice[g] = (output_port + 4 * g) % 8;
+                        consume_period[NET_REQ][slice[g]] = 2;
+                        for (int offset = -1; offset <= 2; offset++) begin
+                            if (offset != 0) begin
+                                gen_permille[NET_REQ][2 * ((writer[g] + offset + 8) % 8)] = 1000;
+                                gen_dest[NET_REQ][2 * ((writer[g] + offset + 8) % 8)] = slice[g];
+                            end
+                        end
+                    end
+                    cycles(40);
+                    for (int g = 0; g < 2; g++)
+                        queue_packet(NET_REQ, 2 * writer[g], slice[g], len, OP_WRITE, 0, 1'b0);
+
+                    // Both writes delivered
+                    found = 1'b0;
+                    for (waited = 0; waited < 400 && !found; waited++) begin
+                        cycles(1);
+                        found = 1'b1;
+                        for (int g = 0; g < 2; g++) begin
+                            bit here;
+                            here = 1'b0;
+                            foreach (arrivals[NET_REQ][slice[g]][i]) begin
+                                if (arrivals[NET_REQ][slice[g]][i].src == 4'(2 * writer[g])
+                                    && arrivals[NET_REQ][slice[g]][i].flit[69:68] == 2'(len))
+                                    here = 1'b1;
+                            end
+                            found &= here;
+                        end
+                    end
+                    if (!found)
+                        fail($sformatf("a %0d-flit write from cluster %0d or %0d never arrived", len, 2 * writer[0], 2 * writer[1]));
+
+                    for (int g = 0; g < 2 && found; g++) begin
+                        write_sent = -1;
+                        write_seen = -1;
+                        last_before = -1;
+                        foreach (arrivals[NET_REQ][slice[g]][i]) begin
+                            if (write_seen < 0) begin
+                                if (arrivals[NET_REQ][slice[g]][i].src == 4'(2 * writer[g])
+                                    && arrivals[NET_REQ][slice[g]][i].flit[69:68] == 2'(len)) begin
+                                    write_sent = int'(arrivals[NET_REQ][slice[g]][i].sent);
+                                    write_seen = int'(arrivals[NET_REQ][slice[g]][i].cycle);
+                                end else begin
+                                    last_before = int'(arrivals[NET_REQ][slice[g]][i].cycle);
+                                end
+                            end
+                        end
+                        passed = 0;
+                        foreach (arrivals[NET_REQ][slice[g]][i]) begin
+                            if (int'(arrivals[NET_REQ][slice[g]][i].cycle) < write_seen
+                                && int'(arrivals[NET_REQ][slice[g]][i].sent) > write_sent + 2)
+                                fail($sformatf("flit from cluster %0d sent at %0d overtook the write from cluster %0d sent at %0d",
+                                               arrivals[NET_REQ][slice[g]][i].src, arrivals[NET_REQ][slice[g]][i].sent,
+                                               2 * writer[g], write_sent));
+                            if (int'(arrivals[NET_REQ][slice[g]][i].cycle) > write_seen
+                                && int'(arrivals[NET_REQ][slice[g]][i].sent) + 2 < write_sent)
+                                passed += 1;
+                        end
+                        if (passed > 2)
+                            fail($sformatf("the write from cluster %0d passed %0d older flits", 2 * writer[g], passed));
+                        if (last_before >= 0 && write_seen - last_before > 12)
+                            fail($sformatf("the write from cluster %0d left %0d cycles after the last older flit",
+                                           2 * writer[g], write_seen - last_before));
+                    end
+                    stop_traffic();
+                    drain_traffic(1000, "claimed outputs");
+                end
+            end
+        end
+        log_on = 1'b0;
+        clear_arrivals();
+        strict_stream = 1'b0;
     endtask
 
     // The probe from cluster 1 must not starve behind a saturated stream
@@ -1855,6 +2216,7 @@ module pathein_xbar_tb;
         for (int n = 0; n < 2; n++) begin
             gen_len_min[n] = 1;
             gen_len_max[n] = 1;
+            gen_dest_span[n] = PORTS;
             gen_op[n] = OP_READ;
             gap_permille[n] = 0;
             tx_pause[n] = 1'b0;
@@ -1878,6 +2240,13 @@ module pathein_xbar_tb;
                 raw_pending[n][p] = 1'b0;
                 raw_flit[n][p] = '0;
                 spurious_credit[n][p] = 1'b0;
+                script[n][p].delete();
+                arrivals[n][p].delete();
+                blocked_model[n][p] = 0;
+                blocked_sends[n][p] = 0;
+                blocked_credits[n][p] = 0;
+                recent_sends[n][p] = '0;
+                blocked_known[n][p] = 1'b1;
                 rx_open[n][p] = 1'b0;
                 rx_src[n][p] = 0;
                 rx_left[n][p] = 0;
@@ -1910,6 +2279,7 @@ module pathein_xbar_tb;
         watch_on = 1'b0;
         watch_net = 0;
         watch_port = 0;
+        log_on = 1'b0;
         ready_hist = '0;
         rsp_ready_hist = '0;
         prev_ready = 1'b0;
