@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. The
+records beside this table give the cause and the fix. Timing is at SS from
+the flow's own reports (estimated parasitics up to global route, extracted
+after detailed route), with 25 ps setup and 8 ps hold uncertainty and 5%
+derates. Hold is at FF from the clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, DEPTH
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, cells
+   * - `tile_trial_depth8`_
+     - tile, 8
+     - placement
+     - -23.9, +16.2 after repair
+     - -440.4, 0 after repair
+     - +15.7
+     - not routed
+     - not routed
+     - 49,807 cells, 7,246 um2
+   * - `top_trial_depth8`_
+     - top, 8
+     - placement
+     - -37.7
+     - -783
+     - +4.9
+     - not routed
+     - not routed
+     - 55,959 cells, 394 x 263 um
+   * - `depth_choice`_
+     - tile, 3 to 8
+     - synthesis, workload run
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 30,373 to 42,656 cells
+   * - `flow_depth4`_ (tile)
+     - tile, 4
+     - GDS
+     - -23.3
+     - see record
+     - +9.0
+     - 0 at the end of global route
+     - 0
+     - 41,527 cells, 163.8 x 52.4 um
+   * - `flow_depth4`_ (top)
+     - top, 4
+     - GDS
+     - +92.3
+     - 0
+     - +10.3
+     - 0 at the end of global route
+     - 3
+     - 48,298 cells, 361.5 x 241.1 um
+   * - `early_signoff`_
+     - both, 4 and 8
+     - sign-off, early
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - SIGNOFF PARTIAL at both levels
+   * - `mutants_first_draw`_
+     - both, 4
+     - sign-off, bench and mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 18 of 30 (tile), 22 of 30 and 13 of 20 (top)
+
+.. _tile_trial_depth8: tile_trial_depth8.rst
+.. _top_trial_depth8: top_trial_depth8.rst
+.. _depth_choice: depth_choice.rst
+.. _flow_depth4: flow_depth4.rst
+.. _early_signoff: early_signoff.rst
+.. _mutants_first_draw: mutants_first_draw.rst
