@@ -12,8 +12,3 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 120 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# STRAP
-# route_stage is tied at the top, to 0 on stage-1 tiles and to 1 on stage-2
-# tiles, and never changes while the clock runs, so no setup path starts from
-# it. Its hold check stays.
-set_false_path -setup -from [get_ports route_stage]
