@@ -28,3 +28,13 @@ looser than the functional ones. Both levels then passed:
   SIGNOFF PARTIAL pathein_xbar (not signed off): 5 passed
 
 CI repeats both early runs on every landing.
+
+The clean CI run at commit 14cdab1 failed the tile's early run once more,
+after a setup false path on ``route_stage`` had been added to the tile's SDC:
+
+::
+
+  FAIL  constrained  18 of 19 items passed, 72 s
+          fail inputs: 1 inputs are cut in every mode (give an asynchronous one a set_max_delay): route_stage
+
+The exception was removed, so ``route_stage`` is timed like the other inputs.

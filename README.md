@@ -19,7 +19,9 @@ is 4 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 ## Targets and results
 
 Figures come from the runs named, at commit 515fe6f (flow) with the RTL of
-9c412c6. Flow figures are the flow's own reports at SS with extracted
+9c412c6. That flow run still had a setup false path on the tile's
+`route_stage` input, removed since because early sign-off rejects it, so the
+tile's slack may move in the next run. Flow figures are the flow's own reports at SS with extracted
 parasitics, not sign-off's. The design is **not signed off**: no whole
 `signoff` run has been made yet.
 
@@ -50,8 +52,9 @@ runs, all passing at both levels), constraints for every mode, both levels
 placed on the designed floorplan and routed to GDS, early sign-off of both
 placed levels (SIGNOFF PARTIAL).
 
-Open, each with its row in [signoff/pending](signoff/pending) where sign-off
-judges it: mutant scores at both levels, the tile's setup slack after routing,
+Open: the mutant scores at both levels (rows in
+[signoff/pending](signoff/pending), the only items CI judges that miss), the
+tile's setup slack after routing,
 three router violations at the top, flat clock and timing checks, the
 power-domain simulation and clamp check, scan shift simulation, IR drop, the
 whole `signoff` run at each level, equivalence and the hand-off views.
