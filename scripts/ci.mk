@@ -21,7 +21,7 @@ ci-function:
 	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_xb_tile_function
 	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
 
-ci-flow: place-tile place-top
+ci-flow: place-tile views-tile place-top
 
 ci-early: ci-flow
 	signoff run signoff/xb_tile.toml --early $(BUILD)/xb_tile/placed.def --out $(SIGNOFF_OUT)/ci_xb_tile_early
