@@ -49,18 +49,18 @@ derates. Hold is at FF from the clock tree on.
    * - `flow_depth4`_ (tile)
      - tile, 4
      - GDS
-     - -23.3
-     - see record
-     - +9.0
+     - -30.3
+     - -734.5
+     - +9.3
      - 0 at the end of global route
      - 0
      - 41,527 cells, 163.8 x 52.4 um
    * - `flow_depth4`_ (top)
      - top, 4
      - GDS
-     - +92.3
-     - 0
-     - +10.3
+     - -20.7
+     - -110
+     - +4.8
      - 0 at the end of global route
      - 3
      - 48,298 cells, 361.5 x 241.1 um

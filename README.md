@@ -32,10 +32,10 @@ parasitics, not sign-off's. The design is **not signed off**: no whole
 | Throughput at DEPTH 8 | at least 8.8 | 10.07 / 10.06 | depth_choice |
 | Throughput at DEPTH 3 | at least 6.4 | 7.17 / 7.13 | depth_choice |
 | Cells placed, whole block | about 330,000 | 366,709 (380,514 routed) | flow_depth4 |
-| Tile setup WNS, SS, routed | 0 ps | -23.3 ps | flow_depth4 |
-| Tile hold, FF, routed | 0 ps | +9.0 ps | flow_depth4 |
-| Top setup WNS, SS, routed | 0 ps | +92.3 ps | flow_depth4 |
-| Top hold, FF, routed | 0 ps | +10.3 ps | flow_depth4 |
+| Tile setup WNS, SS, routed | 0 ps | -30.3 ps (TNS -734.5) | flow_depth4 |
+| Tile hold, FF, routed | 0 ps | +9.3 ps | flow_depth4 |
+| Top setup WNS, SS, routed | 0 ps | -20.7 ps (TNS -110) | flow_depth4 |
+| Top hold, FF, routed | 0 ps | +4.8 ps | flow_depth4 |
 | Outline | 1.5:1 | 361.5 x 241.1 um | flow_depth4 |
 | SLVT share | at most 32% | 23.3% (own arithmetic) | flow_depth4 |
 | Router DRC, tile / top | 0 | 0 / 3 | flow_depth4 |
@@ -54,7 +54,7 @@ placed levels (SIGNOFF PARTIAL).
 
 Open: the mutant scores at both levels (rows in
 [signoff/pending](signoff/pending), the only items CI judges that miss), the
-tile's setup slack after routing,
+setup slack after routing at both levels,
 three router violations at the top, flat clock and timing checks, the
 power-domain simulation and clamp check, scan shift simulation, IR drop, the
 whole `signoff` run at each level, equivalence and the hand-off views.
