@@ -3,10 +3,10 @@ Flow at DEPTH 4, both levels to GDS
 
 The whole flow at ``DEPTH`` 4, from synthesis to GDS, tile first and then the
 top with the routed tile's views. RTL at commit 9c412c6, flow at 515fe6f.
-A clean ``make final-top`` took 9.5 minutes on 4 threads. The tile's SDC
-then had a setup false path on ``route_stage``, which was removed afterwards
-because early sign-off found the input cut in every mode
-(`early_signoff <early_signoff.rst>`_).
+A clean ``make final-top`` took 9.5 minutes on 4 threads. The tile figures
+are from the last tile run, with ``route_stage`` timed like every other input
+(`early_signoff <early_signoff.rst>`_); the top figures are from the run
+before, on the tile views of that time.
 
 Tile (``xb_tile``)
 ------------------

@@ -19,9 +19,8 @@ is 4 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 ## Targets and results
 
 Figures come from the runs named, at commit 515fe6f (flow) with the RTL of
-9c412c6. That flow run still had a setup false path on the tile's
-`route_stage` input, removed since because early sign-off rejects it, so the
-tile's slack may move in the next run. Flow figures are the flow's own reports at SS with extracted
+9c412c6. The top's figures come from a run on the tile views of the run
+before the tile's last one. Flow figures are the flow's own reports at SS with extracted
 parasitics, not sign-off's. The design is **not signed off**: no whole
 `signoff` run has been made yet.
 
