@@ -51,11 +51,17 @@ module pathein_xbar_tb;
     } scripted_t;
 
     typedef struct packed {
+        logic [31:0] arrival;
+        logic [31:0] grant;
+    } span_t;
+
+    typedef struct packed {
+        logic net;
         logic [3:0] port;
         logic [3:0] first;
         logic [3:0] second;
         logic [31:0] sent;
-    } order_check_t;
+    } tie_check_t;
 
     // DUT PORTS
     logic core_clk = 1'b0;
@@ -232,6 +238,13 @@ module pathein_xbar_tb;
     int blocked_credits [2][PORTS];
     logic [1:0] recent_sends [2][PORTS];
     bit blocked_known [2][PORTS];
+
+    // Second-stage tile inputs, from the first-stage grant and the egress cycle of each flit
+    int sent_dest [2][PORTS][$];        // in send order, -1 for a stray flit
+    int first_grant [2][PORTS][PORTS][$];
+    bit path_on;
+    bit path_known;
+    span_t stage_two_span [2][2][8][$];
 
     bit watch_on;
     int watch_net;
@@ -463,6 +476,13 @@ module pathein_xbar_tb;
             watch_log.push_back({cycle, entry.sent, 4'(src), flit});
         if (log_on)
             arrivals[net][port].push_back({cycle, entry.sent, 4'(src), flit});
+        if (first_grant[net][src][port].size() > 0) begin
+            int granted;
+            granted = first_grant[net][src][port].pop_front();
+            // Two link stages after the first grant, two cycles before the egress port
+            if (path_on)
+                stage_two_span[net][port % 2][2 * ((port / 2) % 4) + src % 2].push_back({32'(granted + 3), cycle - 2});
+        end
     endfunction
 
     function automatic void rx_step(int net, int port);
@@ -518,6 +538,7 @@ module pathein_xbar_tb;
         next_valid[net][port] = 1'b1;
         next_flit[net][72 * port +: 72] = flit;
         tx_credits[net][port] -= 1;
+        sent_dest[net][port].push_back(int'(flit[67:64]));
         blocked_sends[net][port] += 1;
         recent_sends[net][port][0] = 1'b1;
         expect_queue[net][port][flit[67:64]].push_back({cycle, flit});
@@ -532,6 +553,13 @@ module pathein_xbar_tb;
                   - blocked_credits[net][port];
         if (present > 0 && !ingress_credit[net][port])
             blocked_model[net][port] += 1;
+        // A source whose flits are granted in send order, as in every phase that uses the path model
+        if (ingress_credit[net][port] && sent_dest[net][port].size() > 0) begin
+            int dest;
+            dest = sent_dest[net][port].pop_front();
+            if (dest >= 0)
+                first_grant[net][port][dest].push_back(int'(cycle) - 1);
+        end
         blocked_credits[net][port] += int'(ingress_credit[net][port]);
         recent_sends[net][port] = {recent_sends[net][port][0], 1'b0};
         if (xb_link_rst) begin
@@ -540,6 +568,9 @@ module pathein_xbar_tb;
             blocked_credits[net][port] = 0;
             recent_sends[net][port] = '0;
             blocked_known[net][port] = 1'b1;
+            sent_dest[net][port].delete();
+            for (int d = 0; d < PORTS; d++)
+                first_grant[net][port][d].delete();
         end
     endfunction
 
@@ -593,7 +624,9 @@ module pathein_xbar_tb;
                 next_valid[net][port] = 1'b1;
                 next_flit[net][72 * port +: 72] = raw_flit[net][port];
                 tx_credits[net][port] -= 1;
+                sent_dest[net][port].push_back(-1);
                 blocked_known[net][port] = 1'b0;
+                path_known = 1'b0;
                 raw_pending[net][port] = 1'b0;
             end
             return;
@@ -1197,6 +1230,78 @@ module pathein_xbar_tb;
         end
     endtask
 
+    // IN_BLOCKED of the second-stage tiles, read before and after a phase with the path model on
+    task automatic read_stage_two_blocked(output int values [2][2][8]);
+        logic [31:0] rdata;
+        bit error;
+        for (int n = 0; n < 2; n++) begin
+            for (int u = 0; u < 2; u++) begin
+                for (int i = 0; i < 8; i++) begin
+                    apb_read(tile_address((n == NET_REQ ? 2 : 6) + u, REG_IN_BLOCKED + i), rdata, error);
+                    if (error)
+                        fail($sformatf("read of IN_BLOCKED[%0d] of a second-stage tile failed", i));
+                    values[n][u][i] = int'(rdata);
+                end
+            end
+        end
+    endtask
+
+    task automatic start_stage_two_blocked(output int values [2][2][8]);
+        for (int n = 0; n < 2; n++) begin
+            for (int u = 0; u < 2; u++) begin
+                for (int i = 0; i < 8; i++)
+                    stage_two_span[n][u][i].delete();
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                sent_dest[n][p].delete();
+                for (int d = 0; d < PORTS; d++)
+                    first_grant[n][p][d].delete();
+            end
+        end
+        path_known = 1'b1;
+        read_stage_two_blocked(values);
+        path_on = 1'b1;
+    endtask
+
+    // Cycles in which an input held a flit, less the cycles in which it sent one
+    task automatic check_stage_two_blocked(input int start_values [2][2][8]);
+        int after [2][2][8];
+        span_t spans [$];
+        int covered;
+        int reach;
+        int expected;
+        int total;
+        path_on = 1'b0;
+        total = 0;
+        if (!path_known) begin
+            fail("second-stage blocked cycles unknown after a stray flit");
+            return;
+        end
+        read_stage_two_blocked(after);
+        for (int n = 0; n < 2; n++) begin
+            for (int u = 0; u < 2; u++) begin
+                for (int i = 0; i < 8; i++) begin
+                    spans = stage_two_span[n][u][i];
+                    spans.sort() with (int'(item.arrival));
+                    covered = 0;
+                    reach = -1;
+                    foreach (spans[k]) begin
+                        if (int'(spans[k].grant) > reach) begin
+                            covered += int'(spans[k].grant) - (int'(spans[k].arrival) > reach ? int'(spans[k].arrival) : reach + 1) + 1;
+                            reach = int'(spans[k].grant);
+                        end
+                    end
+                    expected = covered - spans.size();
+                    total += expected;
+                    if (after[n][u][i] - start_values[n][u][i] != expected)
+                        fail($sformatf("tile %0d IN_BLOCKED[%0d] rose by %0d, expected %0d",
+                                       (n == NET_REQ ? 2 : 6) + u, i, after[n][u][i] - start_values[n][u][i], expected));
+                end
+            end
+        end
+        $display("second-stage blocked cycles %0d", total);
+    endtask
+
     // TESTS
     task automatic test_workload();
         longint start_count [2];
@@ -1258,6 +1363,8 @@ module pathein_xbar_tb;
         end
         check_out_flits();
         check_tile_idle();
+        check_in_blocked(NET_REQ);
+        check_in_blocked(NET_RSP);
     endtask
 
     task automatic test_mixed();
@@ -1287,6 +1394,8 @@ module pathein_xbar_tb;
         gap_permille[NET_RSP] = 0;
         check_out_flits();
         check_tile_idle();
+        check_in_blocked(NET_REQ);
+        check_in_blocked(NET_RSP);
     endtask
 
     task automatic test_age();
@@ -1350,6 +1459,12 @@ module pathein_xbar_tb;
         drain_traffic(2000, "age slow credit");
         check_tie_break();
         check_oldest_first();
+        check_output_ties();
+        check_input_order(1'b0);
+        check_input_order(1'b1);
+        drain_traffic(500, "input order");
+        check_in_blocked(NET_REQ);
+        check_in_blocked(NET_RSP);
     endtask
 
     // Eight heads at u_req_s1_0 output 0, one per input, leave in the order of their ages
@@ -1411,9 +1526,9 @@ module pathein_xbar_tb;
     endtask
 
     // Two first-stage inputs send to one output in the same cycle, one of them granted there just before,
-    // so the other goes first. Every pair of inputs meets at every output, in both tiles at once.
+    // so the other goes first. Every pair of inputs meets at every output, in all four first-stage tiles.
     task automatic check_output_ties();
-        order_check_t checks [$];
+        tie_check_t checks [$];
         int pairs [4][2];
         int start;
         int first;
@@ -1435,15 +1550,17 @@ module pathein_xbar_tb;
             for (int shift = 0; shift < 8; shift++) begin
                 for (int side = 0; side < 2; side++) begin
                     start = int'(cycle) + 3;
-                    for (int k = 0; k < 4; k++) begin
-                        for (int tile = 0; tile < 2; tile++) begin
-                            first = 2 * pairs[k][1 - side] + tile;
-                            second = 2 * pairs[k][side] + tile;
-                            dest = (2 * k + shift) % 8 + 8 * tile;
-                            script_packet(NET_REQ, second, start, dest, 1, 0);
-                            script_packet(NET_REQ, first, start + 2, dest, 1, 0);
-                            script_packet(NET_REQ, second, start + 2, dest, 1, 0);
-                            checks.push_back({4'(dest), 4'(first), 4'(second), 32'(start + 2)});
+                    for (int n = 0; n < 2; n++) begin
+                        for (int k = 0; k < 4; k++) begin
+                            for (int tile = 0; tile < 2; tile++) begin
+                                first = 2 * pairs[k][1 - side] + tile;
+                                second = 2 * pairs[k][side] + tile;
+                                dest = (2 * k + shift) % 8 + 8 * tile;
+                                script_packet(n, second, start, dest, 1, 0);
+                                script_packet(n, first, start + 2, dest, 1, 0);
+                                script_packet(n, second, start + 2, dest, 1, 0);
+                                checks.push_back({1'(n), 4'(dest), 4'(first), 4'(second), 32'(start + 2)});
+                            end
                         end
                     end
                     wait_until(start + 3);
@@ -1453,20 +1570,24 @@ module pathein_xbar_tb;
         cycles(20);
         log_on = 1'b0;
         foreach (checks[i]) begin
-            index_first = find_arrival(NET_REQ, checks[i].port, checks[i].first, checks[i].sent);
-            index_second = find_arrival(NET_REQ, checks[i].port, checks[i].second, checks[i].sent);
+            index_first = find_arrival(checks[i].net, checks[i].port, checks[i].first, checks[i].sent);
+            index_second = find_arrival(checks[i].net, checks[i].port, checks[i].second, checks[i].sent);
             if (index_first < 0 || index_second < 0)
-                fail($sformatf("tie at slice %0d sent at %0d did not arrive", checks[i].port, checks[i].sent));
+                fail($sformatf("net %0d tie at port %0d sent at %0d did not arrive", checks[i].net, checks[i].port, checks[i].sent));
             else if (index_first > index_second)
-                fail($sformatf("tie at slice %0d sent at %0d: cluster %0d went before the less recently granted cluster %0d",
-                               checks[i].port, checks[i].sent, checks[i].second, checks[i].first));
+                fail($sformatf("net %0d tie at port %0d sent at %0d: source %0d went before the less recently granted source %0d",
+                               checks[i].net, checks[i].port, checks[i].sent, checks[i].second, checks[i].first));
         end
+        clear_arrivals();
     endtask
 
-    // One input of u_req_s1_0 queues a head for each of four outputs that other inputs hold with
-    // open packets. The outputs are released together, and the heads leave one a cycle, oldest
-    // first, with equal ages in least-recently-granted order. The outputs were granted to the
-    // input in reverse order just before, so age and LRG order disagree.
+    // One input of a first-stage tile queues a head for each of four outputs that other inputs hold
+    // with open packets. The outputs are released together, and the heads leave one a cycle, oldest
+    // first, with equal ages in least-recently-granted order. The outputs were granted to the input
+    // in reverse order just before, so age and LRG order disagree. All four first-stage tiles run at
+    // once. Tile 0 of a network holds toward ports 0 to 7 and sends its heads to ports 8 to 15, and
+    // tile 1 the other way round, so the heads of each tile pass the second stage just after the
+    // other tile's holders.
     task automatic check_input_order(bit tied);
         int groups [6][4];
         int outputs [4];
@@ -1479,6 +1600,8 @@ module pathein_xbar_tb;
         int index;
         int step;
         int hold_gap;
+        int hold_side;
+        int head_side;
         bit missing;
 
         groups = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{0, 1, 4, 5}, '{2, 3, 6, 7}, '{0, 1, 6, 7}, '{2, 3, 4, 5}};
@@ -1495,55 +1618,65 @@ module pathein_xbar_tb;
                     clear_arrivals();
                     for (int j = 0; j < width; j++)
                         outputs[j] = groups[group][direction == 0 ? j : 3 - j];
-
-                    // Grants in reverse order
                     start = int'(cycle) + 3;
-                    for (int j = 0; j < width; j++)
-                        script_packet(NET_REQ, 2 * input_port, start + 2 * j, outputs[width - 1 - j] + 8, 1, 0);
+                    for (int n = 0; n < 2; n++) begin
+                        for (int tile = 0; tile < 2; tile++) begin
+                            hold_side = 8 * tile;
+                            head_side = 8 - 8 * tile;
 
-                    // Holders, then the heads
-                    start += 10;
-                    for (int j = 0; j < width; j++) begin
-                        holder = (input_port + 1 + j) % 8;
-                        script_packet(NET_REQ, 2 * holder, start, outputs[j], 3, hold_gap);
-                    end
-                    for (int j = 0; j < width; j++)
-                        script_packet(NET_REQ, 2 * input_port, start + 3 + j, outputs[j] + 8, 1, 0);
-                    wait_until(start + hold_gap + 20);
+                            // Grants in reverse order
+                            for (int j = 0; j < width; j++)
+                                script_packet(n, 2 * input_port + tile, start + 2 * j, outputs[width - 1 - j] + head_side, 1, 0);
 
-                    missing = 1'b0;
-                    for (int j = 0; j < width; j++) begin
-                        index = find_arrival(NET_REQ, outputs[j] + 8, 2 * input_port, start + 3 + j);
-                        if (index < 0) begin
-                            missing = 1'b1;
-                        end else begin
-                            seen[j] = int'(arrivals[NET_REQ][outputs[j] + 8][index].cycle);
-                            stamps[j] = int'(arrivals[NET_REQ][outputs[j] + 8][index].flit[63:54]);
+                            // Holders, then the heads
+                            for (int j = 0; j < width; j++) begin
+                                holder = (input_port + 1 + j) % 8;
+                                script_packet(n, 2 * holder + tile, start + 10, outputs[j] + hold_side, 3, hold_gap);
+                            end
+                            for (int j = 0; j < width; j++)
+                                script_packet(n, 2 * input_port + tile, start + 13 + j, outputs[j] + head_side, 1, 0);
                         end
                     end
-                    if (missing) begin
-                        fail($sformatf("input %0d order round: a head did not arrive", input_port));
-                        continue;
-                    end
+                    wait_until(start + hold_gap + 30);
 
-                    // Expected order: older first, then the output granted longest ago (higher j)
-                    for (int j = 0; j < width; j++)
-                        order[j] = j;
-                    for (int a = 0; a < width; a++) begin
-                        for (int b = a + 1; b < width; b++) begin
-                            step = (stamps[order[b]] - stamps[order[a]]) & 1023;
-                            if ((step > 512) || (step == 0 && order[b] > order[a])) begin
-                                index = order[a];
-                                order[a] = order[b];
-                                order[b] = index;
+                    for (int n = 0; n < 2; n++) begin
+                        for (int tile = 0; tile < 2; tile++) begin
+                            head_side = 8 - 8 * tile;
+                            missing = 1'b0;
+                            for (int j = 0; j < width; j++) begin
+                                index = find_arrival(n, outputs[j] + head_side, 2 * input_port + tile, start + 13 + j);
+                                if (index < 0) begin
+                                    missing = 1'b1;
+                                end else begin
+                                    seen[j] = int'(arrivals[n][outputs[j] + head_side][index].cycle);
+                                    stamps[j] = int'(arrivals[n][outputs[j] + head_side][index].flit[63:54]);
+                                end
+                            end
+                            if (missing) begin
+                                fail($sformatf("net %0d source %0d: a head of the order round did not arrive", n, 2 * input_port + tile));
+                                continue;
+                            end
+
+                            // Older first, then the output granted longest ago (higher j)
+                            for (int j = 0; j < width; j++)
+                                order[j] = j;
+                            for (int a = 0; a < width; a++) begin
+                                for (int b = a + 1; b < width; b++) begin
+                                    step = (stamps[order[b]] - stamps[order[a]]) & 1023;
+                                    if ((step > 512) || (step == 0 && order[b] > order[a])) begin
+                                        index = order[a];
+                                        order[a] = order[b];
+                                        order[b] = index;
+                                    end
+                                end
+                            end
+                            for (int k = 1; k < width; k++) begin
+                                if (seen[order[k]] != seen[order[k - 1]] + 1)
+                                    fail($sformatf("net %0d source %0d: head for output %0d (stamp %0d) left at %0d, head for output %0d (stamp %0d) at %0d",
+                                                   n, 2 * input_port + tile, outputs[order[k - 1]], stamps[order[k - 1]], seen[order[k - 1]],
+                                                   outputs[order[k]], stamps[order[k]], seen[order[k]]));
                             end
                         end
-                    end
-                    for (int k = 1; k < width; k++) begin
-                        if (seen[order[k]] != seen[order[k - 1]] + 1)
-                            fail($sformatf("input %0d: head for output %0d (stamp %0d) left at %0d, head for output %0d (stamp %0d) at %0d",
-                                           input_port, outputs[order[k - 1]], stamps[order[k - 1]], seen[order[k - 1]],
-                                           outputs[order[k]], stamps[order[k]], seen[order[k]]));
                     end
                 end
             end
@@ -1554,95 +1687,105 @@ module pathein_xbar_tb;
             write_age_tick(0);
     endtask
 
-    // Two groups of four u_req_s1_0 inputs stream single flits to one output each while one input
-    // of each group sends a write. Once the write is the oldest head, nothing younger passes it.
-    // Every input writes to every output, with 3-flit and 2-flit writes.
+    // In each first-stage tile, two groups of four inputs stream single flits to one output each
+    // while one input of each group sends a write. Once the write is the oldest head, nothing
+    // younger from its tile passes it. Every input writes to every output. In the first pass the
+    // sinks are slow and each tile has its own sinks. In the other passes both tiles share fast
+    // sinks, so the second stage alternates between them and passes on any gap inside a packet.
     task automatic check_claims();
         int writer [2];
-        int slice [2];
+        int output_of [2];
         int len;
+        int sink;
+        int source;
         int write_sent;
         int write_seen;
         int last_before;
         int passed;
         int waited;
+        int start_values [2][2][8];
         bit found;
+        bit shared;
 
         note("claimed outputs for every input and output");
         strict_stream = 1'b1;
-        for (int pass = 0; pass < 2; pass++) begin
-            len = pass == 0 ? 3 : 2;
+        start_stage_two_blocked(start_values);
+        for (int pass = 0; pass < 3; pass++) begin
+            len = pass == 1 ? 2 : 3;
+            shared = pass > 0;
             for (int base = 0; base < 4; base++) begin
                 for (int output_port = 0; output_port < 8; output_port++) begin
                     clear_arrivals();
                     log_on = 1'b1;
-                    gen_len_min[NET_REQ] = 1;
-                    gen_len_max[NET_REQ] = 1;
-                    for (int g = 0; g < 2; g++) begin
-                        writer[g] = (base + 4 * g + pass) % 8;
-                        slice[g] = (output_port + 4 * g) % 8;
-                        consume_period[NET_REQ][slice[g]] = 2;
-                        for (int offset = -1; offset <= 2; offset++) begin
-                            if (offset != 0) begin
-                                gen_permille[NET_REQ][2 * ((writer[g] + offset + 8) % 8)] = 1000;
-                                gen_dest[NET_REQ][2 * ((writer[g] + offset + 8) % 8)] = slice[g];
+                    for (int n = 0; n < 2; n++) begin
+                        gen_len_min[n] = 1;
+                        gen_len_max[n] = 1;
+                        for (int tile = 0; tile < 2; tile++) begin
+                            for (int g = 0; g < 2; g++) begin
+                                writer[g] = (base + 4 * g + pass) % 8;
+                                output_of[g] = (output_port + 4 * g) % 8;
+                                sink = output_of[g] + (shared ? 0 : 8 * tile);
+                                consume_period[n][sink] = shared ? 0 : 2;
+                                for (int offset = -1; offset <= 2; offset++) begin
+                                    if (offset != 0) begin
+                                        source = 2 * ((writer[g] + offset + 8) % 8) + tile;
+                                        gen_permille[n][source] = 1000;
+                                        gen_dest[n][source] = sink;
+                                    end
+                                end
                             end
                         end
                     end
                     cycles(40);
-                    for (int g = 0; g < 2; g++)
-                        queue_packet(NET_REQ, 2 * writer[g], slice[g], len, OP_WRITE, 0, 1'b0);
+                    for (int n = 0; n < 2; n++) begin
+                        for (int tile = 0; tile < 2; tile++) begin
+                            for (int g = 0; g < 2; g++)
+                                queue_packet(n, 2 * writer[g] + tile, output_of[g] + (shared ? 0 : 8 * tile), len, OP_WRITE, 0, 1'b0);
+                        end
+                    end
 
-                    // Both writes delivered
+                    // Every write delivered
                     found = 1'b0;
                     for (waited = 0; waited < 400 && !found; waited++) begin
                         cycles(1);
                         found = 1'b1;
-                        for (int g = 0; g < 2; g++) begin
-                            bit here;
-                            here = 1'b0;
-                            foreach (arrivals[NET_REQ][slice[g]][i]) begin
-                                if (arrivals[NET_REQ][slice[g]][i].src == 4'(2 * writer[g])
-                                    && arrivals[NET_REQ][slice[g]][i].flit[69:68] == 2'(len))
-                                    here = 1'b1;
+                        for (int n = 0; n < 2; n++) begin
+                            for (int tile = 0; tile < 2; tile++) begin
+                                for (int g = 0; g < 2; g++)
+                                    found &= find_write(n, output_of[g] + (shared ? 0 : 8 * tile), 2 * writer[g] + tile, len) >= 0;
                             end
-                            found &= here;
                         end
                     end
                     if (!found)
-                        fail($sformatf("a %0d-flit write from cluster %0d or %0d never arrived", len, 2 * writer[0], 2 * writer[1]));
+                        fail($sformatf("a %0d-flit write of round %0d.%0d never arrived", len, base, output_port));
 
-                    for (int g = 0; g < 2 && found; g++) begin
-                        write_sent = -1;
-                        write_seen = -1;
-                        last_before = -1;
-                        foreach (arrivals[NET_REQ][slice[g]][i]) begin
-                            if (write_seen < 0) begin
-                                if (arrivals[NET_REQ][slice[g]][i].src == 4'(2 * writer[g])
-                                    && arrivals[NET_REQ][slice[g]][i].flit[69:68] == 2'(len)) begin
-                                    write_sent = int'(arrivals[NET_REQ][slice[g]][i].sent);
-                                    write_seen = int'(arrivals[NET_REQ][slice[g]][i].cycle);
-                                end else begin
-                                    last_before = int'(arrivals[NET_REQ][slice[g]][i].cycle);
+                    for (int n = 0; n < 2 && found; n++) begin
+                        for (int tile = 0; tile < 2; tile++) begin
+                            for (int g = 0; g < 2; g++) begin
+                                sink = output_of[g] + (shared ? 0 : 8 * tile);
+                                source = 2 * writer[g] + tile;
+                                index_write(n, sink, source, len, write_sent, write_seen);
+                                last_before = -1;
+                                passed = 0;
+                                foreach (arrivals[n][sink][i]) begin
+                                    if (int'(arrivals[n][sink][i].src) % 2 != tile)
+                                        continue;
+                                    if (int'(arrivals[n][sink][i].cycle) < write_seen) begin
+                                        last_before = int'(arrivals[n][sink][i].cycle);
+                                        if (int'(arrivals[n][sink][i].sent) > write_sent + 2)
+                                            fail($sformatf("net %0d: flit from %0d sent at %0d overtook the write from %0d sent at %0d",
+                                                           n, arrivals[n][sink][i].src, arrivals[n][sink][i].sent, source, write_sent));
+                                    end
+                                    if (int'(arrivals[n][sink][i].cycle) > write_seen && int'(arrivals[n][sink][i].sent) + 2 < write_sent)
+                                        passed += 1;
                                 end
+                                if (passed > 2)
+                                    fail($sformatf("net %0d: the write from %0d passed %0d older flits", n, source, passed));
+                                if (!shared && last_before >= 0 && write_seen - last_before > 12)
+                                    fail($sformatf("net %0d: the write from %0d left %0d cycles after the last older flit",
+                                                   n, source, write_seen - last_before));
                             end
                         end
-                        passed = 0;
-                        foreach (arrivals[NET_REQ][slice[g]][i]) begin
-                            if (int'(arrivals[NET_REQ][slice[g]][i].cycle) < write_seen
-                                && int'(arrivals[NET_REQ][slice[g]][i].sent) > write_sent + 2)
-                                fail($sformatf("flit from cluster %0d sent at %0d overtook the write from cluster %0d sent at %0d",
-                                               arrivals[NET_REQ][slice[g]][i].src, arrivals[NET_REQ][slice[g]][i].sent,
-                                               2 * writer[g], write_sent));
-                            if (int'(arrivals[NET_REQ][slice[g]][i].cycle) > write_seen
-                                && int'(arrivals[NET_REQ][slice[g]][i].sent) + 2 < write_sent)
-                                passed += 1;
-                        end
-                        if (passed > 2)
-                            fail($sformatf("the write from cluster %0d passed %0d older flits", 2 * writer[g], passed));
-                        if (last_before >= 0 && write_seen - last_before > 12)
-                            fail($sformatf("the write from cluster %0d left %0d cycles after the last older flit",
-                                           2 * writer[g], write_seen - last_before));
                     end
                     stop_traffic();
                     drain_traffic(1000, "claimed outputs");
@@ -1652,7 +1795,23 @@ module pathein_xbar_tb;
         log_on = 1'b0;
         clear_arrivals();
         strict_stream = 1'b0;
+        check_stage_two_blocked(start_values);
     endtask
+
+    function automatic int find_write(int net, int port, int src, int len);
+        foreach (arrivals[net][port][i]) begin
+            if (int'(arrivals[net][port][i].src) == src && int'(arrivals[net][port][i].flit[69:68]) == len)
+                return i;
+        end
+        return -1;
+    endfunction
+
+    function automatic void index_write(int net, int port, int src, int len, output int sent, output int seen);
+        int i;
+        i = find_write(net, port, src, len);
+        sent = int'(arrivals[net][port][i].sent);
+        seen = int'(arrivals[net][port][i].cycle);
+    endfunction
 
     // The probe from cluster 1 must not starve behind a saturated stream
     task automatic check_slow_credit(int probe);
@@ -1752,6 +1911,9 @@ module pathein_xbar_tb;
             drain_traffic(1000, "held write");
         end
         watch_on = 1'b0;
+        check_claims();
+        check_in_blocked(NET_REQ);
+        check_in_blocked(NET_RSP);
     endtask
 
     task automatic test_power();
@@ -2158,6 +2320,34 @@ module pathein_xbar_tb;
         expect_read(tile_address(0, REG_ERROR), 32'h0000_0400, 32'hffff_ffff);
         expect_write(tile_address(0, REG_ERROR), 32'h0000_0400);
 
+        // Stray data flits at every first-stage input, each port streaming to a slow sink
+        note("stray data flits at every input");
+        for (int n = 0; n < 2; n++) begin
+            gen_len_min[n] = 1;
+            gen_len_max[n] = 1;
+            for (int p = 0; p < PORTS; p++) begin
+                gen_permille[n][p] = 1000;
+                gen_dest[n][p] = (p + 5) % PORTS;
+                consume_period[n][p] = 3;
+            end
+        end
+        cycles(40);
+        for (int i = 0; i < 8; i++) begin
+            cycles(5 + i % 4);
+            for (int n = 0; n < 2; n++) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    raw_flit[n][p] = {OP_WRITE, 2'b00, 4'((p + 5) % PORTS), rand32(), rand32()};
+                    raw_pending[n][p] = 1'b1;
+                end
+            end
+        end
+        drain_traffic(800, "stray data flits at every input");
+        for (int t = 0; t < TILES; t++) begin
+            expect_read(tile_address(t, REG_ERROR), route_stage(t) ? 32'd0 : 32'h0000_ff00, 32'hffff_ffff);
+            expect_write(tile_address(t, REG_ERROR), 32'h00ff_ffff);
+            expect_read(tile_address(t, REG_ERROR), 32'd0, 32'hffff_ffff);
+        end
+
         // Credit returned to a full counter: slice 4 and cluster 6
         spurious_credit[NET_REQ][4] = 1'b1;
         spurious_credit[NET_RSP][6] = 1'b1;
@@ -2242,6 +2432,9 @@ module pathein_xbar_tb;
                 spurious_credit[n][p] = 1'b0;
                 script[n][p].delete();
                 arrivals[n][p].delete();
+                sent_dest[n][p].delete();
+                for (int d = 0; d < PORTS; d++)
+                    first_grant[n][p][d].delete();
                 blocked_model[n][p] = 0;
                 blocked_sends[n][p] = 0;
                 blocked_credits[n][p] = 0;
@@ -2280,6 +2473,8 @@ module pathein_xbar_tb;
         watch_net = 0;
         watch_port = 0;
         log_on = 1'b0;
+        path_on = 1'b0;
+        path_known = 1'b1;
         ready_hist = '0;
         rsp_ready_hist = '0;
         prev_ready = 1'b0;
@@ -2312,7 +2507,8 @@ module pathein_xbar_tb;
 
         case (test_name)
             "workload": watchdog_cycles = 6000;
-            "age": watchdog_cycles = 12000;
+            "age": watchdog_cycles = 30000;
+            "held": watchdog_cycles = 20000;
             "power": watchdog_cycles = 20000;
             "regs": watchdog_cycles = 20000;
             "resets": watchdog_cycles = 12000;
