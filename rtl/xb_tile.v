@@ -42,6 +42,15 @@ module xb_tile #(
         age_limit <= age_now - 10'd511;
     end
 
+    // ROUTE STAGE
+    // The strap is registered so that the route decode into the allocator starts at a flop
+    // and not behind the input budget. It is static, and reset lasts far longer than a cycle.
+    reg stage_select;
+
+    always @(posedge clk) begin
+        stage_select <= route_stage;
+    end
+
     // INPUT PORTS
     wire [63:0]  arrival_match;
     wire [15:0]  arrival_len;
@@ -67,7 +76,7 @@ module xb_tile #(
                 .clk            (clk),
                 .rst            (rst),
                 .scan_en        (scan_en),
-                .route_stage    (route_stage),
+                .route_stage    (stage_select),
                 .age_ref        (age_ref),
                 .age_limit      (age_limit),
                 .in_valid       (in_valid[k]),
@@ -155,7 +164,7 @@ module xb_tile #(
     ) u_regs (
         .clk          (clk),
         .rst          (rst),
-        .route_stage  (route_stage),
+        .route_stage  (stage_select),
         .cfg_req      (cfg_req),
         .cfg_write    (cfg_write),
         .cfg_addr     (cfg_addr),
