@@ -8,6 +8,9 @@ include tools/tools.mk
 -include tools/top.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tools/netsim.mk
+-include tools/equiv.mk
+-include scripts/measure.mk
 include scripts/ci.mk
 
 # TILE
