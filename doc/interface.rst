@@ -679,7 +679,7 @@ Tile ports
 ----------
 
 The tile ``xb_tile`` has one clock and the parameter ``DEPTH``, the number of
-buffer entries per input, which is 8 in this block. Port ``k`` uses bit ``k``
+buffer entries per input, which is 4 in this block. Port ``k`` uses bit ``k``
 of a valid or credit bus and bits ``[72k +: 72]`` of a flit bus.
 
 .. list-table::
@@ -702,7 +702,8 @@ of a valid or credit bus and bits ``[72k +: 72]`` of a flit bus.
      - 1
      - in
      - static strap. At 0 a flit for ``dest`` leaves on output ``dest[2:0]``,
-       at 1 on output ``dest[3:1]``
+       at 1 on output ``dest[3:1]``. It is registered inside the tile and must
+       be stable from the start of reset
    * - ``age_now``
      - 10
      - in
