@@ -139,7 +139,8 @@ the output stage picks one input per output. Both stages are matrix arbiters.
 - The pairwise compares of ``w`` (greater and equal) between the heads that
   meet in each stage are computed in the cycle before and registered. The
   allocator combines them with a least-recently-granted (LRG) matrix, which
-  breaks ties in both stages.
+  breaks ties in both stages. Reset clears the matrix, so between two inputs
+  that have never been granted the lower port number goes first.
 - A head whose compares are not yet registered counts as the youngest for that
   cycle and stays eligible. This covers a new head and a flit that requests in
   its arrival cycle.
@@ -184,6 +185,10 @@ packet, ``o`` is claimed for that header's input. A claimed output grants
 nothing else until the credits have arrived and that header has been granted.
 This keeps a three-flit packet from starving behind single flits that use each
 returning credit at once.
+
+Only an output that is neither held nor claimed can be claimed. The claim is a
+register, so it takes effect in the cycle after its header is found to be the
+oldest, and in that cycle another header can still win the output.
 
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~
