@@ -14,7 +14,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 lefdef.read_lef_with_def = False
 
 # Every cell and block keeps its own layout from its GDS, as an instance.
-lefdef.macro_resolution_mode = 1
+lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [os.path.abspath(path) for path in cell_gds.split()]
 
 layout = pya.Layout()
