@@ -29,3 +29,8 @@ input_ns = [0.0, 0.12]
 output_ns = [0.0, 0.12]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable tile register has 24 bits, and the top passes the whole APB word"
