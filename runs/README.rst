@@ -82,6 +82,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - 18 of 30 (tile), 22 of 30 and 13 of 20 (top)
+   * - `signoff_tile_first`_
+     - tile, 4
+     - whole sign-off
+     - -36.1
+     - 73 endpoints, -602
+     - -2.6
+     - not judged
+     - 0 (deck, after restream)
+     - 35,208 synthesized, 6,083.6 um2
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -89,3 +98,4 @@ derates. Hold is at FF from the clock tree on.
 .. _flow_depth4: flow_depth4.rst
 .. _early_signoff: early_signoff.rst
 .. _mutants_first_draw: mutants_first_draw.rst
+.. _signoff_tile_first: signoff_tile_first.rst
