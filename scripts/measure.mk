@@ -1,0 +1,256 @@
+# MEASUREMENTS
+MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_JUDGE := python3 scripts/measure/judge.py
+MEASURE_TCL := scripts/measure/common.tcl scripts/measure/timing.tcl
+
+# The timing sessions run in sta and the layout ones in openroad, unless the
+# tool layer names faster ones.
+-include tools/measure.mk
+MEASURE_TIMER ?= sta -threads $(THREADS) -no_splash -exit
+MEASURE_LAYOUT ?= openroad -threads $(THREADS) -no_splash -exit
+
+# Bounds
+CLOCK_INSERTION_MAX := 650
+CLOCK_SKEW_MAX := 120
+SLVT_SHARE_MAX := 32
+UTILIZATION_MAX := 68
+
+# Set here rather than taken from the Makefile, which includes this file
+# before it names the tile's folder.
+MEASURE_TILE ?= $(BUILD)/xb_tile
+MEASURE_TOP ?= $(BUILD)/pathein_xbar
+MEASURE_TILE_LEF := $(MEASURE_TILE)/views/xb_tile.lef
+TILE_INSTANCES := u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1 u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1
+TOP_MODE_SDC := $(foreach mode,func ports fabric_off shift,constraints/pathein_xbar_$(mode).sdc)
+TILE_MODE_SDC := $(foreach mode,func clock ports shift,constraints/xb_tile_$(mode).sdc)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+CHECK_OF_CORNER = $(if $(filter SS,$(1)),setup,hold)
+
+# $(call measure_session,TOOL,SCRIPT,SUMMARY,SETTINGS)
+measure_session = rm -f $(3) && mkdir -p $(dir $(3)) && env $(4) SUMMARY=$(3) $(1) $(2) > $(3:.txt=.log) 2>&1 \
+    || { tail -n 20 $(3:.txt=.log); exit 1; }
+
+# FLAT TIMING
+# One corner to a session: slow for setup, fast for hold, with every tile's
+# parasitics read at its own instance.
+FLAT_PARASITICS := - $(MEASURE_TOP)/final.spef $(foreach tile,$(TILE_INSTANCES),$(tile) $(MEASURE_TILE)/final.spef)
+FLAT_INPUTS := $(MEASURE_TOP)/final.v $(MEASURE_TOP)/final.spef $(MEASURE_TILE)/final.v $(MEASURE_TILE)/final.spef \
+    constraints/pathein_xbar_func.sdc constraints/pathein_xbar_ports.sdc $(SIGNOFF_SDC) $(MEASURE_TCL)
+
+$(MEASURE_DIR)/flat_%.sha: FORCE $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_$*) $(MEASURE_TIMER) $(TILE_INSTANCES)"
+
+$(MEASURE_DIR)/flat_%.txt: $(MEASURE_DIR)/flat_%.sha
+	$(call measure_session,$(MEASURE_TIMER),scripts/measure/timing.tcl,$@,\
+	    CHECKS=$(call CHECK_OF_CORNER,$*) CLOCKS="core_clk apb_clk" LIB_FILES="$(KIT_LIBS_$*)" \
+	    NETLISTS="$(MEASURE_TOP)/final.v $(MEASURE_TILE)/final.v" TOP=pathein_xbar PARASITICS="$(FLAT_PARASITICS)" \
+	    SDC_FILE=constraints/pathein_xbar_func.sdc PATHS=$(MEASURE_DIR)/flat_$*)
+
+FLAT_SUMMARIES := $(MEASURE_DIR)/flat_SS.txt $(MEASURE_DIR)/flat_FF.txt
+.PRECIOUS: $(MEASURE_DIR)/flat_%.sha
+
+# The two flat sessions never run side by side, even under make -j.
+$(MEASURE_DIR)/flat_FF.txt: | $(MEASURE_DIR)/flat_SS.txt
+
+judge_flat = $(MEASURE_JUDGE) --title "Flat timing of pathein_xbar and its eight tiles, func mode" \
+    --text "Slow corner for setup and fast corner for hold, one corner to a session, with each tile's parasitics" \
+    --text "read at its instance. Partially annotated drivers are the nets that cross a tile's edge." \
+    --text "The ten worst paths of each group are in flat_SS_setup.rpt and flat_FF_hold.rpt beside this report." \
+    --report $(MEASURE_DIR)/flat.rpt --summary ss=$(MEASURE_DIR)/flat_SS.txt --summary ff=$(MEASURE_DIR)/flat_FF.txt \
+    --rule flat_setup_ss ss_setup_wns_ps ">=" 0 --rule flat_hold_ff ff_hold_wns_ps ">=" 0 \
+    --rule flat_unconstrained ss_unconstrained_endpoints == 0 --rule flat_unconstrained ff_unconstrained_endpoints == 0 \
+    --rule flat_parasitics ss_unannotated_drivers == 0 --rule flat_parasitics ff_unannotated_drivers == 0 \
+    --rule flat_sdc ss_sdc_errors == 0 --rule flat_sdc ss_sdc_empty_queries == 0 \
+    --show ss_setup_tns_ps --show ff_hold_tns_ps --show ss_partially_annotated_drivers --show ss_sdc_warnings \
+    --note-filter ": (parasitics|sdc|unconstrained|setup|hold)" --notes 80
+
+judge_clocks = $(MEASURE_JUDGE) --title "Flat clock insertion and skew, func mode" \
+    --text "Latency of the rising edge from the clock port to the clock pin of every edge-triggered register" \
+    --text "of the top and the eight tiles, propagated, without the timing derates. Clock gates are not counted." \
+    --text "Skew is the latest register's latency less the earliest one's." \
+    --report $(MEASURE_DIR)/clocks.rpt --summary ss=$(MEASURE_DIR)/flat_SS.txt --summary ff=$(MEASURE_DIR)/flat_FF.txt \
+    $(foreach corner,ss ff,\
+        --rule clock_insertion_flat $(corner)_core_clk_insertion_max_ps "<=" $(CLOCK_INSERTION_MAX) \
+        --rule clock_skew_flat $(corner)_core_clk_skew_ps "<=" $(CLOCK_SKEW_MAX) \
+        --rule clock_unreached_flat $(corner)_core_clk_unreached == 0 \
+        --rule apb_clock_insertion_flat $(corner)_apb_clk_insertion_max_ps "<=" $(CLOCK_INSERTION_MAX) \
+        --rule apb_clock_skew_flat $(corner)_apb_clk_skew_ps "<=" $(CLOCK_SKEW_MAX) \
+        --rule clock_unreached_flat $(corner)_apb_clk_unreached == 0 \
+        --show $(corner)_core_clk_registers --show $(corner)_core_clk_insertion_min_ps \
+        --show $(corner)_apb_clk_registers --show $(corner)_apb_clk_insertion_min_ps) \
+    --note-filter ": (core|apb)_clk"
+
+.PHONY: measure-flat measure-clocks
+measure-flat: $(FLAT_SUMMARIES)
+	@$(judge_flat)
+
+measure-clocks: $(FLAT_SUMMARIES)
+	@$(judge_clocks)
+
+# LEVEL TIMING
+# Each routed level alone with its own parasitics, the top with the tile's
+# timing view of the same corner. Modes other than func are read for their
+# constraints only.
+LEVEL_SETTINGS_tile = NETLISTS=$(MEASURE_TILE)/final.v TOP=xb_tile PARASITICS="- $(MEASURE_TILE)/final.spef"
+LEVEL_SETTINGS_top = NETLISTS=$(MEASURE_TOP)/final.v TOP=pathein_xbar PARASITICS="- $(MEASURE_TOP)/final.spef" \
+    MACRO_LEF=$(MEASURE_TILE_LEF) MACRO_LIBS=$(MEASURE_TILE)/views/xb_tile_$(1).lib
+LEVEL_INPUTS_tile = $(MEASURE_TILE)/final.v $(MEASURE_TILE)/final.spef $(TILE_MODE_SDC)
+LEVEL_INPUTS_top = $(MEASURE_TOP)/final.v $(MEASURE_TOP)/final.spef $(TOP_MODE_SDC) $(MEASURE_TILE_LEF) \
+    $(MEASURE_TILE)/views/xb_tile_SS.lib $(MEASURE_TILE)/views/xb_tile_FF.lib
+LEVEL_DESIGN_tile := xb_tile
+LEVEL_DESIGN_top := pathein_xbar
+LEVEL_DIR_tile := $(MEASURE_TILE)
+LEVEL_DIR_top := $(MEASURE_TOP)
+LEVEL_MODES_tile := shift
+LEVEL_MODES_top := fabric_off shift
+
+define measure_level
+$(MEASURE_DIR)/$(1).sha: FORCE $(LEVEL_INPUTS_$(1)) $(SIGNOFF_SDC) $(MEASURE_TCL)
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "=$$(KIT_LIBS_SS) $$(KIT_LIBS_FF) $$(MEASURE_TIMER)"
+
+$(MEASURE_DIR)/$(1)_SS.txt $(MEASURE_DIR)/$(1)_FF.txt: $(MEASURE_DIR)/$(1)_%.txt: $(MEASURE_DIR)/$(1).sha
+	$$(call measure_session,$$(MEASURE_TIMER),scripts/measure/timing.tcl,$$@,\
+	    CHECKS=$$(call CHECK_OF_CORNER,$$*) LIB_FILES="$$(KIT_LIBS_$$*)" \
+	    $$(call LEVEL_SETTINGS_$(1),$$*) SDC_FILE=constraints/$(LEVEL_DESIGN_$(1))_func.sdc PATHS=$(MEASURE_DIR)/$(1)_$$*)
+
+$(MEASURE_DIR)/$(1)_sdc_%.txt: $(MEASURE_DIR)/$(1).sha
+	$$(call measure_session,$$(MEASURE_TIMER),scripts/measure/timing.tcl,$$@,\
+	    CHECKS= LIB_FILES="$$(KIT_LIBS_SS)" $$(call LEVEL_SETTINGS_$(1),SS) PARASITICS= \
+	    SDC_FILE=constraints/$(LEVEL_DESIGN_$(1))_$$*.sdc PATHS=$(MEASURE_DIR)/$(1)_$$*)
+
+$(MEASURE_DIR)/layout_$(1).sha: FORCE $(LEVEL_DIR_$(1))/final.def $(if $(filter top,$(1)),$(MEASURE_TILE_LEF)) \
+    scripts/measure/common.tcl scripts/measure/layout.tcl
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "=$$(MEASURE_LAYOUT)"
+
+$(MEASURE_DIR)/layout_$(1).txt: $(MEASURE_DIR)/layout_$(1).sha
+	$$(call measure_session,$$(MEASURE_LAYOUT),scripts/measure/layout.tcl,$$@,\
+	    DEF_FILE=$(LEVEL_DIR_$(1))/final.def $(if $(filter top,$(1)),MACRO_LEF=$(MEASURE_TILE_LEF)))
+
+LEVEL_SUMMARIES_$(1) := $(MEASURE_DIR)/$(1)_SS.txt $(MEASURE_DIR)/$(1)_FF.txt $(MEASURE_DIR)/layout_$(1).txt \
+    $(foreach mode,$(LEVEL_MODES_$(1)),$(MEASURE_DIR)/$(1)_sdc_$(mode).txt)
+
+judge_gates_$(1) = $$(MEASURE_JUDGE) --title "CI gates of the routed $(LEVEL_DESIGN_$(1))" \
+    --report $(MEASURE_DIR)/gates_$(1).rpt \
+    --summary ss=$(MEASURE_DIR)/$(1)_SS.txt --summary ff=$(MEASURE_DIR)/$(1)_FF.txt \
+    --summary layout=$(MEASURE_DIR)/layout_$(1).txt --router-drc router=$(LEVEL_DIR_$(1))/route_drc.rpt \
+    $(foreach mode,$(LEVEL_MODES_$(1)),--summary $(mode)=$(MEASURE_DIR)/$(1)_sdc_$(mode).txt \
+        --rule $(1)_sdc $(mode)_sdc_errors == 0 --rule $(1)_sdc $(mode)_sdc_empty_queries == 0) \
+    --rule $(1)_unconstrained ss_unconstrained_endpoints == 0 --rule $(1)_unconstrained ff_unconstrained_endpoints == 0 \
+    --rule $(1)_sdc ss_sdc_errors == 0 --rule $(1)_sdc ss_sdc_empty_queries == 0 \
+    --rule $(1)_supply layout_unconnected_supply_pins == 0 --rule $(1)_supply layout_supply_nets_without_wire == 0 \
+    --rule $(1)_unrouted layout_unrouted_nets == 0 --rule $(1)_drc router_drc_violations == 0 \
+    --rule $(1)_setup_ss ss_setup_wns_ps ">=" 0 --rule $(1)_hold_ff ff_hold_wns_ps ">=" 0 \
+    --rule $(1)_parasitics ss_unannotated_drivers == 0 --rule $(1)_parasitics ff_unannotated_drivers == 0 \
+    --show ss_setup_tns_ps --show ff_hold_tns_ps --show layout_single_pin_nets --show layout_signal_nets
+
+.PHONY: measure-gates-$(1)
+measure-gates-$(1): $$(LEVEL_SUMMARIES_$(1)) $(LEVEL_DIR_$(1))/routed.odb
+	@$$(judge_gates_$(1))
+endef
+
+$(foreach level,tile top,$(eval $(call measure_level,$(level))))
+
+# CELL MIX AND UTILIZATION
+judge_area = $(MEASURE_JUDGE) --title "Cell mix and utilization of the routed levels" \
+    --text "Cells exclude fill and decap cells (LEF class CORE SPACER) and taps (CORE WELLTAP). The block counts" \
+    --text "the top's cells and each tile instance's. Utilization is cell area over core area less the tile macros." \
+    --text "Its bound is the floorplan's 62% with the 6-point margin that the floorplan check allows." \
+    --report $(MEASURE_DIR)/area.rpt --summary tile=$(MEASURE_DIR)/layout_tile.txt --summary top=$(MEASURE_DIR)/layout_top.txt \
+    --derive "block_cells=top_cells + top_macros_xb_tile * tile_cells" \
+    --derive "block_slvt_cells=top_slvt_cells + top_macros_xb_tile * tile_slvt_cells" \
+    --derive "block_slvt_pct=100 * block_slvt_cells / block_cells" \
+    --derive "block_slvt_area_pct=100 * (top_slvt_area_um2 + top_macros_xb_tile * tile_slvt_area_um2) / (top_cell_area_um2 + top_macros_xb_tile * tile_cell_area_um2)" \
+    --rule slvt_share block_slvt_pct "<=" $(SLVT_SHARE_MAX) \
+    --rule tile_utilization tile_utilization_pct "<=" $(UTILIZATION_MAX) \
+    --rule top_utilization top_utilization_pct "<=" $(UTILIZATION_MAX) \
+    --rule top_utilization top_cells_inside_macros == 0 \
+    --show block_cells --show block_slvt_cells --show block_slvt_area_pct \
+    $(foreach level,tile top,--show $(level)_cells --show $(level)_slvt_cells --show $(level)_fill --show $(level)_decap \
+        --show $(level)_taps --show $(level)_cell_area_um2 --show $(level)_core_area_um2) --show top_macro_area_um2
+
+.PHONY: measure-area
+measure-area: $(MEASURE_DIR)/layout_tile.txt $(MEASURE_DIR)/layout_top.txt
+	@$(judge_area)
+
+# SELF-TESTS
+# Each check must fail on its bad input. The small two-level netlist has a
+# clock far too fast, one leaf's clock behind a slow wire, nets without
+# parasitics, an unclocked register, an output without a budget and a
+# constraint on a missing port. Its second constraint file stops with an
+# error. The small layout has an unrouted net, a cell off its supply, a bare
+# supply net, too many SLVT cells and too little room. One router report
+# holds two violations and another is cut short, and one summary is never
+# written. One miss is listed in a pending file of the tests' own, and must
+# come out open.
+MEASURE_CASES := tests/cases
+MEASURE_SELFTEST := $(MEASURE_DIR)/selftest
+
+.PHONY: measure-selftest
+measure-selftest:
+	@mkdir -p $(MEASURE_SELFTEST)
+	$(call measure_session,$(MEASURE_TIMER),scripts/measure/timing.tcl,$(MEASURE_SELFTEST)/small.txt,\
+	    CHECKS="setup hold" CLOCKS=core_clk LIB_FILES="$(KIT_LIBS_SS)" \
+	    NETLISTS="$(MEASURE_CASES)/measure_leaf.v $(MEASURE_CASES)/measure_top.v" TOP=measure_top \
+	    PARASITICS="- $(MEASURE_CASES)/measure_top.spef u_leaf_0 $(MEASURE_CASES)/measure_leaf.spef u_leaf_1 $(MEASURE_CASES)/measure_leaf.spef" \
+	    SDC_FILE=$(MEASURE_CASES)/measure_flat.sdc PATHS=$(MEASURE_SELFTEST)/small)
+	! $(MEASURE_JUDGE) --title "Self-test: timing" --report $(MEASURE_SELFTEST)/timing.rpt \
+	    --pending $(MEASURE_CASES)/measure_pending --summary small=$(MEASURE_SELFTEST)/small.txt \
+	    --rule selftest_setup small_setup_wns_ps ">=" 0 --rule selftest_hold small_hold_wns_ps ">=" 0 \
+	    --rule selftest_unconstrained small_unconstrained_endpoints == 0 \
+	    --rule selftest_parasitics small_unannotated_drivers == 0 --rule selftest_sdc small_sdc_empty_queries == 0 \
+	    --rule selftest_insertion small_core_clk_insertion_max_ps "<=" $(CLOCK_INSERTION_MAX) \
+	    --rule selftest_skew small_core_clk_skew_ps "<=" $(CLOCK_SKEW_MAX) > /dev/null
+	grep -q "^selftest_setup .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_hold .* OPEN$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_unconstrained .* 2.0 .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_parasitics .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_sdc .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_insertion .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	grep -q "^selftest_skew .* MISS$$" $(MEASURE_SELFTEST)/timing.rpt
+	$(call measure_session,$(MEASURE_TIMER),scripts/measure/timing.tcl,$(MEASURE_SELFTEST)/broken.txt,\
+	    CHECKS=setup LIB_FILES="$(KIT_LIBS_SS)" \
+	    NETLISTS="$(MEASURE_CASES)/measure_leaf.v $(MEASURE_CASES)/measure_top.v" TOP=measure_top \
+	    SDC_FILE=$(MEASURE_CASES)/measure_broken.sdc PATHS=$(MEASURE_SELFTEST)/broken)
+	! $(MEASURE_JUDGE) --title "Self-test: broken constraints" --report $(MEASURE_SELFTEST)/broken.rpt \
+	    --summary broken=$(MEASURE_SELFTEST)/broken.txt --rule selftest_sdc_error broken_sdc_errors == 0 > /dev/null
+	grep -q "^selftest_sdc_error .* MISS$$" $(MEASURE_SELFTEST)/broken.rpt
+	$(call measure_session,$(MEASURE_LAYOUT),scripts/measure/layout.tcl,$(MEASURE_SELFTEST)/layout.txt,\
+	    DEF_FILE=$(MEASURE_CASES)/measure_bad.def)
+	! $(MEASURE_JUDGE) --title "Self-test: layout" --report $(MEASURE_SELFTEST)/layout.rpt \
+	    --pending $(MEASURE_CASES)/measure_pending --summary bad=$(MEASURE_SELFTEST)/layout.txt \
+	    --router-drc router=$(MEASURE_CASES)/measure_route_drc.rpt \
+	    --derive "bad_slvt_pct=100 * bad_slvt_cells / bad_cells" \
+	    --rule selftest_slvt bad_slvt_pct "<=" $(SLVT_SHARE_MAX) \
+	    --rule selftest_utilization bad_utilization_pct "<=" $(UTILIZATION_MAX) \
+	    --rule selftest_supply bad_unconnected_supply_pins == 0 --rule selftest_bare_supply bad_supply_nets_without_wire == 0 \
+	    --rule selftest_unrouted bad_unrouted_nets == 0 --rule selftest_drc router_drc_violations == 0 > /dev/null
+	for key in slvt utilization supply bare_supply unrouted drc; do \
+	    grep -q "^selftest_$$key .* MISS$$" $(MEASURE_SELFTEST)/layout.rpt || { echo "selftest_$$key did not miss"; exit 1; }; \
+	done
+	! $(MEASURE_JUDGE) --title "Self-test: unreadable inputs" --report $(MEASURE_SELFTEST)/unreadable.rpt \
+	    --summary none=$(MEASURE_SELFTEST)/never_written.txt --rule selftest_missing none_setup_wns_ps ">=" 0 \
+	    --router-drc garbled=$(MEASURE_CASES)/measure_route_drc_garbled.rpt \
+	    --rule selftest_garbled garbled_drc_violations == 0 > /dev/null
+	grep -q "^selftest_missing .* ERROR$$" $(MEASURE_SELFTEST)/unreadable.rpt
+	grep -q "^selftest_garbled .* ERROR$$" $(MEASURE_SELFTEST)/unreadable.rpt
+	@echo "PASS measurement checks fail on their bad inputs"
+
+# CI
+# Every check runs, and the target fails at the end if any one failed.
+MEASURE_SUMMARIES := $(FLAT_SUMMARIES) $(LEVEL_SUMMARIES_tile) $(LEVEL_SUMMARIES_top)
+
+.PHONY: measure-ci
+measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(MEASURE_TOP)/routed.odb
+	@status=0; \
+	$(judge_flat) || status=1; \
+	$(judge_clocks) || status=1; \
+	$(judge_area) || status=1; \
+	$(judge_gates_tile) || status=1; \
+	$(judge_gates_top) || status=1; \
+	$(MEASURE_JUDGE) --title "Measurement sessions" --report $(MEASURE_DIR)/sessions.rpt \
+	    $(foreach summary,$(MEASURE_SUMMARIES),--summary $(basename $(notdir $(summary)))=$(summary)) --notes 0 \
+	    | sed -n '/^Sessions/,/^$$/p'; \
+	exit $$status
