@@ -63,6 +63,23 @@ module pathein_xbar_tb;
         logic [31:0] sent;
     } tie_check_t;
 
+    typedef struct packed {
+        logic net;
+        logic [3:0] source;
+        logic [3:0] early_port;         // new head, least recently granted
+        logic [3:0] late_port;          // head behind the flit just granted
+        logic [31:0] late_sent;
+    } fresh_tie_t;
+
+    typedef struct packed {
+        logic net;
+        logic [3:0] port;
+        logic [3:0] early_source;
+        logic [31:0] early_sent;
+        logic [3:0] late_source;
+        logic [31:0] late_sent;
+    } order_check_t;
+
     // DUT PORTS
     logic core_clk = 1'b0;
     logic core_rst_n = 1'b0;
@@ -159,6 +176,7 @@ module pathein_xbar_tb;
     int unsigned cycle = 0;
     int error_count = 0;
     bit bench_active = 1'b0;
+    bit apb_judged = 1'b0;              // APB outputs judged from the first APB reset on
     bit [31:0] rng_state = 32'h1234_5678;
 
     // TRANSMIT ENDPOINTS
@@ -688,7 +706,7 @@ module pathein_xbar_tb;
 
         // Unknown values are allowed only in the synchronizer window after the rail falls
         if ((cycle - power_fall_cycle) > 5 && $isunknown({ready, rsp_ready, link, off, sl_req_valid, cl_rsp_valid,
-                                                         cl_req_credit, sl_rsp_credit}))
+                                                         cl_req_credit, sl_rsp_credit, scan_out}))
             fail("unknown value on a control output");
 
         if (trace && {ready, rsp_ready, link, off} != {prev_ready, prev_rsp_ready, prev_link, prev_off})
@@ -825,6 +843,17 @@ module pathein_xbar_tb;
         sl_rsp_flit <= next_flit[NET_RSP];
         sl_req_credit <= next_credit[NET_REQ];
         cl_rsp_credit <= next_credit[NET_RSP];
+    end
+
+    // APB CLOCK EDGE
+    // A two-state simulator starts every register at 0 or 1, so these checks bite only in four states
+    always @(posedge apb_clk) begin : apb_monitor
+        if (apb_judged) begin
+            if ($isunknown({apb_pready, apb_pslverr}))
+                fail("unknown pready or pslverr");
+            else if (apb_pready && $isunknown(apb_prdata))
+                fail("unknown read data with pready");
+        end
     end
 
     // CLOCKS AND WAITS
@@ -1460,6 +1489,7 @@ module pathein_xbar_tb;
         check_tie_break();
         check_oldest_first();
         check_output_ties();
+        check_fresh_ties();
         check_input_order(1'b0);
         check_input_order(1'b1);
         drain_traffic(500, "input order");
@@ -1577,6 +1607,68 @@ module pathein_xbar_tb;
             else if (index_first > index_second)
                 fail($sformatf("net %0d tie at port %0d sent at %0d: source %0d went before the less recently granted source %0d",
                                checks[i].net, checks[i].port, checks[i].sent, checks[i].second, checks[i].first));
+        end
+        clear_arrivals();
+    endtask
+
+    // At one first-stage input, the head behind a flit just granted and a flit arriving for another
+    // output both have compares not yet registered in the same cycle, so the least recently granted
+    // output goes first. Another input holds the granted output for a few cycles, which sets the
+    // timing. Every input meets every pair of outputs in all four first-stage tiles.
+    task automatic check_fresh_ties();
+        fresh_tie_t checks [$];
+        int pairs [4][2];
+        int start;
+        int source;
+        int holder;
+        int low;
+        int high;
+        int index_low;
+        int index_high;
+
+        note("least recently granted output between two new heads");
+        clear_arrivals();
+        log_on = 1'b1;
+        for (int round = 0; round < 7; round++) begin
+            pairs[0][0] = round;
+            pairs[0][1] = 7;
+            for (int k = 1; k < 4; k++) begin
+                pairs[k][0] = (round + k) % 7;
+                pairs[k][1] = (round + 7 - k) % 7;
+            end
+            for (int shift = 0; shift < 8; shift++) begin
+                start = int'(cycle) + 3;
+                for (int n = 0; n < 2; n++) begin
+                    for (int tile = 0; tile < 2; tile++) begin
+                        for (int k = 0; k < 4; k++) begin
+                            source = 2 * ((shift + k) % 8) + tile;
+                            holder = 2 * ((shift + k + 4) % 8) + tile;
+                            low = (pairs[k][0] < pairs[k][1] ? pairs[k][0] : pairs[k][1]) + 8 * tile;
+                            high = (pairs[k][0] < pairs[k][1] ? pairs[k][1] : pairs[k][0]) + 8 * tile;
+                            script_packet(n, holder, start, high, 2, 3);
+                            script_packet(n, source, start + 1, high, 1, 0);
+                            script_packet(n, source, start + 2, high, 1, 0);
+                            script_packet(n, source, start + 6, low, 1, 0);
+                            checks.push_back({1'(n), 4'(source), 4'(low), 4'(high), 32'(start + 2)});
+                        end
+                    end
+                end
+                wait_until(start + 11);
+            end
+        end
+        cycles(20);
+        log_on = 1'b0;
+
+        // The flit for the low output, sent four cycles later, leaves first
+        foreach (checks[i]) begin
+            index_low = find_arrival(checks[i].net, checks[i].early_port, checks[i].source, checks[i].late_sent + 4);
+            index_high = find_arrival(checks[i].net, checks[i].late_port, checks[i].source, checks[i].late_sent);
+            if (index_low < 0 || index_high < 0)
+                fail($sformatf("net %0d source %0d: a flit of the new-head tie did not arrive", checks[i].net, checks[i].source));
+            else if (arrivals[checks[i].net][checks[i].early_port][index_low].cycle
+                     >= arrivals[checks[i].net][checks[i].late_port][index_high].cycle)
+                fail($sformatf("net %0d source %0d: the head for port %0d, behind a flit granted just before, went ahead of the new head for port %0d",
+                               checks[i].net, checks[i].source, checks[i].late_port, checks[i].early_port));
         end
         clear_arrivals();
     endtask
@@ -1798,6 +1890,92 @@ module pathein_xbar_tb;
         check_stage_two_blocked(start_values);
     endtask
 
+    // An output held by a packet is released with two credits left, and a 3-flit write
+    // that lacks credits waits there. The write may claim the output only once the hold has
+    // ended and it is the oldest head, and the claim takes effect a cycle later, so a younger
+    // single flit still leaves in that cycle. In the first rounds an older single flit leaves
+    // first at the release. In the others the write reaches the tile in the last cycle of the
+    // hold, and every input writes to every output of all four first-stage tiles.
+    task automatic check_claim_timing();
+        order_check_t checks [$];
+        int start;
+        int holder;
+        int oldest;
+        int writer;
+        int single;
+        int port;
+        int early;
+        int late;
+        int gap;
+
+        // The holder leaves two credits only when it is one flit shorter than the buffer
+        if (depth > 4) begin
+            note($sformatf("claim timing not checked at DEPTH %0d", depth));
+            return;
+        end
+        note("claim timing at the end of a hold");
+        gap = 6;
+        clear_arrivals();
+        log_on = 1'b1;
+
+        // Hold with a gap, then an older single flit, the write and a younger single flit
+        for (int output_port = 0; output_port < 8; output_port++) begin
+            start = int'(cycle) + 3;
+            for (int n = 0; n < 2; n++) begin
+                for (int tile = 0; tile < 2; tile++) begin
+                    holder = 2 * output_port + tile;
+                    single = 2 * ((output_port + 1) % 8) + tile;
+                    writer = 2 * ((output_port + 2) % 8) + tile;
+                    oldest = 2 * ((output_port + 3) % 8) + tile;
+                    port = output_port + 8 * tile;
+                    script_packet(n, holder, start, port, depth - 1, gap);
+                    script_packet(n, oldest, start + 1, port, 1, 0);
+                    script_packet(n, writer, start + 2, port, 3, 0);
+                    script_packet(n, single, start + 3, port, 1, 0);
+                    checks.push_back({1'(n), 4'(port), 4'(oldest), 32'(start + 1), 4'(single), 32'(start + 3)});
+                    checks.push_back({1'(n), 4'(port), 4'(single), 32'(start + 3), 4'(writer), 32'(start + 2)});
+                end
+            end
+            wait_until(start + gap + 30);
+        end
+
+        // Hold without a gap, with the write arriving inside it, at two outputs of a tile at once
+        for (int pass = 0; pass < 4; pass++) begin
+            for (int output_port = 0; output_port < 8; output_port++) begin
+                start = int'(cycle) + 3;
+                for (int n = 0; n < 2; n++) begin
+                    for (int tile = 0; tile < 2; tile++) begin
+                        for (int side = 0; side < 2; side++) begin
+                            writer = (output_port + 2 * pass + side) % 8;
+                            holder = 2 * ((writer + 2) % 8) + tile;
+                            single = 2 * ((writer + 4) % 8) + tile;
+                            writer = 2 * writer + tile;
+                            port = (output_port + 4 * side) % 8 + 8 * tile;
+                            script_packet(n, holder, start, port, depth - 1, 0);
+                            script_packet(n, writer, start + 1, port, 3, 0);
+                            script_packet(n, single, start + 2, port, 1, 0);
+                            checks.push_back({1'(n), 4'(port), 4'(single), 32'(start + 2), 4'(writer), 32'(start + 1)});
+                        end
+                    end
+                end
+                wait_until(start + 28);
+            end
+        end
+        log_on = 1'b0;
+
+        foreach (checks[i]) begin
+            early = find_arrival(checks[i].net, checks[i].port, checks[i].early_source, checks[i].early_sent);
+            late = find_arrival(checks[i].net, checks[i].port, checks[i].late_source, checks[i].late_sent);
+            if (early < 0 || late < 0)
+                fail($sformatf("net %0d port %0d: a flit of the claim timing round did not arrive", checks[i].net, checks[i].port));
+            else if (early > late)
+                fail($sformatf("net %0d port %0d: the flit from %0d sent at %0d arrived after the flit from %0d sent at %0d",
+                               checks[i].net, checks[i].port, checks[i].early_source, checks[i].early_sent,
+                               checks[i].late_source, checks[i].late_sent));
+        end
+        clear_arrivals();
+    endtask
+
     function automatic int find_write(int net, int port, int src, int len);
         foreach (arrivals[net][port][i]) begin
             if (int'(arrivals[net][port][i].src) == src && int'(arrivals[net][port][i].flit[69:68]) == len)
@@ -1847,6 +2025,7 @@ module pathein_xbar_tb;
             cycles(2);
         end
         drain_traffic(1500, "held packets");
+
         strict_stream = 1'b0;
 
         // Seven inputs of tile u_req_s1_0 flood slice 0 while cluster 0 sends a 3-flit write
@@ -1912,6 +2091,7 @@ module pathein_xbar_tb;
         end
         watch_on = 1'b0;
         check_claims();
+        check_claim_timing();
         check_in_blocked(NET_REQ);
         check_in_blocked(NET_RSP);
     endtask
@@ -2508,7 +2688,7 @@ module pathein_xbar_tb;
         case (test_name)
             "workload": watchdog_cycles = 6000;
             "age": watchdog_cycles = 30000;
-            "held": watchdog_cycles = 20000;
+            "held": watchdog_cycles = 30000;
             "power": watchdog_cycles = 20000;
             "regs": watchdog_cycles = 20000;
             "resets": watchdog_cycles = 12000;
@@ -2530,6 +2710,7 @@ module pathein_xbar_tb;
         core_reset_start = 0;
         cycles(30);
         apb_rst_n = 1'b1;
+        apb_judged = 1'b1;
         core_rst_n = 1'b1;
         powerup_trigger = cycle;
         powerup_exact = 1'b1;
