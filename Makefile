@@ -45,7 +45,7 @@ $(TILE_DIR)/floorplan.def $(TILE_DIR)/floorplan.odb &: $(TILE_DIR)/floorplan.sha
 	$(TILE_ENV) $(call run_layout,flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 
 $(TILE_DIR)/placed.sha: FORCE $(TILE_DIR)/floorplan.def $(TILE_SDC) flow/tile/place.tcl flow/common/cell_report.tcl \
-    flow/common/read_kit.tcl flow/common/scan.tcl
+    flow/common/read_kit.tcl flow/common/scan.tcl $(LAYOUT_SETTINGS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
 
 $(TILE_DIR)/placed.def $(TILE_DIR)/placed.odb &: $(TILE_DIR)/placed.sha
@@ -58,15 +58,23 @@ $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.def flow/common/picture.tcl
 
 # The layout from the clock tree on is timed at both corners at once, slow for
 # setup and fast for hold.
-TILE_CORNER_ENV := $(TILE_ENV) SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)"
-TILE_CORNER_TCL := $(TILE_SDC) flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
+# Sign-off read the tile's worst hold 5 to 12 ps below the flow and its worst setup 1 ps
+# below, so the last repair keeps 5 ps of setup and 15 ps of hold in hand. Hold stops near
+# 8 ps, where the input paths' hold buffers start to cost setup.
+TILE_MARGINS := 5 15
+TILE_CORNER_ENV := $(TILE_ENV) LEVEL=tile TOP_ROUTING_LAYER=M6 SETUP_MARGIN=$(word 1,$(TILE_MARGINS)) \
+    HOLD_MARGIN=$(word 2,$(TILE_MARGINS)) \
+    SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)"
+TILE_CORNER_TCL := $(TILE_SDC) flow/tile/load_corners.tcl flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
 TILE_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
 
-.PHONY: cts-tile global-route-tile route-tile final-tile
+.PHONY: cts-tile global-route-tile route-tile eco-tile final-tile ir-tile
 cts-tile: $(TILE_DIR)/cts.odb
 global-route-tile: $(TILE_DIR)/groute.odb
 route-tile: $(TILE_DIR)/routed.odb
-final-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
+eco-tile: $(TILE_DIR)/eco.odb
+ir-tile: $(TILE_DIR)/ir.rpt
+final-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png $(TILE_DIR)/ir.rpt
 
 $(TILE_DIR)/cts.sha: FORCE $(TILE_DIR)/placed.odb $(TILE_CORNER_TCL) flow/tile/cts.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(TILE_CTS_ARGS)"
@@ -80,17 +88,34 @@ $(TILE_DIR)/groute.sha: FORCE $(TILE_DIR)/cts.odb $(TILE_CORNER_TCL) flow/tile/g
 $(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.sha
 	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/global_route.tcl,$(TILE_DIR)/groute.log)
 
-$(TILE_DIR)/routed.sha: FORCE $(TILE_DIR)/groute.odb $(TILE_CORNER_TCL) flow/tile/route.tcl
+$(TILE_DIR)/routed.sha: FORCE $(TILE_DIR)/groute.odb $(TILE_CORNER_TCL) flow/common/route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
 
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/routed.sha
-	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/route.tcl,$(TILE_DIR)/route.log)
+	$(TILE_CORNER_ENV) $(call run_layout,flow/common/route.tcl,$(TILE_DIR)/route.log)
 
-$(TILE_DIR)/final.sha: FORCE $(TILE_DIR)/routed.odb $(TILE_CORNER_TCL) flow/tile/final.tcl
+# The last misses are repaired on the routed database, with extracted wires.
+$(TILE_DIR)/eco.sha: FORCE $(TILE_DIR)/routed.odb $(TILE_CORNER_TCL) flow/common/eco.tcl flow/common/ports.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(RCX_RULES) $(TILE_MARGINS)"
+
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.sha
+	$(TILE_CORNER_ENV) $(call run_layout,flow/common/eco.tcl,$(TILE_DIR)/eco.log)
+
+$(TILE_DIR)/final.sha: FORCE $(TILE_DIR)/eco.odb $(TILE_CORNER_TCL) flow/common/final.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(RCX_RULES)"
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.sha
-	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/final.tcl,$(TILE_DIR)/final.log)
+	$(TILE_CORNER_ENV) $(call run_layout,flow/common/final.tcl,$(TILE_DIR)/final.log)
+
+# Static drop at the typical corner, fed where the top's straps land on the
+# tile's pins. The total power also feeds the top's analysis.
+$(TILE_DIR)/ir.sha: FORCE $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_SDC) flow/common/ir.tcl \
+    flow/common/read_kit.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_TT)"
+
+$(TILE_DIR)/ir.rpt $(TILE_DIR)/power_total.txt &: $(TILE_DIR)/ir.sha
+	$(TILE_ENV) LEVEL=tile LIB_FILES="$(KIT_LIBS_TT)" SUPPLY_NETS="VDD_XB VSS" SUPPLY_VOLTS=0.7 \
+	    $(call run_layout,flow/common/ir.tcl,$(TILE_DIR)/ir.log)
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/common/gds.py
 	$(call stream_gds,$<,$@)

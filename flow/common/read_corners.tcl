@@ -11,3 +11,11 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner ff $lib
 }
+
+# One extraction serves both corners, and each corner reads it for itself:
+# read once, the fast corner's hold came out 6 ps off.
+proc read_extracted {spef} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}

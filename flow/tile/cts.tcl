@@ -1,19 +1,13 @@
-set results $::env(RESULTS_DIR)
-
-source flow/common/read_corners.tcl
+source flow/tile/load_corners.tcl
 read_db $results/placed.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
+set_cell_choice
 set_routing_layers -signal M2-M6 -clock M4-M6
 unset_case_analysis [get_ports scan_en]
 source $::env(LAYOUT_SETTINGS)
 
 # CLOCK TREE
-# The platform estimates clock wires at 51 ohm/um, where M5 has 19. The tree
-# is routed on M4 to M6, so M5's value gives the builder a truer insertion.
-set_wire_rc -clock -layer M5
-
 # Strong SLVT buffers keep the tree to five or six levels. With BUFx12 at
 # most, insertion was 214 to 230 ps, and with BUFx24 191 to 210 ps.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
@@ -27,12 +21,11 @@ detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the tile's registers, which
-# only exists once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+# only exists once the tree is built, so the constraints are read again. The
+# wires are estimated first, because the register nearest the mean is picked
+# once, when the constraints are read.
 estimate_parasitics -placement
+read_constraints
 
 report_clock_skew -digits 1
 report_clock_min_period
@@ -44,7 +37,7 @@ report_worst_slack -min -digits 1
 # REPAIR
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

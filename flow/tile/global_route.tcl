@@ -1,13 +1,8 @@
-set results $::env(RESULTS_DIR)
-
-source flow/common/read_corners.tcl
+source flow/tile/load_corners.tcl
 read_db $results/cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-unset_case_analysis [get_ports scan_en]
+set_cell_choice
 source $::env(LAYOUT_SETTINGS)
 
 # GLOBAL ROUTE
@@ -15,7 +10,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $results/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The reference register of the port budgets is picked again on the routed
+# clock wires.
 estimate_parasitics -global_routing
+read_constraints
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
@@ -25,7 +23,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
 check_placement -verbose

@@ -6,6 +6,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M6 -clock M4-M6
+source $::env(LAYOUT_SETTINGS)
 
 # The layout leaves scan_en free, so that the scan enable gets a buffer tree
 # and shift paths get hold repair. The sign-off modes hold it by case analysis.

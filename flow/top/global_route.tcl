@@ -1,17 +1,8 @@
 source flow/top/load_corners.tcl
 read_db $results/cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Every input port needs about 40 ps of hold at the fast corner, and buffers enough for that did
-# not fit in the bands' rows (hold stayed at -41 ps). The HB delay cells, which the platform bars
-# with the other fractional sizes, need a third fewer cells and closed it.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+set_cell_choice
 source $::env(LAYOUT_SETTINGS)
 
 # GLOBAL ROUTE
@@ -21,7 +12,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $results/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The reference register of the port budgets is picked again on the routed clock wires.
 estimate_parasitics -global_routing
+read_constraints
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
@@ -33,7 +26,7 @@ report_worst_slack -min -digits 1
 # beside them switching, and put 62,000 buffers into rows that had no room for them. The
 # limits it found broken before that were 43 slews.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

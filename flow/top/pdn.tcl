@@ -11,14 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_XB
 
 # Bumps sit on a 50 um grid centred on the die. Bump (i, j) carries VDD, VDD_XB or VSS as
 # (i + j) mod 3 is 0, 1 or 2, so each net has one bump for every three grid points.
+# Every bump has a strap of each net beside it, one strap step to either side, and the straps
+# only exist over the core, which leaves out the side channels. At a die of 376.6 um the
+# rounded count put an east bump's VSS strap 2.2 um past the core, so the count is the most
+# that keeps every bump's outer straps inside the core.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_nets {VDD VDD_XB VSS}
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_step [expr {$mesh_width + $mesh_spacing}]
 set die [[ord::get_db_block] getDieArea]
+set core [[ord::get_db_block] getCoreArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set bump_columns [expr {int(round($die_width / $bump_pitch))}]
-set bump_rows [expr {int(round($die_height / $bump_pitch))}]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set bump_columns [expr {int(floor(($core_width - 2 * $mesh_step - $mesh_width) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($core_height - 2 * $mesh_step - $mesh_width) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
@@ -33,9 +43,6 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VDD_XB VSS}
 
 # Each bump row and column gets one M8 and one M9 strap of every net, centred under the bumps.
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_step [expr {$mesh_width + $mesh_spacing}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
     -offset [expr {$bump_y0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
 

@@ -1,12 +1,6 @@
-set results $::env(RESULTS_DIR)
-
-source flow/common/read_corners.tcl
-read_db $results/routed.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source flow/$::env(LEVEL)/load_corners.tcl
+read_db $results/eco.odb
 source $::env(SET_RC_TCL)
-unset_case_analysis [get_ports scan_en]
 
 # FILL
 # Plain fillers only: the kit's decap cells carry M1 that can break spacing
@@ -22,9 +16,15 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The constraints are read on the extracted wires, so that the register
+# nearest the mean arrival is the one that sign-off picks. The wires are read
+# once more after them, because a load set later is timed wrongly until then.
+# A short left by the router is counted in its report and stops no extraction.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_extracted $results/final.spef
+read_constraints
+read_extracted $results/final.spef
 
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/final_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $results/final_hold.rpt

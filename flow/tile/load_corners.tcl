@@ -1,0 +1,20 @@
+set results $::env(RESULTS_DIR)
+source flow/common/read_corners.tcl
+
+# CONSTRAINTS
+# The layout leaves scan_en free, so that the scan enable keeps its buffer tree
+# and shift paths their hold repair. The sign-off modes hold it by case analysis.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc set_cell_choice {} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
