@@ -51,17 +51,23 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 TOP_TILE_LIB_FF ?= $(BUILD)/xb_tile/views/xb_tile_FF.lib
 TOP_TILE_GDS ?= $(BUILD)/xb_tile/final.gds
 TOP_CTS_ARGS := -max_skew 80
-TOP_CORNER_ENV := $(TOP_ENV) SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)" \
-    TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
+TOP_MARGINS := 5 10
+TOP_CORNER_ENV := $(TOP_ENV) LEVEL=top TOP_ROUTING_LAYER=M7 SETUP_MARGIN=$(word 1,$(TOP_MARGINS)) \
+    HOLD_MARGIN=$(word 2,$(TOP_MARGINS)) SLOW_LIB_FILES="$(KIT_LIBS_SS)" \
+    FAST_LIB_FILES="$(KIT_LIBS_FF)" TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
 TOP_CORNER_TCL := $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) flow/top/load_corners.tcl \
     flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
 TOP_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
 
-.PHONY: cts-top global-route-top route-top final-top
+.PHONY: cts-top global-route-top route-top eco-top final-top flat-top ir-top
 cts-top: $(TOP_DIR)/cts.odb
 global-route-top: $(TOP_DIR)/groute.odb
 route-top: $(TOP_DIR)/routed.odb
-final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+eco-top: $(TOP_DIR)/eco.odb
+final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/flat_clock_SS.rpt $(TOP_DIR)/flat_clock_FF.rpt \
+    $(TOP_DIR)/ir.rpt
+flat-top: $(TOP_DIR)/flat_clock_SS.rpt $(TOP_DIR)/flat_clock_FF.rpt
+ir-top: $(TOP_DIR)/ir.rpt
 
 $(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/top/cts.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(TOP_CTS_ARGS)"
@@ -75,17 +81,46 @@ $(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/top/globa
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
 	$(TOP_CORNER_ENV) $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/groute.log)
 
-$(TOP_DIR)/routed.sha: FORCE $(TOP_DIR)/groute.odb $(TOP_CORNER_TCL) flow/top/route.tcl
+$(TOP_DIR)/routed.sha: FORCE $(TOP_DIR)/groute.odb $(TOP_CORNER_TCL) flow/common/route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/routed.sha
-	$(TOP_CORNER_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+	$(TOP_CORNER_ENV) $(call run_layout,flow/common/route.tcl,$(TOP_DIR)/route.log)
 
-$(TOP_DIR)/final.sha: FORCE $(TOP_DIR)/routed.odb $(TOP_CORNER_TCL) flow/top/final.tcl
+$(TOP_DIR)/eco.sha: FORCE $(TOP_DIR)/routed.odb $(TOP_CORNER_TCL) flow/common/eco.tcl flow/common/ports.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(RCX_RULES) $(TOP_MARGINS)"
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
+	$(TOP_CORNER_ENV) $(call run_layout,flow/common/eco.tcl,$(TOP_DIR)/eco.log)
+
+$(TOP_DIR)/final.sha: FORCE $(TOP_DIR)/eco.odb $(TOP_CORNER_TCL) flow/common/final.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(RCX_RULES)"
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.sha
-	$(TOP_CORNER_ENV) $(call run_layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+	$(TOP_CORNER_ENV) $(call run_layout,flow/common/final.tcl,$(TOP_DIR)/final.log)
+
+# FLAT CHECKS
+# Both levels' routed netlists and extracted wires in one session a corner: clock arrival at
+# every register, the tiles' included, and the paths across the tile edges.
+TOP_TILE_NETLIST ?= $(BUILD)/xb_tile/final.v
+TOP_TILE_SPEF ?= $(BUILD)/xb_tile/final.spef
+$(TOP_DIR)/flat_clock_%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE_NETLIST) $(TOP_TILE_SPEF) \
+    $(TOP_SDC) flow/top/flat.tcl flow/common/read_kit.tcl
+	RESULTS_DIR=$(TOP_DIR) SDC_FILE=constraints/pathein_xbar_func.sdc CORNER=$* LIB_FILES="$(KIT_LIBS_$*)" \
+	    TILE_NETLIST=$(TOP_TILE_NETLIST) TILE_SPEF=$(TOP_TILE_SPEF) \
+	    $(call run_layout,flow/top/flat.tcl,$(TOP_DIR)/flat_$*.log)
+
+# Static drop of each supply at the typical corner, fed at the bumps, with each tile drawing
+# its own run's power.
+TOP_TILE_LIB_TT ?= $(BUILD)/xb_tile/views/xb_tile_TT.lib
+TOP_TILE_POWER ?= $(BUILD)/xb_tile/power_total.txt
+$(TOP_DIR)/ir.sha: FORCE $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/bumps.csv $(TOP_SDC) \
+    $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/read_kit.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_TT)"
+
+$(TOP_DIR)/ir.rpt: $(TOP_DIR)/ir.sha
+	$(TOP_ENV) LEVEL=top LIB_FILES="$(KIT_LIBS_TT)" TILE_LIB=$(TOP_TILE_LIB_TT) TILE_POWER=$(TOP_TILE_POWER) \
+	    SUPPLY_NETS="VDD VDD_XB VSS" SUPPLY_VOLTS=0.7 $(call run_layout,flow/common/ir.tcl,$(TOP_DIR)/ir.log)
 
 # The tile's cell comes from its own GDS, which holds exactly what its abstract stands for.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/common/gds.py
