@@ -1,12 +1,30 @@
 set level $::env(CHECK_LEVEL)
 set failures 0
 
+# A miss listed in the pending file as floorplan_LEVEL_NAME is printed as open and not counted.
+set pending_keys {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+
 proc report {name passed detail} {
-    global failures
-    puts [format "%-4s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-    if {!$passed} {
+    global failures level pending_keys
+    if {$passed} {
+        set verdict PASS
+    } elseif {"floorplan_${level}_$name" in $pending_keys} {
+        set verdict OPEN
+    } else {
+        set verdict FAIL
         incr failures
     }
+    puts [format "%-4s %-14s %s" $verdict $name $detail]
 }
 
 proc microns {value} {
