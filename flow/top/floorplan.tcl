@@ -4,6 +4,26 @@ link_design pathein_xbar
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
+
+# CLAMPS
+# A buffer between a tile pin and its clamp, or a clamp remapped into another gate, would put a
+# cell on VDD with an input from the switched rail. Repair therefore leaves the clamps and the
+# tile output nets alone.
+set clamp_count 0
+foreach inst [$block getInsts] {
+    if {[string match {*u_clamp_*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr clamp_count
+    } elseif {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+puts "clamps kept: $clamp_count"
+
 set tile_master [[ord::get_db] findMaster xb_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
@@ -120,6 +140,17 @@ set blockage [odb::dbBlockage_create $block \
     [expr {round(($west_x + $tile_sites * $site_width) * $dbu)}] [expr {round($south_band * $dbu)}] \
     [expr {round($east_x * $dbu)}] [expr {round($north_band * $dbu)}]]
 $blockage setSoft
+
+# PIN EDGE
+# The endpoint pins stand on every M3 and M5 track of the south edge. With cells in the first
+# rows under them, the router had no room to stagger the pin vias and left 821 markers below
+# 20 um, so those rows are taken out.
+set pin_keepout 2.16
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < round($pin_keepout * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # ROWS AND TAPS
 
