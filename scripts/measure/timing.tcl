@@ -80,14 +80,29 @@ foreach line [split $text \n] {
         set inside 0
     }
 }
+# An asynchronous input's first flop has no clocked path and shows here, but its wire is bounded
+# by set_max_delay, which the timer reports as a path of its own.
+set bounded {}
+set open_pins {}
+foreach pin $listed {
+    set path [capture [list report_checks -to [get_pins $pin] -path_delay max]]
+    if {[regexp {max_delay} $path]} {
+        lappend bounded $pin
+    } else {
+        lappend open_pins $pin
+    }
+}
+foreach pin $bounded {
+    note "bounded by set_max_delay only: $pin"
+}
 if {[regexp -nocase {unconstrained} $text] && $count == 0} {
     note "unconstrained endpoint report not understood: [string range $text 0 200]"
 } elseif {$count != [llength $listed]} {
     note "unconstrained endpoints: $count counted but [llength $listed] listed"
 } else {
-    figure unconstrained_endpoints $count
+    figure unconstrained_endpoints [llength $open_pins]
 }
-foreach pin [lrange $listed 0 19] {
+foreach pin [lrange $open_pins 0 19] {
     note "unconstrained: $pin"
 }
 
