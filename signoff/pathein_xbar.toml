@@ -59,3 +59,31 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func", "fabric_off"]
 reason = "each reset enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_q", "u_cfg_bridge.acknowledge_q"]
+reason = "the APB request and the core side's acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.stage2"]
+reason = "the synchronized core reset enters the APB side through a two-flop synchronizer, so the APB slave can answer with an error while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write_q", "u_apb_slave.request_wdata_q", "u_apb_slave.request_addr_q"]
+to = ["u_cfg_bridge.command_write", "u_cfg_bridge.command_wdata", "u_cfg_bridge.command_addr"]
+reason = "the APB slave holds the access while its request passes the two-flop synchronizer, and the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.response_error_q", "u_cfg_bridge.response_rdata_q"]
+to = ["u_apb_slave.pslverr_q", "u_apb_slave.prdata_q"]
+reason = "the core side holds the response while its acknowledge passes the two-flop synchronizer, and the APB slave loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_slave.prdata_q"]
+to = ["scan_out"]
+reason = "scan_out[79] ends the chain of the APB clock's flops and is read only in shift mode; in functional modes it carries no data"
