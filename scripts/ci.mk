@@ -2,9 +2,24 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+# The layouts repeat exactly only at the thread counts that made them
+TILE_THREADS := 4
+TOP_THREADS := 8
 
-ci: ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+.PHONY: ci ci-layout ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+
+# The sign-off function checks run beside the layout chain, which builds both
+# levels through detailed routing and then runs every check on the result.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-selftest
+	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) final-top
+	$(MAKE) --no-print-directory ci-early ci-floorplan
+	$(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci
+	$(MAKE) --no-print-directory ci-throughput
 
 # Each own check must fail on its bad input
 ci-selftest:
@@ -20,8 +35,10 @@ ci-selftest:
 ci-function:
 	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_xb_tile_function
 	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
+	$(MAKE) --no-print-directory bench-four-state-selftest
+	$(MAKE) --no-print-directory bench-four-state
 
-ci-flow: place-tile views-tile place-top
+ci-flow: final-top views-tile
 
 ci-early: ci-flow
 	signoff run signoff/xb_tile.toml --early $(BUILD)/xb_tile/placed.def --out $(SIGNOFF_OUT)/ci_xb_tile_early
