@@ -91,6 +91,15 @@ derates. Hold is at FF from the clock tree on.
      - not judged
      - 0 (deck, after restream)
      - 35,208 synthesized, 6,083.6 um2
+   * - `signoff_tile_pass`_
+     - tile, 4
+     - whole sign-off
+     - +14.1
+     - 0
+     - +13.2
+     - not judged
+     - 0 router, 0 deck
+     - 45,944 placed, 6,097.3 um2
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -99,3 +108,4 @@ derates. Hold is at FF from the clock tree on.
 .. _early_signoff: early_signoff.rst
 .. _mutants_first_draw: mutants_first_draw.rst
 .. _signoff_tile_first: signoff_tile_first.rst
+.. _signoff_tile_pass: signoff_tile_pass.rst
