@@ -100,6 +100,15 @@ derates. Hold is at FF from the clock tree on.
      - not judged
      - 0 router, 0 deck
      - 45,944 placed, 6,097.3 um2
+   * - `own_checks_first`_
+     - both, 4
+     - own checks on the routed block
+     - -25.0 flat, -23.7 top
+     - not judged
+     - +9.7 flat
+     - none
+     - 0, 0
+     - SLVT 22.9%, utilization 69.0% and 52.8%
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -109,3 +118,4 @@ derates. Hold is at FF from the clock tree on.
 .. _mutants_first_draw: mutants_first_draw.rst
 .. _signoff_tile_first: signoff_tile_first.rst
 .. _signoff_tile_pass: signoff_tile_pass.rst
+.. _own_checks_first: own_checks_first.rst
