@@ -26,5 +26,9 @@ if missing:
     print("cells without a layout: " + " ".join(sorted(missing)[:20]))
     sys.exit(1)
 
-layout.write(gds_file)
+# No time stamps, so that the same database always streams to the same bytes and a sign-off
+# run of this GDS stays valid after a rebuild.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("wrote %s, top cell %s, %d cells" % (gds_file, top.name, layout.cells()))
