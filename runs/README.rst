@@ -109,6 +109,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, 0
      - SLVT 22.9%, utilization 69.0% and 52.8%
+   * - `signoff_top_first`_
+     - top, 4
+     - whole sign-off
+     - -31.8
+     - 32 endpoints, -280.5
+     - -47.3 (shift)
+     - not judged
+     - 0 router, 0 deck
+     - 27,216 synthesized, 7,274.4 um2
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -119,3 +128,4 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_tile_first: signoff_tile_first.rst
 .. _signoff_tile_pass: signoff_tile_pass.rst
 .. _own_checks_first: own_checks_first.rst
+.. _signoff_top_first: signoff_top_first.rst

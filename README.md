@@ -18,45 +18,84 @@ is 4 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 
 ## Targets and results
 
-Figures come from the runs named, at commit 515fe6f (flow) with the RTL of
-9c412c6. The top's figures come from a run on the tile views of the run
-before the tile's last one. Flow figures are the flow's own reports at SS with extracted
-parasitics, not sign-off's. The design is **not signed off**: no whole
-`signoff` run has been made yet.
+The tile is signed off: its whole `signoff` run passed
+([runs/signoff_tile_pass.rst](runs/signoff_tile_pass.rst)). The top is **not
+signed off**: its first whole run failed on setup and shift hold slack, clamp
+input slews, IR drop, unlisted clock-domain crossings and the levels check
+([runs/signoff_top_first.rst](runs/signoff_top_first.rst)).
+
+Figures come from the runs named. The RTL is that of 7241663 at both levels,
+the tile's layout comes from the flow of 59785a6 and the top's from the flow
+of e5f30c1, with the tile at 4 threads and the top at 8. Sign-off figures are
+sign-off's own. The own checks' figures (`make measure-ci`, `netsim-ci`,
+`equiv-ci`) were run on the same layouts at e5f30c1 with the scripts of
+12ffdd5 ([runs/own_checks_first.rst](runs/own_checks_first.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Request throughput, workload, built DEPTH 4 | at least 8.8 flits/cycle | 9.02 | depth_choice |
-| Reply throughput, workload, built DEPTH 4 | at least 8.8 flits/cycle | 9.10 | depth_choice |
-| Throughput at DEPTH 8 | at least 8.8 | 10.07 / 10.06 | depth_choice |
-| Throughput at DEPTH 3 | at least 6.4 | 7.17 / 7.13 | depth_choice |
-| Cells placed, whole block | about 330,000 | 366,709 (380,514 routed) | flow_depth4 |
-| Tile setup WNS, SS, routed | 0 ps | -30.3 ps (TNS -734.5) | flow_depth4 |
-| Tile hold, FF, routed | 0 ps | +9.3 ps | flow_depth4 |
-| Top setup WNS, SS, routed | 0 ps | -20.7 ps (TNS -110) | flow_depth4 |
-| Top hold, FF, routed | 0 ps | +4.8 ps | flow_depth4 |
-| Outline | 1.5:1 | 361.5 x 241.1 um | flow_depth4 |
-| SLVT share | at most 32% | 23.3% (own arithmetic) | flow_depth4 |
-| Router DRC, tile / top | 0 | 0 / 3 | flow_depth4 |
-| Insertion delay, skew (flat) | 650 ps, 120 ps | not measured flat | |
-| Static IR drop | 0.3% tile, 2.1% top | not run | |
-| Mutants caught, tile | 85% | 60% | mutants_first_draw |
-| Mutants caught, top | 85%, 70% control | 73%, 65% | mutants_first_draw |
+| Request, reply throughput, workload, DEPTH 4 | at least 8.8 flits/cycle | 9.02, 9.10 | signoff_tile_pass |
+| Throughput at DEPTH 8, DEPTH 3 | 8.8, 6.4 | 10.07 / 10.06, 7.17 / 7.13 | depth_choice |
+| Tile setup, hold (sign-off, every corner) | 0 ps | +14.1 ps, +13.2 ps | signoff_tile_pass |
+| Top setup (sign-off, func, SS) | 0 ps | -31.8 ps, 32 endpoints | signoff_top_first |
+| Top hold (sign-off, shift) | 0 ps | -47.3 ps, 6 endpoints | signoff_top_first |
+| Flat setup SS, hold FF, func | 0 ps | -25.0 ps, +9.7 ps | own_checks_first |
+| Flat insertion, skew, core_clk, SS | 650 ps, 120 ps | 414.1 ps, 43.9 ps | own_checks_first |
+| Flat insertion, skew, core_clk, FF | 650 ps, 120 ps | 281.4 ps, 40.1 ps | own_checks_first |
+| SLVT share, whole block | at most 32% | 22.9% | own_checks_first |
+| Utilization, tile and top, routed | 62% start | 69.0%, 52.8% | own_checks_first |
+| Router DRC, tile and top | 0 | 0, 0 | own_checks_first |
+| Static IR drop, tile | 0.3% | 0.234% VDD_XB | signoff_tile_pass |
+| Static IR drop, top, VDD and VSS | 2.1% | 8.96%, 8.31% (pin shapes as sources) | signoff_top_first |
+| Mutants caught, tile | 85%, 70% control | 96.7%, 95% | signoff_tile_pass |
+| Mutants caught, top | 85%, 70% control | 80%, 75% | signoff_top_first |
+| Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff_tile_pass, signoff_top_first |
+| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_first |
+| Scan shift through every chain, both levels | all chains | 8 tile chains, 80 top ports | own_checks_first |
+| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_first |
+| No unknown from a powered-off fabric, traffic after power-up | pass | pass | own_checks_first |
+
+## RTL freeze
+
+The RTL is frozen at commit 7241663, the last change to `rtl/` (the tile
+registers `route_stage`, because all ten worst routed tile paths started
+there). After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
+
+At 62% utilization the tile's 6,097.3 um2 of cells (signoff_tile_pass) need a
+core of 9,834 um2, that is 187.7 x 52.4 um at the present row count, in a die
+of 189.9 x 54.5 um. With eight such tiles, the top's 6,678 um2 of cells at 62%
+and the present channels and halos, the block's die comes to about
+390 x 260 um at 1.5:1 (own arithmetic on the figures of own_checks_first).
 
 ## Status
 
-Closed: specification and interface, the review table, the cycle model and the
-two protocol models (`make model`), full RTL of both levels, the testbench (11
-runs, all passing at both levels), constraints for every mode, both levels
-placed on the designed floorplan and routed to GDS, early sign-off of both
-placed levels (SIGNOFF PARTIAL).
+Closed: specification and interface, the review table, the cycle and protocol
+models, full RTL of both levels (frozen), the testbench (11 runs at both
+levels, four-state runs too), constraints for every mode, both levels routed
+to GDS with no router violation, the tile's whole sign-off (SIGNOFF PASS),
+the top's drc, lvs, gatesim, power, clocks and constraint checks,
+equivalence of both final netlists in CI, flat timing and flat clock
+measurement, SLVT and utilization scripts, scan shift, power-domain, clamp and
+reset simulations of the final netlists.
 
-Open: the mutant scores at both levels (rows in
-[signoff/pending](signoff/pending), the only items CI judges that miss), the
-setup slack after routing at both levels,
-three router violations at the top, flat clock and timing checks, the
-power-domain simulation and clamp check, scan shift simulation, IR drop, the
-whole `signoff` run at each level, equivalence and the hand-off views.
+Open, each with a row in [signoff/pending](signoff/pending) where CI judges
+it:
+
+- The top's setup slack (-31.8 ps at sign-off, -23.7 ps in the flow,
+  -25.0 ps flat). The clamps and tile output nets are now kept out of repair,
+  so the clamps must be placed at their tile pins.
+- The top's shift-mode hold (-47.3 ps from `scan_in[64]`) and the slews at the
+  scan clamps' inputs (up to 428 ps against 320 ps).
+- The top's crossings entries were added after its whole run; a crossings
+  run alone passes (11 of 11). The whole top run must be repeated.
+- The top's IR drop (8.96% on VDD against 2.1%), with the M9 pin shapes as
+  the only sources. The bumps are not yet given to sign-off as sources.
+- The levels check: the tile's GDS was streamed again after its passing run
+  with a new time stamp. The stream now writes none, and the tile's whole run
+  must be repeated.
+- The top mutant score (80% against 85%). This draw can reach 25 of 30 at most.
+- Utilization: the tile ends at 69.0% and the top at 55.7% once placed,
+  against 62% +/- 6.
 
 ## Building and testing
 
@@ -65,9 +104,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the flow of both levels, early sign-off of each placed level, the
-floorplan check and the throughput runs at DEPTH 3 and 8. `make final-top`
-builds both levels to GDS in `build/`, `make model` runs the protocol models
+levels and the four-state bench runs, and beside them the flow of both levels
+through detailed routing to GDS, early sign-off of each placed level, the
+floorplan check, equivalence of both final netlists, the measurements and flow
+gates (`make measure-ci`: flat timing and clocks, SLVT, utilization,
+unconstrained endpoints, unmatched constraints, unconnected supplies, unrouted
+nets, router violations and slack), the netlist simulations (`make
+netsim-ci`) and the throughput runs at DEPTH 3 and 8. Each own check has a
+self-test that must fail on a bad input. `make THREADS=4 final-tile
+views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
+`build/`, the counts at which the recorded layouts were made; `make model` runs the protocol models
 (needs the Debian package rumur) and `make cycle-model` the cycle model.
 
 Required tools: the installed `signoff` command (the project's sign-off; only
