@@ -109,6 +109,7 @@ module pathein_xbar (
     wire [7:0]   port_cfg_ack;
     wire [255:0] port_cfg_rdata;
     wire [7:0]   port_idle;
+    wire [7:0]   tile_clamped;
 
     // Valid and credit registers of every edge and link clear with the link reset.
     wire flush = core_rst | link_rst;
@@ -230,6 +231,7 @@ module pathein_xbar (
                 .cfg_rdata      (port_cfg_rdata[32 * n +: 32]),
                 .cfg_ack        (port_cfg_ack[n]),
                 .idle           (port_idle[n]),
+                .clamped        (tile_clamped[n]),
                 .tile_clk       (tile_clk[n]),
                 .tile_rst       (tile_rst[n]),
                 .tile_age_now   (tile_age_now[10 * n +: 10]),
@@ -461,6 +463,7 @@ module pathein_xbar (
             xb_top_ingress_edge u_cl_req (
                 .clk             (core_clk),
                 .flush           (flush),
+                .scan_en         (scan_en),
                 .age_stamp       (request_stamp),
                 .port_valid      (cl_req_valid[i]),
                 .port_flit       (cl_req_flit[72 * i +: 72]),
@@ -472,20 +475,23 @@ module pathein_xbar (
             );
 
             xb_top_egress_edge u_sl_req (
-                .clk         (core_clk),
-                .flush       (flush),
-                .tile_valid  (tile_out_valid[REQ_S2]),
-                .tile_flit   (tile_out_flit[72 * REQ_S2 +: 72]),
-                .tile_credit (tile_out_credit[REQ_S2]),
-                .port_valid  (sl_req_valid[i]),
-                .port_flit   (sl_req_flit[72 * i +: 72]),
-                .port_credit (sl_req_credit[i]),
-                .empty       (sl_req_empty[i])
+                .clk            (core_clk),
+                .flush          (flush),
+                .scan_en        (scan_en),
+                .source_clamped (tile_clamped[2 + HALF]),
+                .tile_valid     (tile_out_valid[REQ_S2]),
+                .tile_flit      (tile_out_flit[72 * REQ_S2 +: 72]),
+                .tile_credit    (tile_out_credit[REQ_S2]),
+                .port_valid     (sl_req_valid[i]),
+                .port_flit      (sl_req_flit[72 * i +: 72]),
+                .port_credit    (sl_req_credit[i]),
+                .empty          (sl_req_empty[i])
             );
 
             xb_top_ingress_edge u_sl_rsp (
                 .clk             (core_clk),
                 .flush           (flush),
+                .scan_en         (scan_en),
                 .age_stamp       (reply_stamp),
                 .port_valid      (sl_rsp_valid[i]),
                 .port_flit       (sl_rsp_flit[72 * i +: 72]),
@@ -497,15 +503,17 @@ module pathein_xbar (
             );
 
             xb_top_egress_edge u_cl_rsp (
-                .clk         (core_clk),
-                .flush       (flush),
-                .tile_valid  (tile_out_valid[RSP_S2]),
-                .tile_flit   (tile_out_flit[72 * RSP_S2 +: 72]),
-                .tile_credit (tile_out_credit[RSP_S2]),
-                .port_valid  (cl_rsp_valid[i]),
-                .port_flit   (cl_rsp_flit[72 * i +: 72]),
-                .port_credit (cl_rsp_credit[i]),
-                .empty       (cl_rsp_empty[i])
+                .clk            (core_clk),
+                .flush          (flush),
+                .scan_en        (scan_en),
+                .source_clamped (tile_clamped[6 + HALF]),
+                .tile_valid     (tile_out_valid[RSP_S2]),
+                .tile_flit      (tile_out_flit[72 * RSP_S2 +: 72]),
+                .tile_credit    (tile_out_credit[RSP_S2]),
+                .port_valid     (cl_rsp_valid[i]),
+                .port_flit      (cl_rsp_flit[72 * i +: 72]),
+                .port_credit    (cl_rsp_credit[i]),
+                .empty          (cl_rsp_empty[i])
             );
         end
     endgenerate
@@ -529,27 +537,31 @@ module pathein_xbar (
             localparam integer RSP_TARGET  = 8 * (6 + TARGET_TILE) + TARGET_PORT;
 
             xb_top_link_pipe u_req (
-                .clk           (core_clk),
-                .flush         (flush),
-                .source_valid  (tile_out_valid[REQ_SOURCE]),
-                .source_flit   (tile_out_flit[72 * REQ_SOURCE +: 72]),
-                .source_credit (tile_out_credit[REQ_SOURCE]),
-                .target_valid  (tile_in_valid[REQ_TARGET]),
-                .target_flit   (tile_in_flit[72 * REQ_TARGET +: 72]),
-                .target_credit (tile_in_credit[REQ_TARGET]),
-                .empty         (req_link_empty[l])
+                .clk            (core_clk),
+                .flush          (flush),
+                .scan_en        (scan_en),
+                .source_clamped (tile_clamped[SOURCE_TILE]),
+                .source_valid   (tile_out_valid[REQ_SOURCE]),
+                .source_flit    (tile_out_flit[72 * REQ_SOURCE +: 72]),
+                .source_credit  (tile_out_credit[REQ_SOURCE]),
+                .target_valid   (tile_in_valid[REQ_TARGET]),
+                .target_flit    (tile_in_flit[72 * REQ_TARGET +: 72]),
+                .target_credit  (tile_in_credit[REQ_TARGET]),
+                .empty          (req_link_empty[l])
             );
 
             xb_top_link_pipe u_rsp (
-                .clk           (core_clk),
-                .flush         (flush),
-                .source_valid  (tile_out_valid[RSP_SOURCE]),
-                .source_flit   (tile_out_flit[72 * RSP_SOURCE +: 72]),
-                .source_credit (tile_out_credit[RSP_SOURCE]),
-                .target_valid  (tile_in_valid[RSP_TARGET]),
-                .target_flit   (tile_in_flit[72 * RSP_TARGET +: 72]),
-                .target_credit (tile_in_credit[RSP_TARGET]),
-                .empty         (rsp_link_empty[l])
+                .clk            (core_clk),
+                .flush          (flush),
+                .scan_en        (scan_en),
+                .source_clamped (tile_clamped[4 + SOURCE_TILE]),
+                .source_valid   (tile_out_valid[RSP_SOURCE]),
+                .source_flit    (tile_out_flit[72 * RSP_SOURCE +: 72]),
+                .source_credit  (tile_out_credit[RSP_SOURCE]),
+                .target_valid   (tile_in_valid[RSP_TARGET]),
+                .target_flit    (tile_in_flit[72 * RSP_TARGET +: 72]),
+                .target_credit  (tile_in_credit[RSP_TARGET]),
+                .empty          (rsp_link_empty[l])
             );
         end
     endgenerate

@@ -1,6 +1,6 @@
 // Switch tile with eight input and eight output ports of the memory crossbar.
 module xb_tile #(
-    parameter DEPTH = 4
+    parameter DEPTH = 3
 ) (
     input  wire         clk,
     input  wire         rst,

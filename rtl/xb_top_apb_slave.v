@@ -57,7 +57,11 @@ module xb_top_apb_slave (
     wire finish  = request_q && acknowledge_sync && !core_in_reset;
 
     always @(posedge clk) begin
-        if (launch) begin
+        if (rst) begin
+            request_write_q <= 1'b0;
+            request_addr_q  <= 12'd0;
+            request_wdata_q <= 32'd0;
+        end else if (launch) begin
             request_write_q <= pwrite;
             request_addr_q  <= paddr;
             request_wdata_q <= pwdata;

@@ -69,7 +69,11 @@ module xb_top_cfg_bridge (
     wire accept = state_q == S_IDLE && request_sync && request_seen_low;
 
     always @(posedge clk) begin
-        if (accept) begin
+        if (rst) begin
+            command_write <= 1'b0;
+            command_addr  <= 12'd0;
+            command_wdata <= 32'd0;
+        end else if (accept) begin
             command_write <= request_write;
             command_addr  <= request_addr;
             command_wdata <= request_wdata;

@@ -2,6 +2,8 @@
 module xb_top_egress_edge (
     input  wire        clk,
     input  wire        flush,              // core reset or link reset
+    input  wire        scan_en,
+    input  wire        source_clamped,     // source tile outputs held at 0
 
     input  wire        tile_valid,
     input  wire [71:0] tile_flit,
@@ -26,7 +28,18 @@ module xb_top_egress_edge (
             valid_q <= tile_valid;
     end
 
-    always @(posedge clk) begin
+    // The flit bank loads with its valid, and also while the tile is clamped, so that it
+    // takes the clamp's zeros after a loss of the rail.
+    wire flit_clk;
+
+    xb_clock_gate u_flit_clock_gate (
+        .clk         (clk),
+        .enable      (tile_valid | source_clamped),
+        .test_enable (scan_en),
+        .gated_clk   (flit_clk)
+    );
+
+    always @(posedge flit_clk) begin
         flit_q <= tile_flit;
     end
 

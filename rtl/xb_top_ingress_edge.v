@@ -2,6 +2,7 @@
 module xb_top_ingress_edge (
     input  wire        clk,
     input  wire        flush,              // core reset or link reset
+    input  wire        scan_en,
     input  wire [9:0]  age_stamp,
 
     input  wire        port_valid,
@@ -31,8 +32,18 @@ module xb_top_ingress_edge (
             valid_q <= port_valid;
     end
 
-    // Flit data loads every cycle and is not reset, because only the valid bit qualifies it.
-    always @(posedge clk) begin
+    // The flit bank loads with its valid, and throughout the link reset, so that it holds
+    // the endpoint's idle data and no unknown once the reset ends.
+    wire flit_clk;
+
+    xb_clock_gate u_flit_clock_gate (
+        .clk         (clk),
+        .enable      (port_valid | flush),
+        .test_enable (scan_en),
+        .gated_clk   (flit_clk)
+    );
+
+    always @(posedge flit_clk) begin
         flit_q <= {port_flit[71:64], stamped_age, port_flit[53:0]};
     end
 

@@ -2,6 +2,8 @@
 module xb_top_link_stage (
     input  wire        clk,
     input  wire        flush,
+    input  wire        scan_en,
+    input  wire        source_clamped,     // source tile outputs held at 0
 
     input  wire        source_valid,
     input  wire [71:0] source_flit,
@@ -23,7 +25,18 @@ module xb_top_link_stage (
             valid_q <= source_valid;
     end
 
-    always @(posedge clk) begin
+    // The flit bank loads with its valid, and also while the source tile is clamped, so
+    // that it takes the clamp's zeros after a loss of the rail.
+    wire flit_clk;
+
+    xb_clock_gate u_flit_clock_gate (
+        .clk         (clk),
+        .enable      (source_valid | source_clamped),
+        .test_enable (scan_en),
+        .gated_clk   (flit_clk)
+    );
+
+    always @(posedge flit_clk) begin
         flit_q <= source_flit;
     end
 

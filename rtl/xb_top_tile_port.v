@@ -18,6 +18,7 @@ module xb_top_tile_port (
     output wire [31:0]  cfg_rdata,
     output wire         cfg_ack,
     output wire         idle,
+    output wire         clamped,           // tile outputs held at 0
 
     // tile side, raw outputs on VDD_XB
     output wire         tile_clk,
@@ -80,12 +81,13 @@ module xb_top_tile_port (
     end
 
     // The command registers are clocked only on this tile's strobe, so synthesis cannot
-    // merge the eight copies that sit beside the tiles.
+    // merge the eight copies that sit beside the tiles. They also load the bridge's reset
+    // values during the core reset, so that none is unknown before the first access.
     wire cfg_clk;
 
     xb_clock_gate u_cfg_clock_gate (
         .clk         (clk),
-        .enable      (cfg_req),
+        .enable      (cfg_req | rst),
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
     );
@@ -103,6 +105,8 @@ module xb_top_tile_port (
 
     // CLAMPS
     wire clamp_enable = (clamps_open & power_good) | test_mode;
+
+    assign clamped = ~clamp_enable;
 
     wire [31:0] clamped_cfg_rdata;
     wire        clamped_cfg_ack;
@@ -140,11 +144,13 @@ module xb_top_tile_port (
         .data_out ({clamped_cfg_ack, clamped_idle, clamped_cfg_rdata})
     );
 
+    // A tile chain can end on a flop that no reset clears, so the scan outputs stay at 0
+    // outside test.
     xb_clamp #(
         .WIDTH (8)
     ) u_clamp_scan (
         .data_in  (tile_scan_out),
-        .enable   (clamp_enable),
+        .enable   (test_mode),
         .data_out (scan_out)
     );
 
