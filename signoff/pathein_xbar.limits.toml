@@ -45,10 +45,22 @@ modes = ["func", "fabric_off"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The block is built at DEPTH 3, the depth whose placed size comes nearest the
+# specification's 330,000 cells. The specification asks 40% of peak at DEPTH 3
+# (6.4 flits a cycle in each network) and 55% at DEPTH 8 (8.8); the bench's
+# workload run on the built design is held to the first here, and the project's
+# own run on a DEPTH 8 build to the second.
 [[goal]]
 figure = "bench_request_flits_per_cycle"
-min = 8.8
+min = 6.4
 
 [[goal]]
 figure = "bench_reply_flits_per_cycle"
-min = 8.8
+min = 6.4
+
+# The outline at the specification's starting utilization of 62%: the die of the
+# layout at DEPTH 4 whose tiles start at 61.5%, 95,168 um2 at 1.5:1. A DEPTH 3
+# tile is smaller, so the block's outline at 62% lies inside this bound.
+[[goal]]
+figure = "die_area_um2"
+max = 95200
