@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tools/netsim.mk
 -include tools/equiv.mk
 -include scripts/measure.mk
+-include tools/release.mk
 include scripts/ci.mk
 
 # TILE
@@ -36,7 +37,7 @@ $(TILE_DIR)/synth.sha: FORCE $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sha
 	$(call run_synthesis,xb_tile,$(TILE_RTL),constraints/xb_tile_func.sdc,$(TILE_DIR))
 
-$(TILE_DIR)/floorplan.sha: FORCE $(TILE_DIR)/synth.v $(TILE_SDC) flow/tile/floorplan.tcl \
+$(TILE_DIR)/floorplan.sha: FORCE $(TILE_DIR)/synth.v $(TILE_SDC) flow/tile/floorplan.tcl flow/common/outline.tcl \
     flow/tile/taps.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/read_kit.tcl \
     flow/common/tracks.tcl flow/common/scan.tcl flow/common/cell_report.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES)"
@@ -147,3 +148,12 @@ tool-versions:
 
 .PHONY: FORCE
 FORCE:
+
+# OUTLINE
+# The tile and block outline at the starting utilization, from both levels' synthesized
+# netlists. The result is committed, so that a change of netlist moves the floorplan only
+# when the outline is made again.
+.PHONY: outline
+outline: $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v scripts/outline.py
+	python3 scripts/outline.py --tile-netlist $(TILE_DIR)/synth.v --top-netlist $(TOP_DIR)/synth.v \
+	    --lef $(SC_LEF) --output flow/common/outline.tcl

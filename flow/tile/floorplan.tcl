@@ -11,29 +11,25 @@ source flow/common/cell_report.tcl
 set cell_area [report_cell_mix $results/netlist_cells.txt]
 
 # DIE SIZE
-# The core holds the cells at 61.5% once the flops are scan flops and every
-# port but the clock has its buffer (BUFx3, the cell that buffer_ports takes),
-# in the 170:52 outline of the tile. Placement repair adds about 6 points, and
-# from 62% it ended at 68.0%, the limit. Rows are 0.27 um and sites 0.054 um,
-# and the core sits 1.08 um inside the die, a whole number of rows and sites.
-# A 172:52 outline kept the core at 192 rows, but placed 49 ps worse.
+# The core comes from the block outline, which holds the tile's cells at 62% once the
+# flops are scan flops and every port but the clock has its buffer (BUFx3, the cell that
+# buffer_ports takes). Rows are 0.27 um and sites 0.054 um, and the core sits 1.08 um
+# inside the die, a whole number of rows and sites.
 set block [ord::get_db_block]
 source flow/common/scan.tcl
+source flow/common/outline.tcl
 set scan_area [scan::added_area $block]
 set port_buffers [expr {[llength [$block getBTerms]] - 1}]
 set buffer_area [expr {$port_buffers * [scan::area [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]]}]
-set utilization 0.615
-set aspect [expr {52.0 / 170.0}]
-set core_area [expr {($cell_area + $scan_area + $buffer_area) / $utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / 0.27 / 2))}]
-set sites [expr {int(ceil($core_area / ($rows * 0.27) / 0.054))}]
 set margin 1.08
-set core_width [expr {$sites * 0.054}]
-set core_height [expr {$rows * 0.27}]
+set core_width [expr {$outline_tile_core_sites * 0.054}]
+set core_height [expr {$outline_tile_core_rows * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "scan flops add %.1f um2, port buffers %.1f um2" $scan_area $buffer_area]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $scan_area + $buffer_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -51,31 +51,23 @@ set cell_area [expr {$cell_area + $port_count * [scan::area [[ord::get_db] findM
 
 # OUTLINE
 
-# Two columns of four tiles at 1.5:1. Only M7 is free over the tiles and it runs north to
-# south, so every wire that runs east or west does so in the bands and the row channels, and
-# their height decides whether the top routes. At 1.5:1 that height comes only from a wider
-# outline, so every channel between the columns and beside them takes nearly the widest gap
-# that is allowed, 12 um. The central one is 11.9 um before rounding, because the tiles stand
-# on the routing tracks and a 12 um channel measured 12.012 um between them. With the tile
-# of 171.0 x 54.5 um and a 10 um central channel, 32.4 um of height was left to the bands
-# and row channels, and 724 router violations remained. With the tile of 163.8 x 52.4 um
-# the outline left the rows near 60% once placed; with the larger tile they stay near 52%. Narrower side channels fill the rows further but take
-# height from the bands: at 9.5 um the south band had 857 tracks for 802 crossing nets and
-# global routing did not close, and at 6.5 um, with the smaller tile, the cells filled the
-# bands and row channels to 80%.
-# The side channels carry the cfg and scan nets of a column of tiles to the tiles' short edges
-# and have no rows. Cells there would send their wires across the tiles. One row above and
-# below each tile and two sites beside it stay free, so that the tile pins can be reached
-# without crossing cell pins.
+# Two columns of four tiles at 1.5:1, sized by the block outline so that the top's rows start
+# at 62%. Only M7 is free over the tiles and it runs north to south, so every wire that runs
+# east or west does so in the bands and the row channels. The side channels take the widest
+# gap allowed, 12 um, because they carry the cfg and scan nets of a column of tiles to the
+# tiles' short edges and have no rows. The central channel is kept to 5 um, because its rows
+# add no height for the east-west wiring.
+# One row above and below each tile and two sites beside it stay free, so that the tile pins
+# can be reached without crossing cell pins.
+source flow/common/outline.tcl
 set halo_x [expr {2 * $site_width}]
 set halo_y $row_height
-set tile_sites [expr {int(ceil($tile_width / $site_width))}]
-set tile_rows [expr {int(ceil($tile_height / $row_height))}]
-set tile_rounding [expr {$tile_sites * $site_width - $tile_width}]
-set side_sites [expr {int(floor((12.0 - $tile_rounding) / $site_width))}]
-set center_sites [expr {int(floor((11.9 - $tile_rounding) / $site_width))}]
+set tile_sites [expr {int(ceil($tile_width / $site_width - 1e-9))}]
+set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-9))}]
+set side_sites $outline_side_sites
+set center_sites $outline_center_sites
 set die_width [expr {(2 * $tile_sites + $center_sites + 2 * $side_sites) * $site_width}]
-set row_count [expr {int(round($die_width / 1.5 / $row_height))}]
+set row_count $outline_row_count
 set die_height [expr {$row_count * $row_height}]
 
 # place_macro puts a tile on the routing tracks, off the row grid, which costs one more row
