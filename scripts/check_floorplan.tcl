@@ -77,8 +77,10 @@ set die_height [microns [$die dy]]
 
 # UTILIZATION
 
-# Cells of the level, taps and port buffers included, over the rows that remain once the
-# macros' keep-outs are cut. Both levels aim at 62%, and 6 points either way pass.
+# Cells of the level, taps included, over the rows that remain once the macros' keep-outs are
+# cut. The starting figure is judged on the floorplan, with the buffer that every port will
+# take, and must lie within a point of 62%. Placed and routed figures are only reported.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -90,9 +92,25 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+if {$stage eq "floorplan"} {
+    set buffer [expr {$level eq "top" ? "BUFx2_ASAP7_75t_R" : "BUFx3_ASAP7_75t_R"}]
+    set buffered [expr {$level eq "top" ? [llength [$block getBTerms]] : [llength [$block getBTerms]] - 1}]
+    set master [[ord::get_db] findMaster $buffer]
+    set buffer_area [expr {$buffered * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set utilization [expr {$row_area > 0 ? 100.0 * ($cell_area + $buffer_area) / $row_area : 0.0}]
+    report utilization [expr {abs($utilization - 62.0) <= 1.0}] \
+        [format "%.1f%% of %.1f um2 of rows at the floorplan, %d port buffers included (62 +/- 1)" \
+            $utilization $row_area $buffered]
+    if {$failures > 0} {
+        puts "FAIL floorplan check, $failures item(s)"
+        exit 1
+    }
+    puts "PASS floorplan check"
+    exit 0
+}
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
-report utilization [expr {abs($utilization - 62.0) <= 6.0}] \
-    [format "%.1f%% of %.1f um2 of rows (62 +/- 6)" $utilization $row_area]
+puts [format "INFO utilization   %.1f%% of %.1f um2 of rows once %s (judged at the floorplan)" \
+    $utilization $row_area $stage]
 
 # OUTLINE AND TILES
 

@@ -30,6 +30,9 @@ ci-selftest:
 	! env CHECK_LEVEL=top DEF_FILE=tests/cases/check_floorplan_bad.def \
 	    TILE_LEF=tests/cases/check_floorplan_tile.lef \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/selftest_floorplan.log 2>&1
+	! env CHECK_LEVEL=top CHECK_STAGE=floorplan PENDING_FILE=/dev/null DEF_FILE=tests/cases/check_floorplan_bad.def \
+	    TILE_LEF=tests/cases/check_floorplan_tile.lef \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/selftest_utilization.log 2>&1
 	@echo "PASS own checks fail on their bad inputs"
 
 ci-function:
@@ -45,7 +48,12 @@ ci-early: ci-flow
 	signoff run signoff/pathein_xbar.toml --early $(BUILD)/pathein_xbar/placed.def --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
 
 ci-floorplan: ci-flow
+	CHECK_LEVEL=tile CHECK_STAGE=floorplan DEF_FILE=$(BUILD)/xb_tile/floorplan.def \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=tile DEF_FILE=$(BUILD)/xb_tile/placed.def \
+	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=top CHECK_STAGE=floorplan DEF_FILE=$(BUILD)/pathein_xbar/floorplan.def \
+	    TILE_LEF=$(BUILD)/xb_tile/views/xb_tile.lef \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-floorplan-top
 
