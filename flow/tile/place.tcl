@@ -22,6 +22,11 @@ set lengths [scan::stitch_chains $block 8 2.0]
 puts "scan chains: $lengths"
 
 # GLOBAL PLACEMENT
+# The crossbar's wires run east and west over the whole tile. Without room between the
+# cells, 76% of the tile asked for more than detailed routing could fill, 65 violations
+# stayed, and global route read -100 ps. A site of padding on each side took that to
+# -15 ps with no crowded gcell left, where a lower density alone gave -34 ps.
+set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.70
 
 # ELECTRICAL REPAIR
