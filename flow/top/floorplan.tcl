@@ -75,18 +75,25 @@ set die_height [expr {$row_count * $row_height}]
 set tile_keepout [expr {($tile_sites * $site_width + 2 * $halo_x) * (($tile_rows + 2) * $row_height + 2 * $halo_y)}]
 set row_area [expr {($die_width - 2 * $side_sites * $site_width) * $die_height - 8 * $tile_keepout}]
 
-# Weights of south band, row channels 0-1, 1-2 and 2-3, north band. The channel between rows 1
-# and 2 carries the stage-2 end of every link and the first stage of the links back. The bands
-# hold the edge registers with their port buffers and the hold cells of every input port, and
-# with equal weights they filled to 75% and spilled into the central channel.
-set channel_weights {1.6 0.9 1.1 0.9 1.6}
-set spare_rows [expr {$row_count - 4 * $tile_rows}]
+# Weights of south band, row channels 0-1, 1-2 and 2-3, north band. A tile output takes 120 ps
+# outside the tile, so its clamp and the register that it feeds stand in the channel beside
+# it, and a register that feeds a tile input stands beside that tile. Each row channel of a
+# column then holds two banks of 592 flops (a link stage and an edge or a second link stage),
+# and each band one. Registered port paths cross a tile on M7 instead. With the bands at twice
+# the weight of the row channels, the egress and target banks of the upper rows did not fit
+# beside their tiles, and 4,286 nets crossed the upper tiles where M7 has 3,258 tracks. The
+# rows under the south pins are taken out later, so they come on top of the south band.
+set channel_weights {1 2 2 2 1}
+set pin_keepout 2.16
+set keepout_rows [expr {int(ceil($pin_keepout / $row_height - 1e-9))}]
+set spare_rows [expr {$row_count - 4 * $tile_rows - $keepout_rows}]
 set weight_sum [tcl::mathop::+ {*}$channel_weights]
 set channel_rows {}
 foreach weight $channel_weights {
     lappend channel_rows [expr {int(floor($spare_rows * $weight / $weight_sum))}]
 }
 lset channel_rows 2 [expr {[lindex $channel_rows 2] + $spare_rows - [tcl::mathop::+ {*}$channel_rows]}]
+lset channel_rows 0 [expr {[lindex $channel_rows 0] + $keepout_rows}]
 
 set side_width [expr {$side_sites * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -137,7 +144,6 @@ $blockage setSoft
 # The endpoint pins stand on every M3 and M5 track of the south edge. With cells in the first
 # rows under them, the router had no room to stagger the pin vias and left 821 markers below
 # 20 um, so those rows are taken out.
-set pin_keepout 2.16
 foreach row [$block getRows] {
     if {[[$row getBBox] yMin] < round($pin_keepout * $dbu)} {
         odb::dbRow_destroy $row

@@ -14,6 +14,20 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
+    # The scan inputs get the shift mode's early arrival, at the mean of the port registers,
+    # so that the chain heads get hold repair. The late arrival is the cluster budget, which
+    # the short wire to a chain head meets at the functional period.
+    set core_scan_in {}
+    for {set bit 0} {$bit < 79} {incr bit} {
+        lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+    }
+    set core [at_mean_arrival core_clk]
+    set_input_delay {*}$core -max 375 $core_scan_in
+    set_input_delay {*}$core -min 0 $core_scan_in
+    set apb [at_mean_arrival apb_clk]
+    set_input_delay {*}$apb -max 2500 [get_ports {scan_in[79]}]
+    set_input_delay {*}$apb -min 0 [get_ports {scan_in[79]}]
 }
 
 proc set_cell_choice {} {

@@ -20,6 +20,16 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set block [ord::get_db_block]
 source flow/top/scan.tcl
 
+# CLAMPS
+
+# The wire from a tile pin to its clamp carries the switched rail and takes no buffer, so every
+# clamp is fixed at the free place nearest its pin before the other cells are placed. Repair
+# then works on the clamp outputs. The cfg and scan clamps of the east column stand at the
+# nearest rows beyond the side channel, which has none.
+source flow/top/clamps.tcl
+lassign [clamps::place_at_pins $block 30.0] clamp_count clamp_move
+puts [format "clamps fixed at their tile pins: %d, farthest %.2f um" $clamp_count $clamp_move]
+
 # GLOBAL PLACEMENT
 
 # The flops at the tile pins have 120 ps on the top's side, so the slack weights are raised
