@@ -15,6 +15,7 @@ TILE_MARGIN = 1.08
 HALO_X = 2 * SITE
 HALO_Y = ROW
 PIN_KEEPOUT = 2.16
+TRACK_ROWS = 0.8
 
 SCAN_TWIN = re.compile(r"^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(")
@@ -87,7 +88,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--side-channel", type=float, default=12.0)
-    parser.add_argument("--central-channel", type=float, default=5.0)
+    parser.add_argument("--central-channel", type=float, default=8.0)
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -110,13 +111,14 @@ def main():
     center_sites = int(math.floor(args.central_channel / SITE))
 
     # BLOCK OUTLINE
-    # The tile width and the central channel are swept by site. The tile's core height
-    # follows from its area, the block height from the 1.5:1 outline, and the top's rows are
-    # what the tiles and their keep-outs leave. The chosen pair is the one whose rows come
-    # nearest the target, and of equals the one whose central channel is nearest the asked.
+    # The tile width and the central channel are swept by site, the channel from the asked
+    # width to a micrometre more. The tile's core height follows from its area, the block
+    # height from the 1.5:1 outline, and the top's rows are what the tiles and their
+    # keep-outs leave. The chosen pair brings both levels nearest the target, and of equals
+    # it is the one with the narrower central channel.
     best = None
-    center_low = int(round(3.0 / SITE))
-    center_high = int(math.floor(args.central_channel / SITE)) + int(round(1.0 / SITE))
+    center_low = center_sites
+    center_high = center_sites + int(round(1.0 / SITE))
     for core_sites in range(1800, 4000):
         core_width = core_sites * SITE
         core_rows = 2 * int(math.ceil(tile_core_area / core_width / ROW / 2))
@@ -124,9 +126,9 @@ def main():
         tile_height = core_rows * ROW + 2 * TILE_MARGIN
         tile_sites = int(math.ceil(tile_width / SITE - 1e-9))
         tile_rows = int(math.ceil(tile_height / ROW - 1e-9))
-        # place_macro puts a tile on the routing tracks, off the row grid, which costs one
-        # more row at one of its long edges.
-        keepout = (tile_sites * SITE + 2 * HALO_X) * ((tile_rows + 1) * ROW + 2 * HALO_Y)
+        # place_macro puts a tile on the routing tracks, off the row grid, which costs most
+        # tiles one more row. The floorplans of two outlines lost 0.8 rows a tile on average.
+        keepout = (tile_sites * SITE + 2 * HALO_X) * ((tile_rows + TRACK_ROWS) * ROW + 2 * HALO_Y)
         for center in range(center_low, center_high + 1):
             die_width = (2 * tile_sites + center + 2 * side_sites) * SITE
             row_count = int(round(die_width / args.aspect / ROW))
@@ -138,7 +140,10 @@ def main():
             row_area = core_width_top * die_height - 8 * keepout - PIN_KEEPOUT * core_width_top
             if row_area <= 0:
                 continue
-            error = (round(abs(row_area - row_target), 1), abs(center - center_sites))
+            tile_share = tile_area / (core_sites * SITE * core_rows * ROW)
+            top_share = top_area / row_area
+            error = (round(max(abs(top_share - args.utilization), abs(tile_share - args.utilization)), 4),
+                     center - center_sites)
             if best is None or error < best["error"]:
                 best = dict(error=error, core_sites=core_sites, core_rows=core_rows,
                             tile_width=tile_width, tile_height=tile_height, tile_sites=tile_sites,
