@@ -28,13 +28,13 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sha
 	    $(call run_synthesis,pathein_xbar,$(TOP_RTL),constraints/pathein_xbar_func.sdc,$(TOP_DIR))
 
 $(TOP_DIR)/floorplan.sha: FORCE $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_LAYOUT_TCL) \
-    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/common/tracks.tcl
+    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/common/tracks.tcl flow/common/outline.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES)"
 
 $(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.odb $(TOP_DIR)/bumps.csv &: $(TOP_DIR)/floorplan.sha
 	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/placed.sha: FORCE $(TOP_DIR)/floorplan.def $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl
+$(TOP_DIR)/placed.sha: FORCE $(TOP_DIR)/floorplan.def $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl flow/top/clamps.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
 
 $(TOP_DIR)/placed.def $(TOP_DIR)/placed.odb &: $(TOP_DIR)/placed.sha
