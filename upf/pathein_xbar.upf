@@ -35,15 +35,25 @@ add_pst_state FABRIC_OFF -pst pathein_xbar_pst -state {ON OFF GND}
 
 # ISOLATION
 
-# Every tile output is clamped to 0 in the top on VDD. The clamps already stand in the RTL as
-# AND cells of xb_clamp, one strategy for each tile, enabled by its own tile port's clamp
-# enable, which is low while the fabric is off.
+# Every tile output is clamped to 0 in the top on VDD. The clamps stand in the RTL as AND
+# cells of xb_clamp. The data, credit and register bus outputs of each tile are enabled by
+# its own tile port's clamp enable, which is low while the fabric is off. The scan outputs
+# are enabled by test_mode alone, so they are 0 in every functional mode.
 foreach {tile port} {
     u_req_s1_0 0 u_req_s1_1 1 u_req_s2_0 2 u_req_s2_1 3
     u_rsp_s1_0 4 u_rsp_s1_1 5 u_rsp_s2_0 6 u_rsp_s2_1 7
 } {
-    set_isolation iso_$tile -domain PD_TILE -elements $tile -applies_to outputs -clamp_value 0 \
+    set_isolation iso_$tile -domain PD_TILE \
+        -elements [list $tile/out_valid $tile/out_flit $tile/in_credit $tile/cfg_rdata $tile/cfg_ack $tile/idle] \
+        -applies_to outputs -clamp_value 0 \
         -isolation_power_net VDD -isolation_ground_net VSS \
         -isolation_signal "g_tile_port\[$port\]/u_port/clamp_enable" -isolation_sense low \
+        -location parent
+
+    set_isolation iso_${tile}_scan -domain PD_TILE \
+        -elements [list $tile/scan_out] \
+        -applies_to outputs -clamp_value 0 \
+        -isolation_power_net VDD -isolation_ground_net VSS \
+        -isolation_signal test_mode -isolation_sense low \
         -location parent
 }

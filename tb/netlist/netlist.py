@@ -1,3 +1,4 @@
+import json
 import re
 
 TOKEN = re.compile(r"""
@@ -217,3 +218,129 @@ class Graph:
                 else:
                     self.loads.setdefault(net, []).append((instance, pin))
         self.alias = dict(module.assigns)
+
+
+# ELABORATED RTL
+# The design as the open synthesis tool writes it in JSON after elaboration and process
+# conversion, one module each, so that register and net names are those of the RTL.
+SEQUENTIAL_CELLS = ("$dff", "$adff", "$sdff", "$dffe", "$adffe", "$sdffe", "$sdffce", "$aldff", "$dlatch")
+
+
+class Design:
+    def __init__(self, path):
+        with open(path) as handle:
+            self.modules = json.load(handle)["modules"]
+        self.drivers = {}
+
+    def register_variable(self, module_name, bit):
+        """Name, bit index and width of the RTL variable that a register output bit drives."""
+        module = self.modules[module_name]
+        ports = set(module["ports"])
+        candidates = []
+        for name, net in module["netnames"].items():
+            if net["hide_name"] or bit not in net["bits"]:
+                continue
+            candidates.append((name not in ports, len(net["bits"]), name))
+        if not candidates:
+            return None
+        # A port that only aliases the register loses to the register itself, a narrow slice to the whole
+        _, _, name = max(candidates)
+        net = module["netnames"][name]
+        position = net["bits"].index(bit)
+        width = len(net["bits"])
+        offset = net.get("offset", 0)
+        index = offset + (width - 1 - position if net.get("upto") else position)
+        return name, index, width
+
+    def register_name(self, module_name, path, bit):
+        variable = self.register_variable(module_name, bit)
+        if variable is None:
+            return None
+        name, index, width = variable
+        return f"{path}{name}[{index}]" if width > 1 else f"{path}{name}"
+
+    def cell_outputs(self, cell):
+        directions = cell.get("port_directions")
+        if directions:
+            return {port for port, direction in directions.items() if direction == "output"}
+        return {port for port in cell["connections"] if port in KIT_OUTPUTS}
+
+    def driver(self, module_name, bit):
+        if module_name not in self.drivers:
+            module = self.modules[module_name]
+            table = {}
+            for port, description in module["ports"].items():
+                if description["direction"] == "input":
+                    for offset, port_bit in enumerate(description["bits"]):
+                        table[port_bit] = ("input", port, offset)
+            for cell_name, cell in module["cells"].items():
+                for port in self.cell_outputs(cell):
+                    for offset, cell_bit in enumerate(cell["connections"][port]):
+                        table[cell_bit] = ("cell", cell_name, (port, offset))
+            self.drivers[module_name] = table
+        return self.drivers[module_name].get(bit)
+
+    def find_net(self, top, name):
+        """Module, context and bits of a hierarchical net name with dots, or None."""
+        context = [(top, "", None)]
+        rest = name
+        while True:
+            module_name = context[-1][0]
+            module = self.modules[module_name]
+            net = module["netnames"].get(rest)
+            if net is not None:
+                return context, net["bits"]
+            for cell_name, cell in module["cells"].items():
+                if rest.startswith(cell_name + ".") and cell["type"] in self.modules:
+                    context.append((cell["type"], context[-1][1] + cell_name + ".", cell_name))
+                    rest = rest[len(cell_name) + 1:]
+                    break
+            else:
+                return None
+
+    def sources(self, context, bit, macros=(), limit=256):
+        """Registers, top ports and macro outputs that a net bit depends on through logic."""
+        found = set()
+        pending = [(tuple(context), bit)]
+        visited = set()
+        while pending:
+            context, bit = pending.pop()
+            if (context, bit) in visited:
+                continue
+            visited.add((context, bit))
+            if len(visited) > limit:
+                found.add(f"cone larger than {limit} nets")
+                break
+            module_name, path, _ = context[-1]
+            if isinstance(bit, str):
+                found.add("constant")
+                continue
+            driver = self.driver(module_name, bit)
+            if driver is None:
+                found.add(f"undriven net in {path or module_name}")
+                continue
+            kind, name, detail = driver
+            if kind == "input":
+                if len(context) == 1:
+                    found.add(f"port {name}")
+                    continue
+                parent = context[:-1]
+                parent_cell = self.modules[parent[-1][0]]["cells"][context[-1][2]]
+                pending.append((parent, parent_cell["connections"][name][detail]))
+                continue
+            cell = self.modules[module_name]["cells"][name]
+            port, offset = detail
+            if cell["type"] in SEQUENTIAL_CELLS:
+                found.add("register " + self.register_name(module_name, path, bit))
+            elif cell["type"] in macros:
+                found.add(f"macro output {path}{name}/{port}")
+            elif cell["type"] in self.modules:
+                child = context + ((cell["type"], f"{path}{name}.", name),)
+                child_port = self.modules[cell["type"]]["ports"][port]
+                pending.append((child, child_port["bits"][offset]))
+            else:
+                outputs = self.cell_outputs(cell)
+                for input_port, input_bits in cell["connections"].items():
+                    if input_port not in outputs:
+                        pending.extend((context, input_bit) for input_bit in input_bits)
+        return frozenset(found)

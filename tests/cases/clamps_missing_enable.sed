@@ -1,0 +1,1 @@
+s|u_port/clamp_enable|u_port/clamp_enabled|

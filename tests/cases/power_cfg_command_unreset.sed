@@ -1,0 +1,1 @@
+s/\.enable      (cfg_req | rst),/.enable      (cfg_req),/

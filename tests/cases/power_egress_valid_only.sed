@@ -1,0 +1,1 @@
+s/\.enable      (tile_valid | source_clamped),/.enable      (tile_valid),/
