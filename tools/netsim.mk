@@ -42,17 +42,18 @@ netsim_must_fail = start=$$(date +%s); \
     fi; \
     echo "PASS self-test $(1) fails on its bad input ($$(( $$(date +%s) - start )) s)"
 
-.PHONY: netsim netsim-ci netsim-selftest netsim-shift-tile netsim-shift-top netsim-power \
-    netsim-reset-rtl netsim-reset-top netsim-clamps netsim-clamps-placed
+.PHONY: netsim netsim-ci netsim-selftest netsim-selftest-rtl netsim-shift-tile netsim-shift-top netsim-power \
+    netsim-power-rtl netsim-reset-rtl netsim-reset-top netsim-clamps netsim-clamps-placed
 
-netsim: netsim-shift-tile netsim-shift-top netsim-power netsim-reset-rtl netsim-reset-top netsim-clamps \
-    netsim-clamps-placed
+netsim: netsim-shift-tile netsim-shift-top netsim-power-rtl netsim-power netsim-reset-rtl netsim-reset-top \
+    netsim-clamps netsim-clamps-placed
 
 netsim-ci: netsim netsim-selftest
 
 netsim-shift-tile: $(NETSIM_DIR)/shift_tile.pass
 netsim-shift-top: $(NETSIM_DIR)/shift_top.pass
-netsim-power: $(NETSIM_DIR)/power_top.pass
+netsim-power-rtl: $(NETSIM_DIR)/power_rtl.pass $(NETSIM_DIR)/loss_rtl.pass
+netsim-power: $(NETSIM_DIR)/power_top.pass $(NETSIM_DIR)/loss_top.pass
 netsim-reset-rtl: $(NETSIM_DIR)/reset_rtl.pass
 netsim-reset-top: $(NETSIM_DIR)/reset_top.pass
 netsim-clamps: $(NETSIM_DIR)/clamps_top.pass
@@ -99,9 +100,23 @@ $(NETSIM_DIR)/shift_top.pass: $(NETSIM_DIR)/shift_top.sha
 	@$(call netsim_check,shift_top,$(NETSIM_SIM) --top shift_tb +define+SHIFT_TOP +incdir+$(NETSIM_DIR)/top \
 	    $(NETSIM_LIBRARY) $(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST) tb/netlist/shift_tb.sv,^SHIFT PASS)
 
+# ELABORATED RTL
+# The open synthesis tool elaborates the RTL without optimizing it, so that registers and
+# nets keep the RTL's names. The power bench watches its registers and the clamp check
+# traces the isolation enables in it.
+NETSIM_RTL_JSON := $(NETSIM_DIR)/rtl/design.json
+
+$(NETSIM_RTL_JSON): $(NETSIM_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/elaborate.log -p "read_verilog $(NETSIM_RTL); hierarchy -top pathein_xbar; proc; write_json $@"
+
 # FABRIC POWER
-# Registers start from random values (-initreg), as on silicon, so that any unknown value in
-# the top can only have come from the floating tile outputs.
+# Registers start unknown, and from the end of the resets on no register of the top and no
+# block output may be unknown at any cycle, except in the stated window after an unexpected
+# loss of xb_power_good. The RTL runs set every tile register unknown at each rail loss.
+$(NETSIM_DIR)/rtl/watch.svh: $(NETSIM_RTL_JSON) tb/netlist/watch.py $(NETSIM_PYTHON)
+	python3 -B tb/netlist/watch.py --rtl-json $< --top pathein_xbar --macro xb_tile --output $@
+
 $(NETSIM_DIR)/top/watch.sha: FORCE $(NETSIM_TOP_NETLIST) tb/netlist/watch.py $(NETSIM_PYTHON)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -109,15 +124,30 @@ $(NETSIM_DIR)/top/watch.sha: FORCE $(NETSIM_TOP_NETLIST) tb/netlist/watch.py $(N
 $(NETSIM_DIR)/top/watch.svh: $(NETSIM_DIR)/top/watch.sha
 	python3 -B tb/netlist/watch.py --netlist $(NETSIM_TOP_NETLIST) --top pathein_xbar --output $@
 
-NETSIM_POWER = $(NETSIM_SIM) --top power_tb -initreg random:$(NETSIM_SEED) +define+WATCH_REGISTERS \
-    +incdir+$(1) +test=power $(NETSIM_LIBRARY) $(NETSIM_TILE_NETLIST) $(2) tb/netlist/power_tb.sv
+# $(call NETSIM_POWER,WATCH FOLDER,TEST,SOURCES)
+NETSIM_POWER = $(NETSIM_SIM) --top power_tb --seed $(NETSIM_SEED) +define+WATCH_REGISTERS +incdir+$(1) \
+    +test=$(2) $(3) tb/netlist/power_tb.sv
+
+$(NETSIM_DIR)/power_rtl.sha: FORCE $(NETSIM_DIR)/rtl/watch.svh $(NETSIM_RTL) $(NETSIM_CELLS) tb/netlist/power_tb.sv
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(NETSIM_SEED)"
+
+$(NETSIM_DIR)/power_rtl.pass: $(NETSIM_DIR)/power_rtl.sha
+	@$(call netsim_check,power_rtl,$(call NETSIM_POWER,$(NETSIM_DIR)/rtl,power,$(NETSIM_CELLS) $(NETSIM_RTL)),^NETSIM power PASS)
+
+$(NETSIM_DIR)/loss_rtl.pass: $(NETSIM_DIR)/power_rtl.sha
+	@$(call netsim_check,loss_rtl,$(call NETSIM_POWER,$(NETSIM_DIR)/rtl,loss,$(NETSIM_CELLS) $(NETSIM_RTL)),^NETSIM loss PASS)
 
 $(NETSIM_DIR)/power_top.sha: FORCE $(NETSIM_DIR)/top/watch.svh $(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST) \
     $(NETSIM_LIBRARY) tb/netlist/power_tb.sv
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(NETSIM_SEED)"
 
 $(NETSIM_DIR)/power_top.pass: $(NETSIM_DIR)/power_top.sha
-	@$(call netsim_check,power_top,$(call NETSIM_POWER,$(NETSIM_DIR)/top,$(NETSIM_TOP_NETLIST)),^NETSIM power PASS)
+	@$(call netsim_check,power_top,$(call NETSIM_POWER,$(NETSIM_DIR)/top,power,$(NETSIM_LIBRARY) \
+	    $(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST)),^NETSIM power PASS)
+
+$(NETSIM_DIR)/loss_top.pass: $(NETSIM_DIR)/power_top.sha
+	@$(call netsim_check,loss_top,$(call NETSIM_POWER,$(NETSIM_DIR)/top,loss,$(NETSIM_LIBRARY) \
+	    $(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST)),^NETSIM loss PASS)
 
 # RESET VALUES
 # Registers start unknown here, and the control outputs must be known after the documented resets.
@@ -137,19 +167,25 @@ $(NETSIM_DIR)/reset_top.pass: $(NETSIM_DIR)/reset_top.sha
 	    $(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST) tb/netlist/power_tb.sv,^NETSIM reset PASS)
 
 # CLAMPS
-$(NETSIM_DIR)/clamps_top.sha: FORCE $(NETSIM_TOP_NETLIST) $(NETSIM_TILE_NETLIST) scripts/check_clamps.py $(NETSIM_PYTHON)
+# The power domains and isolation enables come from the UPF, and each enable is traced in
+# the elaborated RTL, since synthesis renames its net.
+NETSIM_UPF := upf/pathein_xbar.upf
+NETSIM_CLAMPS = python3 -B scripts/check_clamps.py --upf $(NETSIM_UPF) --rtl-json $(NETSIM_RTL_JSON)
+
+$(NETSIM_DIR)/clamps_top.sha: FORCE $(NETSIM_TOP_NETLIST) $(NETSIM_TILE_NETLIST) $(NETSIM_UPF) $(NETSIM_RTL_JSON) \
+    scripts/check_clamps.py $(NETSIM_PYTHON)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(NETSIM_DIR)/clamps_top.pass: $(NETSIM_DIR)/clamps_top.sha
-	@$(call netsim_check,clamps_top,python3 -B scripts/check_clamps.py --netlist $(NETSIM_TOP_NETLIST) \
+	@$(call netsim_check,clamps_top,$(NETSIM_CLAMPS) --netlist $(NETSIM_TOP_NETLIST) \
 	    --macro-netlist $(NETSIM_TILE_NETLIST) --report $(NETSIM_DIR)/clamps_top.rpt,^PASS every tile output)
 
 # The placed top is checked too, from its DEF, because CI builds the top only to placement.
 NETSIM_TILE_LEF := $(BUILD)/xb_tile/views/xb_tile.lef
 
-$(NETSIM_DIR)/clamps_placed.sha: FORCE $(NETSIM_TOP_PLACED) $(NETSIM_TILE_LEF) $(NETSIM_TILE_NETLIST) \
-    scripts/check_clamps.py scripts/check_clamps.tcl $(NETSIM_PYTHON)
+$(NETSIM_DIR)/clamps_placed.sha: FORCE $(NETSIM_TOP_PLACED) $(NETSIM_TILE_LEF) $(NETSIM_TILE_NETLIST) $(NETSIM_UPF) \
+    $(NETSIM_RTL_JSON) scripts/check_clamps.py scripts/check_clamps.tcl $(NETSIM_PYTHON)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -157,15 +193,15 @@ $(NETSIM_DIR)/clamps_placed.pass: $(NETSIM_DIR)/clamps_placed.sha
 	DEF_FILE=$(NETSIM_TOP_PLACED) TILE_LEF=$(NETSIM_TILE_LEF) VERILOG_FILE=$(NETSIM_DIR)/placed_top.v \
 	    openroad -no_splash -no_init -exit scripts/check_clamps.tcl > $(NETSIM_DIR)/placed_top_netlist.log 2>&1 \
 	    || { tail -n 20 $(NETSIM_DIR)/placed_top_netlist.log; exit 1; }
-	@$(call netsim_check,clamps_placed,python3 -B scripts/check_clamps.py --netlist $(NETSIM_DIR)/placed_top.v \
+	@$(call netsim_check,clamps_placed,$(NETSIM_CLAMPS) --netlist $(NETSIM_DIR)/placed_top.v \
 	    --macro-netlist $(NETSIM_TILE_NETLIST) --report $(NETSIM_DIR)/clamps_placed.rpt,^PASS every tile output)
 
 # SELF-TESTS
 # Each check must fail on a bad input: a netlist or RTL with one fault put in, or a bad case file.
 NETSIM_BAD := $(NETSIM_DIR)/selftest
 
-netsim-selftest: $(NETSIM_DIR)/flavours.v $(NETSIM_DIR)/tile/chains.svh $(NETSIM_DIR)/top/chains.svh \
-    $(NETSIM_DIR)/top/watch.svh
+netsim-selftest: netsim-selftest-rtl $(NETSIM_DIR)/flavours.v $(NETSIM_DIR)/tile/chains.svh \
+    $(NETSIM_DIR)/top/chains.svh $(NETSIM_DIR)/top/watch.svh
 	@mkdir -p $(NETSIM_BAD)/tile $(NETSIM_BAD)/rtl
 	@$(call netsim_must_fail,chain_report,python3 -B tb/netlist/chains.py --netlist $(NETSIM_TILE_NETLIST) \
 	    --top xb_tile --ports 8 --flow-log tests/cases/netsim_place_wrong_chains.log \
@@ -180,7 +216,8 @@ netsim-selftest: $(NETSIM_DIR)/flavours.v $(NETSIM_DIR)/tile/chains.svh $(NETSIM
 	    $(NETSIM_LIBRARY) $(NETSIM_TILE_NETLIST) $(NETSIM_BAD)/top_scan_enable.v tb/netlist/shift_tb.sv,^FATAL.*SHIFT FAIL)
 	@python3 -B tb/netlist/mutate.py --netlist $(NETSIM_TOP_NETLIST) --top pathein_xbar --output $(NETSIM_BAD)/top_unclamped.v \
 	    --remove-clamp 'u_req_s2_0/out_flit[3]'
-	@$(call netsim_must_fail,power_top,$(call NETSIM_POWER,$(NETSIM_DIR)/top,$(NETSIM_BAD)/top_unclamped.v),NETSIM power FAIL)
+	@$(call netsim_must_fail,power_top,$(call NETSIM_POWER,$(NETSIM_DIR)/top,power,$(NETSIM_LIBRARY) \
+	    $(NETSIM_TILE_NETLIST) $(NETSIM_BAD)/top_unclamped.v),NETSIM power FAIL)
 	@rm -f $(NETSIM_BAD)/rtl/*.v
 	@cp $(NETSIM_RTL) $(NETSIM_BAD)/rtl/
 	@sed -i '/^ *pslverr_q <= 1.b0;$$/d' $(NETSIM_BAD)/rtl/xb_top_apb_slave.v
@@ -191,8 +228,40 @@ netsim-selftest: $(NETSIM_DIR)/flavours.v $(NETSIM_DIR)/tile/chains.svh $(NETSIM
 	    --set-pin 'u_apb_slave\.pslverr_q' D ''
 	@$(call netsim_must_fail,reset_top,$(NETSIM_SIM) --top power_tb +test=reset $(NETSIM_LIBRARY) \
 	    $(NETSIM_TILE_NETLIST) $(NETSIM_BAD)/top_reset.v tb/netlist/power_tb.sv,apb_pslverr = x)
-	@$(call netsim_must_fail,clamps,python3 -B scripts/check_clamps.py --netlist tests/cases/clamp_removed.v \
-	    --macro-netlist tests/cases/clamp_removed.v,^FAIL tile outputs reach)
-	@python3 -B scripts/check_clamps.py --netlist tests/cases/clamp_kept.v --macro-netlist tests/cases/clamp_kept.v \
-	    > $(NETSIM_BAD)/clamps_kept.log 2>&1 || { cat $(NETSIM_BAD)/clamps_kept.log; exit 1; }
+
+# These need only the RTL and the case files, so they run before any layout exists. Each RTL
+# case changes one line of a copy of the RTL, which must fail the strict unknown check.
+NETSIM_BAD_RTL_CASES := power_cfg_command_unreset:xb_top_tile_port.v:power \
+    power_egress_valid_only:xb_top_egress_edge.v:loss power_clamp_late:xb_top_tile_port.v:loss
+
+netsim-selftest-rtl: $(NETSIM_RTL_JSON) $(NETSIM_DIR)/rtl/watch.svh
+	@mkdir -p $(NETSIM_BAD)
+	@for case in $(NETSIM_BAD_RTL_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; test=$${rest#*:}; \
+	    rm -rf $(NETSIM_BAD)/$$name; mkdir -p $(NETSIM_BAD)/$$name; \
+	    cp $(NETSIM_RTL) $(NETSIM_BAD)/$$name/; \
+	    sed -i -f tests/cases/$$name.sed $(NETSIM_BAD)/$$name/$$file; \
+	    if cmp -s rtl/$$file $(NETSIM_BAD)/$$name/$$file; then echo "FAIL self-test $$name: the case changed nothing"; exit 1; fi; \
+	    $(MAKE) --no-print-directory netsim-must-fail-rtl NAME=$$name TEST=$$test || exit 1; \
+	done
+	@sed -f tests/cases/clamps_buffered.sed tests/cases/clamps_good.v > $(NETSIM_BAD)/clamps_buffered.v
+	@$(call netsim_must_fail,clamps_buffered,$(NETSIM_CLAMPS) --netlist $(NETSIM_BAD)/clamps_buffered.v \
+	    --macro-netlist tests/cases/clamps_good.v,^FAIL tile outputs reach)
+	@for case in clamps_missing_enable clamps_scan_shared; do \
+	    sed -f tests/cases/$$case.sed $(NETSIM_UPF) > $(NETSIM_BAD)/$$case.upf; \
+	    if cmp -s $(NETSIM_UPF) $(NETSIM_BAD)/$$case.upf; then echo "FAIL self-test $$case: the case changed nothing"; exit 1; fi; \
+	done
+	@$(call netsim_must_fail,clamps_missing_enable,python3 -B scripts/check_clamps.py \
+	    --upf $(NETSIM_BAD)/clamps_missing_enable.upf --rtl-json $(NETSIM_RTL_JSON) --netlist tests/cases/clamps_good.v \
+	    --macro-netlist tests/cases/clamps_good.v,is missing from the RTL and the netlist)
+	@$(call netsim_must_fail,clamps_scan_shared,python3 -B scripts/check_clamps.py \
+	    --upf $(NETSIM_BAD)/clamps_scan_shared.upf --rtl-json $(NETSIM_RTL_JSON) --netlist tests/cases/clamps_good.v \
+	    --macro-netlist tests/cases/clamps_good.v,enable differs from iso_u_req_s1_0_scan)
+	@$(NETSIM_CLAMPS) --netlist tests/cases/clamps_good.v --macro-netlist tests/cases/clamps_good.v \
+	    > $(NETSIM_BAD)/clamps_good.log 2>&1 || { cat $(NETSIM_BAD)/clamps_good.log; exit 1; }
 	@echo "PASS self-test clamps passes on the netlist with every clamp"
+
+.PHONY: netsim-must-fail-rtl
+netsim-must-fail-rtl:
+	@$(call netsim_must_fail,$(NAME),$(call NETSIM_POWER,$(NETSIM_DIR)/rtl,$(TEST),$(NETSIM_CELLS) \
+	    $(addprefix $(NETSIM_BAD)/$(NAME)/,$(notdir $(NETSIM_RTL)))),NETSIM $(TEST) FAIL)
