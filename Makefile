@@ -45,7 +45,7 @@ $(TILE_DIR)/floorplan.sha: FORCE $(TILE_DIR)/synth.v $(TILE_SDC) flow/tile/floor
 $(TILE_DIR)/floorplan.def $(TILE_DIR)/floorplan.odb &: $(TILE_DIR)/floorplan.sha
 	$(TILE_ENV) $(call run_layout,flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 
-$(TILE_DIR)/placed.sha: FORCE $(TILE_DIR)/floorplan.def $(TILE_SDC) flow/tile/place.tcl flow/common/cell_report.tcl \
+$(TILE_DIR)/placed.sha: FORCE $(TILE_DIR)/floorplan.def $(TILE_SDC) flow/tile/place.tcl flow/common/cell_report.tcl flow/common/reports.tcl \
     flow/common/read_kit.tcl flow/common/scan.tcl $(LAYOUT_SETTINGS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
 
@@ -66,7 +66,8 @@ TILE_MARGINS := 5 15
 TILE_CORNER_ENV := $(TILE_ENV) LEVEL=tile TOP_ROUTING_LAYER=M6 SETUP_MARGIN=$(word 1,$(TILE_MARGINS)) \
     HOLD_MARGIN=$(word 2,$(TILE_MARGINS)) \
     SLOW_LIB_FILES="$(KIT_LIBS_SS)" FAST_LIB_FILES="$(KIT_LIBS_FF)"
-TILE_CORNER_TCL := $(TILE_SDC) flow/tile/load_corners.tcl flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
+TILE_CORNER_TCL := $(TILE_SDC) flow/tile/load_corners.tcl flow/common/read_corners.tcl flow/common/reports.tcl \
+    $(LAYOUT_SETTINGS)
 TILE_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
 
 .PHONY: cts-tile global-route-tile route-tile eco-tile final-tile ir-tile
@@ -77,17 +78,17 @@ eco-tile: $(TILE_DIR)/eco.odb
 ir-tile: $(TILE_DIR)/ir.rpt
 final-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png $(TILE_DIR)/ir.rpt
 
-$(TILE_DIR)/cts.sha: FORCE $(TILE_DIR)/placed.odb $(TILE_CORNER_TCL) flow/tile/cts.tcl
+$(TILE_DIR)/cts.sha: FORCE $(TILE_DIR)/placed.odb $(TILE_CORNER_TCL) flow/common/cts.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(TILE_CTS_ARGS)"
 
 $(TILE_DIR)/cts.odb $(TILE_DIR)/cts.def &: $(TILE_DIR)/cts.sha
-	$(TILE_CORNER_ENV) CTS_ARGS="$(TILE_CTS_ARGS)" $(call run_layout,flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
+	$(TILE_CORNER_ENV) CTS_ARGS="$(TILE_CTS_ARGS)" $(call run_layout,flow/common/cts.tcl,$(TILE_DIR)/cts.log)
 
-$(TILE_DIR)/groute.sha: FORCE $(TILE_DIR)/cts.odb $(TILE_CORNER_TCL) flow/tile/global_route.tcl
+$(TILE_DIR)/groute.sha: FORCE $(TILE_DIR)/cts.odb $(TILE_CORNER_TCL) flow/common/global_route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(GLOBAL_ROUTE_ARGS)"
 
 $(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.sha
-	$(TILE_CORNER_ENV) $(call run_layout,flow/tile/global_route.tcl,$(TILE_DIR)/groute.log)
+	$(TILE_CORNER_ENV) $(call run_layout,flow/common/global_route.tcl,$(TILE_DIR)/groute.log)
 
 $(TILE_DIR)/routed.sha: FORCE $(TILE_DIR)/groute.odb $(TILE_CORNER_TCL) flow/common/route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TILE_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"

@@ -19,3 +19,5 @@ proc read_extracted {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+source flow/common/reports.tcl

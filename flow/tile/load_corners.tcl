@@ -18,3 +18,26 @@ proc set_cell_choice {} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
 }
+
+proc free_test_ports {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# REPAIR
+# Sizing and buffering only, without pin swaps or rebuilt logic, so that the gates stay
+# those of synthesis for the equivalence check.
+proc repair_after_tree {} {
+    repair_design
+    repair_timing -setup -skip_pin_swap
+    repair_hold 10
+}
+
+proc repair_on_global_routes {} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_pin_swap
+    repair_hold 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::results/congestion_repaired.rpt
+    check_placement -verbose
+}
