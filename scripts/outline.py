@@ -88,8 +88,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--side-channel", type=float, default=12.0)
-    parser.add_argument("--central-channel", type=float, default=8.0)
+    parser.add_argument("--central-channel", type=float, default=10.9)
     parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--tile-rows", type=int, default=178)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -111,17 +112,22 @@ def main():
     center_sites = int(math.floor(args.central_channel / SITE))
 
     # BLOCK OUTLINE
-    # The tile width and the central channel are swept by site, the channel from the asked
-    # width to a micrometre more. The tile's core height follows from its area, the block
-    # height from the 1.5:1 outline, and the top's rows are what the tiles and their
-    # keep-outs leave. The chosen pair brings both levels nearest the target, and of equals
-    # it is the one with the narrower central channel.
+    # The crossbar's wires run east and west over the whole tile, so the tile keeps at least
+    # 178 rows: at 176 rows and 62.0% its global route overflowed, at 178 rows and 61.4% and
+    # at 180 rows and 61.3% it routed with no violation. The tile width and the central
+    # channel are swept by site, the channel from the asked width to a micrometre more and
+    # below the 12 um that no channel may pass. The tile's core height follows from its area,
+    # the block height from the 1.5:1 outline, and the top's rows are what the tiles and
+    # their keep-outs leave. The chosen pair brings both levels nearest the target, and of
+    # equals it is the one with the narrower central channel.
     best = None
     center_low = center_sites
-    center_high = center_sites + int(round(1.0 / SITE))
+    center_high = min(center_sites + int(round(1.0 / SITE)), int(math.floor(11.9 / SITE)))
     for core_sites in range(1800, 4000):
         core_width = core_sites * SITE
         core_rows = 2 * int(math.ceil(tile_core_area / core_width / ROW / 2))
+        if core_rows < args.tile_rows:
+            continue
         tile_width = core_width + 2 * TILE_MARGIN
         tile_height = core_rows * ROW + 2 * TILE_MARGIN
         tile_sites = int(math.ceil(tile_width / SITE - 1e-9))
@@ -136,8 +142,8 @@ def main():
             spare_rows = row_count - 4 * tile_rows
             if spare_rows <= 0:
                 continue
-            core_width_top = die_width - 2 * side_sites * SITE
-            row_area = core_width_top * die_height - 8 * keepout - PIN_KEEPOUT * core_width_top
+            row_width = 2 * tile_sites * SITE
+            row_area = row_width * die_height - 8 * keepout - PIN_KEEPOUT * row_width
             if row_area <= 0:
                 continue
             tile_share = tile_area / (core_sites * SITE * core_rows * ROW)

@@ -53,10 +53,9 @@ set cell_area [expr {$cell_area + $port_count * [scan::area [[ord::get_db] findM
 
 # Two columns of four tiles at 1.5:1, sized by the block outline so that the top's rows start
 # at 62%. Only M7 is free over the tiles and it runs north to south, so every wire that runs
-# east or west does so in the bands and the row channels. The side channels take the widest
-# gap allowed, 12 um, because they carry the cfg and scan nets of a column of tiles to the
-# tiles' short edges and have no rows. The central channel is kept to 5 um, because its rows
-# add no height for the east-west wiring.
+# east or west does so in the bands and the row channels. The side channels and the central
+# channel carry the cfg, scan and reset nets to the tiles' short edges and have no rows. The
+# side channels take the widest gap allowed, 12 um, and the central one 8 to 9 um.
 # One row above and below each tile and two sites beside it stay free, so that the tile pins
 # can be reached without crossing cell pins.
 source flow/common/outline.tcl
@@ -69,11 +68,6 @@ set center_sites $outline_center_sites
 set die_width [expr {(2 * $tile_sites + $center_sites + 2 * $side_sites) * $site_width}]
 set row_count $outline_row_count
 set die_height [expr {$row_count * $row_height}]
-
-# place_macro puts a tile on the routing tracks, off the row grid, which costs one more row
-# at each of its long edges.
-set tile_keepout [expr {($tile_sites * $site_width + 2 * $halo_x) * (($tile_rows + 2) * $row_height + 2 * $halo_y)}]
-set row_area [expr {($die_width - 2 * $side_sites * $site_width) * $die_height - 8 * $tile_keepout}]
 
 # Weights of south band, row channels 0-1, 1-2 and 2-3, north band. A tile output takes 120 ps
 # outside the tile, so its clamp and the register that it feeds stand in the channel beside
@@ -102,8 +96,7 @@ source flow/common/tracks.tcl
 
 puts [format "outline %.3f x %.3f um, channels of %s rows, central channel %.3f um, side channels %.3f um" \
     $die_width $die_height $channel_rows [expr {$center_sites * $site_width}] [expr {$side_sites * $site_width}]]
-puts [format "top cells with scan flops and port buffers %.1f um2, %.1f%% of the free area" \
-    $cell_area [expr {100.0 * $cell_area / $row_area}]]
+puts [format "top cells with scan flops and port buffers %.1f um2" $cell_area]
 
 # TILES
 
@@ -127,18 +120,29 @@ foreach column $columns {
 
 # CENTRAL CHANNEL
 
-# Cells between the columns reach the tile pins only through the row channels, because M7, the
-# one layer over the tiles, runs north to south. Global placement put 7,000 cells there, and at
-# the first global route 3,300 nets had to cross into it through the row channels, which have
-# 2,000 tracks for them. A soft blockage keeps global placement out between the bands, and
-# leaves the place to clock tree and repair cells.
+# The central channel carries the cfg, scan and reset wires of the tiles' short edges north
+# and south, and has no rows, like the side channels. With rows it held clock and repair
+# cells, and global routing found 2,965 nets to cross its edges where it had 1,854 tracks,
+# while the bands, which its rows had taken height from, overflowed east and west.
 set dbu [$block getDbUnitsPerMicron]
-set south_band [expr {[lindex $channel_rows 0] * $row_height}]
-set north_band [expr {$die_height - [lindex $channel_rows end] * $row_height}]
-set blockage [odb::dbBlockage_create $block \
-    [expr {round(($west_x + $tile_sites * $site_width) * $dbu)}] [expr {round($south_band * $dbu)}] \
-    [expr {round($east_x * $dbu)}] [expr {round($north_band * $dbu)}]]
-$blockage setSoft
+set center_low [expr {round(($west_x + $tile_sites * $site_width) * $dbu)}]
+set center_high [expr {round($east_x * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $center_low || [$box xMin] >= $center_high} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL \
+        [expr {($center_low - $left) / $step}] $step
+    odb::dbRow_create $block ${name}_east $site $center_high $y $orient HORIZONTAL \
+        [expr {($right - $center_high) / $step}] $step
+}
 
 # PIN EDGE
 # The endpoint pins stand on every M3 and M5 track of the south edge. With cells in the first

@@ -16,17 +16,18 @@ proc read_constraints {} {
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
     # The scan inputs get the shift mode's early arrival, at the mean of the port registers,
-    # so that the chain heads get hold repair. The late arrival is the cluster budget, which
-    # the short wire to a chain head meets at the functional period.
+    # so that the chain heads get hold repair. They shift at 10 ns, so the late arrival is
+    # also taken at the mean: with the cluster budget of 375 ps, repair strung BUFx12 chains
+    # on the 300 um wires to the far tiles' chain heads for a setup check that shift never has.
     set core_scan_in {}
     for {set bit 0} {$bit < 79} {incr bit} {
         lappend core_scan_in [get_ports "scan_in\[$bit\]"]
     }
     set core [at_mean_arrival core_clk]
-    set_input_delay {*}$core -max 375 $core_scan_in
+    set_input_delay {*}$core -max 0 $core_scan_in
     set_input_delay {*}$core -min 0 $core_scan_in
     set apb [at_mean_arrival apb_clk]
-    set_input_delay {*}$apb -max 2500 [get_ports {scan_in[79]}]
+    set_input_delay {*}$apb -max 0 [get_ports {scan_in[79]}]
     set_input_delay {*}$apb -min 0 [get_ports {scan_in[79]}]
 }
 
@@ -44,4 +45,28 @@ proc repair_hold {margin} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $margin
     set_dont_use $delay_cells
+}
+
+proc free_test_ports {} {
+    unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+}
+
+# REPAIR
+proc repair_after_tree {} {
+    repair_design
+    repair_timing -setup
+    repair_hold 5
+}
+
+# No repair_design on global routes. It took 41,000 nets for long wires, with the nets beside
+# them switching, and put 62,000 buffers into rows that had no room for them. The limits it
+# found broken before that were 43 slews. The nets are routed again from scratch afterwards:
+# an incremental update after the repair reported an overflow of 1.6 million tracks and left
+# the tile outputs 110 ps later than the repair had them.
+proc repair_on_global_routes {} {
+    repair_timing -setup
+    repair_hold 5
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_report_file $::results/congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }

@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/common/reports.tcl
 read_db $results/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -63,14 +64,7 @@ check_placement -verbose
 # TIMING AT PLACEMENT
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/placed_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $results/placed_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/placed_electrical.rpt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+report_stage placed
 
 write_db $results/placed.odb
 write_def $results/placed.def
