@@ -34,7 +34,8 @@ $(TOP_DIR)/floorplan.sha: FORCE $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(
 $(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.odb $(TOP_DIR)/bumps.csv &: $(TOP_DIR)/floorplan.sha
 	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/placed.sha: FORCE $(TOP_DIR)/floorplan.def $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl flow/top/clamps.tcl
+$(TOP_DIR)/placed.sha: FORCE $(TOP_DIR)/floorplan.def $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl flow/top/clamps.tcl \
+    flow/common/reports.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(LIB_FILES) $(DONT_USE_CELLS)"
 
 $(TOP_DIR)/placed.def $(TOP_DIR)/placed.odb &: $(TOP_DIR)/placed.sha
@@ -56,7 +57,7 @@ TOP_CORNER_ENV := $(TOP_ENV) LEVEL=top TOP_ROUTING_LAYER=M7 SETUP_MARGIN=$(word 
     HOLD_MARGIN=$(word 2,$(TOP_MARGINS)) SLOW_LIB_FILES="$(KIT_LIBS_SS)" \
     FAST_LIB_FILES="$(KIT_LIBS_FF)" TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
 TOP_CORNER_TCL := $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) flow/top/load_corners.tcl \
-    flow/common/read_corners.tcl $(LAYOUT_SETTINGS)
+    flow/common/read_corners.tcl flow/common/reports.tcl $(LAYOUT_SETTINGS)
 TOP_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
 
 .PHONY: cts-top global-route-top route-top eco-top final-top flat-top ir-top
@@ -69,17 +70,17 @@ final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/flat_clock_SS.rp
 flat-top: $(TOP_DIR)/flat_clock_SS.rpt $(TOP_DIR)/flat_clock_FF.rpt
 ir-top: $(TOP_DIR)/ir.rpt
 
-$(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/top/cts.tcl
+$(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/common/cts.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(TOP_CTS_ARGS)"
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.sha
-	$(TOP_CORNER_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+	$(TOP_CORNER_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" $(call run_layout,flow/common/cts.tcl,$(TOP_DIR)/cts.log)
 
-$(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/top/global_route.tcl
+$(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/common/global_route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(GLOBAL_ROUTE_ARGS)"
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
-	$(TOP_CORNER_ENV) $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/groute.log)
+	$(TOP_CORNER_ENV) $(call run_layout,flow/common/global_route.tcl,$(TOP_DIR)/groute.log)
 
 $(TOP_DIR)/routed.sha: FORCE $(TOP_DIR)/groute.odb $(TOP_CORNER_TCL) flow/common/route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
