@@ -171,8 +171,10 @@ Clamp check on the synthesized top::
    clamps: 5072 tile output pins, 5072 loads, 0 unconnected, 0 problems
    PASS every tile output enters the top through a clamp of its isolation strategy
 
-With the UPF of ef721f8, whose one strategy per tile covered ``scan_out``
-too, the same netlist fails on the 64 scan clamps.
+Two successive placements of the top at DEPTH 3, read back from their DEF,
+gave the same figures and passed. With the UPF of ef721f8, whose one strategy
+per tile covered ``scan_out`` too, the synthesized netlist fails on the 64
+scan clamps.
 
 Not checked
 -----------
