@@ -172,8 +172,8 @@ if {$level eq "top"} {
 # PINS
 
 # Top: endpoint {k,t} sits above port k of the tile that serves it, within that tile
-# port's eighth of the tile's width. Control and scan ports sit within 30 um of the
-# south-west corner. Tile: input ports on the south edge and output ports on the north
+# port's eighth of the tile's width. A tile's scan ports face its scan pins, and the other
+# control and scan ports sit within 30 um of the south-west corner. Tile: input ports on the south edge and output ports on the north
 # edge, port k in the k-th eighth.
 set wrong_side {}
 set wrong_place {}
@@ -211,6 +211,27 @@ foreach bterm [$block getBTerms] {
                 set low [expr {$left + $port * $eighth - 1.0}]
                 set high [expr {$left + ($port + 1) * $eighth + 1.0}]
                 if {$x < $low || $x > $high} {
+                    lappend wrong_place $name
+                }
+            }
+        } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 64} {
+            # A tile's scan ports face its scan pins: the west or east edge beside the tile,
+            # or the central channel's end on the south or north edge
+            set tile [lindex {u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1
+                u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1} [expr {$bit / 8}]]
+            set y [pin_y $bterm]
+            if {[info exists boxes] && [dict exists $boxes $tile]} {
+                lassign [dict get $boxes $tile] left bottom right top
+                set outer [expr {($direction eq "in") == [string match u_req_* $tile] ? 1 : 0}]
+                set outer_edge [expr {[string match u_req_* $tile] ? "left" : "right"}]
+                set west_right [lindex [dict get $boxes u_req_s1_0] 2]
+                set east_left [lindex [dict get $boxes u_rsp_s1_0] 0]
+                if {$outer} {
+                    set ok [expr {$edge eq $outer_edge && $y >= $bottom && $y <= $top}]
+                } else {
+                    set ok [expr {$edge in {bottom top} && $x >= $west_right && $x <= $east_left}]
+                }
+                if {!$ok} {
                     lappend wrong_place $name
                 }
             }

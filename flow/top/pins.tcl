@@ -40,9 +40,45 @@ foreach {prefix edge instance} $endpoint_sides {
     }
 }
 
+# TILE SCAN PORTS
+
+# Each tile's chains start and end at the block edge that faces its scan pins: a west tile's
+# scan inputs on the west edge beside it, an east tile's scan outputs on the east edge beside
+# it, and the pins that face the central channel at that channel's end on the south edge
+# (lower two rows) or the north edge (upper two rows). From the south-west corner, 128 scan
+# nets ran east and west along the south band, where global routing overflowed.
+set west_right [ord::dbu_to_microns [[[$block findInst u_req_s1_0] getBBox] xMax]]
+set east_left [ord::dbu_to_microns [[[$block findInst u_rsp_s1_0] getBBox] xMin]]
+set centre_span [expr {$west_right + 1.0}]-[expr {$east_left - 1.0}]
+set tile_order {u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1 u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1}
+foreach tile $tile_order {
+    set index [lsearch $tile_order $tile]
+    set box [[$block findInst $tile] getBBox]
+    set low [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
+    set high [expr {[ord::dbu_to_microns [$box yMax]] - 1.0}]
+    set centre_edge [expr {$low < [ord::dbu_to_microns [[$block getDieArea] dy]] / 2 ? "bottom" : "top"}]
+    set inputs {}
+    set outputs {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        lappend inputs "scan_in\[[expr {8 * $index + $chain}]\]"
+        lappend outputs "scan_out\[[expr {8 * $index + $chain}]\]"
+    }
+    if {[string match u_req_* $tile]} {
+        set_io_pin_constraint -pin_names $inputs -region left:$low-$high
+        set_io_pin_constraint -pin_names $outputs -region $centre_edge:$centre_span
+    } else {
+        set_io_pin_constraint -pin_names $inputs -region $centre_edge:$centre_span
+        set_io_pin_constraint -pin_names $outputs -region right:$low-$high
+    }
+}
+
 # SOUTH-WEST CORNER
 
-set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} -region bottom:0-$corner_width
+set top_scan {scan_en test_mode}
+for {set bit 64} {$bit < 80} {incr bit} {
+    lappend top_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_io_pin_constraint -pin_names $top_scan -region bottom:0-$corner_width
 
 set band_height [expr {[lindex $channel_rows 0] * $row_height}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n apb_* xb_*} -region left:0-[expr {$band_height + 10.0}]
