@@ -7,7 +7,7 @@ source $::env(LAYOUT_SETTINGS)
 
 # GLOBAL ROUTE
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $route_adjustment
 global_route -congestion_report_file $results/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # The reference register of the port budgets is picked again on the routed clock wires.

@@ -19,6 +19,9 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
+# Share of each layer's tracks that global routing leaves to detailed routing
+set route_adjustment 0.25
+
 proc free_test_ports {} {
     unset_case_analysis [get_ports scan_en]
 }

@@ -47,6 +47,11 @@ proc repair_hold {margin} {
     set_dont_use $delay_cells
 }
 
+# Share of each layer's tracks that global routing leaves to detailed routing. At 0.25 the
+# route after the repair stopped with 11 gcell edges short of free tracks, 0.1 track each,
+# in the row channels that hold two flit banks.
+set route_adjustment 0.2
+
 proc free_test_ports {} {
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 }
