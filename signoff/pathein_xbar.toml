@@ -1,4 +1,5 @@
-include = "signoff/pathein_xbar.limits.toml"
+# The bumps' feed points come from the floorplan, through scripts/bumps.py.
+include = ["signoff/pathein_xbar.limits.toml", "signoff/pathein_xbar_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -87,3 +88,16 @@ scheme = "other"
 from = ["u_apb_slave.prdata_q"]
 to = ["scan_out"]
 reason = "scan_out[79] ends the chain of the APB clock's flops and is read only in shift mode; in functional modes it carries no data"
+
+# Power and drop are taken over the workload run's measured window, where all 32 inputs offer a
+# flit in every cycle, and not over its reset, warm-up and drain.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Each tile counts with the power of its own whole run on the same GDS and RTL. Without such a
+# run the tiles count with their timing views, which hold no power, and the top's power and drop
+# leave out about three quarters of the block's current.
+[[goal]]
+figure = "macro_power_mw"
+min = 120

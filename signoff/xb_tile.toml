@@ -1,4 +1,6 @@
-include = "signoff/xb_tile.limits.toml"
+# In the block the tile is fed only where the top's M7 straps land on its M6 pins, at the points
+# that scripts/bumps.py takes from the top floorplan.
+include = ["signoff/xb_tile.limits.toml", "signoff/xb_tile_sources.toml"]
 design = "designs/xb_tile.json"
 patience = 2
 
@@ -34,3 +36,9 @@ load_ff = 4
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the widest writable tile register has 24 bits, and the top passes the whole APB word"
+
+# Power and drop are taken over the workload run's measured window, where all 32 inputs offer a
+# flit in every cycle. The top counts each tile with this figure.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

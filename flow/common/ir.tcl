@@ -6,8 +6,12 @@ if {$level eq "top"} {
     read_lef $::env(TILE_LEF)
     read_liberty $::env(TILE_LIB)
 }
-read_db $results/final.odb
-read_spef $results/final.spef
+# An earlier stage can be estimated too, without its wires.
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "final"}]
+read_db $results/$stage.odb
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -24,6 +28,26 @@ set channel [open $results/power_total.txt w]
 puts $channel $total
 close $channel
 
+# For a check at sign-off's workload power, the own cells' power can be given as a total, which
+# is spread over them by area.
+if {[info exists ::env(CELL_POWER_MW)]} {
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    set total [expr {$::env(CELL_POWER_MW) / 1000.0}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {[$master getWidth] * double([$master getHeight])}]
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$total * $area / $cell_area}]
+        }
+    }
+}
+
 # Each tile draws its own run's power from VDD_XB and VSS.
 if {$level eq "top"} {
     set file [open $::env(TILE_POWER)]
@@ -37,17 +61,44 @@ if {$level eq "top"} {
 }
 
 # GRID RESISTANCE
-# The platform gives M8 and M9 no resistance, which stops the analysis. These
-# are the values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+# The drop is solved with the platform's resistances: per micron of a minimum-width wire, so per
+# square once multiplied by that width, and per cut. The platform gives M8 and M9 none, and the
+# solver stops without them, so they take M7's sheet resistance.
+set tech [ord::get_db_tech]
+set file [open $::env(SET_RC_TCL)]
+foreach line [split [read $file] \n] {
+    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name kohms]} {
+        set layer [$tech findLayer $name]
+        set sheet($name) [expr {$kohms * 1000 * [ord::dbu_to_microns [$layer getWidth]]}]
+        $layer setResistance $sheet($name)
+    } elseif {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> name kohms]} {
+        [$tech findLayer $name] setResistance [expr {$kohms * 1000}]
+    }
+}
+close $file
+foreach name {M8 M9} {
+    [$tech findLayer $name] setResistance $sheet(M7)
+}
+[$tech findLayer V9] setResistance [[$tech findLayer V8] getResistance]
 
 # SOURCES
 # The top is fed at points on each bump's own M9 strap under its pad, from the
-# list that the floorplan wrote. The tile is fed where the top's M7 straps,
-# 10.8 um apart, land on its M6 pins.
+# list that the floorplan wrote. The tile is fed only where the top's M7 straps
+# land on its M6 pins, at the points that sign-off takes too.
+set tile_sources {}
+if {$level eq "tile"} {
+    set file [open signoff/xb_tile_sources.toml]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\w+) = \[$} $line -> net]} continue
+        if {[regexp {^\s*\["M6", ([-0-9.]+), ([-0-9.]+)\],?$} $line -> x y]} {
+            dict lappend tile_sources $net [list $x $y]
+        }
+    }
+    close $file
+}
+
 proc write_sources {net file volts} {
-    global results level
+    global results level tile_sources
     set channel [open $file w]
     set count 0
     if {$level eq "top"} {
@@ -61,18 +112,13 @@ proc write_sources {net file volts} {
         }
         close $bumps
     } else {
-        foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-                    set low [ord::dbu_to_microns [$box xMin]]
-                    set high [ord::dbu_to_microns [$box xMax]]
-                    for {set x [expr {$low + 5.4}]} {$x < $high} {set x [expr {$x + 10.8}]} {
-                        puts $channel [format "%.3f,%.3f,0.3,%s" $x $y $volts]
-                        incr count
-                    }
-                }
-            }
+        if {![dict exists $tile_sources $net]} {
+            error "signoff/xb_tile_sources.toml has no feed points of $net"
+        }
+        foreach point [dict get $tile_sources $net] {
+            lassign $point x y
+            puts $channel [format "%.3f,%.3f,0.3,%s" $x $y $volts]
+            incr count
         }
     }
     close $channel
@@ -83,6 +129,9 @@ proc write_sources {net file volts} {
 set volts $::env(SUPPLY_VOLTS)
 set report [open $results/ir.rpt w]
 puts $report "power [format %.3f [expr {$total * 1000}]] mW at the typical corner, supply $volts V"
+if {$level eq "top"} {
+    puts $report "each tile [format %.3f [expr {$tile_power * 1000}]] mW"
+}
 foreach net $::env(SUPPLY_NETS) {
     set sources [write_sources $net $results/ir_$net.vsrc $volts]
     with_output_to_variable text {

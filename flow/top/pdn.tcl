@@ -9,26 +9,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_XB
 
 # BUMP GRID
 
-# Bumps sit on a 50 um grid centred on the die. Bump (i, j) carries VDD, VDD_XB or VSS as
-# (i + j) mod 3 is 0, 1 or 2, so each net has one bump for every three grid points.
-# Every bump has a strap of each net beside it, one strap step to either side, and the straps
-# only exist over the core, which leaves out the side channels. At a die of 376.6 um the
-# rounded count put an east bump's VSS strap 2.2 um past the core, so the count is the most
-# that keeps every bump's outer straps inside the core.
+# Bumps sit on a 50 um grid centred on the die, and carry the nets roughly in proportion to their
+# current, with every net's bumps spread over the whole block. VSS returns the current of both
+# supplies and takes every other bump, where i + j is even, the corners among them. Of the
+# others, every third column (the edge columns and the one over the central channel) carries VDD
+# and the rest VDD_XB, which draws about three times VDD's current. With one net in three bumps,
+# VSS dropped about 11% in the top's grid (run record ir_bumps).
+# M8 and M9 carry no signals, so their straps repeat every 10 um in groups of one strap of each
+# net, and one group is centred under each bump row and column. The group puts VDD in its middle,
+# so that a VDD_XB or VSS pad covers two straps of its net and a VDD pad one. The count of bumps
+# is the most that keeps every bump's outer straps inside the core, because a strap past the
+# core would leave its bump unfed.
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_nets {VDD VDD_XB VSS}
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_step [expr {$mesh_width + $mesh_spacing}]
+set bump_nets {VDD_XB VDD VSS}
+set mesh_pitch [expr {$bump_pitch / 5}]
+set mesh_width(M8) 2.0                  ;# the most that M8 allows
+set mesh_spacing(M8) 1.3
+set mesh_width(M9) 2.3
+set mesh_spacing(M9) 1.0
+set mesh_step [expr {$mesh_width(M8) + $mesh_spacing(M8)}]
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
-set bump_columns [expr {int(floor(($core_width - 2 * $mesh_step - $mesh_width) / $bump_pitch)) + 1}]
-set bump_rows [expr {int(floor(($core_height - 2 * $mesh_step - $mesh_width) / $bump_pitch)) + 1}]
+set bump_columns [expr {int(floor(($core_width - 2 * $mesh_step - $mesh_width(M9)) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($core_height - 2 * $mesh_step - $mesh_width(M8)) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
@@ -39,17 +47,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M7 straps cross the channels and the tiles alike. Over a channel the VDD and VSS straps drop
-# to the rails, over a tile the VDD_XB and VSS straps land on its M6 pins.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VDD_XB VSS}
+# to the rails, over a tile the VDD_XB and VSS straps land on its M6 pins. Much of the drop of
+# the channel cells lies in the rails and stacked vias between straps, so the straps repeat every
+# 7.2 um. That takes 29% of M7's tracks, against 19% at 10.8 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 7.2 -offset 1.2 -nets {VDD VDD_XB VSS}
 
-# Each bump row and column gets one M8 and one M9 strap of every net, centred under the bumps.
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$bump_y0 - $mesh_step}] -nets $bump_nets -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width(M8) -spacing $mesh_spacing(M8) -pitch $mesh_pitch \
+    -offset [expr {fmod($bump_y0 - $mesh_step, $mesh_pitch)}] -nets $bump_nets -extend_to_boundary
 
 # Stripe offsets count from the core, which starts past the west side channel.
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$bump_x0 - $core_x - $mesh_step}] -nets $bump_nets -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width(M9) -spacing $mesh_spacing(M9) -pitch $mesh_pitch \
+    -offset [expr {fmod($bump_x0 - $core_x - $mesh_step, $mesh_pitch)}] -nets $bump_nets -extend_to_boundary
 
 # The cut pitches keep V6 cuts 45 nm apart and the M8 to M9 arrays within the spacing rules,
 # which the default arrays break.
@@ -67,7 +76,7 @@ pdngen
 
 # BUMP SOURCES
 
-# The drop analysis feeds each net at points along its own M9 strap under each of its pads.
+# The drop analysis feeds each net at points along its own M9 straps under each of its pads.
 set straps {}
 foreach net_name $bump_nets {
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -84,7 +93,13 @@ set csv [open $results/bumps.csv w]
 puts $csv "net,layer,x,y"
 for {set i 0} {$i < $bump_columns} {incr i} {
     for {set j 0} {$j < $bump_rows} {incr j} {
-        set net_name [lindex $bump_nets [expr {($i + $j) % 3}]]
+        if {($i + $j) % 2 == 0} {
+            set net_name VSS
+        } elseif {$i % 3 == 0} {
+            set net_name VDD
+        } else {
+            set net_name VDD_XB
+        }
         set x [expr {$bump_x0 + $i * $bump_pitch}]
         set y [expr {$bump_y0 + $j * $bump_pitch}]
         set points 0
