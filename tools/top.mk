@@ -76,11 +76,16 @@ $(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/common/ct
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.sha
 	$(TOP_CORNER_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" $(call run_layout,flow/common/cts.tcl,$(TOP_DIR)/cts.log)
 
+# The top's global routes may end with a few gcell edges over their share of tracks (13 edges,
+# 0.1 track each, in the row channels and at the north edge), which detailed routing resolves.
+TOP_GLOBAL_ROUTE_ARGS := $(GLOBAL_ROUTE_ARGS) -allow_congestion
+
 $(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/common/global_route.tcl
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(GLOBAL_ROUTE_ARGS)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(TOP_GLOBAL_ROUTE_ARGS)"
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
-	$(TOP_CORNER_ENV) $(call run_layout,flow/common/global_route.tcl,$(TOP_DIR)/groute.log)
+	$(TOP_CORNER_ENV) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
+	    $(call run_layout,flow/common/global_route.tcl,$(TOP_DIR)/groute.log)
 
 $(TOP_DIR)/routed.sha: FORCE $(TOP_DIR)/groute.odb $(TOP_CORNER_TCL) flow/common/route.tcl
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_CORNER_SETTINGS) "=$(DETAILED_ROUTE_ARGS)"
@@ -116,7 +121,8 @@ $(TOP_DIR)/flat_clock_%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE
 TOP_TILE_LIB_TT ?= $(BUILD)/xb_tile/views/xb_tile_TT.lib
 TOP_TILE_POWER ?= $(BUILD)/xb_tile/power_total.txt
 $(TOP_DIR)/ir.sha: FORCE $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/bumps.csv $(TOP_SDC) \
-    $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/read_kit.tcl
+    $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/read_kit.tcl \
+    signoff/xb_tile_sources.toml $(SET_RC_TCL)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_TT)"
 
 $(TOP_DIR)/ir.rpt: $(TOP_DIR)/ir.sha
