@@ -255,13 +255,17 @@ VDD_XB  switched     the eight tiles only
 VSS     ground       both
 ======  ===========  ===================================================================
 
-Bumps sit on a 50 um grid centred on the die, with 16 um pads. Bump
-``(i, j)`` carries VDD, VDD_XB or VSS as ``(i + j) mod 3`` gives 0, 1 or 2.
-Each net's M8 and M9 straps run under each of its own bumps, and the block's
-supply pins are those M9 straps. The package must connect every bump,
-because the drop figures assume all of them. ``bumps.csv`` gives each bump's
-net and place, and ``bump_feed_points.csv`` the points along the strap under
-each pad at which the analysis feeds it.
+Bumps sit on a 50 um grid centred on the die, with 16 um pads, and carry the
+nets roughly in proportion to their current. Bump ``(i, j)`` carries VSS
+where ``i + j`` is even, the corners among them. Of the other bumps, those in
+every third column (the edge columns and the one over the central channel)
+carry VDD and the rest VDD_XB. The M8 and M9 straps repeat every 10 um in
+groups of one strap of each net, with one group centred under each bump row
+and column, and the block's supply pins are these straps. The package must
+connect every bump, because the drop analysis feeds each net at all of its
+bumps. ``bumps.csv`` gives each bump's net and the centre of its pad, and
+``bump_feed_points.csv`` the points along the straps under each pad at which
+the analysis feeds it.
 
 The drop limit is 3% of each supply at 1.25 times the power of the peak
 workload (the testbench's ``+test=workload``), shared as 2.1% in the top's

@@ -62,12 +62,12 @@ def clusters(values):
     return groups
 
 
-def bump_rows(path):
+def bump_rows(path, die, pitch, pad):
     """One row for each bump, from the feed points that the floorplan writes under each pad.
 
-    Every bump has points on its own net's M9 strap only, and the three nets' straps of a bump
-    column stand symmetrically about the bump, so a column's centre is the mean of its distinct
-    strap positions and a row's centre the mean of its distinct point heights."""
+    Bumps stand on a grid of the given pitch centred on the die. The feed points of each bump
+    column and row form one cluster, so the clusters give the grid's size, and every point must
+    lie under the pad of the grid bump nearest to it."""
     points = []
     with open(path) as handle:
         reader = csv.reader(handle)
@@ -81,28 +81,29 @@ def bump_rows(path):
     if not points:
         raise layout.FormatError(f"{path}: no feed points")
 
-    columns = clusters([point[2] for point in points])
-    rows = clusters([point[3] for point in points])
-
-    def centre(groups, value):
-        for index, group in enumerate(groups):
-            if group[0] <= value <= group[-1]:
-                return index, sum(group) / len(group)
-        raise layout.FormatError(f"{value} lies in no bump column or row")
-
+    columns = len(clusters([point[2] for point in points]))
+    rows = len(clusters([point[3] for point in points]))
+    x0 = (die[0] + die[2] - (columns - 1) * pitch) / 2
+    y0 = (die[1] + die[3] - (rows - 1) * pitch) / 2
     bumps = {}
     for net, layer, x, y in points:
-        column, bump_x = centre(columns, x)
-        row, bump_y = centre(rows, y)
-        bump = bumps.setdefault((row, column), {"net": net, "layer": layer, "x": bump_x, "y": bump_y,
-                                                "strap": x, "points": 0})
+        column = round((x - x0) / pitch)
+        row = round((y - y0) / pitch)
+        bump_x = x0 + column * pitch
+        bump_y = y0 + row * pitch
+        if not (0 <= column < columns and 0 <= row < rows) or abs(x - bump_x) > pad / 2 or abs(y - bump_y) > pad / 2:
+            raise layout.FormatError(f"{path}: the {net} point at ({x}, {y}) lies under no pad of the "
+                                     f"{columns} x {rows} grid")
+        bump = bumps.setdefault((row, column), {"net": net, "layer": layer, "x": bump_x, "y": bump_y, "points": 0})
         if bump["net"] != net:
             raise layout.FormatError(f"bump in row {row}, column {column} has points of {bump['net']} and {net}")
         bump["points"] += 1
+    if len(bumps) != rows * columns:
+        raise layout.FormatError(f"{path}: {len(bumps)} of the {columns} x {rows} bumps have feed points")
     table = []
     for (row, column), bump in sorted(bumps.items()):
         table.append([f"B{row}_{column}", bump["net"], bump["layer"], f"{bump['x']:.3f}", f"{bump['y']:.3f}",
-                      f"{bump['strap']:.3f}", bump["points"]])
+                      bump["points"]])
     return table
 
 
@@ -112,12 +113,14 @@ def main():
     parser.add_argument("--pins", required=True, help="pin table to write (CSV)")
     parser.add_argument("--bumps-in", help="feed points of the bumps, from the floorplan")
     parser.add_argument("--bumps", help="bump table to write (CSV)")
+    parser.add_argument("--bump-pitch", type=float, default=50.0, help="um")
+    parser.add_argument("--bump-pad", type=float, default=16.0, help="um")
     args = parser.parse_args()
 
     try:
         design = layout.read_def(args.def_file)
         rows = pin_rows(design)
-        bumps = bump_rows(args.bumps_in) if args.bumps_in else None
+        bumps = bump_rows(args.bumps_in, design.die, args.bump_pitch, args.bump_pad) if args.bumps_in else None
     except (OSError, ValueError, layout.FormatError) as error:
         print(f"FAIL pin table: {error}")
         return 1
@@ -140,7 +143,7 @@ def main():
             return 1
         with open(args.bumps, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["bump", "net", "layer", "x_um", "y_um", "strap_x_um", "feed_points"])
+            writer.writerow(["bump", "net", "layer", "x_um", "y_um", "feed_points"])
             writer.writerows(bumps)
         nets = {}
         for bump in bumps:
