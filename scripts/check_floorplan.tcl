@@ -216,7 +216,7 @@ foreach bterm [$block getBTerms] {
             }
         } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 64} {
             # A tile's scan ports face its scan pins: the west or east edge beside the tile,
-            # or the central channel's end on the south or north edge
+            # or the central channel's south end
             set tile [lindex {u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1
                 u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1} [expr {$bit / 8}]]
             set y [pin_y $bterm]
@@ -229,7 +229,7 @@ foreach bterm [$block getBTerms] {
                 if {$outer} {
                     set ok [expr {$edge eq $outer_edge && $y >= $bottom && $y <= $top}]
                 } else {
-                    set ok [expr {$edge in {bottom top} && $x >= $west_right && $x <= $east_left}]
+                    set ok [expr {$edge eq "bottom" && $x >= $west_right && $x <= $east_left}]
                 }
                 if {!$ok} {
                     lappend wrong_place $name

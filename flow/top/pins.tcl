@@ -44,9 +44,10 @@ foreach {prefix edge instance} $endpoint_sides {
 
 # Each tile's chains start and end at the block edge that faces its scan pins: a west tile's
 # scan inputs on the west edge beside it, an east tile's scan outputs on the east edge beside
-# it, and the pins that face the central channel at that channel's end on the south edge
-# (lower two rows) or the north edge (upper two rows). From the south-west corner, 128 scan
-# nets ran east and west along the south band, where global routing overflowed.
+# it, and the pins that face the central channel at that channel's south end, where no rows
+# lie under the pins. From the south-west corner, 128 scan nets ran east and west along the
+# south band, where global routing overflowed. At the north end, beside the slice pins over
+# the north band's cells, the router left 49 violations.
 set west_right [ord::dbu_to_microns [[[$block findInst u_req_s1_0] getBBox] xMax]]
 set east_left [ord::dbu_to_microns [[[$block findInst u_rsp_s1_0] getBBox] xMin]]
 set centre_span [expr {$west_right + 1.0}]-[expr {$east_left - 1.0}]
@@ -56,7 +57,6 @@ foreach tile $tile_order {
     set box [[$block findInst $tile] getBBox]
     set low [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
     set high [expr {[ord::dbu_to_microns [$box yMax]] - 1.0}]
-    set centre_edge [expr {$low < [ord::dbu_to_microns [[$block getDieArea] dy]] / 2 ? "bottom" : "top"}]
     set inputs {}
     set outputs {}
     for {set chain 0} {$chain < 8} {incr chain} {
@@ -65,9 +65,9 @@ foreach tile $tile_order {
     }
     if {[string match u_req_* $tile]} {
         set_io_pin_constraint -pin_names $inputs -region left:$low-$high
-        set_io_pin_constraint -pin_names $outputs -region $centre_edge:$centre_span
+        set_io_pin_constraint -pin_names $outputs -region bottom:$centre_span
     } else {
-        set_io_pin_constraint -pin_names $inputs -region $centre_edge:$centre_span
+        set_io_pin_constraint -pin_names $inputs -region bottom:$centre_span
         set_io_pin_constraint -pin_names $outputs -region right:$low-$high
     }
 }
