@@ -33,6 +33,7 @@ ci-selftest:
 	! env CHECK_LEVEL=top CHECK_STAGE=floorplan PENDING_FILE=/dev/null DEF_FILE=tests/cases/check_floorplan_bad.def \
 	    TILE_LEF=tests/cases/check_floorplan_tile.lef \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/selftest_utilization.log 2>&1
+	$(MAKE) --no-print-directory release-selftest
 	@echo "PASS own checks fail on their bad inputs"
 
 ci-function:
