@@ -80,6 +80,15 @@ module pathein_xbar_tb;
         logic [31:0] late_sent;
     } order_check_t;
 
+    typedef struct packed {
+        logic net;
+        logic [3:0] source;
+        logic [3:0] first_port;
+        logic [31:0] first_sent;
+        logic [3:0] second_port;
+        logic [31:0] second_sent;
+    } pair_check_t;
+
     // DUT PORTS
     logic core_clk = 1'b0;
     logic core_rst_n = 1'b0;
@@ -222,6 +231,9 @@ module pathein_xbar_tb;
     bit rx_hold [2][PORTS];
     bit rx_ignore [2][PORTS];
     bit strict_stream;
+    logic [71:0] held_flit [2][PORTS];     // last flit on the port, held while valid is low
+    int unsigned rx_last_cycle [2][PORTS];
+    int gapped_flits [2];
 
     // Slices answering requests
     bit respond [PORTS];
@@ -475,6 +487,8 @@ module pathein_xbar_tb;
                 return;
             end
             src = rx_src[net][port];
+            if (cycle - rx_last_cycle[net][port] > 1)
+                gapped_flits[net] += 1;
             if (expect_queue[net][src][port].size() == 0 || expect_queue[net][src][port][0].flit != flit) begin
                 fail($sformatf("%s %0d: data flit %018h from %0d out of order or corrupt", name, port, flit, src));
                 return;
@@ -483,6 +497,7 @@ module pathein_xbar_tb;
             rx_left[net][port] -= 1;
             rx_open[net][port] = rx_left[net][port] > 0;
         end
+        rx_last_cycle[net][port] = cycle;
         outstanding[net] -= 1;
         delivered[net] += 1;
         pair_flits[net][src][port] += 1;
@@ -503,10 +518,29 @@ module pathein_xbar_tb;
         end
     endfunction
 
+    // The egress flit bank loads only with valid, and takes the clamp's zeros while its tile is
+    // clamped, which is during every link reset, at the end of a drain and after a rail loss.
+    function automatic void hold_step(int net, int port);
+        logic [71:0] flit;
+        bit clamp_window;
+        flit = egress_flit[net][72 * port +: 72];
+        clamp_window = (drain_requested && !xb_rsp_ready) || !xb_power_good || (cycle - power_fall_cycle) < 8;
+        if (xb_link_rst)
+            held_flit[net][port] = '0;
+        else if (egress_valid[net][port])
+            held_flit[net][port] = flit;
+        else if (clamp_window && flit === '0)
+            held_flit[net][port] = '0;
+        else if (flit !== held_flit[net][port])
+            fail($sformatf("net %0d port %0d: flit output changed from %018h to %018h while valid is low",
+                           net, port, held_flit[net][port], flit));
+    endfunction
+
     function automatic void rx_step(int net, int port);
         bit take;
         logic [4:0] item;
         logic [71:0] flit;
+        hold_step(net, port);
         if (xb_link_rst) begin
             rx_buffer[net][port].delete();
             rx_open[net][port] = 1'b0;
@@ -714,6 +748,8 @@ module pathein_xbar_tb;
                      cycle, ready, rsp_ready, link, off, core_rst_n, xb_power_good);
 
         // Levels
+        if (!test_mode && scan_out !== '0)
+            fail($sformatf("scan_out reads %020h outside test", scan_out));
         if (ready && !rsp_ready)
             fail("xb_ready high while xb_rsp_ready is low");
         if ((ready || rsp_ready) && link)
@@ -1421,6 +1457,11 @@ module pathein_xbar_tb;
         drain_traffic(3000, "mixed");
         gap_permille[NET_REQ] = 0;
         gap_permille[NET_RSP] = 0;
+        // Both tile stages pass a gap inside a packet on, so data flits reach the egress ports late
+        $display("mixed: %0d request and %0d reply data flits arrived after a gap inside their packet",
+                 gapped_flits[NET_REQ], gapped_flits[NET_RSP]);
+        if (gapped_flits[NET_REQ] == 0 || gapped_flits[NET_RSP] == 0)
+            fail("no gap inside a packet reached an egress port");
         check_out_flits();
         check_tile_idle();
         check_in_blocked(NET_REQ);
@@ -1492,6 +1533,7 @@ module pathein_xbar_tb;
         check_fresh_ties();
         check_input_order(1'b0);
         check_input_order(1'b1);
+        check_saturated_order();
         drain_traffic(500, "input order");
         check_in_blocked(NET_REQ);
         check_in_blocked(NET_RSP);
@@ -1676,12 +1718,15 @@ module pathein_xbar_tb;
     // One input of a first-stage tile queues a head for each of four outputs that other inputs hold
     // with open packets. The outputs are released together, and the heads leave one a cycle, oldest
     // first, with equal ages in least-recently-granted order. The outputs were granted to the input
-    // in reverse order just before, so age and LRG order disagree. All four first-stage tiles run at
-    // once. Tile 0 of a network holds toward ports 0 to 7 and sends its heads to ports 8 to 15, and
-    // tile 1 the other way round, so the heads of each tile pass the second stage just after the
-    // other tile's holders.
+    // in reverse order just before, so age and LRG order disagree. Below DEPTH 4 the buffer holds
+    // three heads, and eleven groups of three outputs take in every pair. All four first-stage
+    // tiles run at once. Tile 0 of a network holds toward ports 0 to 7 and sends its heads to
+    // ports 8 to 15, and tile 1 the other way round, so the heads of each tile pass the second
+    // stage just after the other tile's holders.
     task automatic check_input_order(bit tied);
-        int groups [6][4];
+        int quads [6][4];
+        int triples [11][3];
+        int group_count;
         int outputs [4];
         int stamps [4];
         int seen [4];
@@ -1696,8 +1741,11 @@ module pathein_xbar_tb;
         int head_side;
         bit missing;
 
-        groups = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{0, 1, 4, 5}, '{2, 3, 6, 7}, '{0, 1, 6, 7}, '{2, 3, 4, 5}};
+        quads = '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{0, 1, 4, 5}, '{2, 3, 6, 7}, '{0, 1, 6, 7}, '{2, 3, 4, 5}};
+        triples = '{'{0, 1, 2}, '{0, 2, 4}, '{0, 3, 5}, '{0, 6, 7}, '{1, 2, 7}, '{1, 3, 5}, '{1, 4, 6}, '{2, 3, 6},
+                    '{2, 4, 5}, '{3, 4, 7}, '{5, 6, 7}};
         width = depth < 4 ? depth : 4;
+        group_count = width < 4 ? 11 : 6;
         hold_gap = 8;
         note(tied ? "input order of heads with equal ages" : "input order of heads by age");
         // Ties need heads stamped in one tick, so the counter runs slowly here
@@ -1705,11 +1753,13 @@ module pathein_xbar_tb;
             write_age_tick(255);
         log_on = 1'b1;
         for (int input_port = 0; input_port < 8; input_port++) begin
-            for (int group = 0; group < 6; group++) begin
+            for (int group = 0; group < group_count; group++) begin
                 for (int direction = 0; direction < 2; direction++) begin
                     clear_arrivals();
-                    for (int j = 0; j < width; j++)
-                        outputs[j] = groups[group][direction == 0 ? j : 3 - j];
+                    for (int j = 0; j < width; j++) begin
+                        index = direction == 0 ? j : width - 1 - j;
+                        outputs[j] = width < 4 ? triples[group][index] : quads[group][index];
+                    end
                     start = int'(cycle) + 3;
                     for (int n = 0; n < 2; n++) begin
                         for (int tile = 0; tile < 2; tile++) begin
@@ -1777,6 +1827,70 @@ module pathein_xbar_tb;
         clear_arrivals();
         if (tied)
             write_age_tick(0);
+    endtask
+
+    // Two inputs of each first-stage tile queue a head behind an output that another input holds
+    // for longer than saturation, and two younger heads behind two more held outputs. The outputs
+    // are released together, and each input sends its saturated head before its younger ones. The
+    // saturated head of one input shares its output with a younger head of the other. Over the
+    // rounds every input is tested, with its saturated head at an output below and above the others.
+    task automatic check_saturated_order();
+        pair_check_t checks [$];
+        int hold;
+        int start;
+        int tested [2];
+        int saturated_output [2];
+        int young_output [2][2];
+        int holder;
+        int first;
+        int second;
+
+        note("saturated heads leave an input before younger ones");
+        hold = SATURATED + 30;
+        clear_arrivals();
+        log_on = 1'b1;
+        for (int round = 0; round < 4; round++) begin
+            start = int'(cycle) + 3;
+            tested[0] = round;
+            tested[1] = round + 4;
+            saturated_output[0] = (round + 3) % 8;
+            saturated_output[1] = (round + 7) % 8;
+            young_output[0][0] = (round + 7) % 8;
+            young_output[0][1] = (round + 1) % 8;
+            young_output[1][0] = (round + 3) % 8;
+            young_output[1][1] = (round + 5) % 8;
+            for (int n = 0; n < 2; n++) begin
+                for (int tile = 0; tile < 2; tile++) begin
+                    // Holders on the four outputs of one parity, from inputs that are not tested
+                    for (int k = 0; k < 4; k++) begin
+                        holder = (round + 1 + k + (k == 3 ? 1 : 0)) % 8;
+                        script_packet(n, 2 * holder + tile, start, (round + 3 + 2 * k) % 8 + 8 * tile, 2, hold);
+                    end
+                    for (int side = 0; side < 2; side++) begin
+                        script_packet(n, 2 * tested[side] + tile, start + 2, saturated_output[side] + 8 - 8 * tile, 1, 0);
+                        for (int j = 0; j < 2; j++) begin
+                            script_packet(n, 2 * tested[side] + tile, start + hold - 30 + j, young_output[side][j] + 8 - 8 * tile, 1, 0);
+                            checks.push_back({1'(n), 4'(2 * tested[side] + tile), 4'(saturated_output[side] + 8 - 8 * tile),
+                                              32'(start + 2), 4'(young_output[side][j] + 8 - 8 * tile), 32'(start + hold - 30 + j)});
+                        end
+                    end
+                end
+            end
+            wait_until(start + hold + 40);
+        end
+        cycles(20);
+        log_on = 1'b0;
+        foreach (checks[i]) begin
+            first = find_arrival(checks[i].net, checks[i].first_port, checks[i].source, checks[i].first_sent);
+            second = find_arrival(checks[i].net, checks[i].second_port, checks[i].source, checks[i].second_sent);
+            if (first < 0 || second < 0)
+                fail($sformatf("net %0d source %0d: a head of the saturation round did not arrive", checks[i].net, checks[i].source));
+            else if (arrivals[checks[i].net][checks[i].first_port][first].cycle
+                     >= arrivals[checks[i].net][checks[i].second_port][second].cycle)
+                fail($sformatf("net %0d source %0d: the younger head for port %0d left before the saturated head for port %0d",
+                               checks[i].net, checks[i].source, checks[i].second_port, checks[i].first_port));
+        end
+        clear_arrivals();
     endtask
 
     // In each first-stage tile, two groups of four inputs stream single flits to one output each
@@ -1894,8 +2008,11 @@ module pathein_xbar_tb;
     // that lacks credits waits there. The write may claim the output only once the hold has
     // ended and it is the oldest head, and the claim takes effect a cycle later, so a younger
     // single flit still leaves in that cycle. In the first rounds an older single flit leaves
-    // first at the release. In the others the write reaches the tile in the last cycle of the
-    // hold, and every input writes to every output of all four first-stage tiles.
+    // first at the release, and in the next ones the write is the oldest head throughout the
+    // hold. Then a 2-flit packet starts in the cycle in which the write claims the output, so
+    // the output is held and claimed at once, and a younger single flit waits for the write.
+    // In the last rounds the write reaches the tile in the last cycle of the hold, and every
+    // input writes to every output of all four first-stage tiles.
     task automatic check_claim_timing();
         order_check_t checks [$];
         int start;
@@ -1907,6 +2024,7 @@ module pathein_xbar_tb;
         int early;
         int late;
         int gap;
+        int pair;
 
         // The holder leaves two credits only when it is one flit shorter than the buffer
         if (depth > 4) begin
@@ -1937,6 +2055,49 @@ module pathein_xbar_tb;
                 end
             end
             wait_until(start + gap + 30);
+        end
+
+        // Hold with a gap, the write as the oldest head while the output is held, then a younger
+        // single flit, for every input and output
+        for (int pass = 0; pass < 8; pass++) begin
+            for (int output_port = 0; output_port < 8; output_port++) begin
+                start = int'(cycle) + 3;
+                for (int n = 0; n < 2; n++) begin
+                    for (int tile = 0; tile < 2; tile++) begin
+                        writer = (output_port + pass) % 8;
+                        holder = 2 * ((writer + 3) % 8) + tile;
+                        single = 2 * ((writer + 5) % 8) + tile;
+                        writer = 2 * writer + tile;
+                        port = output_port + 8 * tile;
+                        script_packet(n, holder, start, port, depth - 1, gap);
+                        script_packet(n, writer, start + 1, port, 3, 0);
+                        script_packet(n, single, start + 2, port, 1, 0);
+                        checks.push_back({1'(n), 4'(port), 4'(single), 32'(start + 2), 4'(writer), 32'(start + 1)});
+                    end
+                end
+                wait_until(start + gap + 30);
+            end
+        end
+
+        // Hold with a gap, then the write, a 2-flit packet and a younger single flit
+        for (int output_port = 0; output_port < 8; output_port++) begin
+            start = int'(cycle) + 3;
+            for (int n = 0; n < 2; n++) begin
+                for (int tile = 0; tile < 2; tile++) begin
+                    holder = 2 * output_port + tile;
+                    writer = 2 * ((output_port + 2) % 8) + tile;
+                    pair = 2 * ((output_port + 4) % 8) + tile;
+                    single = 2 * ((output_port + 6) % 8) + tile;
+                    port = output_port + 8 * tile;
+                    script_packet(n, holder, start, port, depth - 1, gap);
+                    script_packet(n, writer, start + 1, port, 3, 0);
+                    script_packet(n, pair, start + 2, port, 2, 0);
+                    script_packet(n, single, start + 4, port, 1, 0);
+                    checks.push_back({1'(n), 4'(port), 4'(pair), 32'(start + 2), 4'(writer), 32'(start + 1)});
+                    checks.push_back({1'(n), 4'(port), 4'(writer), 32'(start + 1), 4'(single), 32'(start + 4)});
+                end
+            end
+            wait_until(start + gap + 40);
         end
 
         // Hold without a gap, with the write arriving inside it, at two outputs of a tile at once
@@ -2355,6 +2516,52 @@ module pathein_xbar_tb;
         cycles(200);
         drain_traffic(3000, "resets");
         check_tile_idle();
+        check_reset_order();
+    endtask
+
+    // Two inputs never granted since the tile reset tie in favour of the lower-numbered one. Before
+    // the reset, input 0 of every first-stage tile is granted output 0 after input 1, so a grant
+    // order kept across the reset would let input 1 go first.
+    task automatic check_reset_order();
+        int start;
+        int lower;
+        int upper;
+
+        note("least recently granted order after a reset");
+        start = int'(cycle) + 3;
+        for (int n = 0; n < 2; n++) begin
+            for (int tile = 0; tile < 2; tile++) begin
+                script_packet(n, 2 + tile, start, 8 * tile, 1, 0);
+                script_packet(n, tile, start + 3, 8 * tile, 1, 0);
+            end
+        end
+        wait_until(start + 20);
+        core_reset(32);
+        wait_ready(200, "power-up before the reset order check");
+        clear_arrivals();
+        log_on = 1'b1;
+        start = int'(cycle) + 3;
+        for (int n = 0; n < 2; n++) begin
+            for (int tile = 0; tile < 2; tile++) begin
+                script_packet(n, 2 + tile, start, 8 * tile, 1, 0);
+                script_packet(n, tile, start, 8 * tile, 1, 0);
+            end
+        end
+        wait_until(start + 20);
+        log_on = 1'b0;
+        for (int n = 0; n < 2; n++) begin
+            for (int tile = 0; tile < 2; tile++) begin
+                lower = find_arrival(n, 8 * tile, tile, start);
+                upper = find_arrival(n, 8 * tile, 2 + tile, start);
+                if (lower < 0 || upper < 0)
+                    fail($sformatf("net %0d port %0d: a flit of the reset order check did not arrive", n, 8 * tile));
+                else if (lower > upper)
+                    fail($sformatf("net %0d port %0d: source %0d went before source %0d after the reset",
+                                   n, 8 * tile, 2 + tile, tile));
+            end
+        end
+        clear_arrivals();
+        drain_traffic(500, "reset order");
     endtask
 
     task automatic test_regs();
@@ -2596,6 +2803,7 @@ module pathein_xbar_tb;
             age_ref_valid[n] = 1'b0;
             reaged[n] = 0;
             max_wait[n] = 0;
+            gapped_flits[n] = 0;
             for (int p = 0; p < PORTS; p++) begin
                 tx_credits[n][p] = depth;
                 tx_busy[n][p] = 1'b0;
@@ -2627,6 +2835,8 @@ module pathein_xbar_tb;
                 consume_period[n][p] = 0;
                 rx_hold[n][p] = 1'b0;
                 rx_ignore[n][p] = 1'b0;
+                held_flit[n][p] = '0;
+                rx_last_cycle[n][p] = 0;
                 for (int d = 0; d < PORTS; d++)
                     pair_flits[n][p][d] = 0;
             end
