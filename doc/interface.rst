@@ -177,7 +177,9 @@ of a flit bus.
      - bits ``8n + c`` for chain ``c`` of tile ``n``, bits ``64 + k`` for
        top chain ``k``
 
-In functional operation ``scan_en`` and ``test_mode`` are held at 0.
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. The tile
+chains leave the block through clamps that only ``test_mode`` opens, so
+``scan_out[63:0]`` is 0 while ``test_mode`` is low.
 
 Flit format
 -----------
@@ -209,7 +211,7 @@ Packets and credits
 -------------------
 
 A packet is a header followed by ``len - 1`` data flits. Flow control is by
-credits on each endpoint port, with virtual cut-through. ``DEPTH`` is 4 in
+credits on each endpoint port, with virtual cut-through. ``DEPTH`` is 3 in
 this block, and the tiles report it in their PARAM register.
 
 Sending endpoints (clusters on ``cl_req``, slices on ``sl_rsp``) must keep
@@ -217,10 +219,14 @@ these rules:
 
 - An endpoint holds transmit credits for its port. It loads ``DEPTH`` credits
   while ``xb_link_rst`` is asserted.
-- A flit uses one credit. Each pulse on the port's credit output returns one
-  credit. The endpoint can use a credit in the cycle in which its pulse
-  arrives.
-- Endpoint outputs are registered.
+- A flit uses one credit, and an endpoint sends a flit only while it holds
+  one. Each pulse on the port's credit output returns one credit. The endpoint
+  can use a credit in the cycle in which its pulse arrives. A flit sent without
+  a credit can overwrite a tile buffer entry, and the block's behaviour is then
+  undefined until the next core reset or fabric power-up.
+- Endpoint outputs are registered. The flit data must be known (any value)
+  in every cycle in which ``xb_link_rst`` is asserted, valid or not, because
+  the ingress registers load it throughout the link reset.
 - A packet starts only when the endpoint holds credits for the whole packet
   and its ready signal is high (``xb_ready`` for clusters, ``xb_rsp_ready`` for
   slices).
@@ -255,6 +261,12 @@ The block keeps the matching rules:
 - From the cycle after ``xb_link_rst`` rises, and while it stays high, the block
   drives no valid flit and no credit pulse, and ignores the ingress valid
   inputs.
+- A flit output (``sl_req_flit``, ``cl_rsp_flit``) changes only with a valid
+  flit. While the valid bit is low it holds the last flit sent on the port,
+  except while the clamps of the tile that feeds the port are closed. From the
+  cycle after they close it reads 0, and it holds 0 until the next flit. The
+  clamps are closed during every link reset, in STOP and after an unexpected
+  rail loss, so a flit output reads 0 when ``xb_link_rst`` falls.
 
 Without contention a flit that is valid at a block input in cycle ``n`` is
 valid at the egress port in cycle ``n + 6``, and its credit is on the ingress
@@ -488,16 +500,30 @@ and OFF_DOWN, the controller treats it as an unexpected loss:
   with ``apb_pslverr`` and ``apb_prdata`` = 0.
 - The controller moves to OFF_DOWN and powers up again as described above.
 
-This is an error case. Flits inside the fabric are lost. The tiles' outputs
-can pass the open clamps with unknown values until the synchronizer output
-falls, two or three cycles after the rail. From the fall of ``xb_power_good``
-up to and including the first cycle in which ``xb_link_rst`` is high, the
-values on ``cl_rsp_valid``, ``cl_rsp_flit``,
-``sl_req_valid``, ``sl_req_flit``, ``cl_req_credit`` and ``sl_rsp_credit`` are
-undefined in that window. Endpoints discard what they receive once
-``xb_link_rst`` is asserted, but a flit consumed inside the window is not
-protected. The other outputs, and all outputs after the window, stay
-defined.
+This is an error case, and flits inside the fabric are lost.
+
+Outputs after a rail loss
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles' outputs pass the open clamps with undefined values until the
+clamps close. The clamps close from the output of the two-flop
+``xb_power_good`` synchronizer, which falls after the second rising edge of
+``core_clk`` after the rail, or after the third if the first flop misses the
+fall. The edge registers that the tiles feed load undefined values at the
+edges before that and the clamp's zeros at the next one.
+
+``cl_rsp_valid``, ``cl_rsp_flit``, ``sl_req_valid``, ``sl_req_flit``,
+``cl_req_credit`` and ``sl_rsp_credit`` are therefore undefined for the first
+four rising edges of ``core_clk`` after ``xb_power_good`` falls. From the
+fourth edge on they are 0 until the fabric has powered up again, and
+``xb_link_rst`` is high by the fifth.
+Endpoints discard what they receive once ``xb_link_rst`` is asserted, but a
+flit consumed inside the window is not protected.
+
+A tile register access that is waiting for the tile's acknowledge when the
+rail falls can see an undefined acknowledge in the same window. It is then
+either cancelled as above or completed with undefined read data and without
+``apb_pslverr``. The other outputs stay defined throughout.
 
 APB
 ---
@@ -583,14 +609,16 @@ register, or states that the order is free.
    * - Packets from two sources to one destination
      - Order free. The tiles arbitrate oldest first by waited time and break
        ties, including ties between saturated headers, by least recently
-       granted input.
+       granted input, and after a reset by the lower-numbered input (see
+       Arbitration).
    * - Two packets for one output, at a tile or an egress port
      - Never interleaved. The packet granted first keeps the output until its
        last flit.
    * - A multi-flit header and single flits at one output with few credits
-     - Once the header is the oldest that wants the output, the output grants
-       nothing else until that header has been granted, except the remaining
-       flits of a packet that already holds it.
+     - Once the header is the oldest that wants the output, it claims the
+       output, and from the next cycle the output grants nothing else until
+       that header has been granted, except the remaining flits of a packet
+       that already holds it (see Output claim).
    * - A header that waits while other inputs keep winning its output
      - With ``AGE_TICK`` at 0, two inputs of one tile contending for one
        output, and that output's credits returning one every ``P`` cycles,
@@ -679,7 +707,7 @@ Tile ports
 ----------
 
 The tile ``xb_tile`` has one clock and the parameter ``DEPTH``, the number of
-buffer entries per input, which is 4 in this block. Port ``k`` uses bit ``k``
+buffer entries per input, which is 3 in this block. Port ``k`` uses bit ``k``
 of a valid or credit bus and bits ``[72k +: 72]`` of a flit bus.
 
 .. list-table::
@@ -767,6 +795,54 @@ Flits and credits
   rewritten to ``age_now - 511`` (modulo 1024), taken in its grant cycle or the
   next. Every other flit leaves unchanged.
 - ``idle`` is registered and follows its condition one cycle later.
+
+Arbitration
+~~~~~~~~~~~
+
+Each cycle every input picks one of its queue heads that can go (input
+stage), and every output grants one of the inputs that picked it (output
+stage). A head can go when its output is not held by another input's packet,
+is not claimed by another input, and has the credits for the head's packet,
+counting a credit returned in that cycle. An input inside a packet offers only
+the next flit of that packet.
+
+- Both stages take the oldest head first, by the waited time of headers,
+  from compares registered in the cycle before. A head counts as the youngest
+  in its first cycle at the front of its queue, and an arriving flit, which
+  can be granted in its arrival cycle, counts as the youngest too. A
+  saturated header (waited 511 ticks or more) is older than every unsaturated
+  one, and two saturated headers are equal.
+- Equal heads go in least-recently-granted order, of outputs at the input
+  stage and of inputs at the output stage. Every granted flit, header or
+  data, makes its input and output the most recently granted.
+- After ``rst`` every stage ranks its ports in ascending order, as if they
+  had last been granted from the highest number down. So an output that has
+  granted neither of two inputs since the reset takes the lower-numbered input
+  first in a tie, and an input does the same with two outputs. Input ``k`` of
+  a first-stage tile ``b`` is endpoint ``2k + b``, so after a power-up the
+  lower-numbered endpoint wins such a tie.
+
+Output claim
+~~~~~~~~~~~~
+
+A multi-flit header can wait for credits while single flits keep taking
+them. The claim stops that.
+
+- In each cycle the output takes the oldest header queued for it, by the
+  output stage's order, among the inputs that are between packets. If that
+  header lacks the credits for its packet, the output is claimed for its
+  input.
+- A claim is set only in a cycle that starts with the output neither held nor
+  claimed. A held output therefore takes no new claim. A claim can be set in
+  the cycle in which another input's packet starts on the output, and the
+  output is then held and claimed at once (STATUS shows both bits). The claim
+  waits for that packet to end.
+- The claim takes effect in the cycle after it is set. A younger head can still
+  be granted in the cycle in which the claim is set. From the next cycle the
+  output grants only the claiming input, besides the remaining flits of a
+  packet that already holds it.
+- The claim ends with the grant of the claiming header, and the output is
+  open to every input from the next cycle.
 
 Errors at the tile ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

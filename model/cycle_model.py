@@ -37,6 +37,7 @@ class Tile:
         self.held = [None] * PORTS
         self.open_packet = [None] * PORTS
         self.claim = [None] * PORTS
+        # Least recently granted first, and after reset the lower-numbered port first
         self.input_order = [list(range(PORTS)) for _ in range(PORTS)]
         self.output_order = [list(range(PORTS)) for _ in range(PORTS)]
         self.granted = [None] * PORTS
@@ -55,6 +56,14 @@ class Tile:
         out_flits = self.granted
         self.granted = [None] * PORTS
         in_credit = [0] * PORTS
+
+        # The claim is decided on the state at the start of the cycle: heads already queued,
+        # holds and claims as registered, and inputs between packets.
+        start_heads = [[queue[0] if queue else None for queue in row] for row in self.queues]
+        start_held = list(self.held)
+        start_claim = list(self.claim)
+        start_locked = [packet is not None for packet in self.open_packet]
+        start_order = [list(order) for order in self.output_order]
 
         # ARRIVALS
         for i, flit in enumerate(arrivals):
@@ -104,17 +113,20 @@ class Tile:
             in_credit[i] = 1
 
         # OUTPUT CLAIM
+        # A claim set in this cycle binds the output from the next one, so a younger head can
+        # still be granted now. A held output takes no new claim, but a claim can be set in the
+        # cycle in which another packet starts, and then waits for that packet to end.
         for o in range(PORTS):
-            if self.held[o] is not None or self.claim[o] is not None:
+            if start_held[o] is not None or start_claim[o] is not None:
                 continue
-            order = self.output_order[o]
+            order = start_order[o]
             oldest = None
             for i in range(PORTS):
-                queue = self.queues[i][o]
-                if queue and queue[0].length:
-                    key = (self.waited(queue[0], cycle), -order.index(i))
+                head = start_heads[i][o]
+                if head is not None and head.length and not start_locked[i]:
+                    key = (self.waited(head, cycle), -order.index(i))
                     if oldest is None or key > oldest[0]:
-                        oldest = (key, i, queue[0])
+                        oldest = (key, i, head)
             if oldest is not None and available[o] < oldest[2].length:
                 self.claim[o] = oldest[1]
 
