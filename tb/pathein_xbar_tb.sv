@@ -748,8 +748,10 @@ module pathein_xbar_tb;
                      cycle, ready, rsp_ready, link, off, core_rst_n, xb_power_good);
 
         // Levels
-        if (!test_mode && scan_out !== '0)
-            fail($sformatf("scan_out reads %020h outside test", scan_out));
+        // The tile chains end behind clamps that only test_mode opens. The top's own chains,
+        // scan_out[79:64], are stitched after synthesis and follow their last flop.
+        if (!test_mode && scan_out[63:0] !== '0)
+            fail($sformatf("scan_out[63:0] reads %016h outside test", scan_out[63:0]));
         if (ready && !rsp_ready)
             fail("xb_ready high while xb_rsp_ready is low");
         if ((ready || rsp_ready) && link)
