@@ -174,3 +174,100 @@ The covering runs use these names:
      - An input with an unfinished packet starts no other header. Gaps inside
        packets stay legal.
      - ``+test=mixed`` (gaps inside packets). Allocator pipeline model.
+
+Closure findings
+----------------
+
+The first whole sign-off of the top at ``DEPTH`` 4 and a review of the closure
+changes by reading gave the findings below. D1 to D5 are from *Pathein-XBAR
+design review of the architecture plan*, section Review of the closure
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The top's edge and link flit registers, about 10,000 flops, load every
+       cycle with no enable and no clock gate.
+     - serious
+     - Each flit bank is clock-gated behind the test wrapper and loads with
+       its valid (RTL of 279ae1e).
+     - The clock-gating report (``scripts/clock_gating.py``), which fails on
+       an ungated bank without a written reason.
+   * - F2
+     - After a power-up, tile data outputs are unknown for up to 188 cycles
+       while their valids are low, and the top loads them into its flit
+       registers and drives them to the cluster and slice flit outputs.
+     - serious
+     - Banks load only with valid or while their source is clamped, the
+       command registers have resets, and the power simulation fails on any
+       unknown in a top register or at a block output.
+     - The power-domain simulation (``runs/power_domain_checks.rst``).
+   * - F3
+     - Utilization was judged on the placed and routed design against
+       62 +/- 6, while the specification's 62% is the starting figure.
+     - minor
+     - The outline is computed from both synthesized netlists
+       (``scripts/outline.py``), and the floorplan check judges the starting
+       utilization on each floorplan within a point of 62%.
+     - CI floorplan check on both floorplans, with its self-test.
+   * - F4
+     - The placer left the clamps far from their tile pins, and the tile
+       output nets, which must stay unbuffered, became long wires: setup
+       -31.8 ps and scan clamp slews up to 428 ps at sign-off.
+     - serious
+     - Every clamp is fixed by script at the free place nearest its tile pin
+       before global placement (farthest 27.3 um), and repair works on the
+       clamp outputs.
+     - The top's slack and electrical checks, and the clamp check.
+   * - D1
+     - After an unexpected loss of the rail, the clamps stay open until the
+       synchronized ``xb_power_good`` falls, so tile-fed registers and the
+       slice and cluster outputs can be unknown for two to three cycles.
+     - serious
+     - The window is stated in *Pathein-XBAR interface* in cycles from the
+       pin's fall, and the check exempts only that window.
+     - The power simulation's unexpected-loss run, strict outside the window.
+   * - D2
+     - A bank that loads only with valid keeps the unknowns of the loss
+       window until the next flit on its link, through the next power-up.
+     - serious
+     - A bank also loads while its source tile is clamped, keyed on the clamp
+       state and not on ``xb_link_rst``, so it takes the clamp's zeros.
+     - The unexpected-loss run, which checks every top register and output
+       after the window.
+   * - D3
+     - A tile scan chain can end on a flop without reset, so ``scan_out`` is
+       unknown in functional mode after a power-up.
+     - minor
+     - The tile scan-output clamps are enabled by ``test_mode`` alone, so
+       ``scan_out[63:0]`` is 0 outside test.
+     - The power simulation, with ``scan_out`` among the checked outputs.
+   * - D4
+     - The top's IR run left out the tiles' current, and took only the M9 pin
+       shapes as sources.
+     - serious
+     - The top's power and IR carry each tile's own run's power over the
+       workload window, and a goal holds ``macro_power_mw`` to at least
+       120 mW. The top is fed at points under each bump's pad, and the tile
+       only at the top's M7 contacts. The bumps follow each net's current with
+       all three nets spread over the block, M8 and M9 straps repeat every
+       10 um, and M7 every 7.2 um.
+     - The top's and the tile's ``power`` and ``ir`` checks, and the combined
+       drop at 1.25 times the peak power (``runs/ir_bumps.rst``).
+   * - D5
+     - At ``DEPTH`` 3 with both levels at 62%, little height is left for the
+       east-west wiring in the bands and row channels.
+     - minor
+     - The row channels take twice the bands' rows, because each holds two
+       flit banks beside its tiles, and the central channel is kept at 8 to
+       9 um for the tiles' short-edge pins. A 3.9 um central channel left 456
+       nets for 259 tracks beside the upper tiles.
+     - Global route of the top at the 62% outline
+       (``runs/signoff_top_depth3.rst``).

@@ -60,7 +60,7 @@ Number  Instance         Network   Stage
 ======  ===============  ========  =======
 
 The tile has one parameter, ``DEPTH``, the number of buffer entries per input.
-It is accepted from 3 to 10 and set to 4 in this block (see DEPTH choice
+It is accepted from 3 to 10 and set to 3 in this block (see DEPTH choice
 below). The top instantiates the tile
 without a parameter override and has no logic of its own that depends on
 ``DEPTH``. A build at another depth is made by editing a copy of the tile's
@@ -365,8 +365,13 @@ Pins are placed as follows:
 - ``sl_req_*`` on the west half and ``sl_rsp_*`` on the east half of the north
   edge, placed the same way above the stage-2 and stage-1 tiles.
 - ``core_clk``, ``apb_clk``, the resets, the APB ports, ``xb_*``, ``scan_en``,
-  ``test_mode`` and the scan ports near the south-west corner, on the south and
-  west edges.
+  ``test_mode`` and the top's own scan ports (``scan_in[79:64]``,
+  ``scan_out[79:64]``) near the south-west corner, on the south and west edges.
+- Each tile's scan ports face its scan pins: a west tile's scan inputs on the
+  west edge beside it, an east tile's scan outputs on the east edge beside it,
+  and the ports that face the central channel at that channel's south end,
+  where no rows lie under the pins. From the south-west corner the 128 tile
+  scan nets ran along the south band, which overflowed global routing.
 
 Clocking
 --------
@@ -505,12 +510,11 @@ throughput is the testbench's workload run on a build at each depth.
      - 454,000
      - 10.07 / 10.06
 
-``DEPTH`` 3 would come nearest 330,000 but misses the specification's 8.8
-flits a cycle for the block as built. ``DEPTH`` 4 is the nearest depth that
-meets it, with 2% of margin (8.98 to 9.10 over three seeds of the workload).
-The specification's two throughput points are measured on builds at
-``DEPTH`` 3 (at least 6.4) and ``DEPTH`` 8 (at least 8.8). The runs are
-recorded in ``runs/``.
+``DEPTH`` 3 comes nearest 330,000, and the specification asks 40% of peak
+there, 6.4 flits a cycle in each network, which the workload run meets with
+7.17 and 7.13. The block is built at ``DEPTH`` 3. The specification's second
+throughput point, 8.8 flits a cycle at ``DEPTH`` 8, is measured by CI on a
+``DEPTH`` 8 build. The runs are recorded in ``runs/``.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -567,14 +571,49 @@ fullest because it holds the controller and the APB block besides its edge
 registers. The two outer row channels need the least, but they also carry the
 clock branches and hold buffers, so they are drawn wider than their cells
 alone require. The central channel is about 5 um. All channels stay far
-below the specification's limit of 12 um. The floorplan script sets the final
-widths from the synthesized cells, rounded to whole rows of 0.27 um.
+below the specification's limit of 12 um.
+
+The outline as built is computed by ``scripts/outline.py`` from both levels'
+synthesized netlists and written to ``flow/common/outline.tcl``, which both
+floorplans read. The tile's core holds its cells, scan flops and port buffers
+at 62%, with at least 178 rows, because the crossbar's east-west wires did not
+fit a tile of 176 rows. The block is 1.5:1. The side channels (12 um) and the
+central channel (11 to 12 um) have no rows and carry the cfg, scan and reset
+wires of the tiles' short edges. A central channel of 3.9 um with rows left 456
+nets for 259 tracks beside the upper tiles, and one of 9 um with rows took the
+bands' height and overflowed them. The script sweeps the tile width and the
+central channel by site until both levels come nearest 62%. At ``DEPTH`` 3 (RTL
+of 279ae1e) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tile die, core
+     - 157.0 x 50.2 um, 154.8 x 48.1 um (178 rows)
+   * - Tile cells with scan flops and port buffers
+     - 4,566 um2, 61.4% of the core
+   * - Block die
+     - 349.8 x 233.3 um, 81,592 um2
+   * - Side channels, central channel
+     - 12.0 um, 11.8 um
+   * - Top cells with scan flops and port buffers
+     - 5,281 um2, 62.4% of the rows (model), 62.0% on the floorplan
+   * - Height left for the bands and row channels
+     - 27.0 um
+
+Each row channel holds two flit banks of 592 flops beside its tiles (a link
+stage and an edge register or a second link stage), and each band one, so the
+row channels take twice the bands' rows. A tile output has 120 ps outside the
+tile, so its clamp and the register that it feeds stand beside it, and the
+registered port paths cross the tiles on M7 instead.
 
 At most 592 top wires cross any one tile on M7: the eight ingress ports of
 ``u_req_s1_1`` over ``u_req_s1_0``, the eight links of ``u_req_s1_0`` over
 ``u_req_s1_1``, the eight links that reach ``u_req_s2_1`` over ``u_req_s2_0``,
 and the eight egress ports of ``u_req_s2_0`` over ``u_req_s2_1``, mirrored in
-the east column. A tile is 170 um wide, which gives about 2,650 M7 tracks at
+the east column. A tile is 157 um wide, which gives about 2,450 M7 tracks at
 the 64 nm pitch, so the crossing wires take about a quarter of them. M7 also
 carries the straps that join the M8 and M9 mesh to the tiles' M6 power pins.
 
@@ -676,19 +715,42 @@ workload's power. Drop scales with current, so at the peak workload's power
 itself the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, so we
 share the 2.4% between them:
 
-- 0.3% inside a tile, from its M6 pins through M5 and M6 straps and M1 and M2
-  rails to the cells. The tile is only 52 um high, so these paths are short.
+- 0.3% inside a tile, from the top's M7 contacts on its M6 pins through M5
+  and M6 straps and M1 and M2 rails to the cells. The tile is only 50 um high,
+  so these paths are short.
 - 2.1% in the top's grid, from the bumps through the M8 and M9 mesh and the M7
   straps to the tile pins and the channel rows.
 
-Bumps sit on a 50 um grid over the whole block, and bump ``(i, j)`` carries
-VDD, VDD_XB or VSS as ``(i + j) mod 3`` gives 0, 1 or 2. Each net thus has one
-bump for each 3 x 2,500 = 7,500 um2, about ten or eleven bumps of each net
-over the block. With one source point per bump, *Pathein-XBAR design
-review*, R9, scaled the drop to about 5% per W/mm2 of power density. At the
-estimated peak of 0.55 to 0.65 W/mm2 on VDD_XB this gives 2.8 to 3.3%, above
-the top's 2.1%. Each net's
-M8 and M9 straps therefore run under each of its own bumps, and the IR
-analysis takes its sources along the straps under each bump's pad rather than
-at one point. The grid is checked on the first placed netlist with a power
-estimate from the workload run.
+The peak workload is the testbench's ``+test=workload`` run, in which all 32
+inputs offer a single-flit packet with a random destination and payload in
+every cycle. Power and drop are taken over its measured window. There each
+tile drew 18.3 mW and the top's own cells about 50 mW (estimate), so VDD_XB
+carries about three times VDD's current and VSS the sum. At the top, each tile
+counts with the power of its own whole run, which sign-off takes only from a
+run on the same GDS and RTL.
+
+Bumps sit on a 50 um grid over the whole block, 7 by 5 on the present die, and
+carry the nets roughly in proportion to their current:
+
+- VSS where ``i + j`` is even, the corners among them (18 bumps).
+- Of the others, VDD in every third column, ``i mod 3 = 0``: the edge columns
+  and the one over the central channel (7 bumps).
+- VDD_XB in the rest, all over the tiles (10 bumps).
+
+M8 and M9 carry no signals. Their straps repeat every 10 um in groups of
+VDD_XB, VDD and VSS, 3.3 um apart, 2.0 um wide on M8 and 2.3 um on M9. One
+group is centred under each bump row and column, so a VDD_XB or VSS pad covers
+two straps of its net and a VDD pad one. The drop analysis takes its sources
+every 2 um along those straps under the 16 um pad. M7 straps of all three nets
+repeat every 7.2 um. They land on the tile pins and drop to the rails of the
+channel rows. The tile's own run is fed only at the M7 contacts on its pins.
+The feed points of both levels are generated from the floorplan by
+``scripts/bumps.py``.
+
+With ``(i + j) mod 3`` and one strap of each net per bump row and column, the
+project's own estimate gave 11.3% on VSS and 5.9% on VDD_XB in the top's grid.
+With the grid above it gave 1.6% on VDD, 1.8% on VDD_XB and 1.6% on VSS, and
+the tile's own sign-off run gave 0.21% and 0.23%. At 1.25 times the peak power
+the levels add to 2.0%, 2.5% and 2.3% (``runs/ir_bumps.rst``). This replaces
+the plan's first assignment, ``(i + j) mod 3``, which gave each net the same
+share of bumps although VDD_XB and VSS carry most of the current.

@@ -44,15 +44,18 @@ default edited, and ran the testbench's workload run on builds at each depth
 The placed estimate takes the tile's placed-to-synthesized ratio at
 ``DEPTH`` 8 (1.168) and 56,000 cells for the top.
 
-``DEPTH`` 3 comes nearest 330,000 but misses 8.8 flits a cycle, which the
-specification's limits ask of the block as built. ``DEPTH`` 4 is the nearest
-that meets it, with about 2% of margin. We set the RTL default to 4. The
-specification's own throughput points are measured by CI on builds at
-``DEPTH`` 3 (at least 6.4) and ``DEPTH`` 8 (at least 8.8).
+``DEPTH`` 3 comes nearest 330,000. The specification asks 40% of peak there,
+6.4 flits a cycle in each network, and 55% (8.8) at ``DEPTH`` 8. An earlier
+reading held the block as built to 8.8 at any depth, which set ``DEPTH`` 4;
+that misread the specification, and the sizing rule now gives ``DEPTH`` 3, the
+RTL default since commit 279ae1e. Sign-off's bench holds the built design to
+6.4, and CI holds a ``DEPTH`` 8 build to 8.8.
+
+The RTL of 279ae1e at ``DEPTH`` 3 synthesized at 30,455 tile cells and 27,617
+top cells of its own (eight tiles as boxes), 271,257 for the block. Its
+workload run gave 7.17 request and 7.13 reply flits a cycle.
 
 The routed flow at ``DEPTH`` 4 (`flow_depth4 <flow_depth4.rst>`_) gave
 41,527 cells a tile and 48,298 at the top, 380,514 for the block after
-routing, and 366,709 at placement (8 x 40,213 + 45,005).
-
-Risk: the margin at ``DEPTH`` 4 is small, so an RTL change that costs the
-allocator a cycle anywhere would miss 8.8 and force ``DEPTH`` 5.
+routing, and 366,709 at placement (8 x 40,213 + 45,005). The placed figures at
+``DEPTH`` 3 are in `signoff_top_depth3 <signoff_top_depth3.rst>`_.
