@@ -83,5 +83,9 @@ set_io_pin_constraint -pin_names $top_scan -region bottom:0-$corner_width
 set band_height [expr {[lindex $channel_rows 0] * $row_height}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n apb_* xb_*} -region left:0-[expr {$band_height + 10.0}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 0.5 \
+# The north and south edges take their pins on M5 alone. With pins on M3 as well, the cells
+# of the north band, which lie right under the pins, had no way out on M2 to M4 and the router
+# left 904 violations there. M5 has 21 tracks a micrometre for the 7.6 pins that each edge
+# needs.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 0.5 \
     -min_distance 1 -min_distance_in_tracks
