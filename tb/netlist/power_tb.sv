@@ -244,8 +244,12 @@ module power_tb;
                                    apb_pslverr, xb_ready, xb_rsp_ready, xb_link_rst, xb_off_ready};
     wire [2367:0] loss_outputs = {cl_rsp_valid, cl_rsp_flit, sl_req_valid, sl_req_flit, cl_req_credit,
                                   sl_rsp_credit};
-    wire [117:0] other_outputs = {apb_prdata, apb_pready, apb_pslverr, xb_ready, xb_rsp_ready, xb_link_rst,
-                                  xb_off_ready, scan_out};
+    wire [101:0] other_outputs = {apb_prdata, apb_pready, apb_pslverr, xb_ready, xb_rsp_ready, xb_link_rst,
+                                  xb_off_ready, scan_out[63:0]};
+
+    // The top's own chains end on scan_out[79:64] once stitched, so in a netlist these follow
+    // a register of the top each and share the registers' loss window.
+    wire [15:0] chain_outputs = scan_out[79:64];
 
 `ifdef WATCH_REGISTERS
     // Generated from the netlist or the elaborated RTL: the output of every flop of the top,
@@ -279,6 +283,13 @@ module power_tb;
             if ($isunknown(other_outputs)) begin
                 unknown_outputs++;
                 report_outputs();
+            end
+            if ($isunknown(chain_outputs)) begin
+                note_loss(register_seen_first, register_seen_last);
+                if (!register_exempt()) begin
+                    unknown_outputs++;
+                    fail($sformatf("scan_out[79:64] = %h", chain_outputs));
+                end
             end
 `ifdef WATCH_REGISTERS
             if ($isunknown(watched)) begin
@@ -320,7 +331,7 @@ module power_tb;
         end
         if (strict) begin
             if ($isunknown(apb_prdata)) fail($sformatf("apb_prdata = %h", apb_prdata));
-            if ($isunknown(scan_out)) fail($sformatf("scan_out = %h", scan_out));
+            if ($isunknown(scan_out[63:0])) fail($sformatf("scan_out[63:0] = %h", scan_out[63:0]));
         end
     endtask
 
