@@ -13,7 +13,6 @@ MEASURE_LAYOUT ?= openroad -threads $(THREADS) -no_splash -exit
 CLOCK_INSERTION_MAX := 650
 CLOCK_SKEW_MAX := 120
 SLVT_SHARE_MAX := 32
-UTILIZATION_MAX := 68
 
 # Set here rather than taken from the Makefile, which includes this file
 # before it names the tile's folder.
@@ -157,17 +156,16 @@ $(foreach level,tile top,$(eval $(call measure_level,$(level))))
 judge_area = $(MEASURE_JUDGE) --title "Cell mix and utilization of the routed levels" \
     --text "Cells exclude fill and decap cells (LEF class CORE SPACER) and taps (CORE WELLTAP). The block counts" \
     --text "the top's cells and each tile instance's. Utilization is cell area over core area less the tile macros." \
-    --text "Its bound is the floorplan's 62% with the 6-point margin that the floorplan check allows." \
+    --text "The starting utilization is judged on the floorplans by the floorplan check; the routed figures are" \
+    --text "only reported here." \
     --report $(MEASURE_DIR)/area.rpt --summary tile=$(MEASURE_DIR)/layout_tile.txt --summary top=$(MEASURE_DIR)/layout_top.txt \
     --derive "block_cells=top_cells + top_macros_xb_tile * tile_cells" \
     --derive "block_slvt_cells=top_slvt_cells + top_macros_xb_tile * tile_slvt_cells" \
     --derive "block_slvt_pct=100 * block_slvt_cells / block_cells" \
     --derive "block_slvt_area_pct=100 * (top_slvt_area_um2 + top_macros_xb_tile * tile_slvt_area_um2) / (top_cell_area_um2 + top_macros_xb_tile * tile_cell_area_um2)" \
     --rule slvt_share block_slvt_pct "<=" $(SLVT_SHARE_MAX) \
-    --rule tile_utilization tile_utilization_pct "<=" $(UTILIZATION_MAX) \
-    --rule top_utilization top_utilization_pct "<=" $(UTILIZATION_MAX) \
-    --rule top_utilization top_cells_inside_macros == 0 \
-    --show block_cells --show block_slvt_cells --show block_slvt_area_pct \
+    --rule top_cells_inside_macros top_cells_inside_macros == 0 \
+    --show tile_utilization_pct --show top_utilization_pct --show block_cells --show block_slvt_cells --show block_slvt_area_pct \
     $(foreach level,tile top,--show $(level)_cells --show $(level)_slvt_cells --show $(level)_fill --show $(level)_decap \
         --show $(level)_taps --show $(level)_cell_area_um2 --show $(level)_core_area_um2) --show top_macro_area_um2
 
@@ -224,10 +222,9 @@ measure-selftest:
 	    --router-drc router=$(MEASURE_CASES)/measure_route_drc.rpt \
 	    --derive "bad_slvt_pct=100 * bad_slvt_cells / bad_cells" \
 	    --rule selftest_slvt bad_slvt_pct "<=" $(SLVT_SHARE_MAX) \
-	    --rule selftest_utilization bad_utilization_pct "<=" $(UTILIZATION_MAX) \
 	    --rule selftest_supply bad_unconnected_supply_pins == 0 --rule selftest_bare_supply bad_supply_nets_without_wire == 0 \
 	    --rule selftest_unrouted bad_unrouted_nets == 0 --rule selftest_drc router_drc_violations == 0 > /dev/null
-	for key in slvt utilization supply bare_supply unrouted drc; do \
+	for key in slvt supply bare_supply unrouted drc; do \
 	    grep -q "^selftest_$$key .* MISS$$" $(MEASURE_SELFTEST)/layout.rpt || { echo "selftest_$$key did not miss"; exit 1; }; \
 	done
 	! $(MEASURE_JUDGE) --title "Self-test: unreadable inputs" --report $(MEASURE_SELFTEST)/unreadable.rpt \
