@@ -76,8 +76,8 @@ $(TOP_DIR)/cts.sha: FORCE $(TOP_DIR)/placed.odb $(TOP_CORNER_TCL) flow/common/ct
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.sha
 	$(TOP_CORNER_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" $(call run_layout,flow/common/cts.tcl,$(TOP_DIR)/cts.log)
 
-# The top's global routes may end with a few gcell edges over their share of tracks (13 edges,
-# 0.1 track each, in the row channels and at the north edge), which detailed routing resolves.
+# The top's global routes may end with gcell edges over their share of tracks, which detailed
+# routing resolves: on the final layout 8% of the die is over 115%, and it routed clean.
 TOP_GLOBAL_ROUTE_ARGS := $(GLOBAL_ROUTE_ARGS) -allow_congestion
 
 $(TOP_DIR)/groute.sha: FORCE $(TOP_DIR)/cts.odb $(TOP_CORNER_TCL) flow/common/global_route.tcl
