@@ -167,8 +167,9 @@ Reset           Minimum length        Effect
 After ``core_rst_n`` rises, the core side leaves reset within 3 core cycles
 and the fabric powers up by itself when ``xb_power_good`` is high, because
 FAB_CTRL.on resets to 1. Both clocks must run during the core reset, and
-``xb_link_rst`` stays high until the power-up reaches UP_LINK. The scan
-outputs are held at 0 whenever ``test_mode`` is low.
+``xb_link_rst`` stays high until the power-up reaches UP_LINK. The tile scan
+outputs, ``scan_out[63:0]``, are held at 0 whenever ``test_mode`` is low, and
+``scan_out[79:64]`` follow the last flop of each top chain.
 
 Register map
 ------------
@@ -234,9 +235,9 @@ the flat skew over those registers to 120 ps.
 Corner   Insertion, earliest to        Flat skew                     Run
          latest register
 =======  ============================  ============================  =================
-SS       not yet measured              not yet measured
-TT       not yet measured              not yet measured
-FF       not yet measured              not yet measured
+SS       373.7 to 427.8 ps             46.9 ps                       own_checks_depth3
+TT       not run                       not run
+FF       243.5 to 287.0 ps             39.6 ps                       own_checks_depth3
 =======  ============================  ============================  =================
 
 Bumps and rails
@@ -274,7 +275,7 @@ grid and 0.3% inside a tile.
 ================================  ==================  =================
 Figure                            Value               Run
 ================================  ==================  =================
-Bumps of VDD, VDD_XB, VSS         not yet measured
+Bumps of VDD, VDD_XB, VSS         7, 10, 18           ir_bumps
 Power at TT, workload             not yet measured
 Static drop, VDD                  not yet measured
 Static drop, VDD_XB               not yet measured
@@ -295,7 +296,7 @@ Phase             scan_en    test_mode  Notes
 ================  =========  =========  ======================================================
 Shift             1          1          both clocks at up to 100 MHz
 Capture           0          1          clamps held open, tile clock gates enabled
-Functional        0          0          ``scan_out`` held at 0
+Functional        0          0          ``scan_out[63:0]`` held at 0
 ================  =========  =========  ======================================================
 
 ``test_mode`` opens the clamps and enables the tile clocks, so VDD_XB must be
@@ -309,9 +310,9 @@ routed netlists through the SI and output connections of each flop.
 ================================  ==================  =================
 Figure                            Value               Run
 ================================  ==================  =================
-Tile chain length                 not yet measured
-Top chain length                  not yet measured
-Flops without scan                not yet measured
+Tile chain length                 563 to 564 flops    own_checks_depth3
+Top chain length                  692 (apb_clk 80)    own_checks_depth3
+Flops without scan                12 synchronizers    own_checks_depth3
 ================================  ==================  =================
 
 Clock gating
@@ -332,9 +333,9 @@ the registers of the APB handshake.
 ================================  ==================  =================
 Figure                            Value               Run
 ================================  ==================  =================
-Flops behind a gate, tile         not yet measured
-Flops behind a gate, top          not yet measured
-Flops behind a gate, block        not yet measured
+Flops behind a gate, tile         38.3%               own_checks_depth3
+Flops behind a gate, top          91.0%               own_checks_depth3
+Flops behind a gate, block        50.2%               own_checks_depth3
 ================================  ==================  =================
 
 Known limitations and open items
