@@ -119,6 +119,79 @@ derates. Hold is at FF from the clock tree on.
      - 0 router, 0 deck
      - 27,216 synthesized, 7,274.4 um2
 
+   * - `flow_depth3`_ (tile)
+     - tile, 3
+     - GDS, five outlines
+     - -1.0 (flow)
+     - not recorded
+     - +12.4
+     - none after padding (was 76% of the tile over capacity)
+     - 0 (was 65)
+     - 157.0 x 50.2 um, 61.4% at the floorplan
+   * - `flow_depth3`_ (top)
+     - top, 3
+     - GDS, seven outlines
+     - -51.5 (flow)
+     - -1,116
+     - +1.0
+     - 8% of the die over 115%, no edge short
+     - 0 (was 904)
+     - 349.8 x 233.3 um, 62.0% at the floorplan
+   * - `signoff_tile_depth3`_
+     - tile, 3
+     - whole sign-off, PASS
+     - +1.0
+     - 0
+     - +11.4
+     - not judged
+     - 0 router, 0 deck
+     - 40,401 placed, 5,181.6 um2
+   * - `signoff_top_depth3`_
+     - top, 3
+     - whole sign-off, FAIL (ir, electrical), slack open
+     - -55.9
+     - 51 endpoints, -1,030
+     - -1.7
+     - not judged
+     - 0 router, 0 deck
+     - 52,476 placed, 7,061.8 um2; block 375,684 placed
+   * - `own_checks_depth3`_
+     - both, 3
+     - own checks on the routed block
+     - -51.7 flat
+     - -12,771 flat
+     - -0.6 flat
+     - none
+     - 0, 0
+     - SLVT 18.4%, insertion 427.8 ps, skew 46.9 ps
+   * - `mutants_top`_
+     - both, 3
+     - sign-off mutants
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 26 of 30 and 16 of 20 (top), 28 of 30 and 19 of 20 (tile)
+   * - `power_domain_checks`_
+     - top, 3
+     - power and clamp simulations
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - no unknown outside the stated loss window
+   * - `ir_bumps`_
+     - top, 3
+     - own drop estimate with bumps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 1.6%, 1.8%, 1.6% (estimate)
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -129,3 +202,10 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_tile_pass: signoff_tile_pass.rst
 .. _own_checks_first: own_checks_first.rst
 .. _signoff_top_first: signoff_top_first.rst
+.. _flow_depth3: flow_depth3.rst
+.. _signoff_tile_depth3: signoff_tile_depth3.rst
+.. _signoff_top_depth3: signoff_top_depth3.rst
+.. _own_checks_depth3: own_checks_depth3.rst
+.. _mutants_top: mutants_top.rst
+.. _power_domain_checks: power_domain_checks.rst
+.. _ir_bumps: ir_bumps.rst
