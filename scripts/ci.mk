@@ -66,3 +66,17 @@ ci-throughput: $(BENCH_DIR)/depth3/obj/V$(BENCH_TOP) $(BENCH_DIR)/depth8/obj/V$(
 	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=8 BENCH_BINARY=$(BENCH_DIR)/depth8/obj/V$(BENCH_TOP)
 	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=8.log" \
 	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min 8.8 --key depth8_throughput
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the whole sign-off of the tile and then of the
+# top, which reads the tile's run, and the project's own checks. The design is signed off when
+# both runs end in SIGNOFF PASS and the own checks pass.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) final-top
+	@status=0; \
+	signoff run signoff/xb_tile.toml --out $(SIGNOFF_OUT)/xb_tile || status=1; \
+	signoff run signoff/pathein_xbar.toml --out $(SIGNOFF_OUT)/pathein_xbar || status=1; \
+	$(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci clock-gating || status=1; \
+	exit $$status
