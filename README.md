@@ -8,94 +8,105 @@ tile (`xb_tile`). The tiles sit on the switched rail VDD_XB. The top level
 with age stamping, two-stage link pipelines, the isolation clamps on every tile
 output, the fabric power controller and the APB register block.
 
-![Routed top level](runs/pathein_xbar_final.png)
+![Routed top level: clamps, link stages and edge registers in colour](runs/pathein_xbar_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review findings and their covering
 tests are in [doc/design_review.rst](doc/design_review.rst), and integration
 notes are in [doc/integration.rst](doc/integration.rst). The tile buffer depth
-is 4 ([runs/depth_choice.rst](runs/depth_choice.rst)).
+is 3 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 
 ## Targets and results
 
 The tile is signed off: its whole `signoff` run passed
-([runs/signoff_tile_pass.rst](runs/signoff_tile_pass.rst)). The top is **not
-signed off**: its first whole run failed on setup and shift hold slack, clamp
-input slews, IR drop, unlisted clock-domain crossings and the levels check
-([runs/signoff_top_first.rst](runs/signoff_top_first.rst)).
+([runs/signoff_tile_depth3.rst](runs/signoff_tile_depth3.rst)). The top is
+**not signed off**: its whole run failed on static drop and on slews and port
+buffers, with setup and hold slack open
+([runs/signoff_top_depth3.rst](runs/signoff_top_depth3.rst)).
 
-Figures come from the runs named. The RTL is that of 7241663 at both levels,
-the tile's layout comes from the flow of 59785a6 and the top's from the flow
-of e5f30c1, with the tile at 4 threads and the top at 8. Sign-off figures are
-sign-off's own. The own checks' figures (`make measure-ci`, `netsim-ci`,
-`equiv-ci`) were run on the same layouts at e5f30c1 with the scripts of
-12ffdd5 ([runs/own_checks_first.rst](runs/own_checks_first.rst)).
+Figures come from the runs named. The RTL is that of 279ae1e at both levels
+(`DEPTH` 3), and both layouts come from the flow of 9f806cb, the tile at 4
+threads and the top at 8. The tile's whole run used the testbench of 60b6332
+and the top's that of bfb7e32. Sign-off figures are sign-off's own. The own
+checks ran on the same layouts with the scripts of 1714edb
+([runs/own_checks_depth3.rst](runs/own_checks_depth3.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Request, reply throughput, workload, DEPTH 4 | at least 8.8 flits/cycle | 9.02, 9.10 | signoff_tile_pass |
-| Throughput at DEPTH 8, DEPTH 3 | 8.8, 6.4 | 10.07 / 10.06, 7.17 / 7.13 | depth_choice |
-| Tile setup, hold (sign-off, every corner) | 0 ps | +14.1 ps, +13.2 ps | signoff_tile_pass |
-| Top setup (sign-off, func, SS) | 0 ps | -31.8 ps, 32 endpoints | signoff_top_first |
-| Top hold (sign-off, shift) | 0 ps | -47.3 ps, 6 endpoints | signoff_top_first |
-| Flat setup SS, hold FF, func | 0 ps | -25.0 ps, +9.7 ps | own_checks_first |
-| Flat insertion, skew, core_clk, SS | 650 ps, 120 ps | 414.1 ps, 43.9 ps | own_checks_first |
-| Flat insertion, skew, core_clk, FF | 650 ps, 120 ps | 281.4 ps, 40.1 ps | own_checks_first |
-| SLVT share, whole block | at most 32% | 22.9% | own_checks_first |
-| Utilization, tile and top, routed | 62% start | 69.0%, 52.8% | own_checks_first |
-| Router DRC, tile and top | 0 | 0, 0 | own_checks_first |
-| Static IR drop, tile | 0.3% | 0.234% VDD_XB | signoff_tile_pass |
-| Static IR drop, top, VDD and VSS | 2.1% | 8.96%, 8.31% (pin shapes as sources) | signoff_top_first |
-| Mutants caught, tile | 85%, 70% control | 96.7%, 95% | signoff_tile_pass |
-| Mutants caught, top | 85%, 70% control | 80%, 75% | signoff_top_first |
-| Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff_tile_pass, signoff_top_first |
-| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_first |
-| Scan shift through every chain, both levels | all chains | 8 tile chains, 80 top ports | own_checks_first |
-| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_first |
-| No unknown from a powered-off fabric, traffic after power-up | pass | pass | own_checks_first |
+| Request, reply throughput, workload, DEPTH 3 | at least 6.4 flits/cycle | 7.17, 7.13 | signoff_tile_depth3 |
+| Throughput at DEPTH 8 | 8.8 | 10.07, 10.06 | depth_choice (CI repeats it) |
+| Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of 9f806cb |
+| Die, aspect | at most 95,200 um2, 1.5:1 | 349.8 x 233.3 um, 81,592 um2 | signoff_top_depth3 |
+| Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_tile_depth3 |
+| Top setup, func, SS (sign-off) | 0 ps | -55.9 ps, 51 endpoints | signoff_top_depth3 |
+| Top hold, FF, every mode (sign-off) | 0 ps | -1.7 ps, 6 endpoints | signoff_top_depth3 |
+| Flat setup SS, hold FF, func | 0 ps | -51.7 ps, -0.6 ps | own_checks_depth3 |
+| Flat core_clk insertion, skew, SS | 650 ps, 120 ps | 427.8 ps, 46.9 ps | own_checks_depth3 |
+| Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 287.0 ps, 39.6 ps | own_checks_depth3 |
+| SLVT share, whole block | at most 32% | 18.4% | own_checks_depth3 |
+| Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff runs |
+| Static drop, tile, VDD_XB and VSS | 0.3% | 0.227% | signoff_tile_depth3 |
+| Static drop, top, VDD, VDD_XB, VSS | 2.1% | 1.39%, 2.51%, 2.67% | signoff_top_depth3 |
+| Drop at 1.25 x peak, VDD, VDD_XB, VSS (own arithmetic) | 3% | 1.7%, 3.4%, 3.6% | signoff_top_depth3 |
+| Power, TT, workload window | none | 178.1 mW (tiles 8 x 18.29 mW) | signoff_top_depth3 |
+| Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_tile_depth3 |
+| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_top_depth3 |
+| Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff runs |
+| Placed cells, block | nearest 330,000 | 375,684 (top 52,476, tile 40,401) | signoff runs |
+| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_depth3 |
+| Scan shift through every chain | all chains | 8 tile chains, 80 top ports | own_checks_depth3 |
+| No unknown at a top register or output after power-up or outside the loss window | pass | pass, RTL and final netlist | own_checks_depth3 |
+| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_depth3 |
+| Flops behind a clock gate, block | none | 50.2% (top 91.0%) | own_checks_depth3 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 7241663, the last change to `rtl/` (the tile
-registers `route_stage`, because all ten worst routed tile paths started
-there). After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test.
+The RTL is frozen again at commit 279ae1e. It sets the tile's `DEPTH` to 3,
+the depth whose placed block comes nearest the specification's 330,000 cells,
+clock-gates the top's flit banks so that they load only with their valid or
+while their source tile is clamped, holds the tile scan outputs at 0 outside
+test and resets the command registers, so that no top register or output is
+unknown after reset or outside the stated window after a rail loss. The
+throughput, bench, mutant and coverage runs were repeated on it. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test.
 
-At 62% utilization the tile's 6,097.3 um2 of cells (signoff_tile_pass) need a
-core of 9,834 um2, that is 187.7 x 52.4 um at the present row count, in a die
-of 189.9 x 54.5 um. With eight such tiles, the top's 6,678 um2 of cells at 62%
-and the present channels and halos, the block's die comes to about
-390 x 260 um at 1.5:1 (own arithmetic on the figures of own_checks_first).
+The outline comes from both synthesized netlists (`make outline`,
+`scripts/outline.py`): a tile of 157.0 x 50.2 um whose core starts at 61.4%,
+in a block of 349.8 x 233.3 um whose rows start at 62.0%, with 12 um side
+channels and an 11.8 um central channel, none with rows
+([doc/plan.rst](doc/plan.rst), section Outline and channels).
 
 ## Status
 
-Closed: specification and interface, the review table, the cycle and protocol
-models, full RTL of both levels (frozen), the testbench (11 runs at both
-levels, four-state runs too), constraints for every mode, both levels routed
-to GDS with no router violation, the tile's whole sign-off (SIGNOFF PASS),
-the top's drc, lvs, gatesim, power, clocks and constraint checks,
-equivalence of both final netlists in CI, flat timing and flat clock
-measurement, SLVT and utilization scripts, scan shift, power-domain, clamp and
-reset simulations of the final netlists.
+Closed: specification and interface (DEPTH 3, the arbitration and claim
+rules, the rail-loss window), the review table with the closure findings,
+the cycle model, the RTL (frozen), the testbench (mutants pass at both
+levels), constraints for every mode, both levels routed to GDS with no router
+violation, the tile's whole sign-off (SIGNOFF PASS), the top's drc, lvs,
+routing, gatesim, crossings, levels, power, clocks, mutants and constraint
+checks, the outline at 62% judged on the floorplans, the clamps fixed at their
+tile pins, the tiles' power in the top's power and drop, the bumps as drop
+sources, flat clock insertion and skew, SLVT, equivalence, scan shift, the
+strict power-domain and clamp simulations, the clock-gating report, the
+hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
+and `make signoff`.
 
-Open, each with a row in [signoff/pending](signoff/pending) where CI judges
-it:
+Open, each with a row in [signoff/pending](signoff/pending):
 
-- The top's setup slack (-31.8 ps at sign-off, -23.7 ps in the flow,
-  -25.0 ps flat). The clamps and tile output nets are now kept out of repair,
-  so the clamps must be placed at their tile pins.
-- The top's shift-mode hold (-47.3 ps from `scan_in[64]`) and the slews at the
-  scan clamps' inputs (up to 428 ps against 320 ps).
-- The top's crossings entries were added after its whole run; a crossings
-  run alone passes (11 of 11). The whole top run must be repeated.
-- The top's IR drop (8.96% on VDD against 2.1%), with the M9 pin shapes as
-  the only sources. The bumps are not yet given to sign-off as sources.
-- The levels check: the tile's GDS was streamed again after its passing run
-  with a new time stamp. The stream now writes none, and the tile's whole run
-  must be repeated.
-- The top mutant score (80% against 85%). This draw can reach 25 of 30 at most.
-- Utilization: the tile ends at 69.0% and the top at 55.7% once placed,
-  against 62% +/- 6.
+- The top's setup slack (-55.9 ps at sign-off, -51.5 ps in the flow, -51.7 ps
+  flat). Tile inputs need their data 120 ps after the tile clock, and the edge
+  registers that launch them are clocked about 35 ps after the tiles'
+  registers. Useful skew for the edge registers was not tried.
+- The top's hold (-1.7 ps on six `sl_rsp` ingress paths; -0.6 ps flat).
+- The top's electrical check: six slews at hold cells that drive port wires
+  across a tile, and 64 tile scan outputs without a port buffer after their
+  fixed clamps.
+- The top's static drop on VDD_XB and VSS (2.51% and 2.67% against 2.1%).
+  At 1.25 times the peak power the block reaches 3.4% and 3.6% against 3%.
+- `signoff run --release` was not run, because the top is not signed off.
+- The placed block has 375,684 cells at the lowest allowed `DEPTH`, above the
+  planned 330,000.
 
 ## Building and testing
 
@@ -106,15 +117,21 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench and mutant checks at both
 levels and the four-state bench runs, and beside them the flow of both levels
 through detailed routing to GDS, early sign-off of each placed level, the
-floorplan check, equivalence of both final netlists, the measurements and flow
-gates (`make measure-ci`: flat timing and clocks, SLVT, utilization,
+floorplan check (the starting utilization on both floorplans), equivalence of
+both final netlists, the measurements and flow gates (`make measure-ci`: flat
+timing and clocks, SLVT, routed utilization,
 unconstrained endpoints, unmatched constraints, unconnected supplies, unrouted
 nets, router violations and slack), the netlist simulations (`make
 netsim-ci`) and the throughput runs at DEPTH 3 and 8. Each own check has a
 self-test that must fail on a bad input. `make THREADS=4 final-tile
 views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
-`build/`, the counts at which the recorded layouts were made; `make model` runs the protocol models
-(needs the Debian package rumur) and `make cycle-model` the cycle model.
+`build/`, the counts at which the recorded layouts were made. `make signoff`
+builds both levels and runs the whole sign-off of the tile, then of the top,
+and then the own checks; the tile's run took 27 minutes and the top's 39.
+`make release` builds the hand-off folder in `build/release` from committed
+files, and `make data-flow-picture` draws the picture above. `make model` runs
+the protocol models (needs the Debian package rumur) and `make cycle-model`
+the cycle model.
 
 Required tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
