@@ -276,10 +276,10 @@ grid and 0.3% inside a tile.
 Figure                            Value               Run
 ================================  ==================  =================
 Bumps of VDD, VDD_XB, VSS         7, 10, 18           ir_bumps
-Power at TT, workload             not yet measured
-Static drop, VDD                  not yet measured
-Static drop, VDD_XB               not yet measured
-Static drop, VSS                  not yet measured
+Power at TT, workload             178.1 mW            signoff_top_depth3
+Static drop, VDD                  1.39% (top grid)    signoff_top_depth3
+Static drop, VDD_XB               2.51% + 0.23% tile  signoff_top_depth3
+Static drop, VSS                  2.67% + 0.23% tile  signoff_top_depth3
 ================================  ==================  =================
 
 Scan
@@ -355,5 +355,10 @@ Known limitations and open items
   block's own sign-off, not by the models.
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
-- The release's figures above have not yet been measured on the DEPTH 3
-  layouts.
+- The block is not signed off. Its whole sign-off run (``signoff_top_depth3``)
+  misses setup by 55.9 ps at SS on the paths between the edge registers and
+  the tiles, hold by 1.7 ps on six ``sl_rsp`` ingress paths, the slew limit at
+  six hold cells, a port buffer on the 64 tile scan outputs, and the top grid's
+  drop share on VDD_XB (2.51%) and VSS (2.67%) against 2.1%. The timing models
+  and figures here come from that layout.
+- The TT corner's insertion delay and skew were not measured.
