@@ -136,8 +136,10 @@ the cycle model.
 Required tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
 tools listed with their versions and steps in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD (pictures and checks), KLayout (GDS), Python 3 and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Verilator, Yosys (the RTL register list of the power simulation), OpenROAD
+(pictures and checks), KLayout and its Python module (GDS and the data-flow
+picture), Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`.
 
 ## Layout of the repository
 
