@@ -128,6 +128,9 @@ views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
 `build/`, the counts at which the recorded layouts were made. `make signoff`
 builds both levels and runs the whole sign-off of the tile, then of the top,
 and then the own checks; the tile's run took 27 minutes and the top's 39.
+A clean clone with an empty HOME ran `make ci` in 61 minutes at f8acabd,
+most of it the top's layout (about 30 minutes beside the function checks) and
+the throughput builds at DEPTH 3 and 8 (about 20 minutes).
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
 the protocol models (needs the Debian package rumur) and `make cycle-model`
