@@ -192,6 +192,16 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 1.6%, 1.8%, 1.6% (estimate)
 
+   * - `top_timing_causes`_
+     - top, 3
+     - routed top re-timed, ECO trial on a copy
+     - -51.5, -51.0 after the trial
+     - -1,110
+     - +0.6, -8.1 after the trial
+     - none
+     - not checked
+     - 58 endpoints, 5,926 hold cells
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -209,3 +219,4 @@ derates. Hold is at FF from the clock tree on.
 .. _mutants_top: mutants_top.rst
 .. _power_domain_checks: power_domain_checks.rst
 .. _ir_bumps: ir_bumps.rst
+.. _top_timing_causes: top_timing_causes.rst
