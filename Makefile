@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tools/netsim.mk
 -include tools/equiv.mk
 -include scripts/measure.mk
+-include scripts/ir_tile_spread.mk
 -include tools/release.mk
 include scripts/ci.mk
 

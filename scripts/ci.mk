@@ -33,6 +33,13 @@ ci-selftest:
 	! env CHECK_LEVEL=top CHECK_STAGE=floorplan PENDING_FILE=/dev/null DEF_FILE=tests/cases/check_floorplan_bad.def \
 	    TILE_LEF=tests/cases/check_floorplan_tile.lef \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/selftest_utilization.log 2>&1
+	! python3 scripts/split_tile_pins.py --lef tests/cases/ir_tile_spread.lef --def tests/cases/ir_tile_spread.def \
+	    --contacts tests/cases/ir_tile_spread_no_contact.csv --out-lef $(BUILD)/selftest_pieces.lef \
+	    --out-def $(BUILD)/selftest_pieces.def > $(BUILD)/selftest_pieces.log 2>&1
+	grep -q "u_rsp_s1_0) VDD_XB: strip at y 2.320 to 2.608 has no contact" $(BUILD)/selftest_pieces.log
+	! python3 scripts/check_drop.py --report tests/cases/ir_tile_spread_garbled.rpt --net VDD_XB --net VSS \
+	    --max $(IR_SPREAD_MAX) --key selftest_ir_tile_spread > $(BUILD)/selftest_drop.log
+	grep -q "unread line: VSS worst drop" $(BUILD)/selftest_drop.log
 	$(MAKE) --no-print-directory release-selftest
 	@echo "PASS own checks fail on their bad inputs"
 

@@ -1,0 +1,175 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
+read_lef $::env(TILE_LEF)
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set tiles {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles $inst
+    } else {
+        lappend cells $inst
+    }
+}
+if {![llength $tiles]} {
+    error "$::env(DEF_FILE) has no tile instance"
+}
+
+# TILE PIN PIECES
+# With the pins cut at the contacts, each piece is a pin of its own on the tile's net, so the
+# solver feeds the tile's current in at every piece instead of at the middle of each strip.
+foreach net_name $::env(PIECE_NETS) {
+    add_global_connection -net $net_name -inst_pattern .* -pin_pattern "^${net_name}_P\[0-9\]+\$"
+}
+if {[llength $::env(PIECE_NETS)]} {
+    global_connect
+}
+
+# Every piece must hold a cut up to the top's straps, or the piece feeds the grid through nothing
+# but its neighbours.
+proc contact_points {net} {
+    set points {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq $::env(PIN_LAYER)} {
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    return $points
+}
+
+set faults 0
+foreach net_name $::env(PIECE_NETS) {
+    set net [$block findNet $net_name]
+    set points [contact_points $net]
+    foreach inst $tiles {
+        set pieces 0
+        set bare 0
+        foreach iterm [$inst getITerms] {
+            if {![regexp "^${net_name}_P\[0-9\]+\$" [[$iterm getMTerm] getName]]} continue
+            incr pieces
+            if {[$iterm getNet] ne $net} {
+                puts "FAIL [$inst getName]/[[$iterm getMTerm] getName] is not on $net_name"
+                incr faults
+                continue
+            }
+            set box [$iterm getBBox]
+            set found 0
+            foreach point $points {
+                lassign $point x y
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                incr bare
+                puts [format "FAIL %s/%s at (%.3f, %.3f) has no contact" [$inst getName] [[$iterm getMTerm] getName] \
+                    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            }
+        }
+        if {!$pieces} {
+            puts "FAIL [$inst getName] has no $net_name pin pieces"
+            incr faults
+        }
+        incr faults $bare
+        puts "[$inst getName] $net_name: $pieces pieces, $bare without contact"
+    }
+}
+if {$faults} {
+    error "$faults tile pin faults"
+}
+
+# POWER
+# Each tile draws its own whole run's power, and the top's own cells share the rest of the top's
+# power by area.
+set scale $::env(POWER_SCALE)
+set cell_power [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}]
+if {$cell_power <= 0} {
+    error "the top's power $::env(TOP_POWER_MW) mW leaves none for its own cells"
+}
+foreach inst $tiles {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(TILE_POWER_MW) * $scale / 1000.0}]
+}
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $scale / 1000.0 * $area / $cell_area}]
+}
+
+set volts $::env(SUPPLY_VOLTS)
+foreach net [$block getNets] {
+    switch [$net getSigType] {
+        POWER { set_pdnsim_net_voltage -net [$net getName] -voltage $volts }
+        GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
+    }
+}
+
+# GRID RESISTANCE
+# The platform's resistance per micron of a minimum-width wire becomes a sheet resistance. M8 and
+# M9 have none in the platform, and the solver stops without them, so they take M7's.
+set file [open $::env(SET_RC_TCL)]
+foreach line [split [read $file] \n] {
+    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name kohms]} {
+        set layer [$tech findLayer $name]
+        set sheet($name) [expr {$kohms * 1000 * [ord::dbu_to_microns [$layer getWidth]]}]
+        $layer setResistance $sheet($name)
+    } elseif {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> name kohms]} {
+        [$tech findLayer $name] setResistance [expr {$kohms * 1000}]
+    }
+}
+close $file
+foreach name {M8 M9} {
+    [$tech findLayer $name] setResistance $sheet(M7)
+}
+[$tech findLayer V9] setResistance [[$tech findLayer V8] getResistance]
+
+# DROP
+# Sources sit on each bump's M9 strap, from the list that the floorplan wrote.
+set results $::env(RESULTS_DIR)
+set report [open $::env(REPORT_FILE) w]
+foreach net_name $::env(SUPPLY_NETS) {
+    set bumps [open $::env(BUMPS_FILE)]
+    set sources [open $results/$net_name.vsrc w]
+    set count 0
+    gets $bumps
+    while {[gets $bumps line] >= 0} {
+        lassign [split $line ,] name layer x y
+        if {$name eq $net_name} {
+            puts $sources "$x,$y,1.6,[expr {[[$block findNet $net_name] getSigType] eq "GROUND" ? 0 : $volts}]"
+            incr count
+        }
+    }
+    close $bumps
+    close $sources
+    if {!$count} {
+        error "$::env(BUMPS_FILE) has no bump of $net_name"
+    }
+
+    utl::teeStringBegin
+    analyze_power_grid -net $net_name -vsrc $results/$net_name.vsrc -voltage_file $results/${net_name}_voltage.csv \
+        -enable_em -em_outfile $results/${net_name}_current.csv
+    set text [utl::teeStringEnd]
+    if {![regexp {Percentage drop\s*:\s*([-0-9.eE+]+) %} $text -> percent]
+        || ![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+) V} $text -> worst]} {
+        error "no drop figure for $net_name in the solver's report"
+    }
+    puts $report [format "%s %.2f %% %.2f mV %d sources, power x%s" $net_name $percent [expr {$worst * 1000}] $count $scale]
+}
+close $report

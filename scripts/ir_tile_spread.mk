@@ -1,0 +1,57 @@
+# TILE CURRENT AT EVERY CONTACT
+# The drop solver feeds a block's current in at the middle of each of its pin shapes, which
+# crowds each tile's current onto the few top straps near the middle of its M6 strips. This
+# estimate cuts the tile's VDD_XB and VSS strips into one pin per contact of the top's straps,
+# so the tile draws its current at every contact, and judges the drop at sign-off's power.
+IR_SPREAD_DIR ?= $(BUILD)/ir_tile_spread
+IR_SPREAD_TOP ?= $(BUILD)/pathein_xbar
+IR_SPREAD_TILE_LEF ?= $(BUILD)/xb_tile/views/xb_tile.lef
+IR_SPREAD_RECORD := runs/signoff.csv
+IR_SPREAD_MAX := 2.1
+IR_SPREAD_NETS := VDD_XB VSS
+IR_SPREAD_LAYOUT ?= openroad -threads $(THREADS) -no_splash -exit
+
+# Power at the sign-off workload, from the record of both levels' whole runs
+record_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 }' $(IR_SPREAD_RECORD))
+
+.PHONY: ir-tile-spread ir-tile-spread-table
+ir-tile-spread: $(IR_SPREAD_DIR)/pieces_1.00/ir.rpt scripts/check_drop.py
+	python3 scripts/check_drop.py --report $< $(foreach net,$(IR_SPREAD_NETS),--net $(net)) \
+	    --max $(IR_SPREAD_MAX) --key ir_tile_spread
+
+# Both abstracts at sign-off's power and a quarter above it, for the record
+ir-tile-spread-table: $(foreach run,drawn_1.00 pieces_1.00 drawn_1.25 pieces_1.25,$(IR_SPREAD_DIR)/$(run)/ir.rpt)
+	@for report in $^; do sed "s|^|$$(basename $$(dirname $$report)) |" $$report; done
+
+$(IR_SPREAD_DIR)/contacts.csv: $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_TILE_LEF) flow/top/tile_contacts.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< TILE_LEF=$(IR_SPREAD_TILE_LEF) CONTACTS_FILE=$@ TILE_NETS="$(IR_SPREAD_NETS)" PIN_LAYER=M6 \
+	    $(IR_SPREAD_LAYOUT) flow/top/tile_contacts.tcl > $(@D)/contacts.log 2>&1 \
+	    || { tail -n 20 $(@D)/contacts.log; exit 1; }
+
+$(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREAD_DIR)/final_pieces.def &: $(IR_SPREAD_DIR)/contacts.csv \
+    $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_TILE_LEF) scripts/split_tile_pins.py
+	python3 scripts/split_tile_pins.py --lef $(IR_SPREAD_TILE_LEF) --def $(IR_SPREAD_TOP)/final.def \
+	    --contacts $< --nets $(IR_SPREAD_NETS) --out-lef $(IR_SPREAD_DIR)/xb_tile_pieces.lef \
+	    --out-def $(IR_SPREAD_DIR)/final_pieces.def
+
+# $(call ir_spread_run,TILE LEF,DEF,CUT NETS,POWER SCALE)
+define ir_spread_run
+@test -n "$(call record_power,xb_tile)" -a -n "$(call record_power,pathein_xbar)" \
+    || { echo "FAIL ir_tile_spread: $(IR_SPREAD_RECORD) lacks the power of xb_tile or pathein_xbar"; exit 1; }
+@mkdir -p $(@D)
+rm -f $@
+TILE_LEF=$(1) DEF_FILE=$(2) PIECE_NETS="$(3)" POWER_SCALE=$(4) PIN_LAYER=M6 \
+    TILE_POWER_MW=$(call record_power,xb_tile) TOP_POWER_MW=$(call record_power,pathein_xbar) \
+    BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
+    RESULTS_DIR=$(@D) REPORT_FILE=$@ \
+    $(IR_SPREAD_LAYOUT) flow/top/ir_tile_spread.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
+endef
+
+IR_SPREAD_RUN_INPUTS := $(IR_SPREAD_TOP)/bumps.csv $(IR_SPREAD_RECORD) flow/top/ir_tile_spread.tcl $(SET_RC_TCL)
+
+$(IR_SPREAD_DIR)/pieces_%/ir.rpt: $(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREAD_DIR)/final_pieces.def $(IR_SPREAD_RUN_INPUTS)
+	$(call ir_spread_run,$(IR_SPREAD_DIR)/xb_tile_pieces.lef,$(IR_SPREAD_DIR)/final_pieces.def,$(IR_SPREAD_NETS),$*)
+
+$(IR_SPREAD_DIR)/drawn_%/ir.rpt: $(IR_SPREAD_TILE_LEF) $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_RUN_INPUTS)
+	$(call ir_spread_run,$(IR_SPREAD_TILE_LEF),$(IR_SPREAD_TOP)/final.def,,$*)
