@@ -202,6 +202,15 @@ derates. Hold is at FF from the clock tree on.
      - not checked
      - 58 endpoints, 5,926 hold cells
 
+   * - `ir_tile_spread`_
+     - top, 3
+     - drop with the tile's current at every contact
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - VDD_XB 1.82%, VSS 1.13% (drawn abstract 2.51%, 2.65%)
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -220,3 +229,4 @@ derates. Hold is at FF from the clock tree on.
 .. _power_domain_checks: power_domain_checks.rst
 .. _ir_bumps: ir_bumps.rst
 .. _top_timing_causes: top_timing_causes.rst
+.. _ir_tile_spread: ir_tile_spread.rst

@@ -65,8 +65,10 @@ VSS      1.25x  3.32% (23.2 mV)       1.42% (9.9 mV)
 =======  =====  ====================  ====================
 
 At sign-off's power both nets stay below the 2.1% limit with the tile drawing
-at every contact. At 25% more power VDD_XB reads 2.27%, so the margin is
-small. ``make ir-tile-spread`` repeats the per-contact run at 1.0x and judges
+at every contact. The requirements judge the drop at 1.25 times the peak
+power against 3%. There VDD_XB reads 2.27% at the top, and with the tile's own
+0.212% scaled the same way (0.27%), 2.54% over both levels; VSS reads 1.42%
+and 1.70%. ``make ir-tile-spread`` repeats the per-contact run at 1.0x and judges
 it against 2.1%, and ``make ir-tile-spread-table`` gives all four runs.
 
 Not checked
