@@ -201,7 +201,6 @@ derates. Hold is at FF from the clock tree on.
      - none
      - not checked
      - 58 endpoints, 5,926 hold cells
-
    * - `ir_tile_spread`_
      - top, 3
      - drop with the tile's current at every contact
@@ -211,6 +210,7 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - VDD_XB 1.82%, VSS 1.13% (drawn abstract 2.51%, 2.65%)
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
