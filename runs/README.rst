@@ -210,6 +210,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - VDD_XB 1.82%, VSS 1.13% (drawn abstract 2.51%, 2.65%)
+   * - `release_tile`_
+     - tile, 3
+     - release bars of sign-off
+     - +1.0
+     - 0
+     - +11.4
+     - none
+     - none
+     - SIGNOFF PASS, 27 checks
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -230,3 +239,4 @@ derates. Hold is at FF from the clock tree on.
 .. _ir_bumps: ir_bumps.rst
 .. _top_timing_causes: top_timing_causes.rst
 .. _ir_tile_spread: ir_tile_spread.rst
+.. _release_tile: release_tile.rst
