@@ -54,10 +54,65 @@ set route_adjustment 0.2
 
 proc free_test_ports {} {
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+    aim_ingress_clocks
+}
+
+# INGRESS CLOCKS
+# The ingress flit banks and valid registers take cluster and slice data that may change right
+# after the mean clock arrival. With a tree balanced on the mean, 2,100 of them missed hold by
+# up to 42 ps at FF, and the delay cells that hold repair put into the crowded channel rows cost
+# the port paths their setup and pushed other cells across the tiles (run top_timing_causes).
+# The tree builds these registers ahead of the others instead, which also gives their paths
+# into the tiles that time. Sign-off holds port registers within 5% of the period of the mean,
+# so the aim stays below that.
+set ingress_early -35
+proc aim_ingress_clocks {} {
+    set pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK
+        g_edge*.u_cl_req.valid_q*/CLK g_edge*.u_sl_rsp.valid_q*/CLK}]
+    set_clock_latency $::ingress_early $pins
+    puts "ingress registers clocked early: [llength $pins]"
+}
+
+# OUTPUT PORT BUFFERS
+# The tile scan outputs leave through the scan clamps, which stand fixed at the tile pins, and
+# placement gives a net with a fixed driver no port buffer. Each such output gets one beside
+# its pin here, with the clamp freed for the insertion only.
+proc buffer_bare_outputs {buffer_cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [all_outputs] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set drivers {}
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+            lappend drivers [$iterm getInst]
+        }
+        if {!$bare} continue
+        set fixed [lmap inst $drivers { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+        foreach inst $fixed {
+            $inst setDoNotTouch 0
+        }
+        set box [$bterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location -buffer_name port_buffer
+        foreach inst $fixed {
+            $inst setDoNotTouch 1
+        }
+        incr count
+    }
+    puts "output ports given a buffer: $count"
 }
 
 # REPAIR
 proc repair_after_tree {} {
+    buffer_bare_outputs BUFx4f_ASAP7_75t_SL
     repair_design
     repair_timing -setup
     repair_hold 5
