@@ -51,7 +51,9 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 # tile's view of that corner.
 TOP_TILE_LIB_FF ?= $(BUILD)/xb_tile/views/xb_tile_FF.lib
 TOP_TILE_GDS ?= $(BUILD)/xb_tile/final.gds
-TOP_CTS_ARGS := -max_skew 80
+# laypnr's tree builder reads pin latencies as an aim only with -latency_as_skew, and then takes
+# them out of the constraints; the top aims its ingress registers early (flow/top/load_corners.tcl).
+TOP_CTS_ARGS := -max_skew 80 -latency_as_skew
 TOP_MARGINS := 5 10
 TOP_CORNER_ENV := $(TOP_ENV) LEVEL=top TOP_ROUTING_LAYER=M7 SETUP_MARGIN=$(word 1,$(TOP_MARGINS)) \
     HOLD_MARGIN=$(word 2,$(TOP_MARGINS)) SLOW_LIB_FILES="$(KIT_LIBS_SS)" \
