@@ -178,8 +178,9 @@ The covering runs use these names:
 Closure findings
 ----------------
 
-The first whole sign-off of the top at ``DEPTH`` 4 and a review of the closure
-changes by reading gave the findings below. D1 to D5 are from *Pathein-XBAR
+The first whole sign-off of the top at ``DEPTH`` 4, a review of the closure
+changes by reading and the analysis of the routed top at ``DEPTH`` 3 gave the
+findings below. D1 to D5 are from *Pathein-XBAR
 design review of the architecture plan*, section Review of the closure
 changes.
 
@@ -226,6 +227,16 @@ changes.
        before global placement (farthest 27.3 um), and repair works on the
        clamp outputs.
      - The top's slack and electrical checks, and the clamp check.
+   * - F5
+     - With the tree balanced on the mean arrival, the ingress flit banks were
+       clocked after the register that the port budgets count from, and 2,126
+       of them missed hold by up to 41.9 ps at FF. Their delay cells filled
+       the channel rows and moved 165 cells at tile pins across their tile:
+       setup -55.9 ps at sign-off (run top_timing_causes).
+     - serious
+     - The tree builds the ingress flit banks and valid registers 35 ps ahead
+       of the mean, inside the 5% port skew limit (run flow_ingress_clocks).
+     - The top's slack and clocks checks, and the flat timing.
    * - D1
      - After an unexpected loss of the rail, the clamps stay open until the
        synchronized ``xb_power_good`` falls, so tile-fed registers and the

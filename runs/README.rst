@@ -219,6 +219,24 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - SIGNOFF PASS, 27 checks
+   * - `flow_ingress_clocks`_
+     - top, 3
+     - GDS, ingress registers 35 ps early
+     - +14.2
+     - 0
+     - +8.6
+     - none at the end of detailed route
+     - 0
+     - 6,215 hold cells, 40 cells across a tile
+   * - `own_checks_ingress`_
+     - block, 3
+     - own checks on the new top
+     - +6.9 flat
+     - 0
+     - +8.4 flat
+     - none
+     - 0
+     - skew 71.7 ps SS, 64.4 ps FF
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -240,3 +258,5 @@ derates. Hold is at FF from the clock tree on.
 .. _top_timing_causes: top_timing_causes.rst
 .. _ir_tile_spread: ir_tile_spread.rst
 .. _release_tile: release_tile.rst
+.. _flow_ingress_clocks: flow_ingress_clocks.rst
+.. _own_checks_ingress: own_checks_ingress.rst
