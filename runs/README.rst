@@ -225,7 +225,7 @@ derates. Hold is at FF from the clock tree on.
      - +14.2
      - 0
      - +8.6
-     - none at the end of detailed route
+     - allowed at global route (1,946 gcell reports), none left after detailed route
      - 0
      - 6,215 hold cells, 40 cells across a tile
    * - `own_checks_ingress`_
