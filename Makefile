@@ -113,7 +113,7 @@ $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/fina
 # Static drop at the typical corner, fed where the top's straps land on the
 # tile's pins. The total power also feeds the top's analysis.
 $(TILE_DIR)/ir.sha: FORCE $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_SDC) flow/common/ir.tcl \
-    flow/common/read_kit.tcl signoff/xb_tile_sources.toml $(SET_RC_TCL)
+    flow/common/grid_resistance.tcl flow/common/read_kit.tcl signoff/xb_tile_sources.toml $(SET_RC_TCL)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_TT)"
 
 $(TILE_DIR)/ir.rpt $(TILE_DIR)/power_total.txt &: $(TILE_DIR)/ir.sha

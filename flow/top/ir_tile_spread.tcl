@@ -122,23 +122,7 @@ foreach net [$block getNets] {
 }
 
 # GRID RESISTANCE
-# The platform's resistance per micron of a minimum-width wire becomes a sheet resistance. M8 and
-# M9 have none in the platform, and the solver stops without them, so they take M7's.
-set file [open $::env(SET_RC_TCL)]
-foreach line [split [read $file] \n] {
-    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name kohms]} {
-        set layer [$tech findLayer $name]
-        set sheet($name) [expr {$kohms * 1000 * [ord::dbu_to_microns [$layer getWidth]]}]
-        $layer setResistance $sheet($name)
-    } elseif {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> name kohms]} {
-        [$tech findLayer $name] setResistance [expr {$kohms * 1000}]
-    }
-}
-close $file
-foreach name {M8 M9} {
-    [$tech findLayer $name] setResistance $sheet(M7)
-}
-[$tech findLayer V9] setResistance [[$tech findLayer V8] getResistance]
+source flow/common/grid_resistance.tcl
 
 # DROP
 # Sources sit on each bump's M9 strap, from the list that the floorplan wrote.
