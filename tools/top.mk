@@ -123,8 +123,8 @@ $(TOP_DIR)/flat_clock_%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE
 TOP_TILE_LIB_TT ?= $(BUILD)/xb_tile/views/xb_tile_TT.lib
 TOP_TILE_POWER ?= $(BUILD)/xb_tile/power_total.txt
 $(TOP_DIR)/ir.sha: FORCE $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/bumps.csv $(TOP_SDC) \
-    $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/read_kit.tcl \
-    signoff/xb_tile_sources.toml $(SET_RC_TCL)
+    $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/grid_resistance.tcl \
+    flow/common/read_kit.tcl signoff/xb_tile_sources.toml $(SET_RC_TCL)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_TT)"
 
 $(TOP_DIR)/ir.rpt: $(TOP_DIR)/ir.sha
