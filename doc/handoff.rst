@@ -229,15 +229,17 @@ Ports                                                    External     Left insid
 
 The core clock's insertion delay, from the ``core_clk`` pin to every
 register of the top and the tiles, is limited to 650 ps at every corner, and
-the flat skew over those registers to 120 ps.
+the flat skew over those registers to 120 ps. The ingress flit banks and
+their valid registers (``u_cl_req`` and ``u_sl_rsp`` of each edge) are built
+35 ps ahead of the mean on purpose, and are the block's earliest registers.
 
 =======  ============================  ============================  =================
 Corner   Insertion, earliest to        Flat skew                     Run
          latest register
 =======  ============================  ============================  =================
-SS       373.7 to 427.8 ps             46.9 ps                       own_checks_depth3
+SS       349.9 to 421.6 ps             71.7 ps                       own_checks_ingress
 TT       not run                       not run
-FF       243.5 to 287.0 ps             39.6 ps                       own_checks_depth3
+FF       234.8 to 299.2 ps             64.4 ps                       own_checks_ingress
 =======  ============================  ============================  =================
 
 Bumps and rails
@@ -272,15 +274,22 @@ The drop limit is 3% of each supply at 1.25 times the power of the peak
 workload (the testbench's ``+test=workload``), shared as 2.1% in the top's
 grid and 0.3% inside a tile.
 
-================================  ==================  =================
-Figure                            Value               Run
-================================  ==================  =================
-Bumps of VDD, VDD_XB, VSS         7, 10, 18           ir_bumps
-Power at TT, workload             178.1 mW            signoff_top_depth3
-Static drop, VDD                  1.39% (top grid)    signoff_top_depth3
-Static drop, VDD_XB               2.51% + 0.23% tile  signoff_top_depth3
-Static drop, VSS                  2.67% + 0.23% tile  signoff_top_depth3
-================================  ==================  =================
+================================  ======================  ===================
+Figure                            Value                   Run
+================================  ======================  ===================
+Bumps of VDD, VDD_XB, VSS         7, 10, 18               ir_bumps
+Power at TT, workload             178.8 mW                signoff_top_ingress
+Static drop, VDD                  1.41% (top grid)        signoff_top_ingress
+Static drop, VDD_XB               2.51% + 0.21% tile      signoff_top_ingress
+Static drop, VSS                  2.67% + 0.23% tile      signoff_top_ingress
+VDD_XB, tile current at contacts  1.82% + 0.21% tile      ir_tile_spread
+VSS, tile current at contacts     1.14% + 0.23% tile      ir_tile_spread
+================================  ======================  ===================
+
+Sign-off's drop solver feeds each tile's current in at the middles of its M6
+pin strips, which crowds it onto the few straps there, so its top figures
+for VDD_XB and VSS are over the 2.1% share. Fed at every strap contact, as
+the tile draws it, the same solver reads the two lower rows.
 
 Scan
 ----
@@ -307,13 +316,13 @@ number of flops and inverters gives the complement of its input.
 the tile chain it passes and whether it inverts. It is traced from the
 routed netlists through the SI and output connections of each flop.
 
-================================  ==================  =================
+================================  ==================  ===================
 Figure                            Value               Run
-================================  ==================  =================
-Tile chain length                 563 to 564 flops    own_checks_depth3
-Top chain length                  692 (apb_clk 80)    own_checks_depth3
+================================  ==================  ===================
+Tile chain length                 563 to 564 flops    own_checks_ingress
+Top chain length                  692 (apb_clk 80)    own_checks_ingress
 Flops without scan                12 synchronizers    own_checks_depth3
-================================  ==================  =================
+================================  ==================  ===================
 
 Clock gating
 ------------
@@ -355,10 +364,9 @@ Known limitations and open items
   block's own sign-off, not by the models.
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
-- The block is not signed off. Its whole sign-off run (``signoff_top_depth3``)
-  misses setup by 55.9 ps at SS on the paths between the edge registers and
-  the tiles, hold by 1.7 ps on six ``sl_rsp`` ingress paths, the slew limit at
-  six hold cells, a port buffer on the 64 tile scan outputs, and the top grid's
-  drop share on VDD_XB (2.51%) and VSS (2.67%) against 2.1%. The timing models
-  and figures here come from that layout.
+- The block is not signed off. Its whole sign-off run
+  (``signoff_top_ingress``) passed every check except the static drop, which
+  stays open because of the solver's way of feeding the tiles, as described
+  under Bumps and rails. The timing models and figures here come from that
+  layout.
 - The TT corner's insertion delay and skew were not measured.

@@ -657,6 +657,12 @@ An edge register sits beside its pin, so each port path is one register, a
 short wire and at most an input buffer. The 433 ps also absorbs the edge
 register's offset from the mean arrival, at most 42 ps.
 
+The ingress flit banks and valid registers take data that may change right
+after the mean arrival, so balanced on the mean they need hold delay on every
+port bit, and that delay crowds the channel rows. The clock tree therefore
+builds them 35 ps ahead of the mean, which moves that time to their paths into
+the tiles and stays inside the 42 ps (closure finding F5).
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 

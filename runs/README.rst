@@ -237,6 +237,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0
      - skew 71.7 ps SS, 64.4 ps FF
+   * - `signoff_top_ingress`_
+     - top, 3
+     - whole sign-off run
+     - +14.1
+     - 0
+     - +5.4
+     - none
+     - 0, deck pass
+     - SIGNOFF OPEN on the drop alone, 49,451 placed cells
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -260,3 +269,4 @@ derates. Hold is at FF from the clock tree on.
 .. _release_tile: release_tile.rst
 .. _flow_ingress_clocks: flow_ingress_clocks.rst
 .. _own_checks_ingress: own_checks_ingress.rst
+.. _signoff_top_ingress: signoff_top_ingress.rst

@@ -71,6 +71,25 @@ power against 3%. There VDD_XB reads 2.27% at the top, and with the tile's own
 and 1.70%. ``make ir-tile-spread`` repeats the per-contact run at 1.0x and judges
 it against 2.1%, and ``make ir-tile-spread-table`` gives all four runs.
 
+Top with early ingress clocks
+-----------------------------
+
+The same runs on the top of `flow_ingress_clocks <flow_ingress_clocks.rst>`_
+(flow of ee7b7cf, same grid and bumps), at that top's power of 178.8 mW:
+
+=======  =====  ====================  ====================
+Net      Power  Drawn abstract        Per-contact abstract
+=======  =====  ====================  ====================
+VDD_XB   1.00x  2.51% (17.6 mV)       1.82% (12.7 mV)
+VSS      1.00x  2.65% (18.6 mV)       1.14% (8.0 mV)
+VDD_XB   1.25x  3.14% (22.0 mV)       2.27% (15.9 mV)
+VSS      1.25x  3.32% (23.2 mV)       1.43% (10.0 mV)
+=======  =====  ====================  ====================
+
+With the tile's own drop scaled by 1.25 as well, the block reads 2.54% on
+VDD_XB and 1.71% on VSS at 1.25 times the power, and sign-off's 1.41% on VDD
+scales to 1.77%, all under 3%.
+
 Not checked
 -----------
 
