@@ -246,6 +246,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - SIGNOFF OPEN on the drop alone, 49,451 placed cells
+   * - `release_top`_
+     - top, 3
+     - release bars of sign-off
+     - +14.1
+     - 0
+     - +5.4
+     - none
+     - 0, deck pass
+     - SIGNOFF FAIL on the drop alone, 29 checks passed
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -270,3 +279,4 @@ derates. Hold is at FF from the clock tree on.
 .. _flow_ingress_clocks: flow_ingress_clocks.rst
 .. _own_checks_ingress: own_checks_ingress.rst
 .. _signoff_top_ingress: signoff_top_ingress.rst
+.. _release_top: release_top.rst

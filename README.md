@@ -18,45 +18,53 @@ is 3 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 
 ## Targets and results
 
-The tile is signed off: its whole `signoff` run passed
-([runs/signoff_tile_depth3.rst](runs/signoff_tile_depth3.rst)). The top is
-**not signed off**: its whole run failed on static drop and on slews and port
-buffers, with setup and hold slack open
-([runs/signoff_top_depth3.rst](runs/signoff_top_depth3.rst)).
+The tile is signed off: its whole `signoff` run and its release run passed
+([runs/signoff_tile_depth3.rst](runs/signoff_tile_depth3.rst),
+[runs/release_tile.rst](runs/release_tile.rst)). The top is **not signed
+off**. Its whole run passed every check except the static drop, which stays
+open under a `tool:` row of [signoff/pending](signoff/pending)
+([runs/signoff_top_ingress.rst](runs/signoff_top_ingress.rst)). The drop
+solver feeds each tile's current in at the middles of its M6 pin strips; with
+one pin per strap contact the same solver reads VDD_XB and VSS under the
+limit (`make ir-tile-spread`, [runs/ir_tile_spread.rst](runs/ir_tile_spread.rst)).
 
 Figures come from the runs named. The RTL is that of 279ae1e at both levels
-(`DEPTH` 3), and both layouts come from the flow of 9f806cb, the tile at 4
-threads and the top at 8. The tile's whole run used the testbench of 60b6332
-and the top's that of bfb7e32. Sign-off figures are sign-off's own. The own
-checks ran on the same layouts with the scripts of 1714edb
-([runs/own_checks_depth3.rst](runs/own_checks_depth3.rst)).
+(`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, and the top
+from the flow of ee7b7cf at 8 threads, which builds the ingress registers
+35 ps ahead of the mean clock arrival
+([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)). The tile's
+whole run used the testbench of 60b6332 and the top's that of 829b5e5.
+Sign-off figures are sign-off's own. The own checks ran on the same layouts
+([runs/own_checks_ingress.rst](runs/own_checks_ingress.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Request, reply throughput, workload, DEPTH 3 | at least 6.4 flits/cycle | 7.17, 7.13 | signoff_tile_depth3 |
 | Throughput at DEPTH 8 | 8.8 | 10.07, 10.06 | depth_choice (CI repeats it) |
-| Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of 9f806cb |
-| Die, aspect | at most 95,200 um2, 1.5:1 | 349.8 x 233.3 um, 81,592 um2 | signoff_top_depth3 |
+| Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of record |
+| Die, aspect | at most 95,200 um2, 1.5:1 | 349.8 x 233.3 um, 81,592 um2 | signoff_top_ingress |
 | Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_tile_depth3 |
-| Top setup, func, SS (sign-off) | 0 ps | -55.9 ps, 51 endpoints | signoff_top_depth3 |
-| Top hold, FF, every mode (sign-off) | 0 ps | -1.7 ps, 6 endpoints | signoff_top_depth3 |
-| Flat setup SS, hold FF, func | 0 ps | -51.7 ps, -0.6 ps | own_checks_depth3 |
-| Flat core_clk insertion, skew, SS | 650 ps, 120 ps | 427.8 ps, 46.9 ps | own_checks_depth3 |
-| Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 287.0 ps, 39.6 ps | own_checks_depth3 |
-| SLVT share, whole block | at most 32% | 18.4% | own_checks_depth3 |
+| Top setup, SS, every mode (sign-off) | 0 ps | +14.1 ps | signoff_top_ingress |
+| Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_top_ingress |
+| Port registers from the mean clock arrival (sign-off) | 41.7 ps | 39.0 ps | signoff_top_ingress |
+| Flat setup SS, hold FF, func | 0 ps | +6.9 ps, +8.4 ps | own_checks_ingress |
+| Flat core_clk insertion, skew, SS | 650 ps, 120 ps | 421.6 ps, 71.7 ps | own_checks_ingress |
+| Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 299.2 ps, 64.4 ps | own_checks_ingress |
+| SLVT share, whole block | at most 32% | 18.4% | own_checks_ingress |
 | Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff runs |
-| Static drop, tile, VDD_XB and VSS | 0.3% | 0.227% | signoff_tile_depth3 |
-| Static drop, top, VDD, VDD_XB, VSS | 2.1% | 1.39%, 2.51%, 2.67% | signoff_top_depth3 |
-| Drop at 1.25 x peak, VDD, VDD_XB, VSS (own arithmetic) | 3% | 1.7%, 3.4%, 3.6% | signoff_top_depth3 |
-| Power, TT, workload window | none | 178.1 mW (tiles 8 x 18.29 mW) | signoff_top_depth3 |
+| Static drop, tile, VDD_XB and VSS | 0.3% | 0.212%, 0.227% | signoff_tile_depth3 |
+| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | 1.41%, 2.51%, 2.67% (open, tool) | signoff_top_ingress |
+| Static drop, top, VDD_XB, VSS, current at every contact | 2.1% | 1.82%, 1.14% | ir_tile_spread |
+| Drop at 1.25 x peak, VDD, VDD_XB, VSS, top and tile (own arithmetic) | 3% | 1.77%, 2.54%, 1.71% | signoff_top_ingress, ir_tile_spread |
+| Power, TT, workload window | none | 178.8 mW (tiles 8 x 18.29 mW) | signoff_top_ingress |
 | Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_tile_depth3 |
-| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_top_depth3 |
+| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_top_ingress |
 | Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff runs |
-| Placed cells, block | nearest 330,000 | 375,684 (top 52,476, tile 40,401) | signoff runs |
-| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_depth3 |
-| Scan shift through every chain | all chains | 8 tile chains, 80 top ports | own_checks_depth3 |
-| No unknown at a top register or output after power-up or outside the loss window | pass | pass, RTL and final netlist | own_checks_depth3 |
-| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_depth3 |
+| Placed cells, block | nearest 330,000 | 372,659 (top 49,451, tile 40,401) | signoff runs |
+| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_ingress |
+| Scan shift through every chain | all chains | 8 tile chains, 80 top ports | own_checks_ingress |
+| No unknown at a top register or output after power-up or outside the loss window | pass | pass, RTL and final netlist | own_checks_ingress |
+| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_ingress |
 | Flops behind a clock gate, block | none | 50.2% (top 91.0%) | own_checks_depth3 |
 
 ## RTL freeze
@@ -83,29 +91,29 @@ Closed: specification and interface (DEPTH 3, the arbitration and claim
 rules, the rail-loss window), the review table with the closure findings,
 the cycle model, the RTL (frozen), the testbench (mutants pass at both
 levels), constraints for every mode, both levels routed to GDS with no router
-violation, the tile's whole sign-off (SIGNOFF PASS), the top's drc, lvs,
-routing, gatesim, crossings, levels, power, clocks, mutants and constraint
-checks, the outline at 62% judged on the floorplans, the clamps fixed at their
-tile pins, the tiles' power in the top's power and drop, the bumps as drop
-sources, flat clock insertion and skew, SLVT, equivalence, scan shift, the
+violation, the tile's whole sign-off and release run (SIGNOFF PASS), every
+check of the top's whole run but the drop (setup, hold, electrical, clocks,
+drc, lvs, routing, gatesim, crossings, levels, power, mutants, goals and the
+constraint checks), the outline at 62% judged on the floorplans, the clamps
+fixed at their tile pins, the tiles' power in the top's power and drop, the
+bumps as drop sources, the drop with the tiles' current at every contact,
+flat timing, clock insertion and skew, SLVT, equivalence, scan shift, the
 strict power-domain and clamp simulations, the clock-gating report, the
 hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
-and `make signoff`.
+release 1.0's notes ([doc/release_notes.rst](doc/release_notes.rst)) and
+`make signoff`.
 
-Open, each with a row in [signoff/pending](signoff/pending):
+Open:
 
-- The top's setup slack (-55.9 ps at sign-off, -51.5 ps in the flow, -51.7 ps
-  flat). Tile inputs need their data 120 ps after the tile clock, and the edge
-  registers that launch them are clocked about 35 ps after the tiles'
-  registers. Useful skew for the edge registers was not tried.
-- The top's hold (-1.7 ps on six `sl_rsp` ingress paths; -0.6 ps flat).
-- The top's electrical check: six slews at hold cells that drive port wires
-  across a tile, and 64 tile scan outputs without a port buffer after their
-  fixed clamps.
-- The top's static drop on VDD_XB and VSS (2.51% and 2.67% against 2.1%).
-  At 1.25 times the peak power the block reaches 3.4% and 3.6% against 3%.
-- `signoff run --release` was not run, because the top is not signed off.
-- The placed block has 375,684 cells at the lowest allowed `DEPTH`, above the
+- The top's static drop at sign-off (VDD_XB 2.51%, VSS 2.67% against 2.1%),
+  with a `tool:` row in [signoff/pending](signoff/pending). The solver ties
+  each tile supply pin to one node at the middle of each strip, so the tile's
+  whole current enters through the few straps there. The project's
+  per-contact run of the same solver stands in and passes.
+- `signoff run --release` passes at the tile and fails at the top on that
+  drop alone, because a release allows nothing open
+  ([runs/release_top.rst](runs/release_top.rst)).
+- The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
 
 ## Building and testing
@@ -127,10 +135,12 @@ self-test that must fail on a bad input. `make THREADS=4 final-tile
 views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
 `build/`, the counts at which the recorded layouts were made. `make signoff`
 builds both levels and runs the whole sign-off of the tile, then of the top,
-and then the own checks; the tile's run took 27 minutes and the top's 39.
-A clean clone with an empty HOME ran `make ci` in 61 minutes at f8acabd,
-most of it the top's layout (about 30 minutes beside the function checks) and
-the throughput builds at DEPTH 3 and 8 (about 20 minutes).
+and then the own checks. It was not run from a clean checkout in one piece.
+Its parts took: the tile's whole sign-off 27 minutes, the top's 30, the top's
+layout from its clock tree to GDS 14 minutes at 8 threads, and the own checks
+4 minutes on current results. A clean clone with an empty HOME ran `make ci`
+in 61 minutes at f8acabd and CI in 53 minutes at 7e45e38, most of it the
+top's layout and the throughput builds at DEPTH 3 and 8.
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
 the protocol models (needs the Debian package rumur) and `make cycle-model`
