@@ -3,8 +3,8 @@ Pathein-XBAR release 1.0
 
 Release 1.0 is the first hand-off of the block: the RTL of 279ae1e at
 ``DEPTH`` 3, the tile built by the flow of 9f806cb at 4 threads, and the top
-built by the flow of ee7b7cf at 8 threads. ``make release`` on the release
-commit named at the end of these notes rebuilds both layouts and writes the
+built by the flow of ee7b7cf at 8 threads. ``make release`` on commit 173ce9a
+rebuilds both layouts and writes the
 hand-off folder, whose contents *Pathein-XBAR hand-off notes* describes.
 
 The tile is signed off. The top is not. Its whole sign-off run passed every
@@ -97,5 +97,4 @@ Changes since the previous layouts
 Release commit
 --------------
 
-Release 1.0 is the commit that adds these notes to the repository's main
-line; the one that follows it names its hash.
+Release 1.0 is commit 173ce9a, which added these notes to the main line.
