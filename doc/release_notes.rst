@@ -71,7 +71,9 @@ frozen RTL and its testbench, constraints for every mode, both layouts to GDS
 with no router violation, the tile's sign-off, every check of the top but
 the drop, the flat timing and clock figures, the switched-domain simulations
 and clamp check, equivalence, scan shift, and the hand-off views with their
-check.
+check. ``make signoff`` on a clean clone of 76bd51c rebuilt both layouts
+identical to those of this release in 48 minutes, with SIGNOFF PASS at the
+tile, SIGNOFF OPEN at the top on the drop alone, and every own check passing.
 
 Open:
 
@@ -79,8 +81,6 @@ Open:
   above.
 - The placed block has 372,659 cells, above the planned 330,000, at the
   lowest ``DEPTH`` that the specification allows.
-- ``make signoff`` has not been run from a clean checkout in one piece. Its
-  parts were run on the layouts of this release.
 
 Changes since the previous layouts
 ----------------------------------

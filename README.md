@@ -135,10 +135,12 @@ self-test that must fail on a bad input. `make THREADS=4 final-tile
 views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
 `build/`, the counts at which the recorded layouts were made. `make signoff`
 builds both levels and runs the whole sign-off of the tile, then of the top,
-and then the own checks. It was not run from a clean checkout in one piece.
-Its parts took: the tile's whole sign-off 27 minutes, the top's 30, the top's
-layout from its clock tree to GDS 14 minutes at 8 threads, and the own checks
-4 minutes on current results. A clean clone with an empty HOME ran `make ci`
+and then the own checks. On a clean clone of 76bd51c it took 48 minutes:
+both layouts came out identical to the recorded ones (the same DEF files),
+the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the drop
+alone, and every own check passed. A run that ends in SIGNOFF OPEN exits 0,
+so the verdict lines, not the exit status, say whether the design is signed
+off. A clean clone with an empty HOME ran `make ci`
 in 61 minutes at f8acabd and CI in 53 minutes at 7e45e38, most of it the
 top's layout and the throughput builds at DEPTH 3 and 8.
 `make release` builds the hand-off folder in `build/release` from committed
