@@ -58,9 +58,8 @@ min = 6.4
 figure = "bench_reply_flits_per_cycle"
 min = 6.4
 
-# The outline at the specification's starting utilization of 62%: the die of the
-# layout at DEPTH 4 whose tiles start at 61.5%, 95,168 um2 at 1.5:1. A DEPTH 3
-# tile is smaller, so the block's outline at 62% lies inside this bound.
+# The outline at the specification's starting utilization of 62%, from both
+# synthesized netlists at DEPTH 3: 349.8 x 233.3 um at 1.5:1, 81,592 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 95200
+max = 81600

@@ -42,7 +42,7 @@ Sign-off figures are sign-off's own. The own checks ran on the same layouts
 | Request, reply throughput, workload, DEPTH 3 | at least 6.4 flits/cycle | 7.17, 7.13 | signoff_tile_depth3 |
 | Throughput at DEPTH 8 | 8.8 | 10.07, 10.06 | depth_choice (CI repeats it) |
 | Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of record |
-| Die, aspect | at most 95,200 um2, 1.5:1 | 349.8 x 233.3 um, 81,592 um2 | signoff_top_ingress |
+| Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um (81,592 um2), 157.0 x 50.2 um (7,883 um2) | signoff_top_ingress, signoff_tile_depth3 |
 | Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_tile_depth3 |
 | Top setup, SS, every mode (sign-off) | 0 ps | +14.1 ps | signoff_top_ingress |
 | Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_top_ingress |
