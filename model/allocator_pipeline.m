@@ -325,6 +325,7 @@ var
   available: Credits;
   pick: Picks;
   winner: Winners;
+  claiming: Winners;
   was_head: array [Input] of array [Output] of boolean;
   oldest: Input;
   grants: 0..OUTPUTS;
@@ -402,11 +403,15 @@ begin
   end;
 
   -- OUTPUT CLAIM
+  -- The claim is decided on the state at the start of the cycle, as in the
+  -- tile, and set only after this cycle's grants, so that it binds from the
+  -- next cycle. Arrivals and inputs inside a packet take no part.
+  undefine claiming;
   for o: Output do
     if OUTPUT_CLAIM & isundefined(held[o]) & isundefined(claim[o]) then
       undefine oldest;
       for i: Input do
-        if is_header(i, o) then
+        if was_head[i][o] & open[i].left = 0 & is_header(i, o) then
           if isundefined(oldest) then
             oldest := i;
           elsif output_beats(o, i, oldest) then
@@ -416,7 +421,7 @@ begin
       end;
       if !isundefined(oldest) then
         if queue[oldest][o].entries[0].length > available[o] then
-          claim[o] := oldest;
+          claiming[o] := oldest;
         end;
       end;
     end;
@@ -471,6 +476,12 @@ begin
       credit[o] := available[o];
     else
       give(winner[o], o, available);
+    end;
+  end;
+  for o: Output do
+    if !isundefined(claiming[o]) then
+      assert isundefined(winner[o]) | winner[o] != claiming[o] "claiming header granted in its claim cycle";
+      claim[o] := claiming[o];
     end;
   end;
 
