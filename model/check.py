@@ -44,7 +44,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--without", help="switch a fix off and expect the model to fail")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--read", metavar="LOG", help="judge a saved run output instead of running")
     arguments = parser.parse_args()
+
+    if arguments.read:
+        return judge(pathlib.Path(arguments.read).stem, pathlib.Path(arguments.read).read_text(),
+                     0, arguments.without, 0.0, "")
 
     if shutil.which("rumur") is None:
         print("rumur is not installed (Debian package rumur)")
@@ -65,12 +70,16 @@ def main():
     (build / f"{name}.m").write_text(text)
 
     # GENERATE AND COMPILE
-    subprocess.run(["rumur", "--quiet", "--threads", str(arguments.threads),
+    try:
+        subprocess.run(["rumur", "--quiet", "--threads", str(arguments.threads),
                     "--deadlock-detection", "stuck", "--pack-state", "off",
                     "--set-capacity", str(256 << 20),
-                    "--output", str(build / f"{name}.c"), str(build / f"{name}.m")], check=True)
-    subprocess.run(["cc", "-O2", "-mcx16", "-o", str(build / name), str(build / f"{name}.c"),
-                    "-lpthread"], check=True)
+                        "--output", str(build / f"{name}.c"), str(build / f"{name}.m")], check=True)
+        subprocess.run(["cc", "-O2", "-mcx16", "-o", str(build / name), str(build / f"{name}.c"),
+                        "-lpthread"], check=True)
+    except subprocess.CalledProcessError as failure:
+        print(f"{name}: FAIL, {failure.cmd[0]} exited with {failure.returncode}")
+        return 1
 
     # RUN
     start = time.monotonic()
@@ -82,25 +91,34 @@ def main():
     seconds = time.monotonic() - start
     log = run.stdout + run.stderr
     (build / f"{name}.log").write_text(log)
+    return judge(name, log, run.returncode, arguments.without, seconds, text, build)
+
+
+def judge(name, log, code, without, seconds, text, build=None):
+    # A run counts only with its state count and one of the two verdicts
     counts = re.search(r"(\d+) states, (\d+) rules fired", log)
-    size = f"{counts.group(1)} states, {counts.group(2)} rules" if counts else "no state count"
-    passed = run.returncode == 0 and "No error found" in log
+    clean = "No error found" in log
+    traced = "error trace for the error" in log or re.search(r'liveness property "[^"]+" violated', log)
+    if not counts or clean == bool(traced):
+        print(f"{name}: FAIL, the run's output can't be read")
+        return 1
+    size = f"{counts.group(1)} states, {counts.group(2)} rules, {seconds:.0f} s"
+    passed = code == 0 and clean
 
     # REPORT
-    if arguments.without:
+    if without:
         if passed:
-            print(f"{name}: FAIL, no error found without {arguments.without} ({size}, {seconds:.0f} s)")
+            print(f"{name}: FAIL, no error found without {without} ({size})")
             return 1
-        print(f"{name}: found without {arguments.without}: {first_error(log)} ({size}, {seconds:.0f} s)")
+        print(f"{name}: found without {without}: {first_error(log)} ({size})")
         return 0
     if not passed:
-        print(f"{name}: FAIL, {first_error(log)} ({size}, {seconds:.0f} s), trace in {build / name}.log")
+        print(f"{name}: FAIL, {first_error(log)} ({size}), trace in {build / name if build else name}.log")
         return 1
-    print(f"{name}: no error ({size}, {seconds:.0f} s)")
+    print(f"{name}: no error ({size})")
     for checked in properties(text):
         print(f"  checked {checked}")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -8,12 +8,14 @@ ALLOCATOR_PACKETS :=
 ALLOCATOR_THREE_INPUTS := --set INPUTS=3 --set SINGLES_ONLY=true
 ALLOCATOR_DEEP := --set INPUTS=1 --set DEPTH=4
 
-.PHONY: model model-faults cycle-model
+.PHONY: model model-runs model-faults model-selftest cycle-model
 
 cycle-model:
 	python3 model/cycle_model.py
 
-model:
+model: model-runs model-faults
+
+model-runs:
 	$(MODEL_CHECK) model/link_protocol.m
 	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_PACKETS)
 	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_THREE_INPUTS)
@@ -28,3 +30,17 @@ model-faults:
 	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_PACKETS) --without OUTPUT_CLAIM
 	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_THREE_INPUTS) --without LRG_TIES
 	$(MODEL_CHECK) model/allocator_pipeline.m $(ALLOCATOR_DEEP) --without OPEN_PACKET_HOLDS_INPUT
+
+# STICKY_SATURATION has no entry: no size here finds starvation without it.
+
+# The checker must refuse a missing rumur, a cut-off output and a clean run with a fix off
+MODEL_PYTHON := $(shell python3 -c 'import sys; print(sys.executable)')
+
+model-selftest:
+	mkdir -p $(MODEL_BUILD)
+	env PATH=/nonexistent $(MODEL_PYTHON) model/check.py --build $(MODEL_BUILD) model/link_protocol.m \
+	    > $(MODEL_BUILD)/no_rumur.txt; test $$? -ne 0 && grep -q 'rumur is not installed' $(MODEL_BUILD)/no_rumur.txt
+	! $(MODEL_CHECK) --read tests/cases/model_cut_off.log model/allocator_pipeline.m
+	! $(MODEL_CHECK) --read tests/cases/model_no_error.log --without OUTPUT_CLAIM model/allocator_pipeline.m
+	$(MODEL_CHECK) --read tests/cases/model_no_error.log model/allocator_pipeline.m > /dev/null
+	@echo "PASS the model checker fails on a missing rumur, a cut-off output and a fix not found"
