@@ -121,7 +121,15 @@ $(TOP_DIR)/flat_clock_%.rpt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE
 # Static drop of each supply at the typical corner, fed at the bumps, with each tile drawing
 # its own run's power.
 TOP_TILE_LIB_TT ?= $(BUILD)/xb_tile/views/xb_tile_TT.lib
-TOP_TILE_POWER ?= $(BUILD)/xb_tile/power_total.txt
+TOP_TILE_POWER ?= $(TOP_DIR)/tile_power.txt
+
+# The tile's power_total.txt is taken at default activity, about five times the workload's.
+# Each tile is given the power of its own whole sign-off run instead, in watts.
+$(TOP_DIR)/tile_power.txt: runs/signoff.csv
+	@mkdir -p $(@D)
+	@awk -F, '$$1 == "xb_tile" && $$2 == "power_mw" && $$3 + 0 > 0 { printf "%.6e\n", $$3 / 1000; found = 1; exit } \
+	    END { exit !found }' $< > $@ || { rm -f $@; echo "ir: no xb_tile power_mw in $<"; exit 1; }
+
 $(TOP_DIR)/ir.sha: FORCE $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/bumps.csv $(TOP_SDC) \
     $(TOP_TILE_LEF) $(TOP_TILE_LIB_TT) $(TOP_TILE_POWER) flow/common/ir.tcl flow/common/grid_resistance.tcl \
     flow/common/read_kit.tcl signoff/xb_tile_sources.toml $(SET_RC_TCL)
