@@ -255,6 +255,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - SIGNOFF FAIL on the drop alone, 29 checks passed
+   * - `handoff_sdc`_
+     - top, 3
+     - own drop estimate with the tiles' sign-off power
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - VDD_XB 1.75%, VSS 2.15% (8.44%, 4.76% at default activity)
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -280,3 +289,4 @@ derates. Hold is at FF from the clock tree on.
 .. _own_checks_ingress: own_checks_ingress.rst
 .. _signoff_top_ingress: signoff_top_ingress.rst
 .. _release_top: release_top.rst
+.. _handoff_sdc: handoff_sdc.rst
