@@ -265,6 +265,16 @@ derates. Hold is at FF from the clock tree on.
      - none
      - VDD_XB 1.75%, VSS 2.15% (8.44%, 4.76% at default activity)
 
+   * - `models`_
+     - tile allocator, link protocol
+     - protocol models, claim decided at the start of the cycle
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - link model passes, allocator packets size finds a starved header, seven switched-off fixes found, sticky saturation not run
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -290,3 +300,4 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_top_ingress: signoff_top_ingress.rst
 .. _release_top: release_top.rst
 .. _handoff_sdc: handoff_sdc.rst
+.. _models: models.rst
