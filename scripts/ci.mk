@@ -1,25 +1,98 @@
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,mutants
+CI_LOGS := $(BUILD)/ci
+CI_MODEL := model-selftest model
 
 # The layouts repeat exactly only at the thread counts that made them
 TILE_THREADS := 4
 TOP_THREADS := 8
 
-.PHONY: ci ci-layout ci-selftest ci-function ci-flow ci-early ci-floorplan ci-throughput
+# CI BRANCHES
+# make ci runs these branches side by side, each into its own log in CI_LOGS. Their
+# prerequisites order the layout and give each phase at most 15 cores:
+#
+#   phase               layout         function   checks chain                         cores
+#   tile layout         tile 4         3          self-tests, models, DEPTH 3 build 4  11
+#   top layout          top 8          3          DEPTH 8 build, tile checks 4         15
+#   after the top       final checks 12 (3 jobs of 4 threads) beside the function's 3  15
+#
+# The function checks run at -j 3, not 4, to keep the top's layout phase within 15 cores.
+CI_FUNCTION_JOBS := 3
+CI_FINAL_JOBS := 3
+CI_BRANCHES := function checks tile top_place top tile_checks placed_checks final_checks
 
-# The sign-off function checks run beside the layout chain, which builds both
-# levels through detailed routing and then runs every check on the result.
+.PHONY: ci ci-branches $(foreach branch,$(CI_BRANCHES),ci-branch-$(branch))
+
+# $(call ci_branch,NAME,MAKE ARGUMENTS): the branch's result goes to NAME.status, and a failed
+# branch exits 1 so that make runs nothing that needs it.
+ci_branch = @start=$$(date +%s); echo "$$(date +%T) start $(1)"; \
+    if $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+    seconds=$$(( $$(date +%s) - start )); \
+    echo "$$result $$seconds s" > $(CI_LOGS)/$(1).status; \
+    echo "$$(date +%T) $$result $(1) ($$seconds s)"; \
+    test $$result = PASS
+
+# Every branch is judged from its status file at the end, so that make -k can't hide one,
+# and a branch that never ran fails too.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(CI_BRANCHES)) -k ci-branches; \
+	status=0; \
+	for branch in $(CI_BRANCHES); do \
+	    result=$$(cat $(CI_LOGS)/$$branch.status 2>/dev/null || echo "NOT RUN"); \
+	    case $$result in PASS*) ;; *) status=1 ;; esac; \
+	    case $$result in FAIL*) echo "== $$branch, last lines of $(CI_LOGS)/$$branch.log"; \
+	        tail -n 40 $(CI_LOGS)/$$branch.log ;; esac; \
+	done; \
+	echo "CI branches:"; \
+	for branch in $(CI_BRANCHES); do \
+	    printf '  %-14s %s\n' $$branch "$$(cat $(CI_LOGS)/$$branch.status 2>/dev/null || echo 'NOT RUN')"; \
+	done; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
+	exit $$status
 
-ci-layout:
-	$(MAKE) --no-print-directory ci-selftest
-	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) final-top
-	$(MAKE) --no-print-directory ci-early ci-floorplan
-	$(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci
-	$(MAKE) --no-print-directory ci-throughput
+ci-branches: ci-branch-function ci-branch-final_checks
+
+ci-branch-function:
+	$(call ci_branch,function,-j1 ci-function)
+
+# The function checks, the models and the throughput runs need no layout. A failure in
+# the checks chain still lets the tile checks start after it, since that order only
+# shares out the cores.
+ci-branch-checks:
+	-$(call ci_branch,checks,-j1 -k ci-selftest $(CI_MODEL) ci-throughput)
+
+ci-branch-tile:
+	$(call ci_branch,tile,-j1 THREADS=$(TILE_THREADS) final-tile views-tile)
+
+ci-branch-top_place: ci-branch-tile
+	$(call ci_branch,top_place,-j1 THREADS=$(TOP_THREADS) place-top)
+
+ci-branch-top: ci-branch-top_place
+	$(call ci_branch,top,-j1 THREADS=$(TOP_THREADS) final-top)
+
+ci-branch-tile_checks: ci-branch-tile ci-branch-checks
+	-$(call ci_branch,tile_checks,-j1 -k ci-tile-checks)
+
+ci-branch-placed_checks: ci-branch-top_place ci-branch-tile_checks
+	-$(call ci_branch,placed_checks,-j1 -k ci-placed-checks)
+
+# The flat timing sessions stay serial under -j, as scripts/measure.mk orders them.
+ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
+	$(call ci_branch,final_checks,-j$(CI_FINAL_JOBS) -k equiv-ci measure-ci netsim-ci)
+
+# CHECKS ON THE TILE AND THE PLACED TOP
+# These read only finished layout files, while the top's later stages are still being built.
+.PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
+    ci-floorplan-top ci-function ci-selftest ci-throughput
+
+ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
+    $(LEVEL_SUMMARIES_tile) netsim-shift-tile netsim-power-rtl netsim-reset-rtl netsim-selftest-rtl
+
+ci-placed-checks: ci-early-top ci-floorplan-top netsim-clamps-placed
 
 # Each own check must fail on its bad input
 ci-selftest:
@@ -43,23 +116,30 @@ ci-selftest:
 	$(MAKE) --no-print-directory release-selftest
 	@echo "PASS own checks fail on their bad inputs"
 
+
 ci-function:
-	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_xb_tile_function
-	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
+	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_xb_tile_function
+	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
 	$(MAKE) --no-print-directory bench-four-state-selftest
 	$(MAKE) --no-print-directory bench-four-state
 
-ci-flow: final-top views-tile
+ci-early: ci-early-tile ci-early-top
 
-ci-early: ci-flow
-	signoff run signoff/xb_tile.toml --early $(BUILD)/xb_tile/placed.def --out $(SIGNOFF_OUT)/ci_xb_tile_early
-	signoff run signoff/pathein_xbar.toml --early $(BUILD)/pathein_xbar/placed.def --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
+ci-early-tile: $(BUILD)/xb_tile/placed.def
+	signoff run signoff/xb_tile.toml --early $< --out $(SIGNOFF_OUT)/ci_xb_tile_early
 
-ci-floorplan: ci-flow
+ci-early-top: $(BUILD)/pathein_xbar/placed.def
+	signoff run signoff/pathein_xbar.toml --early $< --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
+
+ci-floorplan: ci-floorplan-tile ci-floorplan-top
+
+ci-floorplan-tile: $(BUILD)/xb_tile/floorplan.def $(BUILD)/xb_tile/placed.def
 	CHECK_LEVEL=tile CHECK_STAGE=floorplan DEF_FILE=$(BUILD)/xb_tile/floorplan.def \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=tile DEF_FILE=$(BUILD)/xb_tile/placed.def \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+ci-floorplan-top: $(BUILD)/pathein_xbar/floorplan.def $(BUILD)/xb_tile/views/xb_tile.lef
 	CHECK_LEVEL=top CHECK_STAGE=floorplan DEF_FILE=$(BUILD)/pathein_xbar/floorplan.def \
 	    TILE_LEF=$(BUILD)/xb_tile/views/xb_tile.lef \
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
@@ -76,14 +156,34 @@ ci-throughput: $(BENCH_DIR)/depth3/obj/V$(BENCH_TOP) $(BENCH_DIR)/depth8/obj/V$(
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the whole sign-off of the tile and then of the
-# top, which reads the tile's run, and the project's own checks. The design is signed off when
-# both runs end in SIGNOFF PASS and the own checks pass.
+# top, which reads the tile's run, and the project's own checks. The design is signed off only
+# when both runs end in SIGNOFF PASS and every own check passes. A run's verdict is the last
+# line of its output, because SIGNOFF OPEN exits 0.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) final-top
-	@status=0; \
-	signoff run signoff/xb_tile.toml --out $(SIGNOFF_OUT)/xb_tile || status=1; \
-	signoff run signoff/pathein_xbar.toml --out $(SIGNOFF_OUT)/pathein_xbar || status=1; \
-	$(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci clock-gating || status=1; \
-	exit $$status
+	@missing=""; \
+	if $(MAKE) --no-print-directory -j1 THREADS=$(TILE_THREADS) final-tile views-tile \
+	    && $(MAKE) --no-print-directory -j1 THREADS=$(TOP_THREADS) final-top; then \
+	    for level in xb_tile:tile pathein_xbar:top; do \
+	        name=$${level%%:*}; label=$${level#*:}; log=$(SIGNOFF_OUT)/$$name.out; \
+	        mkdir -p $(SIGNOFF_OUT); \
+	        signoff run signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name 2>&1 | tee $$log; \
+	        verdict=$$(tail -n 1 $$log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
+	        items=$$(tail -n 1 $$log | tr ';' '\n' | sed -n 's/^ *\(failed\|open\): //p' \
+	            | awk '{ printf "%s%s", (NR > 1 ? ", " : ""), $$0 }'); \
+	        if [ -z "$$verdict" ]; then \
+	            missing="$$missing, $$label sign-off gave no verdict"; \
+	        elif [ "$$verdict" != PASS ]; then \
+	            missing="$$missing, $$label SIGNOFF $$verdict$${items:+ ($$items)}"; \
+	        fi; \
+	    done; \
+	    $(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci clock-gating \
+	        || missing="$$missing, own checks failed"; \
+	else \
+	    missing=", the layouts did not build"; \
+	fi; \
+	if [ -z "$$missing" ]; then \
+	    echo "pathein_xbar: signed off"; \
+	else \
+	    echo "pathein_xbar: NOT signed off: $${missing#, }"; exit 1; \
+	fi
