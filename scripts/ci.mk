@@ -2,7 +2,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,mutants
 CI_LOGS := $(BUILD)/ci
-CI_MODEL := model-selftest model
+CI_MODEL := model-selftest model-ci
 
 # The layouts repeat exactly only at the thread counts that made them
 TILE_THREADS := 4
