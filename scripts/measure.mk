@@ -30,27 +30,47 @@ measure_session = rm -f $(3) && mkdir -p $(dir $(3)) && env $(4) SUMMARY=$(3) $(
     || { tail -n 20 $(3:.txt=.log); exit 1; }
 
 # FLAT TIMING
-# One corner to a session: slow for setup, fast for hold, with every tile's
-# parasitics read at its own instance.
+# One mode and one corner to a session, because delays mix when several corners
+# are loaded at once. Each tile's parasitics are read at its own instance. The
+# func sessions keep their first names (flat_SS, flat_FF).
+FLAT_MODES := func fabric_off shift
+FLAT_CORNERS := SS FF TT
+FLAT_CLOCK_MODES := func shift
+
+# With the fabric off the tiles' clocks are stopped, so their endpoints are
+# counted apart from the top's.
+FLAT_OFF_fabric_off := $(TILE_INSTANCES)
 FLAT_PARASITICS := - $(MEASURE_TOP)/final.spef $(foreach tile,$(TILE_INSTANCES),$(tile) $(MEASURE_TILE)/final.spef)
 FLAT_INPUTS := $(MEASURE_TOP)/final.v $(MEASURE_TOP)/final.spef $(MEASURE_TILE)/final.v $(MEASURE_TILE)/final.spef \
-    constraints/pathein_xbar_func.sdc constraints/pathein_xbar_ports.sdc $(SIGNOFF_SDC) $(MEASURE_TCL)
+    constraints/pathein_xbar_ports.sdc $(SIGNOFF_SDC) $(MEASURE_TCL)
+flat_session = flat_$(if $(filter-out func,$(1)),$(1)_)$(2)
+corner_key = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 
-$(MEASURE_DIR)/flat_%.sha: FORCE $(FLAT_INPUTS)
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(KIT_LIBS_$*) $(MEASURE_TIMER) $(TILE_INSTANCES)"
+define flat_mode_session
+$(MEASURE_DIR)/$(call flat_session,$(1),$(2)).sha: FORCE $(FLAT_INPUTS) constraints/pathein_xbar_$(1).sdc
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "=$(1) $$(KIT_LIBS_$(2)) $$(MEASURE_TIMER) $$(TILE_INSTANCES)"
 
-$(MEASURE_DIR)/flat_%.txt: $(MEASURE_DIR)/flat_%.sha
-	$(call measure_session,$(MEASURE_TIMER),scripts/measure/timing.tcl,$@,\
-	    CHECKS=$(call CHECK_OF_CORNER,$*) CLOCKS="core_clk apb_clk" LIB_FILES="$(KIT_LIBS_$*)" \
-	    NETLISTS="$(MEASURE_TOP)/final.v $(MEASURE_TILE)/final.v" TOP=pathein_xbar PARASITICS="$(FLAT_PARASITICS)" \
-	    SDC_FILE=constraints/pathein_xbar_func.sdc PATHS=$(MEASURE_DIR)/flat_$*)
+$(MEASURE_DIR)/$(call flat_session,$(1),$(2)).txt: $(MEASURE_DIR)/$(call flat_session,$(1),$(2)).sha
+	$$(call measure_session,$$(MEASURE_TIMER),scripts/measure/timing.tcl,$$@,\
+	    CHECKS="setup hold" CLOCKS="$(if $(filter $(1),$(FLAT_CLOCK_MODES)),core_clk apb_clk)" OFF_INSTANCES="$(FLAT_OFF_$(1))" \
+	    LIB_FILES="$$(KIT_LIBS_$(2))" NETLISTS="$$(MEASURE_TOP)/final.v $$(MEASURE_TILE)/final.v" TOP=pathein_xbar \
+	    PARASITICS="$$(FLAT_PARASITICS)" SDC_FILE=constraints/pathein_xbar_$(1).sdc \
+	    PATHS=$(MEASURE_DIR)/$(call flat_session,$(1),$(2)))
+
+.PRECIOUS: $(MEASURE_DIR)/$(call flat_session,$(1),$(2)).sha
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_mode_session,$(mode),$(corner)))))
 
 FLAT_SUMMARIES := $(MEASURE_DIR)/flat_SS.txt $(MEASURE_DIR)/flat_FF.txt
-.PRECIOUS: $(MEASURE_DIR)/flat_%.sha
+FLAT_MODE_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+    $(MEASURE_DIR)/$(call flat_session,$(mode),$(corner)).txt))
 
-# The two flat sessions never run side by side, even under make -j.
-$(MEASURE_DIR)/flat_FF.txt: | $(MEASURE_DIR)/flat_SS.txt
+# Each flat session takes 2 GB and every thread it is given, so they run one
+# after another in the order above, even under make -j.
+flat_previous :=
+$(foreach session,$(FLAT_MODE_SUMMARIES),$(eval $(session): | $(flat_previous))$(eval flat_previous := $(session)))
 
 judge_flat = $(MEASURE_JUDGE) --title "Flat timing of pathein_xbar and its eight tiles, func mode" \
     --text "Slow corner for setup and fast corner for hold, one corner to a session, with each tile's parasitics" \
@@ -80,12 +100,48 @@ judge_clocks = $(MEASURE_JUDGE) --title "Flat clock insertion and skew, func mod
         --show $(corner)_apb_clk_registers --show $(corner)_apb_clk_insertion_min_ps) \
     --note-filter ": (core|apb)_clk"
 
-.PHONY: measure-flat measure-clocks
+# $(call flat_timing_rules,SUMMARY PREFIX,MODE,CORNER KEY)
+flat_timing_rules = --rule flat_setup_$(2)_$(3) $(1)_setup_wns_ps ">=" 0 --rule flat_hold_$(2)_$(3) $(1)_hold_wns_ps ">=" 0 \
+    --rule flat_unconstrained_$(2) $(1)_unconstrained_endpoints == 0 --rule flat_parasitics_$(2) $(1)_unannotated_drivers == 0 \
+    --rule flat_sdc_$(2) $(1)_sdc_errors == 0 --rule flat_sdc_$(2) $(1)_sdc_empty_queries == 0 \
+    --show $(1)_setup_tns_ps --show $(1)_hold_tns_ps $(if $(FLAT_OFF_$(2)),--show $(1)_unconstrained_endpoints_off)
+
+# $(call flat_clock_rules,SUMMARY PREFIX,MODE,CORNER KEY)
+flat_clock_rules = \
+    --rule flat_insertion_$(2)_$(3) $(1)_core_clk_insertion_max_ps "<=" $(CLOCK_INSERTION_MAX) \
+    --rule flat_skew_$(2)_$(3) $(1)_core_clk_skew_ps "<=" $(CLOCK_SKEW_MAX) \
+    --rule flat_unreached_$(2) $(1)_core_clk_unreached == 0 \
+    --rule flat_apb_insertion_$(2)_$(3) $(1)_apb_clk_insertion_max_ps "<=" $(CLOCK_INSERTION_MAX) \
+    --rule flat_apb_skew_$(2)_$(3) $(1)_apb_clk_skew_ps "<=" $(CLOCK_SKEW_MAX) \
+    --rule flat_unreached_$(2) $(1)_apb_clk_unreached == 0 \
+    --show $(1)_core_clk_insertion_min_ps --show $(1)_apb_clk_insertion_min_ps
+
+# $(call flat_mode_arguments,FOLDER,SESSION PREFIX,MODES,CLOCK MODES,CORNERS)
+flat_mode_arguments = $(foreach mode,$(3),$(foreach corner,$(5),\
+    --summary $(mode)_$(call corner_key,$(corner))=$(1)/$(2)$(if $(filter-out func,$(mode)),$(mode)_)$(corner).txt \
+    $(call flat_timing_rules,$(mode)_$(call corner_key,$(corner)),$(mode),$(call corner_key,$(corner))) \
+    $(if $(filter $(mode),$(4)),$(call flat_clock_rules,$(mode)_$(call corner_key,$(corner)),$(mode),$(call corner_key,$(corner))))))
+
+judge_flat_modes = $(MEASURE_JUDGE) --title "Flat timing of pathein_xbar and its eight tiles in every mode" \
+    --text "Setup and hold in func, fabric_off and shift at the SS, FF and TT corners, one mode and corner to a" \
+    --text "session, with each tile's parasitics read at its instance. Every corner reads the same extraction," \
+    --text "made once from the kit's only RC rules, so TT differs from SS and FF in its cells alone." \
+    --text "Clock insertion and skew are taken without derates in func and shift, where the tiles are clocked." \
+    --text "The worst paths of each session are in flat_MODE_CORNER_setup.rpt and _hold.rpt beside this report" \
+    --text "(func without its mode name)." \
+    --report $(MEASURE_DIR)/flat_modes.rpt \
+    $(call flat_mode_arguments,$(MEASURE_DIR),flat_,$(FLAT_MODES),$(FLAT_CLOCK_MODES),$(FLAT_CORNERS)) \
+    --note-filter ": (parasitics|sdc|unconstrained|setup|hold|(core|apb)_clk (earliest|latest))" --notes 400
+
+.PHONY: measure-flat measure-clocks measure-flat-modes
 measure-flat: $(FLAT_SUMMARIES)
 	@$(judge_flat)
 
 measure-clocks: $(FLAT_SUMMARIES)
 	@$(judge_clocks)
+
+measure-flat-modes: $(FLAT_MODE_SUMMARIES)
+	@$(judge_flat_modes)
 
 # LEVEL TIMING
 # Each routed level alone with its own parasitics, the top with the tile's
@@ -182,9 +238,19 @@ measure-area: $(MEASURE_DIR)/layout_tile.txt $(MEASURE_DIR)/layout_top.txt
 # supply net, too many SLVT cells and too little room. One router report
 # holds two violations and another is cut short, and one summary is never
 # written. One miss is listed in a pending file of the tests' own, and must
-# come out open.
+# come out open. The flat rules by mode run on the small netlist in two modes
+# of its own.
 MEASURE_CASES := tests/cases
 MEASURE_SELFTEST := $(MEASURE_DIR)/selftest
+
+# In mode slow the leaf clock misses hold and skew, and in mode off both clocks
+# are held low, so nothing can be timed.
+FLAT_OFF_off := u_leaf_0 u_leaf_1
+mode_selftest_session = $(call measure_session,$(MEASURE_TIMER),scripts/measure/timing.tcl,$(MEASURE_SELFTEST)/modes_$(1)_$(2).txt,\
+    CHECKS="setup hold" CLOCKS="core_clk apb_clk" OFF_INSTANCES="$(FLAT_OFF_$(1))" \
+    LIB_FILES="$(KIT_LIBS_$(2))" NETLISTS="$(MEASURE_CASES)/measure_leaf.v $(MEASURE_CASES)/measure_top.v" TOP=measure_top \
+    PARASITICS="- $(MEASURE_CASES)/measure_top.spef u_leaf_0 $(MEASURE_CASES)/measure_leaf.spef u_leaf_1 $(MEASURE_CASES)/measure_leaf.spef" \
+    SDC_FILE=$(MEASURE_CASES)/measure_mode_$(1).sdc PATHS=$(MEASURE_SELFTEST)/modes_$(1)_$(2))
 
 .PHONY: measure-selftest
 measure-selftest:
@@ -233,6 +299,16 @@ measure-selftest:
 	    --rule selftest_garbled garbled_drc_violations == 0 > /dev/null
 	grep -q "^selftest_missing .* ERROR$$" $(MEASURE_SELFTEST)/unreadable.rpt
 	grep -q "^selftest_garbled .* ERROR$$" $(MEASURE_SELFTEST)/unreadable.rpt
+	$(foreach mode,slow off,$(foreach corner,SS FF,$(call mode_selftest_session,$(mode),$(corner));))
+	! $(MEASURE_JUDGE) --title "Self-test: flat timing by mode" --report $(MEASURE_SELFTEST)/modes.rpt \
+	    $(call flat_mode_arguments,$(MEASURE_SELFTEST),modes_,slow off,slow off,SS FF) > /dev/null
+	grep -q "^flat_setup_slow_ss .* PASS$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_hold_slow_ff .* MISS$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_skew_slow_ff .* MISS$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_setup_off_ss .* ERROR$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_hold_off_ff .* ERROR$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_insertion_off_ss .* ERROR$$" $(MEASURE_SELFTEST)/modes.rpt
+	grep -q "^flat_unconstrained_off .* 4.0 .* MISS$$" $(MEASURE_SELFTEST)/modes.rpt
 	@echo "PASS measurement checks fail on their bad inputs"
 
 # CI

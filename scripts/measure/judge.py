@@ -140,9 +140,9 @@ def main():
         rows.append((key, name, shown, f"{operator} {bound_text}", result))
 
     lines = [arguments.title, ""] + arguments.text + ([""] if arguments.text else [])
-    lines.append(f"{'Check':<28} {'Figure':<34} {'Value':>10}  {'Bound':<10} Result")
+    lines.append(f"{'Check':<30} {'Figure':<38} {'Value':>10}  {'Bound':<10} Result")
     for key, name, shown, bound, result in rows:
-        lines.append(f"{key:<28} {name:<34} {shown:>10}  {bound:<10} {result}")
+        lines.append(f"{key:<30} {name:<38} {shown:>10}  {bound:<10} {result}")
     if arguments.show:
         lines += ["", "Other figures"]
         for name in arguments.show:

@@ -80,11 +80,29 @@ foreach line [split $text \n] {
         set inside 0
     }
 }
+
+# A mode that stops the clocks of whole instances (a tile whose rail is off) leaves every
+# endpoint inside them open. Those are counted apart and kept out of the figure.
+set off_instances [expr {[info exists ::env(OFF_INSTANCES)] ? $::env(OFF_INSTANCES) : ""}]
+set candidates $listed
+if {[llength $off_instances]} {
+    set candidates {}
+    set off_count 0
+    foreach pin $listed {
+        if {[lindex [split $pin /] 0] in $off_instances} {
+            incr off_count
+        } else {
+            lappend candidates $pin
+        }
+    }
+    figure unconstrained_endpoints_off $off_count
+}
+
 # An asynchronous input's first flop has no clocked path and shows here, but its wire is bounded
 # by set_max_delay, which the timer reports as a path of its own.
 set bounded {}
 set open_pins {}
-foreach pin $listed {
+foreach pin $candidates {
     set path [capture [list report_checks -to [get_pins $pin] -path_delay max]]
     if {[regexp {max_delay} $path]} {
         lappend bounded $pin

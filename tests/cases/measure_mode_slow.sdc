@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 4000 [get_ports clk]
+create_clock -name apb_clk -period 4000 [get_ports other_clk]
+set_input_delay -clock core_clk 5 [get_ports d]
+set_output_delay -clock core_clk 5 [get_ports q]
+set_output_delay -clock apb_clk 5 [get_ports late]
