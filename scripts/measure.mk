@@ -313,13 +313,15 @@ measure-selftest:
 
 # CI
 # Every check runs, and the target fails at the end if any one failed.
-MEASURE_SUMMARIES := $(FLAT_SUMMARIES) $(LEVEL_SUMMARIES_tile) $(LEVEL_SUMMARIES_top)
+MEASURE_SUMMARIES := $(FLAT_MODE_SUMMARIES) $(LEVEL_SUMMARIES_tile) $(LEVEL_SUMMARIES_top)
 
 .PHONY: measure-ci
 measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(MEASURE_TOP)/routed.odb
 	@status=0; \
 	$(judge_flat) || status=1; \
 	$(judge_clocks) || status=1; \
+	$(judge_flat_modes) > /dev/null || status=1; \
+	grep -E " (MISS|ERROR|OPEN)$$|^Result" $(MEASURE_DIR)/flat_modes.rpt | sed 's/^/flat_modes.rpt: /'; \
 	$(judge_area) || status=1; \
 	$(judge_gates_tile) || status=1; \
 	$(judge_gates_top) || status=1; \
