@@ -264,7 +264,6 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - VDD_XB 1.75%, VSS 2.15% (8.44%, 4.76% at default activity)
-
    * - `models`_
      - tile allocator, link protocol
      - protocol models, claim decided at the start of the cycle
@@ -274,6 +273,24 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - link model passes, allocator packets size finds a starved header, seven switched-off fixes found, sticky saturation not run
+   * - `grid_m7_usage`_
+     - top, 3
+     - M7 usage by region from the routed top's global route
+     - not timed
+     - not timed
+     - not timed
+     - guides only
+     - none
+     - tile rows 39.7% of free M7 tracks, worst cut 51.4%; no grid change built
+   * - `scan_order`_
+     - top, 3
+     - detailed route (scratch), chains ordered by clock group
+     - top entry +81.8 (+54.3 before)
+     - not read
+     - +20.8 (+14.9 before)
+     - none
+     - not run
+     - early-to-mean scan delay cells 909 to 37, mean-to-mean 2,111 to 3,161; not adopted
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -301,3 +318,5 @@ derates. Hold is at FF from the clock tree on.
 .. _release_top: release_top.rst
 .. _handoff_sdc: handoff_sdc.rst
 .. _models: models.rst
+.. _grid_m7_usage: grid_m7_usage.rst
+.. _scan_order: scan_order.rst
