@@ -282,3 +282,74 @@ changes.
        nets for 259 tracks beside the upper tiles.
      - Global route of the top at the 62% outline
        (``runs/signoff_top_depth3.rst``).
+
+Findings on release 1.0
+-----------------------
+
+A review of release 1.0 from a clean clone gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The stand-in for the top's drop splits each tile's current evenly
+       over its strap contacts, while a tile draws where its cells are, so
+       the real current can crowd under some contacts and read higher.
+     - serious
+     - Open. Each column of tiles is to take the current at each contact
+       from the tile's own drop run fed at that column's contacts. The
+       configuration for the reply column is in place
+       (``signoff/xb_tile_reply.toml``). The map and the top's solve with it
+       are not built, so the even split still stands in.
+     - None yet. The even split is in ``runs/ir_tile_spread.rst``, and the
+       room for a denser grid over the tiles in ``runs/grid_m7_usage.rst``.
+   * - G2
+     - The own flat check times the func mode alone, while setup and hold
+       must be met in every mode at SS and FF.
+     - serious
+     - Open. Sign-off's timing group times every mode and corner on the
+       partitioned views (worst hold in shift at FF, +5.4 ps), but the flat
+       block in fabric_off and shift is not timed.
+     - Sign-off's timing group (``runs/scan_order.rst``), func only in the
+       flat check (``runs/own_checks_ingress.rst``).
+   * - G3
+     - The early ingress clocks moved hold repair to the top's scan inputs,
+       where chains cross from the early banks into flops at the mean.
+     - minor
+     - Open. Chains ordered by clock group cut the delay cells on those
+       crossings from 909 to 37 but added more between flops at the mean,
+       so the order of record stays.
+     - The trial layout in ``runs/scan_order.rst``.
+   * - G4
+     - The hand-off SDC sources a file of the sign-off command, so an
+       integrator cannot read it without that command.
+     - serious
+     - Open. A generator of stand-alone SDC for each mode and corner is not
+       written.
+     - None yet (``runs/handoff_sdc.rst``).
+   * - G5
+     - ``make signoff`` exited 0 on SIGNOFF OPEN, so only its verdict lines
+       said that the design was not signed off.
+     - minor
+     - The target exits 1 unless both levels end in SIGNOFF PASS and every
+       own check passes, and its last line says whether the design is signed
+       off.
+     - The target's verdict line. It has not yet run end to end since the
+       change.
+   * - G6
+     - The allocator pipeline model decided claims after grants, against the
+       claim timing of *Pathein-XBAR interface*, and had not run since.
+     - serious
+     - The model takes the claim on the state at the start of the cycle. It
+       then finds a header starved without bound: a younger header claims an
+       output while the oldest is inside a packet, and the two alternate.
+       That case is open in the allocator and outside the interface's bound
+       on a waiting header. No bench test reproduces it yet.
+     - ``make model`` (``runs/models.rst``), which fails on that case. CI
+       runs every other model size and every switched-off fix.
