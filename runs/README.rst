@@ -292,6 +292,16 @@ derates. Hold is at FF from the clock tree on.
      - not run
      - early-to-mean scan delay cells 909 to 37, mean-to-mean 2,111 to 3,161; not adopted
 
+   * - `flat_modes`_
+     - block, 3
+     - flat timing in func, fabric_off and shift at SS, FF and TT
+     - +6.9 (func, SS)
+     - 0
+     - +8.4 (func and shift, FF)
+     - none
+     - not checked
+     - core_clk skew 71.7 ps SS, 64.4 ps FF, 66.0 ps TT
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -320,3 +330,4 @@ derates. Hold is at FF from the clock tree on.
 .. _models: models.rst
 .. _grid_m7_usage: grid_m7_usage.rst
 .. _scan_order: scan_order.rst
+.. _flat_modes: flat_modes.rst
