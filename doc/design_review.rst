@@ -310,14 +310,16 @@ A review of release 1.0 from a clean clone gave the findings below.
      - None yet. The even split is in ``runs/ir_tile_spread.rst``, and the
        room for a denser grid over the tiles in ``runs/grid_m7_usage.rst``.
    * - G2
-     - The own flat check times the func mode alone, while setup and hold
+     - The own flat check timed the func mode alone, while setup and hold
        must be met in every mode at SS and FF.
      - serious
-     - Open. Sign-off's timing group times every mode and corner on the
-       partitioned views (worst hold in shift at FF, +5.4 ps), but the flat
-       block in fabric_off and shift is not timed.
-     - Sign-off's timing group (``runs/scan_order.rst``), func only in the
-       flat check (``runs/own_checks_ingress.rst``).
+     - The flat check times func, fabric_off and shift, each corner in a
+       session of its own, setup and hold at SS, FF and TT, and insertion
+       and skew in func and shift. Every mode and corner meets both (worst
+       setup +6.9 ps in func at SS, worst hold +8.4 ps in func and shift at
+       FF).
+     - ``make measure-flat-modes`` in ``make measure-ci``
+       (``runs/flat_modes.rst``).
    * - G3
      - The early ingress clocks moved hold repair to the top's scan inputs,
        where chains cross from the early banks into flops at the mean.

@@ -48,6 +48,8 @@ Sign-off figures are sign-off's own. The own checks ran on the same layouts
 | Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_top_ingress |
 | Port registers from the mean clock arrival (sign-off) | 41.7 ps | 39.0 ps | signoff_top_ingress |
 | Flat setup SS, hold FF, func | 0 ps | +6.9 ps, +8.4 ps | own_checks_ingress |
+| Flat setup SS, hold FF, fabric_off and shift | 0 ps | fabric_off +20.1, +9.5 ps; shift +54.3, +8.4 ps | flat_modes |
+| Flat core_clk insertion, skew, TT, func and shift | 650 ps, 120 ps | 340.4 ps, 66.0 ps | flat_modes |
 | Flat core_clk insertion, skew, SS | 650 ps, 120 ps | 421.6 ps, 71.7 ps | own_checks_ingress |
 | Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 299.2 ps, 64.4 ps | own_checks_ingress |
 | SLVT share, whole block | at most 32% | 18.4% | own_checks_ingress |
@@ -97,11 +99,13 @@ drc, lvs, routing, gatesim, crossings, levels, power, mutants, goals and the
 constraint checks), the outline at 62% judged on the floorplans, the clamps
 fixed at their tile pins, the tiles' power in the top's power and drop, the
 bumps as drop sources, the drop with the tiles' current at every contact,
-flat timing, clock insertion and skew, SLVT, equivalence, scan shift, the
+flat timing in every mode, clock insertion and skew, SLVT, equivalence, scan shift, the
 strict power-domain and clamp simulations, the clock-gating report, the
 hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
-release 1.0's notes ([doc/release_notes.rst](doc/release_notes.rst)) and
-`make signoff`.
+release 1.0's notes ([doc/release_notes.rst](doc/release_notes.rst)),
+`make signoff` with an exit status that is 0 only when the design is signed
+off, and the own top drop estimate at the tiles' sign-off power
+([runs/handoff_sdc.rst](runs/handoff_sdc.rst)).
 
 Open:
 
@@ -115,6 +119,19 @@ Open:
   ([runs/release_top.rst](runs/release_top.rst)).
 - The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
+- The per-contact drop run splits each tile's current evenly over its
+  contacts. The current of each contact from the tile's own drop run is not
+  yet mapped onto the top (finding G1 in
+  [doc/design_review.rst](doc/design_review.rst)). No third grid change was
+  built; the M7 room over the tiles is measured in
+  [runs/grid_m7_usage.rst](runs/grid_m7_usage.rst).
+- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
+  group were tried and not adopted (G3, [runs/scan_order.rst](runs/scan_order.rst)).
+- The hand-off SDC still sources a file of the sign-off command (G4).
+- Listed miss: `make model` fails on the allocator model's packets size,
+  which finds a header starved without bound by a younger claim (G6,
+  [runs/models.rst](runs/models.rst)). No bench test reproduces it yet, and
+  CI runs every other model size and every switched-off fix.
 
 ## Building and testing
 
@@ -135,17 +152,17 @@ self-test that must fail on a bad input. `make THREADS=4 final-tile
 views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
 `build/`, the counts at which the recorded layouts were made. `make signoff`
 builds both levels and runs the whole sign-off of the tile, then of the top,
-and then the own checks. On a clean clone of 76bd51c it took 48 minutes:
-both layouts came out identical to the recorded ones (the same DEF files),
-the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the drop
-alone, and every own check passed. A run that ends in SIGNOFF OPEN exits 0,
-so the verdict lines, not the exit status, say whether the design is signed
-off. A clean clone with an empty HOME ran `make ci`
+and then the own checks. It exits 1 unless both runs end in SIGNOFF PASS
+and every own check passes, and its last line says whether the design is
+signed off. On a clean clone of 76bd51c, before that change, it took 48
+minutes: both layouts came out identical to the recorded ones (the same DEF
+files), the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the
+drop alone, and every own check passed. It has not run end to end since. A clean clone with an empty HOME ran `make ci`
 in 61 minutes at f8acabd and CI in 53 minutes at 7e45e38, most of it the
 top's layout and the throughput builds at DEPTH 3 and 8.
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
-the protocol models (needs the Debian package rumur) and `make cycle-model`
+the protocol models (needs the Debian package rumur, which `.ci/run` installs) and `make cycle-model`
 the cycle model.
 
 Required tools: the installed `signoff` command (the project's sign-off; only
