@@ -113,6 +113,11 @@ ci-selftest:
 	! python3 scripts/check_drop.py --report tests/cases/ir_tile_spread_garbled.rpt --net VDD_XB --net VSS \
 	    --max $(IR_SPREAD_MAX) --key selftest_ir_tile_spread > $(BUILD)/selftest_drop.log
 	grep -q "unread line: VSS worst drop" $(BUILD)/selftest_drop.log
+	python3 scripts/tile_current_map.py --run tests/cases/tile_current_map_good --net VDD_XB \
+	    --out $(BUILD)/selftest_current_map_good.csv > $(BUILD)/selftest_current_map.log
+	! python3 scripts/tile_current_map.py --run tests/cases/tile_current_map_bad --net VDD_XB \
+	    --out $(BUILD)/selftest_current_map_bad.csv >> $(BUILD)/selftest_current_map.log
+	grep -q "FAIL VDD_XB: 2 feed points carry 2.7000 mA" $(BUILD)/selftest_current_map.log
 	$(MAKE) --no-print-directory release-selftest
 	@echo "PASS own checks fail on their bad inputs"
 
