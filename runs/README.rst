@@ -273,6 +273,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - link model passes, allocator packets size finds a starved header, seven switched-off fixes found, sticky saturation not run
+   * - `ir_tile_map`_
+     - top, 3
+     - drop with each tile's own current at each contact
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - VDD_XB 2.35%, VSS 1.29% against 2.1% (even split 1.82%, 1.13%); VDD_XB misses
    * - `grid_m7_usage`_
      - top, 3
      - M7 usage by region from the routed top's global route
@@ -328,6 +337,7 @@ derates. Hold is at FF from the clock tree on.
 .. _release_top: release_top.rst
 .. _handoff_sdc: handoff_sdc.rst
 .. _models: models.rst
+.. _ir_tile_map: ir_tile_map.rst
 .. _grid_m7_usage: grid_m7_usage.rst
 .. _scan_order: scan_order.rst
 .. _flat_modes: flat_modes.rst

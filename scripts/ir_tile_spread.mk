@@ -55,3 +55,48 @@ $(IR_SPREAD_DIR)/pieces_%/ir.rpt: $(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREA
 
 $(IR_SPREAD_DIR)/drawn_%/ir.rpt: $(IR_SPREAD_TILE_LEF) $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_RUN_INPUTS)
 	$(call ir_spread_run,$(IR_SPREAD_TILE_LEF),$(IR_SPREAD_TOP)/final.def,,$*)
+
+# TILE CURRENT MAP
+# Each column of tiles draws, at every contact, the current that the tile's own drop run sent
+# through that contact when fed at the same column's contacts (the request column upright, the
+# reply column flipped).
+IR_MAP_DIR ?= $(BUILD)/ir_tile_map
+IR_MAP_REQUEST_RUN ?= $(BUILD)/signoff_map_request
+IR_MAP_REPLY_RUN ?= $(BUILD)/signoff_map_reply
+IR_MAP_TILE_INPUTS := $(BUILD)/xb_tile/final.def $(BUILD)/xb_tile/final.gds signoff/xb_tile.limits.toml
+
+.PHONY: ir-tile-map ir-tile-map-table
+ir-tile-map: $(IR_MAP_DIR)/1.00/ir.rpt scripts/check_drop.py
+	python3 scripts/check_drop.py --report $< $(foreach net,$(IR_SPREAD_NETS),--net $(net)) \
+	    --max $(IR_SPREAD_MAX) --key ir_tile_map
+	@cat $(IR_MAP_DIR)/1.00/contacts.rpt
+
+ir-tile-map-table: $(IR_MAP_DIR)/1.00/ir.rpt $(IR_MAP_DIR)/1.25/ir.rpt
+	@for report in $^; do sed "s|^|$$(basename $$(dirname $$report)) |" $$report $$(dirname $$report)/contacts.rpt; done
+
+$(IR_MAP_REQUEST_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/xb_tile.toml signoff/xb_tile_sources.toml
+	signoff run signoff/xb_tile.toml --only power,ir -j 2 --out $(@D)
+
+$(IR_MAP_REPLY_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/xb_tile_reply.toml signoff/xb_tile_sources_reply.toml
+	signoff run signoff/xb_tile_reply.toml --only power,ir -j 2 --out $(@D)
+
+$(IR_MAP_DIR)/request.csv: $(IR_MAP_REQUEST_RUN)/report.json scripts/tile_current_map.py
+	@mkdir -p $(@D)
+	python3 scripts/tile_current_map.py --run $(<D) $(foreach net,$(IR_SPREAD_NETS),--net $(net)) --out $@
+
+$(IR_MAP_DIR)/reply.csv: $(IR_MAP_REPLY_RUN)/report.json scripts/tile_current_map.py
+	@mkdir -p $(@D)
+	python3 scripts/tile_current_map.py --run $(<D) $(foreach net,$(IR_SPREAD_NETS),--net $(net)) --out $@
+
+$(IR_MAP_DIR)/%/ir.rpt: $(IR_MAP_DIR)/request.csv $(IR_MAP_DIR)/reply.csv $(IR_SPREAD_DIR)/contacts.csv \
+    $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_RUN_INPUTS) flow/top/ir_tile_map.tcl
+	@test -n "$(call record_power,xb_tile)" -a -n "$(call record_power,pathein_xbar)" \
+	    || { echo "FAIL ir_tile_map: $(IR_SPREAD_RECORD) lacks the power of xb_tile or pathein_xbar"; exit 1; }
+	@mkdir -p $(@D)
+	rm -f $@
+	TILE_LEF=$(IR_SPREAD_TILE_LEF) DEF_FILE=$(IR_SPREAD_TOP)/final.def CONTACTS_FILE=$(IR_SPREAD_DIR)/contacts.csv \
+	    MAP_R0=$(IR_MAP_DIR)/request.csv MAP_MX=$(IR_MAP_DIR)/reply.csv POWER_SCALE=$* PIN_LAYER=M6 \
+	    TILE_POWER_MW=$(call record_power,xb_tile) TOP_POWER_MW=$(call record_power,pathein_xbar) \
+	    BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
+	    RESULTS_DIR=$(@D) REPORT_FILE=$@ \
+	    $(IR_SPREAD_LAYOUT) flow/top/ir_tile_map.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
