@@ -298,17 +298,18 @@ A review of release 1.0 from a clean clone gave the findings below.
      - Fix, or reason for none
      - Covered by
    * - G1
-     - The stand-in for the top's drop splits each tile's current evenly
-       over its strap contacts, while a tile draws where its cells are, so
-       the real current can crowd under some contacts and read higher.
+     - The stand-in for the top's drop split each tile's current evenly over
+       its strap contacts, while a tile draws where its cells are, so the
+       real current can crowd under some contacts and read higher.
      - serious
-     - Open. Each column of tiles is to take the current at each contact
-       from the tile's own drop run fed at that column's contacts. The
-       configuration for the reply column is in place
-       (``signoff/xb_tile_reply.toml``). The map and the top's solve with it
-       are not built, so the even split still stands in.
-     - None yet. The even split is in ``runs/ir_tile_spread.rst``, and the
-       room for a denser grid over the tiles in ``runs/grid_m7_usage.rst``.
+     - Each column of tiles takes the current of each contact from the
+       tile's own drop run fed at that column's contacts, and the top is
+       solved with it. The largest contact carries up to twice the mean, and
+       VDD_XB reads 2.35% against 2.1% (3.20% at 1.25 times the power with
+       the tile's share, against 3%). The miss is the design's and stays
+       open until the grid over the tiles is strengthened.
+     - ``make ir-tile-map`` (``runs/ir_tile_map.rst``), with the room on M7
+       in ``runs/grid_m7_usage.rst``.
    * - G2
      - The own flat check timed the func mode alone, while setup and hold
        must be met in every mode at SS and FF.

@@ -282,14 +282,16 @@ Power at TT, workload             178.8 mW                signoff_top_ingress
 Static drop, VDD                  1.41% (top grid)        signoff_top_ingress
 Static drop, VDD_XB               2.51% + 0.21% tile      signoff_top_ingress
 Static drop, VSS                  2.67% + 0.23% tile      signoff_top_ingress
-VDD_XB, tile current at contacts  1.82% + 0.21% tile      ir_tile_spread
-VSS, tile current at contacts     1.14% + 0.23% tile      ir_tile_spread
+VDD_XB, tile's own contact map    2.35% + 0.21% tile      ir_tile_map
+VSS, tile's own contact map       1.29% + 0.23% tile      ir_tile_map
 ================================  ======================  ===================
 
 Sign-off's drop solver feeds each tile's current in at the middles of its M6
-pin strips, which crowds it onto the few straps there, so its top figures
-for VDD_XB and VSS are over the 2.1% share. Fed at every strap contact, as
-the tile draws it, the same solver reads the two lower rows.
+pin strips, which crowds it onto the few straps there. With each contact
+drawing the current that the tile's own drop run sends through it, VDD_XB
+still misses the 2.1% share by 0.25 points, and reaches 3.20% at 1.25 times
+the power with the tile's own drop. VSS and VDD stay within their limits.
+The grid over the tiles is therefore not yet strong enough for VDD_XB.
 
 Scan
 ----
@@ -365,8 +367,10 @@ Known limitations and open items
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
 - The block is not signed off. Its whole sign-off run
-  (``signoff_top_ingress``) passed every check except the static drop, which
-  stays open because of the solver's way of feeding the tiles, as described
-  under Bumps and rails. The timing models and figures here come from that
+  (``signoff_top_ingress``) passed every check except the static drop, and
+  VDD_XB misses its share with the tiles' own current at the contacts as
+  well, as described under Bumps and rails. The timing models and figures here come from that
   layout.
-- The TT corner's insertion delay and skew were not measured.
+- The TT corner's insertion delay and skew (340.4 ps latest, 66.0 ps) come
+  from the flat check (``flat_modes``), with the one extraction of each
+  level.
