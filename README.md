@@ -22,11 +22,12 @@ The tile is signed off: its whole `signoff` run and its release run passed
 ([runs/signoff_tile_depth3.rst](runs/signoff_tile_depth3.rst),
 [runs/release_tile.rst](runs/release_tile.rst)). The top is **not signed
 off**. Its whole run passed every check except the static drop, which stays
-open under a `tool:` row of [signoff/pending](signoff/pending)
+open in [signoff/pending](signoff/pending)
 ([runs/signoff_top_ingress.rst](runs/signoff_top_ingress.rst)). The drop
-solver feeds each tile's current in at the middles of its M6 pin strips; with
-one pin per strap contact the same solver reads VDD_XB and VSS under the
-limit (`make ir-tile-spread`, [runs/ir_tile_spread.rst](runs/ir_tile_spread.rst)).
+solver feeds each tile's current in at the middles of its M6 pin strips. With
+each contact drawing the current that the tile's own drop run sends through
+it, VDD_XB still reads 2.35% against 2.1%, so the top's grid over the tiles
+misses the drop (`make ir-tile-map`, [runs/ir_tile_map.rst](runs/ir_tile_map.rst)).
 
 Figures come from the runs named. The RTL is that of 279ae1e at both levels
 (`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, and the top
@@ -55,9 +56,9 @@ Sign-off figures are sign-off's own. The own checks ran on the same layouts
 | SLVT share, whole block | at most 32% | 18.4% | own_checks_ingress |
 | Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff runs |
 | Static drop, tile, VDD_XB and VSS | 0.3% | 0.212%, 0.227% | signoff_tile_depth3 |
-| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | 1.41%, 2.51%, 2.67% (open, tool) | signoff_top_ingress |
-| Static drop, top, VDD_XB, VSS, current at every contact | 2.1% | 1.82%, 1.14% | ir_tile_spread |
-| Drop at 1.25 x peak, VDD, VDD_XB, VSS, top and tile (own arithmetic) | 3% | 1.77%, 2.54%, 1.71% | signoff_top_ingress, ir_tile_spread |
+| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | 1.41%, 2.51%, 2.67% (open) | signoff_top_ingress |
+| Static drop, top, VDD_XB, VSS, tile's own current at each contact | 2.1% | **2.35%**, 1.29% | ir_tile_map |
+| Drop at 1.25 x peak, VDD, VDD_XB, VSS, top and tile (own arithmetic) | 3% | 1.77%, **3.20%**, 1.90% | signoff_top_ingress, ir_tile_map |
 | Power, TT, workload window | none | 178.8 mW (tiles 8 x 18.29 mW) | signoff_top_ingress |
 | Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_tile_depth3 |
 | Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_top_ingress |
@@ -98,7 +99,8 @@ check of the top's whole run but the drop (setup, hold, electrical, clocks,
 drc, lvs, routing, gatesim, crossings, levels, power, mutants, goals and the
 constraint checks), the outline at 62% judged on the floorplans, the clamps
 fixed at their tile pins, the tiles' power in the top's power and drop, the
-bumps as drop sources, the drop with the tiles' current at every contact,
+bumps as drop sources, the drop with each tile's own current at each
+contact (which shows the VDD_XB miss),
 flat timing in every mode, clock insertion and skew, SLVT, equivalence, scan shift, the
 strict power-domain and clamp simulations, the clock-gating report, the
 hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
@@ -109,22 +111,20 @@ off, and the own top drop estimate at the tiles' sign-off power
 
 Open:
 
-- The top's static drop at sign-off (VDD_XB 2.51%, VSS 2.67% against 2.1%),
-  with a `tool:` row in [signoff/pending](signoff/pending). The solver ties
-  each tile supply pin to one node at the middle of each strip, so the tile's
-  whole current enters through the few straps there. The project's
-  per-contact run of the same solver stands in and passes.
+- The top's static drop (sign-off VDD_XB 2.51%, VSS 2.67% against 2.1%),
+  in [signoff/pending](signoff/pending). The solver ties each tile supply pin
+  to one node at the middle of each strip, but with the tile's own current at
+  each contact VDD_XB still reads 2.35% (3.20% against 3% at 1.25 times the
+  power), so the grid over the tiles must be strengthened. That grid change
+  was not built.
 - `signoff run --release` passes at the tile and fails at the top on that
   drop alone, because a release allows nothing open
   ([runs/release_top.rst](runs/release_top.rst)).
 - The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
-- The per-contact drop run splits each tile's current evenly over its
-  contacts. The current of each contact from the tile's own drop run is not
-  yet mapped onto the top (finding G1 in
-  [doc/design_review.rst](doc/design_review.rst)). No third grid change was
-  built; the M7 room over the tiles is measured in
-  [runs/grid_m7_usage.rst](runs/grid_m7_usage.rst).
+- The M7 room over the tiles for a stronger grid is measured
+  ([runs/grid_m7_usage.rst](runs/grid_m7_usage.rst)), but no grid change
+  was built or signed off.
 - 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
   group were tried and not adopted (G3, [runs/scan_order.rst](runs/scan_order.rst)).
 - The hand-off SDC still sources a file of the sign-off command (G4).
