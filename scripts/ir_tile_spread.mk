@@ -48,7 +48,8 @@ TILE_LEF=$(1) DEF_FILE=$(2) PIECE_NETS="$(3)" POWER_SCALE=$(4) PIN_LAYER=M6 \
     $(IR_SPREAD_LAYOUT) flow/top/ir_tile_spread.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
 endef
 
-IR_SPREAD_RUN_INPUTS := $(IR_SPREAD_TOP)/bumps.csv $(IR_SPREAD_RECORD) flow/top/ir_tile_spread.tcl flow/common/grid_resistance.tcl $(SET_RC_TCL)
+IR_SPREAD_RUN_INPUTS := $(IR_SPREAD_TOP)/bumps.csv $(IR_SPREAD_RECORD) flow/top/ir_tile_spread.tcl flow/top/drop_solve.tcl \
+    flow/common/grid_resistance.tcl $(SET_RC_TCL)
 
 $(IR_SPREAD_DIR)/pieces_%/ir.rpt: $(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREAD_DIR)/final_pieces.def $(IR_SPREAD_RUN_INPUTS)
 	$(call ir_spread_run,$(IR_SPREAD_DIR)/xb_tile_pieces.lef,$(IR_SPREAD_DIR)/final_pieces.def,$(IR_SPREAD_NETS),$*)

@@ -126,25 +126,9 @@ if {$faults} {
 }
 
 # POWER OF THE TOP'S OWN CELLS
-# The top's own cells share the rest of the top's power by area.
-set cell_power [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}]
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
-}
-foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight])}]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $scale / 1000.0 * $area / $cell_area}]
-}
-
-foreach net [$block getNets] {
-    switch [$net getSigType] {
-        POWER { set_pdnsim_net_voltage -net [$net getName] -voltage $volts }
-        GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
-    }
-}
+source flow/top/drop_solve.tcl
+drop::share_cell_power $cells [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}] $scale
+drop::set_net_voltages $block $volts
 
 source flow/common/grid_resistance.tcl
 
@@ -154,30 +138,7 @@ set report [open $::env(REPORT_FILE) w]
 set details [open $results/contacts.rpt w]
 foreach net_name $::env(SUPPLY_NETS) {
     set ground [expr {[[$block findNet $net_name] getSigType] eq "GROUND"}]
-    set sources [open $results/$net_name.vsrc w]
-    set bumps [open $::env(BUMPS_FILE)]
-    gets $bumps
-    set count 0
-    while {[gets $bumps line] >= 0} {
-        lassign [split $line ,] name layer x y
-        if {$name eq $net_name} {
-            puts $sources "$x,$y,1.6,[expr {$ground ? 0 : $volts}]"
-            incr count
-        }
-    }
-    close $bumps
-    close $sources
-    if {!$count} {
-        error "$::env(BUMPS_FILE) has no bump of $net_name"
-    }
-
-    utl::teeStringBegin
-    analyze_power_grid -net $net_name -vsrc $results/$net_name.vsrc -voltage_file $results/${net_name}_voltage.csv
-    set text [utl::teeStringEnd]
-    if {![regexp {Percentage drop\s*:\s*([-0-9.eE+]+) %} $text -> percent]
-        || ![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+) V} $text -> worst]} {
-        error "no drop figure for $net_name in the solver's report"
-    }
+    lassign [drop::solve $block $net_name $::env(BUMPS_FILE) $results $volts] percent worst count
     puts $report [format "%s %.2f %% %.2f mV %d sources, power x%s" $net_name $percent [expr {$worst * 1000}] $count $scale]
 
     # Worst contact of each tile, from the voltage at its sinks' pins

@@ -102,58 +102,19 @@ if {$cell_power <= 0} {
 foreach inst $tiles {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(TILE_POWER_MW) * $scale / 1000.0}]
 }
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
-}
-foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight])}]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $scale / 1000.0 * $area / $cell_area}]
-}
-
-set volts $::env(SUPPLY_VOLTS)
-foreach net [$block getNets] {
-    switch [$net getSigType] {
-        POWER { set_pdnsim_net_voltage -net [$net getName] -voltage $volts }
-        GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
-    }
-}
+source flow/top/drop_solve.tcl
+drop::share_cell_power $cells $cell_power $scale
+drop::set_net_voltages $block $::env(SUPPLY_VOLTS)
 
 # GRID RESISTANCE
 source flow/common/grid_resistance.tcl
 
 # DROP
-# Sources sit on each bump's M9 strap, from the list that the floorplan wrote.
 set results $::env(RESULTS_DIR)
 set report [open $::env(REPORT_FILE) w]
 foreach net_name $::env(SUPPLY_NETS) {
-    set bumps [open $::env(BUMPS_FILE)]
-    set sources [open $results/$net_name.vsrc w]
-    set count 0
-    gets $bumps
-    while {[gets $bumps line] >= 0} {
-        lassign [split $line ,] name layer x y
-        if {$name eq $net_name} {
-            puts $sources "$x,$y,1.6,[expr {[[$block findNet $net_name] getSigType] eq "GROUND" ? 0 : $volts}]"
-            incr count
-        }
-    }
-    close $bumps
-    close $sources
-    if {!$count} {
-        error "$::env(BUMPS_FILE) has no bump of $net_name"
-    }
-
-    utl::teeStringBegin
-    analyze_power_grid -net $net_name -vsrc $results/$net_name.vsrc -voltage_file $results/${net_name}_voltage.csv \
-        -enable_em -em_outfile $results/${net_name}_current.csv
-    set text [utl::teeStringEnd]
-    if {![regexp {Percentage drop\s*:\s*([-0-9.eE+]+) %} $text -> percent]
-        || ![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+) V} $text -> worst]} {
-        error "no drop figure for $net_name in the solver's report"
-    }
+    lassign [drop::solve $block $net_name $::env(BUMPS_FILE) $results $::env(SUPPLY_VOLTS) \
+        -enable_em -em_outfile $results/${net_name}_current.csv] percent worst count
     puts $report [format "%s %.2f %% %.2f mV %d sources, power x%s" $net_name $percent [expr {$worst * 1000}] $count $scale]
 }
 close $report
