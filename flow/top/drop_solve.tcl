@@ -1,5 +1,22 @@
 namespace eval drop {}
 
+# Tiles are the block's macros, and every other instance is a cell of the top.
+proc drop::split_instances {block} {
+    set tiles {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend tiles $inst
+        } else {
+            lappend cells $inst
+        }
+    }
+    if {![llength $tiles]} {
+        error "the layout has no tile instance"
+    }
+    return [list $tiles $cells]
+}
+
 # The top's own cells share what the tiles leave of the top's power, by area.
 proc drop::share_cell_power {cells power_mw scale} {
     set total 0.0

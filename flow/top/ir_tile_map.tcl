@@ -28,18 +28,8 @@ set dbu [$block getDbUnitsPerMicron]
 set volts $::env(SUPPLY_VOLTS)
 set scale $::env(POWER_SCALE)
 
-set tiles {}
-set cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend tiles $inst
-    } else {
-        lappend cells $inst
-    }
-}
-if {![llength $tiles]} {
-    error "$::env(DEF_FILE) has no tile instance"
-}
+source flow/top/drop_solve.tcl
+lassign [drop::split_instances $block] tiles cells
 
 # CONTACTS OF THE TOP'S STRAPS
 set contacts {}
@@ -126,7 +116,6 @@ if {$faults} {
 }
 
 # POWER OF THE TOP'S OWN CELLS
-source flow/top/drop_solve.tcl
 drop::share_cell_power $cells [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}] $scale
 drop::set_net_voltages $block $volts
 

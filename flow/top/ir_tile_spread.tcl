@@ -7,18 +7,8 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set tiles {}
-set cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend tiles $inst
-    } else {
-        lappend cells $inst
-    }
-}
-if {![llength $tiles]} {
-    error "$::env(DEF_FILE) has no tile instance"
-}
+source flow/top/drop_solve.tcl
+lassign [drop::split_instances $block] tiles cells
 
 # TILE PIN PIECES
 # With the pins cut at the contacts, each piece is a pin of its own on the tile's net, so the
@@ -102,7 +92,6 @@ if {$cell_power <= 0} {
 foreach inst $tiles {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(TILE_POWER_MW) * $scale / 1000.0}]
 }
-source flow/top/drop_solve.tcl
 drop::share_cell_power $cells $cell_power $scale
 drop::set_net_voltages $block $::env(SUPPLY_VOLTS)
 
