@@ -282,6 +282,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - VDD_XB 2.35%, VSS 1.29% against 2.1% (even split 1.82%, 1.13%); VDD_XB misses
+   * - `ci_time`_
+     - both levels, 3
+     - make ci on a clean clone of 511c10e
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - eight branches pass, 42 minutes
    * - `grid_m7_usage`_
      - top, 3
      - M7 usage by region from the routed top's global route
@@ -339,5 +348,6 @@ derates. Hold is at FF from the clock tree on.
 .. _models: models.rst
 .. _ir_tile_map: ir_tile_map.rst
 .. _grid_m7_usage: grid_m7_usage.rst
+.. _ci_time: ci_time.rst
 .. _scan_order: scan_order.rst
 .. _flat_modes: flat_modes.rst

@@ -1,0 +1,56 @@
+CI time with branches side by side
+==================================
+
+CI ran about 53 minutes when its layout chain ran serially and the throughput
+builds came last. ``make ci`` now runs eight branches under one make, each
+into its own log in ``build/ci``, ordered by what each reads and sized so that
+no phase asks for more than the machine's 15 cores:
+
+- function: sign-off's lock, design, bench and mutant checks at both levels
+  (``-j 3``), then the four-state bench runs.
+- checks: the self-tests of every own check, the protocol models and their
+  self-test, and the throughput builds and runs at ``DEPTH`` 3 and 8.
+- tile (4 threads), then the top's placement and the rest of the top (8
+  threads each), at the thread counts that made the layouts of record.
+- tile checks, once the tile and the checks branch are done: the tile's early
+  sign-off and floorplan checks, its equivalence and timing, and the RTL and
+  tile simulations.
+- placed-top checks, once the top is placed: early sign-off, floorplan checks
+  and the clamp simulation on the placed netlist.
+- final checks, once the top is done: equivalence, the measurements (flat
+  timing in every mode among them) and the netlist simulations.
+
+A branch that fails, or never runs, fails ``make ci``, which then prints the
+last lines of that branch's log.
+
+Clean clone of 511c10e with an empty HOME (``.ci/run``, which installs
+rumur and python3 where they are missing):
+
+=============  ==========  ==============
+Branch         Time (s)    Ended
+=============  ==========  ==============
+tile           465         14:39:53
+top placement  33          14:40:26
+top            436         14:47:42
+function       1,936       15:04:24
+checks         2,183       15:08:31
+tile checks    171         15:11:22
+placed checks  111         15:13:13
+final checks   67          15:14:20
+=============  ==========  ==============
+
+All eight passed, and ``make ci`` took 2,532 s (42 minutes, 42 min 13 s for
+``.ci/run``). The checks branch is now the longest: its two throughput
+builds take most of its 36 minutes, and the tile and top checks wait for it.
+Both layouts are done after 16 minutes.
+
+Not done
+--------
+
+- The 30-minute aim is not met. Starting the tile checks when the tile is
+  done, instead of after the checks branch, and building the two throughput
+  models side by side would shorten the chain, but was not tried.
+- The figures above are for one run. A flat timing run and a tile drop run
+  shared the machine for part of it. The placement branch took 33 s because
+  the top's synthesis, floorplan and placement take 8, 4 and 19 s, not
+  because a stage was skipped.

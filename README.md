@@ -139,15 +139,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels and the four-state bench runs, and beside them the flow of both levels
-through detailed routing to GDS, early sign-off of each placed level, the
+It runs eight branches side by side, each into its own log in `build/ci`
+([runs/ci_time.rst](runs/ci_time.rst)): the sign-off command's lock, design,
+bench and mutant checks at both levels and the four-state bench runs, the
+self-tests, the protocol models and the throughput runs, and the flow of both
+levels through detailed routing to GDS, early sign-off of each placed level, the
 floorplan check (the starting utilization on both floorplans), equivalence of
 both final netlists, the measurements and flow gates (`make measure-ci`: flat
 timing and clocks, SLVT, routed utilization,
 unconstrained endpoints, unmatched constraints, unconnected supplies, unrouted
 nets, router violations and slack), the netlist simulations (`make
-netsim-ci`) and the throughput runs at DEPTH 3 and 8. Each own check has a
+netsim-ci`) and the throughput runs at DEPTH 3 and 8. The flat timing covers
+func, fabric_off and shift at SS, TT and FF ([runs/flat_modes.rst](runs/flat_modes.rst)). Each own check has a
 self-test that must fail on a bad input. `make THREADS=4 final-tile
 views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
 `build/`, the counts at which the recorded layouts were made. `make signoff`
@@ -157,9 +160,8 @@ and every own check passes, and its last line says whether the design is
 signed off. On a clean clone of 76bd51c, before that change, it took 48
 minutes: both layouts came out identical to the recorded ones (the same DEF
 files), the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the
-drop alone, and every own check passed. It has not run end to end since. A clean clone with an empty HOME ran `make ci`
-in 61 minutes at f8acabd and CI in 53 minutes at 7e45e38, most of it the
-top's layout and the throughput builds at DEPTH 3 and 8.
+drop alone, and every own check passed. It has not run end to end since. A clean clone of 511c10e with an empty HOME ran CI in 42 minutes, against 53
+at 7e45e38; the throughput builds are now its longest branch.
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
 the protocol models (needs the Debian package rumur, which `.ci/run` installs) and `make cycle-model`
