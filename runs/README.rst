@@ -293,13 +293,13 @@ derates. Hold is at FF from the clock tree on.
      - eight branches pass, 42 minutes
    * - `grid_m7_usage`_
      - top, 3
-     - M7 usage by region from the routed top's global route
+     - M7 usage by region; trial grid to global route (scratch)
      - not timed
      - not timed
      - not timed
      - guides only
      - none
-     - tile rows 39.7% of free M7 tracks, worst cut 51.4%; no grid change built
+     - tile rows 39.7% of free M7 tracks, worst cut 51.4%; trial at 4.8 um: VDD_XB 2.34%, VSS 1.04%
    * - `scan_order`_
      - top, 3
      - detailed route (scratch), chains ordered by clock group

@@ -57,12 +57,46 @@ the worst cut. M7 is already at the widest strap the kit allows (0.544 um),
 so wider M7 straps are not possible. M8 and M9 straps fill 9.9 um of every
 10 um group, so M9 cannot widen either.
 
+Trial: only the tile nets over the tiles
+-----------------------------------------
+
+The top was built to global route in a scratch clone with a grid of its own
+over each tile: VDD_XB and VSS straps every 4.8 um in the tiles' macro grid,
+which cuts the core grid's M7 straps over the tiles. That gives each tile 288
+contacts a net in place of 198 or 189 at the same M7 use, and every tile sees
+the same contacts in its own frame, so one tile run serves both columns. The
+tile's drop run was fed at the new contacts (``--only power,ir``, 13 minutes,
+VDD_XB and VSS 288 feed points each, the map within 0.001% of the tile's
+current), and the top was solved with that map as in
+`ir_tile_map <ir_tile_map.rst>`_, on the trial's clock-tree DEF.
+
+=======  =====  ==========================  ====================
+Net      Power  Straps of record (7.2 um)   Tile nets at 4.8 um
+=======  =====  ==========================  ====================
+VDD_XB   1.00x  2.35%                       2.34%
+VSS      1.00x  1.29%                       1.04%
+VDD_XB   1.25x  2.94%                       2.93%
+VSS      1.25x  1.62%                       1.30%
+=======  =====  ==========================  ====================
+
+The largest contact current fell from 0.275 to 0.184 mA, and VSS gained a
+quarter, but VDD_XB did not move. Its drop lies above M7, in the feed from
+its 10 bumps through the M8 and M9 mesh to the request column, whose tiles
+hold the worst contacts (2.12% to 2.34%, against 1.65% to 1.82% on the reply
+column). More M7 over the tiles therefore cannot close VDD_XB, and the next
+change must give the request column a stronger feed from above, such as more
+VDD_XB bumps over it. Global routing of the trial (4 threads) reported 79
+vertical and 1,482 horizontal gcells over capacity before repair, against 19
+and 1,750 on the layout of record, so the 4.8 um straps cost some vertical
+room. The trial was not routed, and its timing was not compared, because it
+ran at another thread count than the layout of record.
+
 Not done
 --------
 
-- No grid change was built. A first trial regenerated the grid on the final
-  DEF in a scratch session, but the new grid left M9 shapes unconnected at
-  the die edge and the solver refused it (PSM-0069), so neither the current
-  grid nor the 3.6 um variant gave a drop figure there.
+- No grid change was adopted or signed off.
+- A first attempt to solve the grid regenerated on the final DEF in a scratch
+  session left M9 shapes unconnected at the die edge, and the solver refused
+  it (PSM-0069). The trial above was built by the flow instead.
 - The usage above is from guides, not from the router's capacity model or
-  the detailed routes, and a denser grid would move the signal wiring too.
+  the detailed routes.

@@ -122,9 +122,10 @@ Open:
   ([runs/release_top.rst](runs/release_top.rst)).
 - The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
-- The M7 room over the tiles for a stronger grid is measured
-  ([runs/grid_m7_usage.rst](runs/grid_m7_usage.rst)), but no grid change
-  was built or signed off.
+- No grid change was adopted. A trial with only VDD_XB and VSS straps over
+  the tiles, every 4.8 um, took VSS from 1.29% to 1.04% but left VDD_XB at
+  2.34%, so its drop lies in the feed from the bumps to the request column
+  ([runs/grid_m7_usage.rst](runs/grid_m7_usage.rst)).
 - 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
   group were tried and not adopted (G3, [runs/scan_order.rst](runs/scan_order.rst)).
 - The hand-off SDC still sources a file of the sign-off command (G4).
