@@ -307,9 +307,11 @@ A review of release 1.0 from a clean clone gave the findings below.
        solved with it. The largest contact carries up to twice the mean, and
        VDD_XB reads 2.35% against 2.1% (3.20% at 1.25 times the power with
        the tile's share, against 3%). The miss is the design's and stays
-       open until the grid over the tiles is strengthened.
-     - ``make ir-tile-map`` (``runs/ir_tile_map.rst``), with the room on M7
-       in ``runs/grid_m7_usage.rst``.
+       open. A trial with 1.5 times the contacts over the tiles left VDD_XB
+       at 2.34%, so the feed from the bumps to the request column must be
+       strengthened.
+     - ``make ir-tile-map`` (``runs/ir_tile_map.rst``), with the M7 room and
+       the trial in ``runs/grid_m7_usage.rst``.
    * - G2
      - The own flat check timed the func mode alone, while setup and hold
        must be met in every mode at SS and FF.
