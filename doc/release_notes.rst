@@ -98,3 +98,26 @@ Release commit
 --------------
 
 Release 1.0 is commit 173ce9a, which added these notes to the main line.
+
+After release 1.0
+-----------------
+
+No release 1.1 has been made. The layouts of release 1.0 are still those of
+record, and these findings change what the notes above say about them:
+
+- The per-contact drop run that stood in for sign-off's drop figure split each
+  tile's current evenly over its contacts. With the current of each contact
+  taken from the tile's own drop run, VDD_XB reads 2.35% against 2.1%, and
+  3.20% against 3% at 1.25 times the power (run ir_tile_map). The top's drop is
+  therefore a miss of the grid, not of the solver, and its pending row no
+  longer carries ``tool:``. A trial with more straps over the tiles left
+  VDD_XB unchanged (run grid_m7_usage).
+- The flat block meets setup and hold in func, fabric_off and shift at SS, TT
+  and FF (run flat_modes).
+- ``make signoff`` exits 1 unless both levels end in SIGNOFF PASS and every
+  own check passes, and CI runs its branches side by side in 42 minutes (run
+  ci_time).
+- The allocator pipeline model, brought to the claim timing of *Pathein-XBAR
+  interface*, finds a header starved without bound (run models). The case is
+  open, and no bench test reproduces it yet.
+- The hand-off SDC still sources a file of the sign-off command.
