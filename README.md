@@ -36,7 +36,9 @@ from the flow of ee7b7cf at 8 threads, which builds the ingress registers
 ([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)). The tile's
 whole run used the testbench of 60b6332 and the top's that of 829b5e5.
 Sign-off figures are sign-off's own. The own checks ran on the same layouts
-([runs/own_checks_ingress.rst](runs/own_checks_ingress.rst)).
+([runs/own_checks_ingress.rst](runs/own_checks_ingress.rst)), and so did the
+drop with the tiles' current map (scripts of 3590b01), the flat timing in every
+mode (cbef0a2) and the CI run (511c10e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
