@@ -26,8 +26,8 @@ open in [signoff/pending](signoff/pending)
 ([runs/signoff_top_ingress.rst](runs/signoff_top_ingress.rst)). The drop
 solver feeds each tile's current in at the middles of its M6 pin strips. With
 each contact drawing the current that the tile's own drop run sends through
-it, VDD_XB still reads 2.35% against 2.1%, so the top's grid over the tiles
-misses the drop (`make ir-tile-map`, [runs/ir_tile_map.rst](runs/ir_tile_map.rst)).
+it, VDD_XB still reads 2.35% against 2.1%, so the top's grid misses the
+drop (`make ir-tile-map`, [runs/ir_tile_map.rst](runs/ir_tile_map.rst)).
 
 Figures come from the runs named. The RTL is that of 279ae1e at both levels
 (`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, and the top
@@ -102,8 +102,8 @@ drc, lvs, routing, gatesim, crossings, levels, power, mutants, goals and the
 constraint checks), the outline at 62% judged on the floorplans, the clamps
 fixed at their tile pins, the tiles' power in the top's power and drop, the
 bumps as drop sources, the drop with each tile's own current at each
-contact (which shows the VDD_XB miss),
-flat timing in every mode, clock insertion and skew, SLVT, equivalence, scan shift, the
+contact (which shows the VDD_XB miss), flat timing in every mode, clock
+insertion and skew, SLVT, equivalence, scan shift, the
 strict power-domain and clamp simulations, the clock-gating report, the
 hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
 release 1.0's notes ([doc/release_notes.rst](doc/release_notes.rst)),
@@ -117,8 +117,8 @@ Open:
   in [signoff/pending](signoff/pending). The solver ties each tile supply pin
   to one node at the middle of each strip, but with the tile's own current at
   each contact VDD_XB still reads 2.35% (3.20% against 3% at 1.25 times the
-  power), so the grid over the tiles must be strengthened. That grid change
-  was not built.
+  power), so the top's grid must be strengthened, where the trial below
+  points to the feed from the bumps to the request column.
 - `signoff run --release` passes at the tile and fails at the top on that
   drop alone, because a release allows nothing open
   ([runs/release_top.rst](runs/release_top.rst)).
