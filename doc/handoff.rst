@@ -291,7 +291,8 @@ pin strips, which crowds it onto the few straps there. With each contact
 drawing the current that the tile's own drop run sends through it, VDD_XB
 still misses the 2.1% share by 0.25 points, and reaches 3.20% at 1.25 times
 the power with the tile's own drop. VSS and VDD stay within their limits.
-The grid over the tiles is therefore not yet strong enough for VDD_XB.
+The top's grid is therefore not yet strong enough for VDD_XB, and a trial
+with more straps over the tiles places the cause in the feed from the bumps.
 
 Scan
 ----
