@@ -40,7 +40,10 @@ final checks   67          15:14:20
 =============  ==========  ==============
 
 All eight passed, and ``make ci`` took 2,532 s (42 minutes, 42 min 13 s for
-``.ci/run``). The checks branch is now the longest: its two throughput
+``.ci/run``). A second clean clone, of 091f6ce, with the flat timing of every mode in the
+final checks, passed every branch in 2,395 s (40 minutes; function 1,960 s,
+checks 1,976 s, tile 515 s, top 447 s, final checks 163 s), and both layouts
+came out identical to those of record (the same DEF files). The checks branch is now the longest: its two throughput
 builds take most of its 36 minutes, and the tile and top checks wait for it.
 Both layouts are done after 16 minutes.
 

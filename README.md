@@ -163,8 +163,9 @@ and every own check passes, and its last line says whether the design is
 signed off. On a clean clone of 76bd51c, before that change, it took 48
 minutes: both layouts came out identical to the recorded ones (the same DEF
 files), the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the
-drop alone, and every own check passed. It has not run end to end since. A clean clone of 511c10e with an empty HOME ran CI in 42 minutes, against 53
-at 7e45e38; the throughput builds are now its longest branch.
+drop alone, and every own check passed. It has not run end to end since. A clean clone of 091f6ce with an empty HOME ran CI in 40 minutes, against 53
+at 7e45e38, and rebuilt both layouts identical to those of record; the
+throughput builds are now its longest branch.
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
 the protocol models (needs the Debian package rumur, which `.ci/run` installs) and `make cycle-model`
