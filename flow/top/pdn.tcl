@@ -9,18 +9,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_XB
 
 # BUMP GRID
 
-# Bumps sit on a 50 um grid centred on the die, and carry the nets roughly in proportion to their
-# current, with every net's bumps spread over the whole block. VSS returns the current of both
-# supplies and takes every other bump, where i + j is even, the corners among them. Of the
-# others, every third column (the edge columns and the one over the central channel) carries VDD
-# and the rest VDD_XB, which draws about three times VDD's current. With one net in three bumps,
-# VSS dropped about 11% in the top's grid (run record ir_bumps).
+# Bumps sit on a 50 um grid centred on the die, and the map below gives each bump's net, north
+# row first (S for VSS, D for VDD, X for VDD_XB). VSS returns the current of both supplies and
+# takes the bumps where i + j is even. VDD_XB draws about four times VDD's current and takes most
+# of the others. The request tiles draw most of their current in their west third, so VDD_XB takes
+# the west column's two odd bumps there, and VDD moves to the outer bumps of the next column, which
+# still feed the channel cells of the north and south edges (run record grid_bumps).
 # M8 and M9 carry no signals, so their straps repeat every 10 um in groups of one strap of each
 # net, and one group is centred under each bump row and column. The group puts VDD in its middle,
 # so that a VDD_XB or VSS pad covers two straps of its net and a VDD pad one. The count of bumps
 # is the most that keeps every bump's outer straps inside the core, because a strap past the
 # core would leave its bump unfed.
 set bump_pitch 50.0
+set bump_map {
+    {S D S D S X S}
+    {X S X S X S D}
+    {S X S D S X S}
+    {X S X S X S D}
+    {S D S D S X S}
+}
 set bump_pad 16.0
 set bump_nets {VDD_XB VDD VSS}
 set mesh_pitch [expr {$bump_pitch / 5}]
@@ -89,17 +96,16 @@ foreach net_name $bump_nets {
     }
 }
 
+if {[llength $bump_map] != $bump_rows || [llength [lindex $bump_map 0]] != $bump_columns} {
+    error "the bump map is not $bump_columns by $bump_rows"
+}
+array set bump_net {S VSS D VDD X VDD_XB}
+
 set csv [open $results/bumps.csv w]
 puts $csv "net,layer,x,y"
 for {set i 0} {$i < $bump_columns} {incr i} {
     for {set j 0} {$j < $bump_rows} {incr j} {
-        if {($i + $j) % 2 == 0} {
-            set net_name VSS
-        } elseif {$i % 3 == 0} {
-            set net_name VDD
-        } else {
-            set net_name VDD_XB
-        }
+        set net_name $bump_net([lindex $bump_map [expr {$bump_rows - 1 - $j}] $i])
         set x [expr {$bump_x0 + $i * $bump_pitch}]
         set y [expr {$bump_y0 + $j * $bump_pitch}]
         set points 0
