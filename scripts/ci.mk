@@ -10,26 +10,34 @@ TOP_THREADS := 8
 
 # CI BRANCHES
 # make ci runs these branches side by side, each into its own log in CI_LOGS. Their
-# prerequisites order the layout and give each phase at most 15 cores:
+# prerequisites order them so that no phase asks for more than 15 cores:
 #
-#   phase               layout         function   checks chain                         cores
-#   tile layout         tile 4         3          self-tests, models, DEPTH 3 build 4  11
-#   top layout          top 8          3          DEPTH 8 build, tile checks 4         15
-#   after the top       final checks 12 (3 jobs of 4 threads) beside the function's 3  15
+#   phase                 branches and their cores                                        cores
+#   throughput builds     tile 4, function_top 3, throughput 8                             15
+#   rest of the tile      tile 4, function_top 3, function_tile 3, checks 4                14
+#   top layout            top 8, function_top 3, then function_tile 3, tile_checks 4
+#                         and placed_checks 4 one after another                            15
+#   after the top         final_checks 12 (3 jobs of 4 threads), function_top 3            15
 #
-# The function checks run at -j 3, not 4, to keep the top's layout phase within 15 cores.
+# The top's function checks are the longest branch. They run at -j 3, because at 4 the
+# top layout phase would leave 3 cores for the 4-thread tile checks.
 CI_FUNCTION_JOBS := 3
 CI_FINAL_JOBS := 3
-CI_BRANCHES := function checks tile top_place top tile_checks placed_checks final_checks
+CI_EARLY_JOBS := 4
+CI_BRANCHES := tile top_place top function_top throughput function_tile checks tile_checks placed_checks \
+    final_checks
 
 .PHONY: ci ci-branches $(foreach branch,$(CI_BRANCHES),ci-branch-$(branch))
 
-# $(call ci_branch,NAME,MAKE ARGUMENTS): the branch's result goes to NAME.status, and a failed
-# branch exits 1 so that make runs nothing that needs it.
+# $(call ci_branch,NAME,MAKE ARGUMENTS): the branch's result, time and CPU time go to NAME.status,
+# and a failed branch exits 1 so that make runs nothing that needs it.
 ci_branch = @start=$$(date +%s); echo "$$(date +%T) start $(1)"; \
     if $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
     seconds=$$(( $$(date +%s) - start )); \
-    echo "$$result $$seconds s" > $(CI_LOGS)/$(1).status; \
+    times > $(CI_LOGS)/$(1).times; \
+    cpu=$$(awk 'function sec(t) { sub(/s$$/, "", t); split(t, part, "m"); return part[1] * 60 + part[2] } \
+        NR == 2 { printf "%d", sec($$1) + sec($$2) }' $(CI_LOGS)/$(1).times); \
+    echo "$$result $$seconds s, $$cpu s of CPU" > $(CI_LOGS)/$(1).status; \
     echo "$$(date +%T) $$result $(1) ($$seconds s)"; \
     test $$result = PASS
 
@@ -54,17 +62,9 @@ ci:
 	if [ $$status -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
 	exit $$status
 
-ci-branches: ci-branch-function ci-branch-final_checks
+ci-branches: $(foreach branch,$(CI_BRANCHES),ci-branch-$(branch))
 
-ci-branch-function:
-	$(call ci_branch,function,-j1 ci-function)
-
-# The function checks, the models and the throughput runs need no layout. A failure in
-# the checks chain still lets the tile checks start after it, since that order only
-# shares out the cores.
-ci-branch-checks:
-	-$(call ci_branch,checks,-j1 -k ci-selftest $(CI_MODEL) ci-throughput)
-
+# LAYOUT
 ci-branch-tile:
 	$(call ci_branch,tile,-j1 THREADS=$(TILE_THREADS) final-tile views-tile)
 
@@ -74,7 +74,28 @@ ci-branch-top_place: ci-branch-tile
 ci-branch-top: ci-branch-top_place
 	$(call ci_branch,top,-j1 THREADS=$(TOP_THREADS) final-top)
 
-ci-branch-tile_checks: ci-branch-tile ci-branch-checks
+# FUNCTION, MODELS AND THROUGHPUT
+# These need no layout. A branch that others follow only to share out the cores lets them
+# start even when it fails.
+ci-branch-function_top:
+	$(call ci_branch,function_top,-j1 ci-function-top)
+
+# The throughput builds compile the bench without optimization, which Verilator's own make
+# takes from MAKEFLAGS: at its default -Os the bench's largest function alone took 14 minutes,
+# and at -O0 a build takes about a minute. The figures are cycle counts and came out the same.
+CI_THROUGHPUT_BUILD := OPT_FAST=-O0 OPT_GLOBAL=-O0
+
+ci-branch-throughput:
+	-$(call ci_branch,throughput,-j2 $(CI_THROUGHPUT_BUILD) ci-throughput)
+
+ci-branch-function_tile: ci-branch-throughput
+	-$(call ci_branch,function_tile,-j1 ci-function-tile)
+
+ci-branch-checks: ci-branch-throughput
+	-$(call ci_branch,checks,-j1 -k ci-selftest $(CI_MODEL) ci-four-state)
+
+# CHECKS ON THE LAYOUTS
+ci-branch-tile_checks: ci-branch-tile ci-branch-function_tile ci-branch-checks
 	-$(call ci_branch,tile_checks,-j1 -k ci-tile-checks)
 
 ci-branch-placed_checks: ci-branch-top_place ci-branch-tile_checks
@@ -87,7 +108,8 @@ ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
-    ci-floorplan-top ci-function ci-selftest ci-throughput
+    ci-floorplan-top ci-function ci-function-tile ci-function-top ci-four-state ci-selftest ci-throughput \
+    ci-throughput-3 ci-throughput-8
 
 ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
     $(LEVEL_SUMMARIES_tile) netsim-shift-tile netsim-power-rtl netsim-reset-rtl netsim-selftest-rtl
@@ -122,19 +144,23 @@ ci-selftest:
 	@echo "PASS own checks fail on their bad inputs"
 
 
-ci-function:
+ci-function: ci-function-tile ci-function-top ci-four-state
+
+ci-function-tile:
 	signoff run signoff/xb_tile.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_xb_tile_function
+
+ci-function-top:
 	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
-	$(MAKE) --no-print-directory bench-four-state-selftest
-	$(MAKE) --no-print-directory bench-four-state
+
+ci-four-state: bench-four-state-selftest bench-four-state
 
 ci-early: ci-early-tile ci-early-top
 
 ci-early-tile: $(BUILD)/xb_tile/placed.def
-	signoff run signoff/xb_tile.toml --early $< --out $(SIGNOFF_OUT)/ci_xb_tile_early
+	signoff run signoff/xb_tile.toml --early $< -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/ci_xb_tile_early
 
 ci-early-top: $(BUILD)/pathein_xbar/placed.def
-	signoff run signoff/pathein_xbar.toml --early $< --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
+	signoff run signoff/pathein_xbar.toml --early $< -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/ci_pathein_xbar_early
 
 ci-floorplan: ci-floorplan-tile ci-floorplan-top
 
@@ -150,14 +176,16 @@ ci-floorplan-top: $(BUILD)/pathein_xbar/floorplan.def $(BUILD)/xb_tile/views/xb_
 	    openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-floorplan-top
 
-# Throughput at the two depths that the specification names
-ci-throughput: $(BENCH_DIR)/depth3/obj/V$(BENCH_TOP) $(BENCH_DIR)/depth8/obj/V$(BENCH_TOP)
-	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=3 BENCH_BINARY=$(BENCH_DIR)/depth3/obj/V$(BENCH_TOP)
-	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=3.log" \
-	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min 6.4 --key depth3_throughput
-	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=8 BENCH_BINARY=$(BENCH_DIR)/depth8/obj/V$(BENCH_TOP)
-	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=8.log" \
-	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min 8.8 --key depth8_throughput
+# Throughput at the two depths that the specification names, each from its own build
+THROUGHPUT_MIN_3 := 6.4
+THROUGHPUT_MIN_8 := 8.8
+
+ci-throughput: ci-throughput-3 ci-throughput-8
+
+ci-throughput-3 ci-throughput-8: ci-throughput-%: $(BENCH_DIR)/depth%/obj/V$(BENCH_TOP)
+	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=$* BENCH_BINARY=$<
+	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=$*.log" \
+	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min $(THROUGHPUT_MIN_$*) --key depth$*_throughput
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the whole sign-off of the tile and then of the
