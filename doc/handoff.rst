@@ -260,9 +260,10 @@ VSS     ground       both
 
 Bumps sit on a 50 um grid centred on the die, with 16 um pads, and carry the
 nets roughly in proportion to their current. Bump ``(i, j)`` carries VSS
-where ``i + j`` is even, the corners among them. Of the other bumps, those in
-every third column (the edge columns and the one over the central channel)
-carry VDD and the rest VDD_XB. The M8 and M9 straps repeat every 10 um in
+where ``i + j`` is even, the corners among them. Of the other bumps, those on
+the column over the central channel, on the east edge column and at the north
+and south ends of the second column from the west carry VDD, and the rest
+VDD_XB. The M8 and M9 straps repeat every 10 um in
 groups of one strap of each net, with one group centred under each bump row
 and column, and the block's supply pins are these straps. The package must
 connect every bump, because the drop analysis feeds each net at all of its

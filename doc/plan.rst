@@ -739,9 +739,15 @@ Bumps sit on a 50 um grid over the whole block, 7 by 5 on the present die, and
 carry the nets roughly in proportion to their current:
 
 - VSS where ``i + j`` is even, the corners among them (18 bumps).
-- Of the others, VDD in every third column, ``i mod 3 = 0``: the edge columns
-  and the one over the central channel (7 bumps).
-- VDD_XB in the rest, all over the tiles (10 bumps).
+- VDD on the column over the central channel, on the east edge column, and on
+  the north and south bumps of the second column from the west (7 bumps).
+- VDD_XB in the rest, all over the tiles (10 bumps), the west edge column's
+  two among them.
+
+The tile draws most of its current in its west third, and both tile columns
+face the same way in x, so the request column's west third lies under the die's
+west edge column. VDD_XB therefore takes that column's two odd bumps, where
+the first map had VDD (``runs/grid_bumps.rst``).
 
 M8 and M9 carry no signals. Their straps repeat every 10 um in groups of
 VDD_XB, VDD and VSS, 3.3 um apart, 2.0 um wide on M8 and 2.3 um on M9. One
