@@ -11,11 +11,10 @@ RELEASE_LOGS := $(RELEASE_DIR)/logs
 RELEASE_REPORTS := $(RELEASE_DIR)/reports
 RELEASE_INSTANCES := u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1 u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1
 RELEASE_ARC_PORTS ?= cl_rsp_valid[0] sl_req_flit[71] xb_ready
-RELEASE_MODES := func fabric_off shift ports
 HANDOFF := python3 -B scripts/handoff
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: release release-files release-clean-tree views-top clock-gating release-selftest
+.PHONY: release release-files release-clean-tree views-top clock-gating handoff-sdc release-selftest
 
 release: release-clean-tree
 	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
@@ -64,7 +63,7 @@ RELEASE_FILES := \
     $(RELEASE_DIR)/pathein_xbar.gds $(RELEASE_DIR)/pathein_xbar.lef \
     $(foreach corner,$(RELEASE_CORNERS),$(RELEASE_DIR)/pathein_xbar_$(corner).lib \
         $(RELEASE_DIR)/pathein_xbar_$(corner).spef $(RELEASE_DIR)/xb_tile_$(corner).spef) \
-    $(foreach mode,$(RELEASE_MODES),$(RELEASE_DIR)/constraints/pathein_xbar_$(mode).sdc) \
+    $(foreach name,$(HANDOFF_SDC_NAMES),$(RELEASE_DIR)/constraints/$(name).sdc) $(RELEASE_REPORTS)/handoff_sdc.rpt \
     $(RELEASE_DIR)/pathein_xbar.upf $(RELEASE_DIR)/pins.csv $(RELEASE_DIR)/bumps.csv \
     $(RELEASE_DIR)/bump_feed_points.csv $(RELEASE_DIR)/scan_chains.csv \
     $(RELEASE_REPORTS)/views.rpt $(RELEASE_REPORTS)/gds.rpt $(RELEASE_REPORTS)/clock_gating.rpt
@@ -99,7 +98,7 @@ $(RELEASE_DIR)/pathein_xbar_%.spef: $(RELEASE_TOP)/final.spef
 $(RELEASE_DIR)/xb_tile_%.spef: $(RELEASE_TILE)/final.spef
 	$(release_copy)
 
-$(RELEASE_DIR)/constraints/%.sdc: constraints/%.sdc
+$(RELEASE_DIR)/constraints/%.sdc: $(HANDOFF_SDC_DIR)/%.sdc
 	$(release_copy)
 
 $(RELEASE_DIR)/pathein_xbar.upf: upf/pathein_xbar.upf
@@ -147,6 +146,71 @@ $(RELEASE_REPORTS)/views.rpt: $(TOP_VIEWS) $(RELEASE_TOP)/final.def $(RELEASE_LO
 	    $(foreach corner,$(RELEASE_CORNERS),--lib $(TOP_VIEW_DIR)/pathein_xbar_$(corner).lib) \
 	    --arrivals $(RELEASE_LOGS)/arrivals_SS.txt --clock core_clk --load 4 --tolerance 5 --report $@
 
+# HAND-OFF SDC
+# The project's SDC takes the mean clock arrival from the sign-off installation's helper. Each
+# mode and corner of both levels gets an SDC of its own with that arrival written as a number,
+# and is timed once with each SDC; every port's delays and slacks must agree within 0.1 ps.
+# The sessions run in openroad, as sign-off's do. laypnr has its own copy of the helper, which
+# picks another register near the mean on the top (0.6 ps later at SS), and its own delays.
+HANDOFF_SDC_DIR ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_SESSION = openroad -threads $(THREADS) -no_splash -exit
+HANDOFF_SDC_LEVELS := pathein_xbar xb_tile
+HANDOFF_SDC_MODES_pathein_xbar := func fabric_off shift
+HANDOFF_SDC_MODES_xb_tile := func shift
+HANDOFF_SDC_LAYOUT_pathein_xbar := $(RELEASE_TOP)
+HANDOFF_SDC_LAYOUT_xb_tile := $(RELEASE_TILE)
+HANDOFF_SDC_CONSTRAINTS_pathein_xbar := constraints/pathein_xbar_ports.sdc
+HANDOFF_SDC_CONSTRAINTS_xb_tile := constraints/xb_tile_clock.sdc constraints/xb_tile_ports.sdc
+HANDOFF_SDC_MACRO_LEF_pathein_xbar := $(RELEASE_TILE)/views/xb_tile.lef
+handoff_sdc_macro_libs = $(if $(filter pathein_xbar,$(1)),$(RELEASE_TILE)/views/xb_tile_$(2).lib)
+HANDOFF_SDC_NAMES := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),\
+    $(foreach corner,$(RELEASE_CORNERS),$(level)_$(mode)_$(corner))))
+
+handoff-sdc: $(RELEASE_REPORTS)/handoff_sdc.rpt
+
+# $(call handoff_sdc_session,LEVEL,CORNER,SDC,PORT TABLE,SETTINGS)
+handoff_sdc_session = env $(5) LIB_FILES="$(KIT_LIBS_$(2))" MACRO_LEF="$(HANDOFF_SDC_MACRO_LEF_$(1))" \
+    MACRO_LIBS="$(call handoff_sdc_macro_libs,$(1),$(2))" DEF_FILE=$(HANDOFF_SDC_LAYOUT_$(1))/final.def \
+    SPEF_FILE=$(HANDOFF_SDC_LAYOUT_$(1))/final.spef SDC_FILE=$(3) PORT_TABLE=$(4) \
+    $(HANDOFF_SDC_SESSION) scripts/handoff/handoff_sdc.tcl > $(4:.ports=.log) 2>&1 \
+    || { tail -n 20 $(4:.ports=.log); exit 1; }
+
+# $(call handoff_sdc_rules,LEVEL,MODE,CORNER)
+define handoff_sdc_rules
+$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).references $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).project.ports &: \
+    $(HANDOFF_SDC_LAYOUT_$(1))/final.def $(HANDOFF_SDC_LAYOUT_$(1))/final.spef $(HANDOFF_SDC_MACRO_LEF_$(1)) \
+    $(call handoff_sdc_macro_libs,$(1),$(3)) constraints/$(1)_$(2).sdc $(HANDOFF_SDC_CONSTRAINTS_$(1)) \
+    scripts/handoff/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc_session,$(1),$(3),constraints/$(1)_$(2).sdc,$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).project.ports,\
+	    REFERENCES=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).references)
+
+$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).references scripts/handoff/handoff_sdc.py
+	$(HANDOFF)/handoff_sdc.py write --sdc constraints/$(1)_$(2).sdc --references $$< --corner $(3) \
+	    --layout "$(HANDOFF_SDC_LAYOUT_$(1))/final.def with its SPEF" --output $$@
+
+$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).generated.ports: $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc scripts/handoff/handoff_sdc.tcl
+	$$(call handoff_sdc_session,$(1),$(3),$$<,$$@,)
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES_$(level)),$(foreach corner,$(RELEASE_CORNERS),\
+    $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# Each session takes about 1 GB and every thread it is given, so they run one after another,
+# even under make -j.
+HANDOFF_SDC_SESSIONS := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_SDC_DIR)/$(name).project.ports \
+    $(HANDOFF_SDC_DIR)/$(name).generated.ports)
+handoff_sdc_previous :=
+$(foreach session,$(HANDOFF_SDC_SESSIONS),$(eval $(session): | $(handoff_sdc_previous))\
+    $(eval handoff_sdc_previous := $(session)))
+
+# The report is written beside its target and moved only when every pair agrees.
+$(RELEASE_REPORTS)/handoff_sdc.rpt: $(HANDOFF_SDC_SESSIONS) scripts/handoff/handoff_sdc.py
+	@mkdir -p $(@D)
+	$(HANDOFF)/handoff_sdc.py compare --report $@.new $(foreach name,$(HANDOFF_SDC_NAMES),\
+	    --pair $(name) $(HANDOFF_SDC_DIR)/$(name).project.ports $(HANDOFF_SDC_DIR)/$(name).generated.ports)
+	mv $@.new $@
+
 # CLOCK GATING
 CLOCK_GATING_NETLISTS ?= tile=$(RELEASE_TILE)/final.v top=$(RELEASE_TOP)/final.v
 
@@ -170,6 +234,14 @@ release_must_fail = if $(2) > $(RELEASE_SELFTEST_DIR)/$(1).log 2>&1; then \
         echo "FAIL self-test $(1): the check did not fail with '$(3)'"; exit 1; }; \
     echo "PASS self-test $(1) fails on its bad input"
 
+# The hand-off SDC's check runs on a small netlist without parasitics, at SS.
+# $(call handoff_sdc_case_session,SDC,NAME,SETTINGS)
+handoff_sdc_case_session = env $(3) LIB_FILES="$(KIT_LIBS_SS)" MACRO_LEF= MACRO_LIBS= DEF_FILE= SPEF_FILE= \
+    NETLIST=tests/cases/handoff_sdc_case.v TOP=handoff_sdc_case SDC_FILE=$(1) \
+    PORT_TABLE=$(RELEASE_SELFTEST_DIR)/handoff_sdc_$(2).ports $(HANDOFF_SDC_SESSION) scripts/handoff/handoff_sdc.tcl \
+    > $(RELEASE_SELFTEST_DIR)/handoff_sdc_$(2).log 2>&1 || { tail -n 20 $(RELEASE_SELFTEST_DIR)/handoff_sdc_$(2).log; \
+    echo "FAIL self-test handoff_sdc: the $(2) session failed"; exit 1; }
+
 release-selftest:
 	@rm -rf $(RELEASE_SELFTEST_DIR) && mkdir -p $(RELEASE_SELFTEST_DIR)/manifest
 	@$(HANDOFF)/check_views.py --cell handoff_case --def tests/cases/handoff_views.def \
@@ -186,6 +258,22 @@ release-selftest:
 	    --table $(RELEASE_SELFTEST_DIR)/chains.csv,reaches an undriven net)
 	@$(call release_must_fail,clock_gating,python3 -B scripts/clock_gating.py --level case=tests/cases/clock_gating_unlisted.v \
 	    --reasons tests/cases/clock_gating_reasons.txt,no reason for the ungated bank spare_q)
+	@$(call handoff_sdc_case_session,tests/cases/handoff_sdc_case.sdc,project,\
+	    REFERENCES=$(RELEASE_SELFTEST_DIR)/handoff_sdc.references)
+	@$(HANDOFF)/handoff_sdc.py write --sdc tests/cases/handoff_sdc_case.sdc --corner SS \
+	    --references $(RELEASE_SELFTEST_DIR)/handoff_sdc.references --layout tests/cases/handoff_sdc_case.v \
+	    --output $(RELEASE_SELFTEST_DIR)/handoff_sdc.sdc > $(RELEASE_SELFTEST_DIR)/handoff_sdc_write.log \
+	    || { cat $(RELEASE_SELFTEST_DIR)/handoff_sdc_write.log; echo "FAIL self-test handoff_sdc: no SDC written"; exit 1; }
+	@$(call handoff_sdc_case_session,$(RELEASE_SELFTEST_DIR)/handoff_sdc.sdc,generated,)
+	@$(HANDOFF)/handoff_sdc.py compare --pair case $(RELEASE_SELFTEST_DIR)/handoff_sdc_project.ports \
+	    $(RELEASE_SELFTEST_DIR)/handoff_sdc_generated.ports > $(RELEASE_SELFTEST_DIR)/handoff_sdc_good.log \
+	    || { cat $(RELEASE_SELFTEST_DIR)/handoff_sdc_good.log; echo "FAIL self-test handoff_sdc: the good case failed"; exit 1; }
+	@$(call handoff_sdc_case_session,tests/cases/handoff_sdc_no_reference.sdc,no_reference,)
+	@$(call release_must_fail,handoff_sdc,$(HANDOFF)/handoff_sdc.py compare --pair case \
+	    $(RELEASE_SELFTEST_DIR)/handoff_sdc_project.ports \
+	    $(RELEASE_SELFTEST_DIR)/handoff_sdc_no_reference.ports,in_a: input delay max rise is)
+	@$(call release_must_fail,handoff_sdc_cut_off,$(HANDOFF)/handoff_sdc.py compare --pair case \
+	    tests/cases/handoff_sdc_cut_off.ports $(RELEASE_SELFTEST_DIR)/handoff_sdc_project.ports,cut off before its end line)
 	@cp tests/cases/handoff_views.def tests/cases/handoff_views.lef $(RELEASE_SELFTEST_DIR)/manifest/
 	@$(HANDOFF)/manifest.py write $(RELEASE_SELFTEST_DIR)/manifest > /dev/null
 	@echo "# changed" >> $(RELEASE_SELFTEST_DIR)/manifest/handoff_views.lef
