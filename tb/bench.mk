@@ -120,3 +120,68 @@ bench-four-state-selftest: tests/cases/bench_pready_unknown.sed $(BENCH_RTL) $(B
 	grep -q 'BENCH FAIL.*unknown pready' $(BENCH_BAD_DIR)/resets.log
 	! grep -q '^BENCH PASS$$' $(BENCH_BAD_DIR)/resets.log
 	@echo "PASS the four-state resets run fails on pready unknown out of reset"
+
+# LISTED MISSES
+# Runs that fail on the RTL as it stands. Each must fail with its listed message and with no
+# other failure, so CI stays green while the miss is in view, and a miss that starts to pass
+# fails the target until it is moved to BENCH_RUNS.
+BENCH_MISSES := starve
+BENCH_MISS_MESSAGE_starve := header starved: cluster 0 (u_req_s1_0 input 0)
+BENCH_MISS_DIR ?= $(BENCH_DIR)/misses
+
+.PHONY: bench-misses bench-miss-one bench-starve-selftest
+
+bench-misses: $(BENCH_RUN_BINARY)
+	@status=0; \
+	for name in $(BENCH_MISSES); do \
+	    $(MAKE) --no-print-directory bench-miss-one NAME=$$name || status=1; \
+	done; \
+	exit $$status
+
+bench-miss-one: $(BENCH_RUN_BINARY)
+	@test -n "$(NAME)" || (echo "bench-miss-one needs NAME=TEST"; exit 2)
+	@test -n '$(BENCH_MISS_MESSAGE_$(NAME))' || (echo "FAIL miss $(NAME): no message is listed"; exit 2)
+	@mkdir -p $(BENCH_MISS_DIR)
+	@log=$(BENCH_MISS_DIR)/$(NAME).log; \
+	start=$$(date +%s.%N); \
+	$(BENCH_RUN_BINARY) +test=$(NAME) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	end=$$(date +%s.%N); \
+	seconds=$$(echo "$$end - $$start" | bc); \
+	failures=$$(grep '^BENCH FAIL cycle' $$log); \
+	listed=$$(echo "$$failures" | grep -F -c '$(BENCH_MISS_MESSAGE_$(NAME))'); \
+	others=$$(echo "$$failures" | grep -v -F '$(BENCH_MISS_MESSAGE_$(NAME))' | grep -c .); \
+	if grep -q '^BENCH PASS$$' $$log; then \
+	    echo "FAIL miss $(NAME) ($$seconds s): the run passes, so it belongs in BENCH_RUNS"; exit 1; \
+	elif ! grep -v '^- ' $$log | tail -1 | grep -q '^BENCH FAIL \(with\|after\) [0-9]* errors$$'; then \
+	    echo "FAIL miss $(NAME) ($$seconds s): the run did not finish, see $$log"; grep -m 5 '%Error' $$log; exit 1; \
+	elif [ "$$listed" -eq 0 ] || [ "$$others" -ne 0 ]; then \
+	    echo "FAIL miss $(NAME) ($$seconds s): $$others other failures, $$listed listed, see $$log"; \
+	    echo "$$failures" | head -5; exit 1; \
+	else \
+	    echo "MISS $(NAME) fails as listed ($$seconds s)"; echo "$$failures"; \
+	fi
+
+# A copy of the RTL in which an input inside a packet stays a claim candidate must pass the
+# starve run, so the miss check must fail on it. The copy is compiled without optimization,
+# since its run is short and the build would otherwise dominate.
+BENCH_CLAIM_DIR := $(BENCH_DIR)/claim_locked
+
+$(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP): tests/cases/bench_claim_locked.sed $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	rm -rf $(BENCH_CLAIM_DIR)
+	mkdir -p $(BENCH_CLAIM_DIR)/rtl
+	cp $(BENCH_RTL) $(BENCH_CLAIM_DIR)/rtl/
+	sed -i -f tests/cases/bench_claim_locked.sed $(BENCH_CLAIM_DIR)/rtl/xb_tile_allocator.v
+	! cmp -s rtl/xb_tile_allocator.v $(BENCH_CLAIM_DIR)/rtl/xb_tile_allocator.v
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_CLAIM_DIR)/obj \
+	    $(BENCH_CLAIM_DIR)/rtl/*.v $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_CLAIM_DIR)/build.log 2>&1 \
+	    || (tail -40 $(BENCH_CLAIM_DIR)/build.log; exit 1)
+
+bench-starve-selftest: $(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP)
+	! $(MAKE) --no-print-directory bench-miss-one NAME=starve BENCH_RUN_BINARY=$< \
+	    BENCH_MISS_DIR=$(BENCH_CLAIM_DIR)/misses > $(BENCH_CLAIM_DIR)/judge.txt 2>&1
+	grep -q 'FAIL miss starve.*the run passes' $(BENCH_CLAIM_DIR)/judge.txt
+	grep -c '^starve: phase [0-4], the header from cluster 0 reached slice 0' $(BENCH_CLAIM_DIR)/misses/starve.log \
+	    | grep -qx 5
+	@echo "PASS the miss check fails once the starve run passes on a copy that keeps locked inputs as claim candidates"

@@ -2259,6 +2259,79 @@ module pathein_xbar_tb;
         check_in_blocked(NET_RSP);
     endtask
 
+    // Clusters 0 and 2 are inputs 0 and 1 of u_req_s1_0. Cluster 2 streams single flits to slice 0,
+    // which takes one every period cycles, and cluster 0 sends a 2-flit packet to slice 1 once a
+    // period and, once, a single flit to slice 0. At one phase of the credit return, cluster 0 is
+    // inside a packet in every cycle in which output 0 is open and short of credits, so cluster 2's
+    // younger head claims the output each time. Every phase is run against the waiting bound.
+    // The period is 5 and not the model's 2, because cluster 0 keeps only two credits beside the
+    // waiting head and output 1 of the tile gets each credit back five cycles after its grant.
+    task automatic test_starve();
+        int period;
+        int bound;
+        int start;
+        int tick;
+        int probe_sent;
+        int waited;
+        int probe;
+        bit starved;
+
+        period = 5;
+        bound = 512 + 2 * period + 16;
+        watch_on = 1'b1;
+        watch_net = NET_REQ;
+        watch_port = 0;
+        for (int phase = 0; phase < period; phase++) begin
+            watch_log.delete();
+            set_consume(NET_REQ, 1000);
+            consume_period[NET_REQ][0] = period;
+            gen_len_min[NET_REQ] = 1;
+            gen_len_max[NET_REQ] = 1;
+            gen_permille[NET_REQ][2] = 1000;
+            gen_dest[NET_REQ][2] = 0;
+            start = int'(cycle) + 2 * period;
+            start -= (start - phase) % period;
+            probe_sent = start + 16 * period + 2;
+            probe = -1;
+            tick = start;
+
+            // Packets to slice 1, with the probe between two of them
+            while (probe < 0 && int'(cycle) - probe_sent <= bound) begin
+                script_packet(NET_REQ, 0, tick, 1, 2, 0);
+                if (tick + 2 == probe_sent)
+                    script_packet(NET_REQ, 0, probe_sent, 0, 1, 0);
+                tick += period;
+                wait_until(tick - 1);
+                foreach (watch_log[i]) begin
+                    if (watch_log[i].src == 4'd0)
+                        probe = i;
+                end
+            end
+            starved = probe < 0;
+            if (starved)
+                fail($sformatf("header starved: cluster 0 (u_req_s1_0 input 0) waited %0d cycles for slice 0 (output 0) at phase %0d, bound %0d",
+                               int'(cycle) - probe_sent, phase, bound));
+            stop_traffic();
+            drain_traffic(2000, "starve");
+
+            foreach (watch_log[i]) begin
+                if (watch_log[i].src == 4'd0)
+                    probe = i;
+            end
+            if (probe < 0) begin
+                fail($sformatf("phase %0d: the header from cluster 0 never reached slice 0", phase));
+            end else begin
+                // The arrival is logged in the cycle after the flit was on the egress port
+                waited = int'(watch_log[probe].cycle) - 1 - probe_sent;
+                $display("starve: phase %0d, the header from cluster 0 reached slice 0 after %0d cycles", phase, waited);
+                if (waited > bound && !starved)
+                    fail($sformatf("header starved: cluster 0 (u_req_s1_0 input 0) waited %0d cycles for slice 0 (output 0) at phase %0d, bound %0d",
+                                   waited, phase, bound));
+            end
+        end
+        watch_on = 1'b0;
+    endtask
+
     task automatic test_power();
         // Reads outstanding at every slice, finite reply queues
         note("drain with reads outstanding");
@@ -2935,6 +3008,7 @@ module pathein_xbar_tb;
             "mixed": test_mixed();
             "age": test_age();
             "held": test_held();
+            "starve": test_starve();
             "power": test_power();
             "rail_loss": test_rail_loss();
             "resets": test_resets();
