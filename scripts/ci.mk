@@ -92,7 +92,7 @@ ci-branch-function_tile: ci-branch-throughput
 	-$(call ci_branch,function_tile,-j1 ci-function-tile)
 
 ci-branch-checks: ci-branch-throughput
-	-$(call ci_branch,checks,-j1 -k ci-selftest $(CI_MODEL) ci-four-state)
+	-$(call ci_branch,checks,-j1 -k $(CI_THROUGHPUT_BUILD) ci-selftest $(CI_MODEL) ci-four-state ci-bench-misses)
 
 # CHECKS ON THE LAYOUTS
 ci-branch-tile_checks: ci-branch-tile ci-branch-function_tile ci-branch-checks
@@ -108,7 +108,7 @@ ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
-    ci-floorplan-top ci-function ci-function-tile ci-function-top ci-four-state ci-selftest ci-throughput \
+    ci-floorplan-top ci-bench-misses ci-function ci-function-tile ci-function-top ci-four-state ci-selftest ci-throughput \
     ci-throughput-3 ci-throughput-8
 
 ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
@@ -153,6 +153,10 @@ ci-function-top:
 	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
 
 ci-four-state: bench-four-state-selftest bench-four-state
+
+# The listed misses must fail as listed, and their check must fail on a copy that passes.
+# Both benches are built without optimization here, as the throughput builds are.
+ci-bench-misses: bench-misses bench-starve-selftest
 
 ci-early: ci-early-tile ci-early-top
 
