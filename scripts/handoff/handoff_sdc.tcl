@@ -63,6 +63,33 @@ if {[info exists ::env(REFERENCES)] && $::env(REFERENCES) ne ""} {
     close $channel
 }
 
+# The worst slack of the timed paths that start or end at a port, or none. The port pin's own
+# slack is not used: a port that starts no path gets none from a delay that counts from a
+# reference pin, but a figure from one that counts from the clock edge.
+proc port_slack {port direction delay} {
+    set worst ""
+    set ends {}
+    if {$direction ne "output"} {
+        lappend ends {*}[find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+    }
+    if {$direction in {output bidirect tristate}} {
+        lappend ends {*}[find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+    }
+    foreach end $ends {
+        set slack [$end slack]
+        if {[string match *INF $slack] || abs($slack) > 1e-3} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return none
+    }
+    return [picoseconds $worst]
+}
+
 # PORT TABLE
 # Input delays are read as the arrival they give at the port, output delays as the margin less
 # the clock arrival it counts from, both from the ideal clock edge. The timer gives the margin
@@ -93,7 +120,7 @@ foreach name [lsort [dict keys $ports]] {
                 }
             }
         }
-        puts $channel "slack $name $delay [pin_time $pin slack_$delay]"
+        puts $channel "slack $name $delay [port_slack $port $direction $delay]"
     }
 }
 
