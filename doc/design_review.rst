@@ -304,14 +304,15 @@ A review of release 1.0 from a clean clone gave the findings below.
      - serious
      - Each column of tiles takes the current of each contact from the
        tile's own drop run fed at that column's contacts, and the top is
-       solved with it. The largest contact carries up to twice the mean, and
-       VDD_XB reads 2.35% against 2.1% (3.20% at 1.25 times the power with
-       the tile's share, against 3%). The miss is the design's and stays
-       open. A trial with 1.5 times the contacts over the tiles left VDD_XB
-       at 2.34%, so the feed from the bumps to the request column must be
-       strengthened.
-     - ``make ir-tile-map`` (``runs/ir_tile_map.rst``), with the M7 room and
-       the trial in ``runs/grid_m7_usage.rst``.
+       solved with it. On the first bump map VDD_XB read 2.35% against 2.1%,
+       a miss of the grid. The bump map was then changed for the tiles'
+       current (G7): VDD_XB now reads 1.85% and VSS 1.29%, and 1.25 x (top
+       + tile) gives 2.58% and 1.90% against 3%. Sign-off's solver, which
+       feeds each tile's whole current at its strip middles, still reads
+       above 2.1%, so the row stays pending as a limit of that solver.
+     - ``make ir-tile-map`` (``runs/ir_tile_map.rst``,
+       ``runs/grid_bumps.rst``), with the M7 room and the strap trial in
+       ``runs/grid_m7_usage.rst``.
    * - G2
      - The own flat check timed the func mode alone, while setup and hold
        must be met in every mode at SS and FF.
@@ -355,6 +356,27 @@ A review of release 1.0 from a clean clone gave the findings below.
        then finds a header starved without bound: a younger header claims an
        output while the oldest is inside a packet, and the two alternate.
        That case is open in the allocator and outside the interface's bound
-       on a waiting header. No bench test reproduces it yet.
-     - ``make model`` (``runs/models.rst``), which fails on that case. CI
-       runs every other model size and every switched-off fix.
+       on a waiting header. The bench run ``+test=starve`` reproduces it at
+       the top: at one phase of the credit return, a header from cluster 0
+       waits 542 cycles against the bound of 538 and reaches its slice only
+       once the competing stream stops. The run stays in as a listed miss.
+     - ``make model`` (``runs/models.rst``), which fails on that case, and
+       ``make bench-misses`` with its self-test ``make
+       bench-starve-selftest`` (``runs/bench_starve.rst``). CI runs both,
+       every other model size and every switched-off fix.
+   * - G7
+     - Plan change: the bump map. With the tiles' own current at each
+       contact, the first map (VDD on every third column) left the request
+       column's west third, where the tile draws most of its current, 50 um
+       from the nearest VDD_XB bump.
+     - serious
+     - VDD_XB takes the west edge column's two odd bumps and VDD the outer
+       bumps of the next column, with the counts (18 VSS, 10 VDD_XB, 7 VDD),
+       the straps and the layout unchanged (*Pathein-XBAR design
+       specification*, section IR drop). With the tiles' current map
+       VDD_XB falls from 2.35% to 1.85% and VSS stays at 1.29%; VDD reads
+       1.39% with each instance's power. The drawn abstract of sign-off's
+       solver rises from 2.51% to 3.68% on VDD_XB, since the map takes VDD_XB
+       bumps from the tiles' middles.
+     - ``make ir-tile-map`` (``runs/grid_bumps.rst``) and the top's whole
+       sign-off run (``runs/signoff_1_1.rst``).

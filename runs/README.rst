@@ -319,6 +319,33 @@ derates. Hold is at FF from the clock tree on.
      - none
      - not checked
      - core_clk skew 71.7 ps SS, 64.4 ps FF, 66.0 ps TT
+   * - `grid_bumps`_
+     - top, 3
+     - drop with the tiles' current maps, bump map trials (scratch), adopted map
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - VDD_XB 1.85%, VSS 1.29% against 2.1% with the adopted map (2.35%, 1.29% before)
+   * - `bench_starve`_
+     - top, 3
+     - bench run of the allocator model's starved header (listed miss)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - header waits 542 cycles against 538 at one phase; passes on a copy with locked inputs as candidates
+   * - `signoff_1_1`_
+     - both levels, 3
+     - whole sign-off runs with --record on rebuilt layouts
+     - +1.0 tile, +14.1 top
+     - 0
+     - +11.4 tile, +5.4 top
+     - none
+     - 0, deck pass
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the drop (VDD 1.38%, VDD_XB 3.68%, VSS 2.67%)
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -351,3 +378,6 @@ derates. Hold is at FF from the clock tree on.
 .. _ci_time: ci_time.rst
 .. _scan_order: scan_order.rst
 .. _flat_modes: flat_modes.rst
+.. _grid_bumps: grid_bumps.rst
+.. _bench_starve: bench_starve.rst
+.. _signoff_1_1: signoff_1_1.rst
