@@ -63,31 +63,21 @@ if {[info exists ::env(REFERENCES)] && $::env(REFERENCES) ne ""} {
     close $channel
 }
 
-# The worst slack of the timed paths that start or end at a port, or none. The port pin's own
-# slack is not used: a port that starts no path gets none from a delay that counts from a
-# reference pin, but a figure from one that counts from the clock edge.
-proc port_slack {port direction delay} {
-    set worst ""
-    set ends {}
-    if {$direction ne "output"} {
-        lappend ends {*}[find_timing_paths -from $port -path_delay $delay -group_path_count 1]
-    }
-    if {$direction in {output bidirect tristate}} {
-        lappend ends {*}[find_timing_paths -to $port -path_delay $delay -group_path_count 1]
-    }
-    foreach end $ends {
-        set slack [$end slack]
-        if {[string match *INF $slack] || abs($slack) > 1e-3} {
-            continue
+# An input that drives no cell, or that case analysis holds constant, starts no timed path, so
+# its slack is none. The port pin's own slack reads none there under a delay that counts from a
+# reference pin, but a figure under one that counts from the clock edge. Every other port takes
+# its pin's slack.
+proc port_slack {name pin direction delay} {
+    if {$direction eq "input"} {
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        if {$net eq "NULL" || [$net getITermCount] == 0} {
+            return none
         }
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            return none
         }
     }
-    if {$worst eq ""} {
-        return none
-    }
-    return [picoseconds $worst]
+    return [pin_time $pin slack_$delay]
 }
 
 # PORT TABLE
@@ -120,7 +110,7 @@ foreach name [lsort [dict keys $ports]] {
                 }
             }
         }
-        puts $channel "slack $name $delay [port_slack $port $direction $delay]"
+        puts $channel "slack $name $delay [port_slack $name $pin $direction $delay]"
     }
 }
 
