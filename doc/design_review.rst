@@ -336,9 +336,13 @@ A review of release 1.0 from a clean clone gave the findings below.
      - The hand-off SDC sources a file of the sign-off command, so an
        integrator cannot read it without that command.
      - serious
-     - Open. A generator of stand-alone SDC for each mode and corner is not
-       written.
-     - None yet (``runs/handoff_sdc.rst``).
+     - A generator writes one SDC for each level, mode and corner from the
+       routed layout, with the mean clock arrival as a number and the clocks
+       propagated, and the release hands those off. Timed once under each,
+       the layout gives the same delay and slack at every port as under the
+       project's SDC, within 0.001 ps in all 15 pairs.
+     - ``make handoff-sdc`` (``runs/handoff_sdc_modes.rst``), with its
+       self-test in ``make release-selftest``.
    * - G5
      - ``make signoff`` exited 0 on SIGNOFF OPEN, so only its verdict lines
        said that the design was not signed off.

@@ -30,8 +30,9 @@ File                                Content
 ``pathein_xbar_{SS,TT,FF}.lib``     timing model of the block at each corner
 ``pathein_xbar_{SS,TT,FF}.spef``    extracted wires of the top at each corner
 ``xb_tile_{SS,TT,FF}.spef``         extracted wires of one tile at each corner
-``constraints/*.sdc``               constraints of the modes func, fabric_off and shift, and the
-                                    port constraints that all three read
+``constraints/*.sdc``               stand-alone constraints of each level, mode and corner:
+                                    ``pathein_xbar_{func,fabric_off,shift}_{SS,TT,FF}.sdc`` and
+                                    ``xb_tile_{func,shift}_{SS,TT,FF}.sdc``
 ``pathein_xbar.upf``                power intent, PD_TOP on VDD and PD_TILE on VDD_XB
 ``pins.csv``                        every port with its layer, place, size and die edge
 ``bumps.csv``                       every bump with its net and place
@@ -41,6 +42,7 @@ File                                Content
 ``reports/views.rpt``               the LEF and Liberty views checked against the layout
 ``reports/gds.rpt``                 the tile layout counted in the merged GDS
 ``reports/clock_gating.rpt``        the share of flops behind a clock gate at each level
+``reports/handoff_sdc.rpt``         each generated SDC compared port by port with the project's
 ==================================  ==============================================================
 
 The timing models are written from the routed top with its extracted wires,
@@ -61,9 +63,20 @@ levels at SS, read with the same constraints and without derates, at the
 4 fF load of the constraints. The GDS check counts the eight tile placements
 and requires the tile cell to hold its own layout.
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-gives the mean clock arrival at the edge registers as a reference pin. The
-chip's constraints must give that reference in their own terms.
+The project's SDC takes the mean clock arrival at the edge registers from a
+helper of the sign-off installation. The hand-off SDC files do not: a
+generator (``scripts/handoff/handoff_sdc.py``) times the routed layout with
+its SPEF under the project's SDC at each corner, reads each clock's arrival
+at the register nearest its mean, and writes one SDC for each level, mode and
+corner with that arrival as a number (late for the maximum delays, early for
+the minimum) and the clocks propagated. Each file says that it is generated,
+from which SDC, corner and layout. Every port budget is written as the
+specification's budget plus or minus that arrival, so a port keeps the same
+delay from the clock edge. The release times the layout once more under each
+generated SDC, and ``reports/handoff_sdc.rpt`` compares every port's input
+and output delays and worst setup and hold slack with the project's SDC;
+each must agree within 0.1 ps. The numbers hold for this layout only: a
+rebuilt layout needs the files generated again (``make handoff-sdc``).
 
 Power sequence
 --------------
@@ -278,22 +291,23 @@ grid and 0.3% inside a tile.
 ================================  ======================  ===================
 Figure                            Value                   Run
 ================================  ======================  ===================
-Bumps of VDD, VDD_XB, VSS         7, 10, 18               ir_bumps
-Power at TT, workload             178.8 mW                signoff_top_ingress
-Static drop, VDD                  1.41% (top grid)        signoff_top_ingress
-Static drop, VDD_XB               2.51% + 0.21% tile      signoff_top_ingress
-Static drop, VSS                  2.67% + 0.23% tile      signoff_top_ingress
-VDD_XB, tile's own contact map    2.35% + 0.21% tile      ir_tile_map
-VSS, tile's own contact map       1.29% + 0.23% tile      ir_tile_map
+Bumps of VDD, VDD_XB, VSS         7, 10, 18               grid_bumps
+Power at TT, workload             178.8 mW                signoff_1_1
+Static drop, VDD                  1.38% (top grid)        signoff_1_1
+Static drop, VDD_XB (sign-off)    3.68% + 0.21% tile      signoff_1_1
+Static drop, VSS (sign-off)       2.67% + 0.23% tile      signoff_1_1
+VDD_XB, tile's own contact map    1.85% + 0.21% tile      grid_bumps
+VSS, tile's own contact map       1.29% + 0.23% tile      grid_bumps
 ================================  ======================  ===================
 
-Sign-off's drop solver feeds each tile's current in at the middles of its M6
-pin strips, which crowds it onto the few straps there. With each contact
-drawing the current that the tile's own drop run sends through it, VDD_XB
-still misses the 2.1% share by 0.25 points, and reaches 3.20% at 1.25 times
-the power with the tile's own drop. VSS and VDD stay within their limits.
-The top's grid is therefore not yet strong enough for VDD_XB, and a trial
-with more straps over the tiles places the cause in the feed from the bumps.
+Sign-off's drop solver feeds all of each tile's current in at the middles of
+its M6 pin strips, which crowds it onto the few straps there, and reads
+VDD_XB and VSS above the 2.1% share. With each contact drawing the current
+that the tile's own drop run sends through it, every net meets its share on
+the bump map above, and at 1.25 times the power with the tile's own drop
+VDD_XB reads 2.58%, VSS 1.90% and VDD 1.73% against 3%. The package should
+still assume the higher figure where a tile's current crowds toward its
+middle.
 
 Scan
 ----
@@ -360,19 +374,19 @@ Known limitations and open items
   the request network is empty only once the slices have consumed every
   request.
 - The tile registers are not retained while the fabric is off.
-- The SDC files need the helper ``at_mean_arrival`` from the project's
-  sign-off installation, as described under Release folder.
+- The generated SDC files hold the clock arrivals of this layout as
+  numbers, as described under Release folder.
 - The timing models hold no derates and no timing exceptions, and cover only
   the paths through the block's ports. Paths between the block's own
   registers, and the clock-domain crossings inside it, are closed by the
   block's own sign-off, not by the models.
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
-- The block is not signed off. Its whole sign-off run
-  (``signoff_top_ingress``) passed every check except the static drop, and
-  VDD_XB misses its share with the tiles' own current at the contacts as
-  well, as described under Bumps and rails. The timing models and figures here come from that
-  layout.
+- The block is not signed off. Its whole sign-off run (``signoff_1_1``)
+  passed every check except the static drop of sign-off's solver, which
+  feeds each tile at its strip middles; with the tiles' own current at the
+  contacts every net meets its share, as described under Bumps and rails.
+  The timing models and figures here come from that layout.
 - The TT corner's insertion delay and skew (340.4 ps latest, 66.0 ps) come
   from the flat check (``flat_modes``), with the one extraction of each
   level.

@@ -346,6 +346,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - tile SIGNOFF PASS; top SIGNOFF OPEN on the drop (VDD 1.38%, VDD_XB 3.68%, VSS 2.67%)
+   * - `handoff_sdc_modes`_
+     - both levels, 3
+     - stand-alone SDC per mode and corner against the project's, on the routed layouts
+     - not read
+     - not read
+     - not read
+     - none
+     - none
+     - 15 of 15 pairs agree, largest difference 0.001 ps
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -381,3 +390,4 @@ derates. Hold is at FF from the clock tree on.
 .. _grid_bumps: grid_bumps.rst
 .. _bench_starve: bench_starve.rst
 .. _signoff_1_1: signoff_1_1.rst
+.. _handoff_sdc_modes: handoff_sdc_modes.rst
