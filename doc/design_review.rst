@@ -350,8 +350,9 @@ A review of release 1.0 from a clean clone gave the findings below.
      - The target exits 1 unless both levels end in SIGNOFF PASS and every
        own check passes, and its last line says whether the design is signed
        off.
-     - The target's verdict line. It has not yet run end to end since the
-       change.
+     - ``make signoff`` on a clean clone of b768c97: last line
+       "pathein_xbar: NOT signed off: top SIGNOFF OPEN (ir)", exit status
+       non-zero (``runs/signoff_clean_1_1.rst``).
    * - G6
      - The allocator pipeline model decided claims after grants, against the
        claim timing of *Pathein-XBAR interface*, and had not run since.

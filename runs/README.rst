@@ -355,6 +355,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - none
      - 15 of 15 pairs agree, largest difference 0.001 ps
+   * - `signoff_clean_1_1`_
+     - both levels, 3
+     - make signoff on a clean clone of b768c97, empty HOME
+     - +1.0 tile, +14.1 top
+     - 0
+     - +11.4 tile, +5.4 top
+     - none
+     - 0, deck pass
+     - 61 minutes; tile SIGNOFF PASS, top SIGNOFF OPEN (drop), own checks pass, exit non-zero
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -391,3 +400,4 @@ derates. Hold is at FF from the clock tree on.
 .. _bench_starve: bench_starve.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _handoff_sdc_modes: handoff_sdc_modes.rst
+.. _signoff_clean_1_1: signoff_clean_1_1.rst

@@ -19,37 +19,40 @@ is 3 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 ## Targets and results
 
 The tile is signed off: its whole `signoff` run and its release run passed
-([runs/signoff_tile_depth3.rst](runs/signoff_tile_depth3.rst),
+([runs/signoff_1_1.rst](runs/signoff_1_1.rst),
 [runs/release_tile.rst](runs/release_tile.rst)). The top is **not signed
 off**. Its whole run passed every check except the static drop, which stays
-open in [signoff/pending](signoff/pending)
-([runs/signoff_top_ingress.rst](runs/signoff_top_ingress.rst)). The drop
-solver feeds each tile's current in at the middles of its M6 pin strips. With
-each contact drawing the current that the tile's own drop run sends through
-it, VDD_XB still reads 2.35% against 2.1%, so the top's grid misses the
-drop (`make ir-tile-map`, [runs/ir_tile_map.rst](runs/ir_tile_map.rst)).
+open in [signoff/pending](signoff/pending) as a limit of the sign-off
+command's solver ([runs/signoff_1_1.rst](runs/signoff_1_1.rst)). That solver
+feeds all of each tile's current in at the middles of its M6 pin strips and
+reads VDD_XB 3.68% and VSS 2.67% against 2.1%. With each contact drawing the
+current that the tile's own drop run sends through it, the top reads VDD_XB
+1.85% and VSS 1.29% on the bump map of release 1.1 (`make ir-tile-map`,
+[runs/grid_bumps.rst](runs/grid_bumps.rst)); that run stands in for the open
+item.
 
 Figures come from the runs named. The RTL is that of 279ae1e at both levels
 (`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, and the top
-from the flow of ee7b7cf at 8 threads, which builds the ingress registers
-35 ps ahead of the mean clock arrival
-([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)). The tile's
-whole run used the testbench of 60b6332 and the top's that of 829b5e5.
-Sign-off figures are sign-off's own. The own checks ran on the same layouts
+from the flow of ee7b7cf at 8 threads with the bump map of 202728d, which
+builds the ingress registers 35 ps ahead of the mean clock arrival
+([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)). Both layouts
+were rebuilt from the files of 532f510 for the whole runs of release 1.1, with
+the same figures as the layouts of record. Sign-off figures are sign-off's
+own. The own checks ran on the same layouts
 ([runs/own_checks_ingress.rst](runs/own_checks_ingress.rst)), and so did the
-drop with the tiles' current map (scripts of 3590b01), the flat timing in every
-mode (cbef0a2) and the CI run (511c10e).
+drop with the tiles' current map (scripts of 202728d), the flat timing in every
+mode (cbef0a2) and the hand-off SDC check (8225be3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Request, reply throughput, workload, DEPTH 3 | at least 6.4 flits/cycle | 7.17, 7.13 | signoff_tile_depth3 |
 | Throughput at DEPTH 8 | 8.8 | 10.07, 10.06 | depth_choice (CI repeats it) |
 | Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of record |
-| Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um (81,592 um2), 157.0 x 50.2 um (7,883 um2) | signoff_top_ingress, signoff_tile_depth3 |
-| Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_tile_depth3 |
-| Top setup, SS, every mode (sign-off) | 0 ps | +14.1 ps | signoff_top_ingress |
-| Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_top_ingress |
-| Port registers from the mean clock arrival (sign-off) | 41.7 ps | 39.0 ps | signoff_top_ingress |
+| Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um (81,592 um2), 157.0 x 50.2 um (7,883 um2) | signoff_1_1 |
+| Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_1_1 |
+| Top setup, SS, every mode (sign-off) | 0 ps | +14.1 ps | signoff_1_1 |
+| Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_1_1 |
+| Port registers from the mean clock arrival (sign-off) | 41.7 ps | 39.0 ps | signoff_1_1 |
 | Flat setup SS, hold FF, func | 0 ps | +6.9 ps, +8.4 ps | own_checks_ingress |
 | Flat setup SS, hold FF, fabric_off and shift | 0 ps | fabric_off +20.1, +9.5 ps; shift +54.3, +8.4 ps | flat_modes |
 | Flat core_clk insertion, skew, TT, func and shift | 650 ps, 120 ps | 340.4 ps, 66.0 ps | flat_modes |
@@ -57,13 +60,13 @@ mode (cbef0a2) and the CI run (511c10e).
 | Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 299.2 ps, 64.4 ps | own_checks_ingress |
 | SLVT share, whole block | at most 32% | 18.4% | own_checks_ingress |
 | Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff runs |
-| Static drop, tile, VDD_XB and VSS | 0.3% | 0.212%, 0.227% | signoff_tile_depth3 |
-| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | 1.41%, 2.51%, 2.67% (open) | signoff_top_ingress |
-| Static drop, top, VDD_XB, VSS, tile's own current at each contact | 2.1% | **2.35%**, 1.29% | ir_tile_map |
-| Drop at 1.25 x peak, VDD, VDD_XB, VSS, top and tile (own arithmetic) | 3% | 1.77%, **3.20%**, 1.90% | signoff_top_ingress, ir_tile_map |
-| Power, TT, workload window | none | 178.8 mW (tiles 8 x 18.29 mW) | signoff_top_ingress |
-| Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_tile_depth3 |
-| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_top_ingress |
+| Static drop, tile, VDD_XB and VSS | 0.3% | 0.212%, 0.227% | signoff_1_1 |
+| Static drop, top, VDD, VDD_XB, VSS (sign-off, tile current at strip middles) | 2.1% | 1.38%, **3.68%**, **2.67%** (open, `tool:`) | signoff_1_1 |
+| Static drop, top, VDD_XB, VSS, tile's own current at each contact (stand-in) | 2.1% | 1.85%, 1.29% | grid_bumps |
+| Drop at 1.25 x peak, VDD (top), VDD_XB and VSS (top map and tile; own arithmetic) | 3% | 1.73%, 2.58%, 1.90% | signoff_1_1, grid_bumps |
+| Power, TT, workload window | none | 178.8 mW (tiles 8 x 18.29 mW) | signoff_1_1 |
+| Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_1_1 |
+| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_1_1 |
 | Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff runs |
 | Placed cells, block | nearest 330,000 | 372,659 (top 49,451, tile 40,401) | signoff runs |
 | Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_ingress |
@@ -93,48 +96,55 @@ channels and an 11.8 um central channel, none with rows
 ## Status
 
 Closed: specification and interface (DEPTH 3, the arbitration and claim
-rules, the rail-loss window), the review table with the closure findings,
-the cycle model, the RTL (frozen), the testbench (mutants pass at both
-levels), constraints for every mode, both levels routed to GDS with no router
-violation, the tile's whole sign-off and release run (SIGNOFF PASS), every
-check of the top's whole run but the drop (setup, hold, electrical, clocks,
-drc, lvs, routing, gatesim, crossings, levels, power, mutants, goals and the
-constraint checks), the outline at 62% judged on the floorplans, the clamps
-fixed at their tile pins, the tiles' power in the top's power and drop, the
-bumps as drop sources, the drop with each tile's own current at each
-contact (which shows the VDD_XB miss), flat timing in every mode, clock
-insertion and skew, SLVT, equivalence, scan shift, the
-strict power-domain and clamp simulations, the clock-gating report, the
-hand-off views and their check (`make release`, [doc/handoff.rst](doc/handoff.rst)),
-release 1.0's notes ([doc/release_notes.rst](doc/release_notes.rst)),
+rules, the rail-loss window), the review table with the findings on release
+1.0 and the bump map's plan change (G1 to G7), the cycle model, the RTL
+(frozen), the testbench (mutants pass at both levels), constraints for every
+mode, both levels routed to GDS with no router violation, the tile's whole
+sign-off and release run (SIGNOFF PASS), every check of the top's whole run
+but the drop (setup, hold, electrical, clocks, drc, lvs, routing, gatesim,
+crossings, levels, power, mutants, goals and the constraint checks), the
+outline at 62% judged on the floorplans, the clamps fixed at their tile pins,
+the tiles' power in the top's power and drop, the bumps as drop sources, the
+bump map for the tiles' own current, which meets 2.1% with each tile's
+current at each contact ([runs/grid_bumps.rst](runs/grid_bumps.rst)), flat
+timing in every mode, clock insertion and skew, SLVT, equivalence, scan
+shift, the strict power-domain and clamp simulations, the clock-gating
+report, the hand-off views and their check (`make release`,
+[doc/handoff.rst](doc/handoff.rst)) with a stand-alone SDC for each level,
+mode and corner that gives the project's delays and slacks at every port
+([runs/handoff_sdc_modes.rst](runs/handoff_sdc_modes.rst)), the notes of
+releases 1.0 and 1.1 ([doc/release_notes.rst](doc/release_notes.rst)),
 `make signoff` with an exit status that is 0 only when the design is signed
-off, and the own top drop estimate at the tiles' sign-off power
+off, run end to end from a clean clone
+([runs/signoff_clean_1_1.rst](runs/signoff_clean_1_1.rst)), and the own top
+drop estimate at the tiles' sign-off power
 ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)).
 
 Open:
 
-- The top's static drop (sign-off VDD_XB 2.51%, VSS 2.67% against 2.1%),
-  in [signoff/pending](signoff/pending). The solver ties each tile supply pin
-  to one node at the middle of each strip, but with the tile's own current at
-  each contact VDD_XB still reads 2.35% (3.20% against 3% at 1.25 times the
-  power), so the top's grid must be strengthened, where the trial below
-  points to the feed from the bumps to the request column.
+- The top's static drop at sign-off (VDD_XB 3.68%, VSS 2.67% against 2.1%),
+  in [signoff/pending](signoff/pending) under `tool:`. The sign-off command's
+  solver ties each tile supply pin to one node at the middle of each strip
+  and feeds the tile's whole current there. The own check that stands in,
+  with each tile's own current at each contact, reads 1.85% and 1.29%
+  (`make ir-tile-map`). Three grid attempts are named in the pending row.
+  Only SIGNOFF PASS signs off, so the top is not signed off.
 - `signoff run --release` passes at the tile and fails at the top on that
   drop alone, because a release allows nothing open
-  ([runs/release_top.rst](runs/release_top.rst)).
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- Listed miss: the allocator starves a header without bound when its input
+  is inside a packet to another output and a younger header keeps claiming
+  (G6). `make model` fails on the allocator model's packets size
+  ([runs/models.rst](runs/models.rst)), and the bench run `+test=starve`
+  fails at the top (a header waits 542 cycles against 538,
+  [runs/bench_starve.rst](runs/bench_starve.rst)). CI runs `make
+  bench-misses`, which passes while that run fails as listed, and its
+  self-test; the RTL is unchanged.
+- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
+  group were tried and not adopted; lock-up latches and stitching after
+  placement were not tried (G3, [runs/scan_order.rst](runs/scan_order.rst)).
 - The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
-- No grid change was adopted. A trial with only VDD_XB and VSS straps over
-  the tiles, every 4.8 um, took VSS from 1.29% to 1.04% but left VDD_XB at
-  2.34%, so its drop lies in the feed from the bumps to the request column
-  ([runs/grid_m7_usage.rst](runs/grid_m7_usage.rst)).
-- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
-  group were tried and not adopted (G3, [runs/scan_order.rst](runs/scan_order.rst)).
-- The hand-off SDC still sources a file of the sign-off command (G4).
-- Listed miss: `make model` fails on the allocator model's packets size,
-  which finds a header starved without bound by a younger claim (G6,
-  [runs/models.rst](runs/models.rst)). No bench test reproduces it yet, and
-  CI runs every other model size and every switched-off fix.
 
 ## Building and testing
 
