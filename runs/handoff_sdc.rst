@@ -25,13 +25,9 @@ VSS       4.76%                   2.15%
 
 The top's own cells draw 53.1 mW at TT in both runs, so VDD does not change.
 
-Not done
---------
+Not done in this run
+--------------------
 
-- The stand-alone hand-off SDC (one file per mode and corner with the mean
-  clock arrival written as a number) was not written, and the release still
-  copies the project's SDC, which needs the sign-off installation's
-  ``at_mean_arrival``.
-- Its check against the project's SDC, port by port, and the check's
-  self-test were not written or run.
-- The constraints section of *Pathein-XBAR hand-off notes* is unchanged.
+- The stand-alone hand-off SDC and its check were not part of this run; they
+  were written later and are recorded in `handoff_sdc_modes
+  <handoff_sdc_modes.rst>`_.

@@ -87,6 +87,14 @@ tiles, and 1.25 x 1.41% from sign-off gives 1.77%. The miss is the design's,
 and a stronger grid over the tiles must close it. The room on M7 for more
 straps there is measured in `grid_m7_usage <grid_m7_usage.rst>`_.
 
+Later
+-----
+
+The miss was closed in the bump map rather than the straps: VDD_XB takes the
+bumps over the request column's west third, where the tile draws most of its
+current, and the same run on the adopted map reads VDD_XB 1.85% and VSS 1.29%
+(`grid_bumps <grid_bumps.rst>`_).
+
 Not checked
 -----------
 
