@@ -1,5 +1,133 @@
-Pathein-XBAR release 1.0
-========================
+Pathein-XBAR release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 takes the findings of a review of release 1.0 (G1 to G7 in
+*Pathein-XBAR design review*). The RTL is still that of 279ae1e at ``DEPTH``
+3, and the tile is still built by the flow of 9f806cb at 4 threads. The top
+is built by the flow of ee7b7cf at 8 threads with the bump map of 202728d,
+whose floorplan DEF equals that of release 1.0, so both layouts are those of
+release 1.0. The tag ``release-1.1`` marks the release commit, which holds
+these notes; ``release-1.0`` marks commit 173ce9a, release 1.0's. Building
+release 1.0 again from its tag was not tried for these notes.
+
+The tile is signed off. The top is not: its whole sign-off run passed every
+check except the static drop, which stays open under a ``tool:`` row, and its
+release run fails on that check alone.
+
+Sign-off
+~~~~~~~~
+
+=========================================  =====================  ======================
+Run                                        Tile                   Top
+=========================================  =====================  ======================
+Whole run, ``--record``                    SIGNOFF PASS, 14 min   SIGNOFF OPEN (drop), 27 min
+Release bars, ``--release``                SIGNOFF PASS, 13 min   SIGNOFF FAIL (drop), 28 min
+Record                                     signoff_1_1            signoff_1_1
+Release record                             release_1_1            release_1_1
+=========================================  =====================  ======================
+
+``make signoff`` on a clean clone of b768c97 with an empty HOME took 61
+minutes, rebuilt both layouts with every recorded figure found again, ended
+in SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on the drop alone,
+passed every own check, and exited non-zero with the last line
+"pathein_xbar: NOT signed off: top SIGNOFF OPEN (ir)" (run
+signoff_clean_1_1).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bump map follows the tiles' current: VDD_XB takes the west edge
+  column's two odd bumps and VDD the outer bumps of the next column, with the
+  same counts and straps (G7, run grid_bumps). With each tile's own current
+  at each contact, VDD_XB falls from 2.35% to 1.85% and VSS stays at 1.29%;
+  sign-off's solver, which feeds each tile at its strip middles, now reads
+  VDD_XB 3.68% (2.51% before) and VSS 2.67%.
+- The drop's stand-in takes each contact's current from the tile's own drop
+  run, mapped through each instance's orientation, in place of an even split
+  (G1, runs ir_tile_map and grid_bumps). Its pending row carries ``tool:``
+  again, with the three grid attempts and their figures.
+- The own flat check times func, fabric_off and shift, setup and hold at SS,
+  TT and FF, with insertion and skew in func and shift (G2, run flat_modes).
+- The hand-off folder holds one stand-alone SDC for each level, mode and
+  corner, generated from the routed layout with the mean clock arrival as a
+  number, and a report that compares each with the project's SDC port by port
+  (G4, run handoff_sdc_modes).
+- ``make signoff`` exits 1 unless both levels end in SIGNOFF PASS and every
+  own check passes, and its last line says whether the design is signed off
+  (G5).
+- The allocator pipeline model decides claims at the start of the cycle, as
+  *Pathein-XBAR interface* settles; it finds a header starved without bound,
+  and the bench run ``+test=starve`` reproduces that at the top as a listed
+  miss (G6, runs models and bench_starve).
+- The own top drop estimate gives each tile the power of the tile's sign-off
+  run (18.29 mW) in place of default activity (88.28 mW) (run handoff_sdc).
+- CI runs ten branches side by side within 15 cores, and builds its
+  simulation benches without optimization (run ci_time).
+
+Targets
+~~~~~~~
+
+================================================  =====================  ==============================  ===================
+Target                                            Limit                  Measured                        Run
+================================================  =====================  ==============================  ===================
+Throughput, request and reply, workload           at least 6.4 flits     7.17, 7.13                      signoff_1_1
+Throughput at ``DEPTH`` 8                         8.8 flits              10.07, 10.06                    depth_choice
+Starting utilization, tile and top                62% +/- 1              61.7%, 62.0%                    flow_depth3
+Die, top and tile                                 81,600 and 7,890 um2   81,592 um2, 7,883 um2           signoff_1_1
+Aspect of the top                                 1.5:1                  349.8 x 233.3 um                signoff_1_1
+Tile setup, hold                                  0 ps                   +1.0 ps, +11.4 ps               signoff_1_1
+Top setup SS, hold FF, every mode                 0 ps                   +14.1 ps, +5.4 ps               signoff_1_1
+Port registers from the mean arrival              41.7 ps                39.0 ps                         signoff_1_1
+Flat setup SS, hold FF, func                      0 ps                   +6.9 ps, +8.4 ps                flat_modes
+Flat setup SS, hold FF, fabric_off                0 ps                   +20.1 ps, +9.5 ps               flat_modes
+Flat setup SS, hold FF, shift                     0 ps                   +54.3 ps, +8.4 ps               flat_modes
+Flat ``core_clk`` insertion and skew, SS          650 ps, 120 ps         421.6 ps, 71.7 ps               own_checks_ingress
+Flat ``core_clk`` insertion and skew, TT          650 ps, 120 ps         340.4 ps, 66.0 ps               flat_modes
+Flat ``core_clk`` insertion and skew, FF          650 ps, 120 ps         299.2 ps, 64.4 ps               own_checks_ingress
+SLVT share of the block                           at most 32%            18.4%                           own_checks_ingress
+Router violations, DRC, LVS                       0, pass, pass          0, pass, pass at both levels    signoff_1_1
+Drop inside the tile, VDD_XB, VSS                 0.3%                   0.212%, 0.227%                  signoff_1_1
+Drop in the top, VDD, VDD_XB, VSS (sign-off)      2.1%                   1.38%, 3.68%, 2.67% (open)      signoff_1_1
+Drop in the top, tile's own current map           2.1%                   1.85%, 1.29% (VDD_XB, VSS)      grid_bumps
+Drop at 1.25 times the power, top and tile        3%                     1.73%, 2.58%, 1.90%             signoff_1_1, grid_bumps
+Power, TT, workload window                        none                   178.8 mW (tiles 146.4 mW)       signoff_1_1
+Mutants caught, tile                              85%, 70% control       93.3%, 95%                      signoff_1_1
+Mutants caught, top                               85%, 70% control       86.7%, 80%                      signoff_1_1
+Lines, branches, tile and top                     90%                    100%, 100%; 99.6%, 99.2%        signoff_1_1
+Placed cells, block                               nearest 330,000        372,659                         signoff_1_1
+Equivalence, both final netlists                  proved                 proved                          signoff_clean_1_1
+Scan shift, every chain                           all chains             8 tile chains, 80 top ports     signoff_clean_1_1
+No unknown after power-up or outside the window   pass                   pass on both final netlists     signoff_clean_1_1
+Tile outputs only through clamps                  every output           5,072 of 5,072                  signoff_clean_1_1
+Hand-off SDC against the project's, every port    0.1 ps                 0.001 ps, 15 of 15                           handoff_sdc_modes
+================================================  =====================  ==============================  ===================
+
+The drop at 1.25 times the power is the top alone on VDD (1.25 x 1.38%),
+and the top's current-map figure plus the tile's own drop on VDD_XB and VSS.
+
+Open
+~~~~
+
+- The top's drop at sign-off: the solver feeds all of each tile's current at
+  its strip middles and reads VDD_XB 3.68% and VSS 2.67%, while the tiles'
+  own current map reads 1.85% and 1.29% (``tool:`` row, G1, G7). Only
+  SIGNOFF PASS signs a level off, so the top stays open.
+- The allocator starves a header without bound in the case that the
+  allocator model found (G6). The bench run is a listed miss, and the RTL is
+  unchanged.
+- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
+  group cut those on the early-to-mean crossings from 909 to 37 but added
+  more between flops at the mean, so the order of record stays; no lock-up
+  latch was tried, and stitching after placement was not tried (G3, run
+  scan_order).
+- The placed block has 372,659 cells, above the planned 330,000, at the
+  lowest ``DEPTH`` that the specification allows.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the block: the RTL of 279ae1e at
 ``DEPTH`` 3, the tile built by the flow of 9f806cb at 4 threads, and the top
@@ -12,7 +140,7 @@ check except the static drop, which stays open under a ``tool:`` row, and so
 its release run fails on that check alone.
 
 Sign-off
---------
+~~~~~~~~
 
 =========================================  =====================  ======================
 Run                                        Tile                   Top
@@ -32,7 +160,7 @@ open item. Only SIGNOFF PASS signs a level off, so the top stays open until
 the solver can feed a block over its whole pin.
 
 Targets
--------
+~~~~~~~
 
 ================================================  =====================  ==============================  ===================
 Target                                            Limit                  Measured                        Run
@@ -64,7 +192,7 @@ Tile outputs only through clamps                  every output           5,072 o
 ================================================  =====================  ==============================  ===================
 
 Closed and open
----------------
+~~~~~~~~~~~~~~~
 
 Closed at this release: the specification, interface and review table, the
 frozen RTL and its testbench, constraints for every mode, both layouts to GDS
@@ -83,7 +211,7 @@ Open:
   lowest ``DEPTH`` that the specification allows.
 
 Changes since the previous layouts
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The clock tree builds the top's ingress flit banks and valid registers
   35 ps ahead of the mean arrival. The top's setup went from -55.9 ps to
@@ -95,29 +223,7 @@ Changes since the previous layouts
   its own self-tests.
 
 Release commit
---------------
+~~~~~~~~~~~~~~
 
-Release 1.0 is commit 173ce9a, which added these notes to the main line.
-
-After release 1.0
------------------
-
-No release 1.1 has been made. The layouts of release 1.0 are still those of
-record, and these findings change what the notes above say about them:
-
-- The per-contact drop run that stood in for sign-off's drop figure split each
-  tile's current evenly over its contacts. With the current of each contact
-  taken from the tile's own drop run, VDD_XB reads 2.35% against 2.1%, and
-  3.20% against 3% at 1.25 times the power (run ir_tile_map). The top's drop is
-  therefore a miss of the grid, not of the solver, and its pending row no
-  longer carries ``tool:``. A trial with more straps over the tiles left
-  VDD_XB unchanged (run grid_m7_usage).
-- The flat block meets setup and hold in func, fabric_off and shift at SS, TT
-  and FF (run flat_modes).
-- ``make signoff`` exits 1 unless both levels end in SIGNOFF PASS and every
-  own check passes, and CI runs its branches side by side in 42 minutes (run
-  ci_time).
-- The allocator pipeline model, brought to the claim timing of *Pathein-XBAR
-  interface*, finds a header starved without bound (run models). The case is
-  open, and no bench test reproduces it yet.
-- The hand-off SDC still sources a file of the sign-off command.
+Release 1.0 is commit 173ce9a, which added these notes to the main line, and
+is tagged ``release-1.0``.

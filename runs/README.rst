@@ -364,6 +364,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - 61 minutes; tile SIGNOFF PASS, top SIGNOFF OPEN (drop), own checks pass, exit non-zero
+   * - `release_1_1`_
+     - both levels, 3
+     - release bars of sign-off
+     - +1.0 tile, +14.1 top
+     - 0
+     - +11.4 tile, +5.4 top
+     - none
+     - 0, deck pass
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on the drop alone, 29 checks passed
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -401,3 +410,4 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_1_1: signoff_1_1.rst
 .. _handoff_sdc_modes: handoff_sdc_modes.rst
 .. _signoff_clean_1_1: signoff_clean_1_1.rst
+.. _release_1_1: release_1_1.rst
