@@ -47,13 +47,49 @@ came out identical to those of record (the same DEF files). The checks branch is
 builds take most of its 36 minutes, and the tile and top checks wait for it.
 Both layouts are done after 16 minutes.
 
+Ten branches
+------------
+
+``make ci`` now runs ten branches (``scripts/ci.mk`` of 9362cd9 and d19ac4e):
+the function checks of each level side by side (the top's at ``-j 3``), the
+throughput builds side by side and compiled without optimization (the same
+flits per cycle, in about a minute a build in place of 14), the self-tests,
+models, four-state runs and the bench's listed misses in the checks branch,
+the tile's checks as soon as the tile and its function checks are done, and
+the placed and final top checks as before. No phase asks for more than 15
+cores.
+
+Clean clone of b3f9c0f with an empty HOME and only PATH, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE in the environment (``.ci/run``, which installed
+rumur on this machine):
+
+=============  ==========  ==========  ==============
+Branch         Time (s)    CPU (s)     Ended
+=============  ==========  ==========  ==============
+throughput     139         280         21:29:26
+tile           512         1,237       21:35:39
+top placement  32          83          21:36:11
+checks         479         933         21:37:25
+function tile  512         1,324       21:37:58
+tile checks    211         510         21:41:29
+top            451         1,673       21:43:42
+placed checks  157         307         21:44:06
+final checks   166         724         21:46:52
+function top   1,421       3,740       21:50:48
+=============  ==========  ==========  ==============
+
+All ten passed, and ``.ci/run`` took 1,426 s (23 min 46 s, the package
+install included), against the aim of 30 minutes. Both layouts came out
+identical to those of record (the same DEF files). The top's function
+checks (sign-off's bench and mutants) are now the longest branch; the layout
+chain and its checks end four minutes before them.
+
 Not done
 --------
 
-- The 30-minute aim is not met. Starting the tile checks when the tile is
-  done, instead of after the checks branch, and building the two throughput
-  models side by side would shorten the chain, but was not tried.
-- The figures above are for one run. A flat timing run and a tile drop run
+- Before the ten branches, the 30-minute aim was not met (42 and 40
+  minutes above).
+- Each figure above is for one run. A flat timing run and a tile drop run
   shared the machine for part of it. The placement branch took 33 s because
   the top's synthesis, floorplan and placement take 8, 4 and 19 s, not
   because a stage was skipped.

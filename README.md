@@ -152,30 +152,35 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs eight branches side by side, each into its own log in `build/ci`
+It runs ten branches side by side, each into its own log in `build/ci`
 ([runs/ci_time.rst](runs/ci_time.rst)): the sign-off command's lock, design,
-bench and mutant checks at both levels and the four-state bench runs, the
-self-tests, the protocol models and the throughput runs, and the flow of both
-levels through detailed routing to GDS, early sign-off of each placed level, the
+bench and mutant checks at each level, the self-tests, the protocol models,
+the four-state bench runs and the bench's listed misses (`make
+bench-misses`), the throughput runs at DEPTH 3 and 8, the flow of both levels
+through detailed routing to GDS, early sign-off of each placed level, the
 floorplan check (the starting utilization on both floorplans), equivalence of
 both final netlists, the measurements and flow gates (`make measure-ci`: flat
-timing and clocks, SLVT, routed utilization,
-unconstrained endpoints, unmatched constraints, unconnected supplies, unrouted
-nets, router violations and slack), the netlist simulations (`make
-netsim-ci`) and the throughput runs at DEPTH 3 and 8. The flat timing covers
-func, fabric_off and shift at SS, TT and FF ([runs/flat_modes.rst](runs/flat_modes.rst)). Each own check has a
-self-test that must fail on a bad input. `make THREADS=4 final-tile
-views-tile` and then `make THREADS=8 final-top` build both levels to GDS in
-`build/`, the counts at which the recorded layouts were made. `make signoff`
-builds both levels and runs the whole sign-off of the tile, then of the top,
-and then the own checks. It exits 1 unless both runs end in SIGNOFF PASS
-and every own check passes, and its last line says whether the design is
-signed off. On a clean clone of 76bd51c, before that change, it took 48
-minutes: both layouts came out identical to the recorded ones (the same DEF
-files), the tile's run ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the
-drop alone, and every own check passed. It has not run end to end since. A clean clone of 091f6ce with an empty HOME ran CI in 40 minutes, against 53
-at 7e45e38, and rebuilt both layouts identical to those of record; the
-throughput builds are now its longest branch.
+timing and clocks, SLVT, routed utilization, unconstrained endpoints,
+unmatched constraints, unconnected supplies, unrouted nets, router violations
+and slack) and the netlist simulations (`make netsim-ci`). The flat timing
+covers func, fabric_off and shift at SS, TT and FF
+([runs/flat_modes.rst](runs/flat_modes.rst)). Each own check has a self-test
+that must fail on a bad input. A clean clone of b3f9c0f with an empty HOME ran
+`.ci/run` in 24 minutes, every branch passing, and rebuilt both layouts
+identical to those of record.
+
+`make THREADS=4 final-tile views-tile` and then `make THREADS=8 final-top`
+build both levels to GDS in `build/`, the counts at which the recorded
+layouts were made. `make signoff` builds both levels and runs the whole
+sign-off of the tile, then of the top, and then the own checks. It exits 1
+unless both runs end in SIGNOFF PASS and every own check passes, and its last
+line says whether the design is signed off. On a clean clone of b768c97 it
+took 61 minutes, found every recorded figure again, ended in SIGNOFF PASS at
+the tile and SIGNOFF OPEN at the top on the drop alone, passed every own
+check, and exited non-zero with "pathein_xbar: NOT signed off: top SIGNOFF
+OPEN (ir)" ([runs/signoff_clean_1_1.rst](runs/signoff_clean_1_1.rst)).
+`make handoff-sdc` writes the stand-alone SDC of each level, mode and corner
+and compares each with the project's SDC on the routed layout.
 `make release` builds the hand-off folder in `build/release` from committed
 files, and `make data-flow-picture` draws the picture above. `make model` runs
 the protocol models (needs the Debian package rumur, which `.ci/run` installs) and `make cycle-model`
