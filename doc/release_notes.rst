@@ -65,7 +65,8 @@ Changes since release 1.0
 - The own top drop estimate gives each tile the power of the tile's sign-off
   run (18.29 mW) in place of default activity (88.28 mW) (run handoff_sdc).
 - CI runs ten branches side by side within 15 cores, and builds its
-  simulation benches without optimization (run ci_time).
+  simulation benches without optimization; a clean clone with an empty HOME
+  passed in 24 minutes (run ci_time).
 
 Targets
 ~~~~~~~
