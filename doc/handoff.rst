@@ -64,7 +64,7 @@ levels at SS, read with the same constraints and without derates, at the
 and requires the tile cell to hold its own layout.
 
 The project's SDC takes the mean clock arrival at the edge registers from a
-helper of the sign-off installation. The hand-off SDC files do not: a
+Tcl procedure of the sign-off installation. The hand-off SDC files do not: a
 generator (``scripts/handoff/handoff_sdc.py``) times the routed layout with
 its SPEF under the project's SDC at each corner, reads each clock's arrival
 at the register nearest its mean, and writes one SDC for each level, mode and

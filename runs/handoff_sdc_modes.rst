@@ -2,7 +2,7 @@ Stand-alone hand-off SDC for each mode and corner
 =================================================
 
 The project's SDC takes the mean clock arrival at the port registers from a
-helper of the sign-off installation, so a chip team could not read it
+Tcl procedure of the sign-off installation, so a chip team could not read it
 without that command. ``make handoff-sdc`` writes one SDC for each level,
 mode and corner with that arrival as a number, and compares it with the
 project's SDC on the routed layout.
@@ -11,12 +11,12 @@ Method
 ------
 
 For each level, mode and corner, a timing session reads the routed layout
-with its SPEF and the project's SDC, writes the register that the helper
+with its SPEF and the project's SDC, writes the register that the procedure
 picked for each clock with its late and early arrival, and writes a port
 table: each input's arrival, each output's delay from the ideal clock edge,
 and each port's worst setup and hold slack. ``scripts/handoff/handoff_sdc.py
 write`` then writes the project's SDC out with the sourced project files in
-place, the helper dropped, the clocks propagated, and every delay written as
+place, the procedure dropped, the clocks propagated, and every delay written as
 its budget plus (inputs) or minus (outputs) that arrival, late for maximum and
 early for minimum delays. A second session times the layout under the
 generated SDC, and ``handoff_sdc.py compare`` requires every delay and slack
@@ -52,7 +52,7 @@ TT      323.2 ps, 280.8 ps    340.2 ps, 298.8 ps
 FF      278.2 ps, 242.2 ps    297.2 ps, 261.2 ps
 ======  ====================  ===================
 
-(late, early). In shift the helper picks another register near the mean, since
+(late, early). In shift the procedure picks another register near the mean, since
 the case analysis changes which registers are clocked.
 
 A first run took each port's slack from the port pin. It passed at the top
