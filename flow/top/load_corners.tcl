@@ -1,6 +1,7 @@
 set results $::env(RESULTS_DIR)
 
 source flow/common/read_corners.tcl
+source flow/top/scan.tcl
 read_lef $::env(TILE_LEF)
 read_liberty -corner ss $::env(TILE_LIB_SS)
 read_liberty -corner ff $::env(TILE_LIB_FF)
@@ -70,6 +71,9 @@ proc aim_ingress_clocks {} {
     set pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK
         g_edge*.u_cl_req.valid_q*/CLK g_edge*.u_sl_rsp.valid_q*/CLK}]
     set_clock_latency $::ingress_early $pins
+    set ::ingress_registers [lsort -unique [lmap pin $pins {
+        [sta::sta_to_db_inst [get_cells -of_objects $pin]] getName
+    }]]
     puts "ingress registers clocked early: [llength $pins]"
 }
 
@@ -111,7 +115,12 @@ proc buffer_bare_outputs {buffer_cell} {
 }
 
 # REPAIR
+# The top's own chains are ordered again on the tree (flow/top/scan.tcl) before any repair.
 proc repair_after_tree {} {
+    set order [top_scan::order_after_tree [ord::get_db_block] 64 16 2.0 $::ingress_registers]
+    foreach line $order {
+        puts "scan chain after the tree: $line"
+    }
     buffer_bare_outputs BUFx4f_ASAP7_75t_SL
     repair_design
     repair_timing -setup
