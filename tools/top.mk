@@ -58,7 +58,8 @@ TOP_MARGINS := 5 10
 TOP_CORNER_ENV := $(TOP_ENV) LEVEL=top TOP_ROUTING_LAYER=M7 SETUP_MARGIN=$(word 1,$(TOP_MARGINS)) \
     HOLD_MARGIN=$(word 2,$(TOP_MARGINS)) SLOW_LIB_FILES="$(KIT_LIBS_SS)" \
     FAST_LIB_FILES="$(KIT_LIBS_FF)" TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
-TOP_CORNER_TCL := $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) flow/top/load_corners.tcl \
+TOP_CORNER_TCL := $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) flow/top/load_corners.tcl flow/top/scan.tcl \
+    flow/common/scan.tcl \
     flow/common/read_corners.tcl flow/common/reports.tcl $(LAYOUT_SETTINGS)
 TOP_CORNER_SETTINGS := "=$(KIT_LIBS_SS) $(KIT_LIBS_FF) $(DONT_USE_CELLS)"
 
