@@ -229,6 +229,34 @@ judge_area = $(MEASURE_JUDGE) --title "Cell mix and utilization of the routed le
 measure-area: $(MEASURE_DIR)/layout_tile.txt $(MEASURE_DIR)/layout_top.txt
 	@$(judge_area)
 
+# SCAN LINKS
+# The buffers and delay cells on each link of the top's own chains, on the final layout, sorted
+# by the clock groups of the link's two ends. The ingress registers, which the tree builds
+# ahead of the mean (flow/top/load_corners.tcl), form the early group. No chain may run from
+# an early register into one at the mean, where shift hold loses the early aim.
+SCAN_EARLY_PATTERN := ^g_edge\[[0-9]+\]\.u_(cl_req|sl_rsp)\.(flit|valid)_q
+SCAN_LINKS_TCL := scripts/measure/common.tcl scripts/measure/scan_links.tcl
+
+$(MEASURE_DIR)/scan_links_top.sha: FORCE $(MEASURE_TOP)/final.def $(MEASURE_TILE_LEF) $(SCAN_LINKS_TCL)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(MEASURE_LAYOUT) $(SCAN_EARLY_PATTERN)"
+
+$(MEASURE_DIR)/scan_links_top.txt: $(MEASURE_DIR)/scan_links_top.sha
+	$(call measure_session,$(MEASURE_LAYOUT),scripts/measure/scan_links.tcl,$@,\
+	    DEF_FILE=$(MEASURE_TOP)/final.def MACRO_LEF=$(MEASURE_TILE_LEF) EARLY_PATTERN='$(SCAN_EARLY_PATTERN)')
+
+# $(call judge_scan_links,TITLE,REPORT,SUMMARY)
+judge_scan_links = $(MEASURE_JUDGE) --title "$(1)" --report $(2) --summary chains=$(3) \
+    --rule scan_early_to_mean chains_early_mean_links == 0 \
+    $(foreach figure,scan_flops early_scan_flops scan_only_cells scan_only_delay_cells scan_only_cells_at_si \
+        scan_only_delay_cells_at_si,--show chains_$(figure)) \
+    $(foreach kind,port_mean port_early mean_mean early_early mean_early,$(foreach what,links links_with_cells \
+        cells delay_cells,--show chains_$(kind)_$(what)))
+
+.PHONY: measure-scan-links
+measure-scan-links: $(MEASURE_DIR)/scan_links_top.txt
+	@$(call judge_scan_links,Scan links of the top's own chains,$(MEASURE_DIR)/scan_links.rpt,$<)
+
 # SELF-TESTS
 # Each check must fail on its bad input. The small two-level netlist has a
 # clock far too fast, one leaf's clock behind a slow wire, nets without
@@ -309,11 +337,17 @@ measure-selftest:
 	grep -q "^flat_hold_off_ff .* ERROR$$" $(MEASURE_SELFTEST)/modes.rpt
 	grep -q "^flat_insertion_off_ss .* ERROR$$" $(MEASURE_SELFTEST)/modes.rpt
 	grep -q "^flat_unconstrained_off .* 4.0 .* MISS$$" $(MEASURE_SELFTEST)/modes.rpt
+	$(call measure_session,$(MEASURE_LAYOUT),scripts/measure/scan_links.tcl,$(MEASURE_SELFTEST)/scan_links.txt,\
+	    DEF_FILE=$(MEASURE_CASES)/scan_links_early_mean.def EARLY_PATTERN='$(SCAN_EARLY_PATTERN)')
+	! $(call judge_scan_links,Self-test: scan links,$(MEASURE_SELFTEST)/scan_links.rpt,$(MEASURE_SELFTEST)/scan_links.txt) \
+	    > /dev/null
+	grep -q "^scan_early_to_mean .* MISS$$" $(MEASURE_SELFTEST)/scan_links.rpt
 	@echo "PASS measurement checks fail on their bad inputs"
 
 # CI
 # Every check runs, and the target fails at the end if any one failed.
-MEASURE_SUMMARIES := $(FLAT_MODE_SUMMARIES) $(LEVEL_SUMMARIES_tile) $(LEVEL_SUMMARIES_top)
+MEASURE_SUMMARIES := $(FLAT_MODE_SUMMARIES) $(LEVEL_SUMMARIES_tile) $(LEVEL_SUMMARIES_top) \
+    $(MEASURE_DIR)/scan_links_top.txt
 
 .PHONY: measure-ci
 measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(MEASURE_TOP)/routed.odb
@@ -323,6 +357,8 @@ measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(M
 	$(judge_flat_modes) > /dev/null || status=1; \
 	grep -E " (MISS|ERROR|OPEN)$$|^Result" $(MEASURE_DIR)/flat_modes.rpt | sed 's/^/flat_modes.rpt: /'; \
 	$(judge_area) || status=1; \
+	$(call judge_scan_links,Scan links of the top's own chains,$(MEASURE_DIR)/scan_links.rpt,\
+	    $(MEASURE_DIR)/scan_links_top.txt) || status=1; \
 	$(judge_gates_tile) || status=1; \
 	$(judge_gates_top) || status=1; \
 	$(MEASURE_JUDGE) --title "Measurement sessions" --report $(MEASURE_DIR)/sessions.rpt \
