@@ -66,15 +66,23 @@ proc free_test_ports {} {
 # The tree builds these registers ahead of the others instead, which also gives their paths
 # into the tiles that time. Sign-off holds port registers within 5% of the period of the mean,
 # so the aim stays below that.
+# The valid registers, one to each edge and direction, each on a leaf of its own, came out of
+# the tree up to 7 ps ahead of their aim in two layouts, while the flit banks kept within 3 ps
+# of it. On the layout with the chains ordered on the tree, g_edge[13].u_cl_req.valid_q stood
+# 41.9 ps ahead of the mean at SS against sign-off's bound of 41.7 ps (run scan_tree), so the
+# valid registers are aimed 5 ps later.
 set ingress_early -35
+set ingress_valid_early -30
 proc aim_ingress_clocks {} {
-    set pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK
-        g_edge*.u_cl_req.valid_q*/CLK g_edge*.u_sl_rsp.valid_q*/CLK}]
-    set_clock_latency $::ingress_early $pins
+    set flit_pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK}]
+    set valid_pins [get_pins -hierarchical {g_edge*.u_cl_req.valid_q*/CLK g_edge*.u_sl_rsp.valid_q*/CLK}]
+    set_clock_latency $::ingress_early $flit_pins
+    set_clock_latency $::ingress_valid_early $valid_pins
+    set pins [concat $flit_pins $valid_pins]
     set ::ingress_registers [lsort -unique [lmap pin $pins {
         [sta::sta_to_db_inst [get_cells -of_objects $pin]] getName
     }]]
-    puts "ingress registers clocked early: [llength $pins]"
+    puts "ingress registers clocked early: [llength $flit_pins] flit bank and [llength $valid_pins] valid registers"
 }
 
 # OUTPUT PORT BUFFERS
