@@ -237,6 +237,8 @@ measure-area: $(MEASURE_DIR)/layout_tile.txt $(MEASURE_DIR)/layout_top.txt
 SCAN_EARLY_PATTERN := ^g_edge\[[0-9]+\]\.u_(cl_req|sl_rsp)\.(flit|valid)_q
 SCAN_LINKS_TCL := scripts/measure/common.tcl scripts/measure/scan_links.tcl
 
+SCAN_LINKS_TOP := $(MEASURE_DIR)/scan_links_top.txt
+
 $(MEASURE_DIR)/scan_links_top.sha: FORCE $(MEASURE_TOP)/final.def $(MEASURE_TILE_LEF) $(SCAN_LINKS_TCL)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(MEASURE_LAYOUT) $(SCAN_EARLY_PATTERN)"
@@ -357,8 +359,8 @@ measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(M
 	$(judge_flat_modes) > /dev/null || status=1; \
 	grep -E " (MISS|ERROR|OPEN)$$|^Result" $(MEASURE_DIR)/flat_modes.rpt | sed 's/^/flat_modes.rpt: /'; \
 	$(judge_area) || status=1; \
-	$(call judge_scan_links,Scan links of the top's own chains,$(MEASURE_DIR)/scan_links.rpt,\
-	    $(MEASURE_DIR)/scan_links_top.txt) || status=1; \
+	$(call judge_scan_links,Scan links of the top's own chains,$(MEASURE_DIR)/scan_links.rpt,$(SCAN_LINKS_TOP)) \
+	    || status=1; \
 	$(judge_gates_tile) || status=1; \
 	$(judge_gates_top) || status=1; \
 	$(MEASURE_JUDGE) --title "Measurement sessions" --report $(MEASURE_DIR)/sessions.rpt \
