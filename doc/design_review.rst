@@ -234,8 +234,9 @@ changes.
        the channel rows and moved 165 cells at tile pins across their tile:
        setup -55.9 ps at sign-off (run top_timing_causes).
      - serious
-     - The tree builds the ingress flit banks and valid registers 35 ps ahead
-       of the mean, inside the 5% port skew limit (run flow_ingress_clocks).
+     - The tree builds the ingress flit banks 35 ps and their valid registers
+       30 ps ahead of the mean, inside the 5% port skew limit (runs
+       flow_ingress_clocks and scan_tree).
      - The top's slack and clocks checks, and the flat timing.
    * - D1
      - After an unexpected loss of the rail, the clamps stay open until the
@@ -328,10 +329,19 @@ A review of release 1.0 from a clean clone gave the findings below.
      - The early ingress clocks moved hold repair to the top's scan inputs,
        where chains cross from the early banks into flops at the mean.
      - minor
-     - Open. Chains ordered by clock group cut the delay cells on those
-       crossings from 909 to 37 but added more between flops at the mean,
-       so the order of record stays.
-     - The trial layout in ``runs/scan_order.rst``.
+     - Each chain of the top keeps the flops that placement gave it and is
+       ordered again right after the tree: the flops at the mean first, then
+       the early registers, each group leaf by leaf of the tree. No link runs
+       from an early register into one at the mean, so no lock-up latch is
+       needed, and the scan-only delay cells fall from 3,151 to 941 (1,628
+       to 547 of them at SI pins). Ordering by clock group at placement had
+       added delay cells between flops at the mean, because the tree was
+       built after it. The valid registers are aimed 30 ps early instead of
+       35 ps, since one of them stood 0.26 ps beyond the port-skew bound.
+     - ``make measure-scan-links`` with its self-test in ``make
+       measure-selftest``, and the top's whole sign-off run
+       (``runs/scan_tree.rst``); the trial at placement in
+       ``runs/scan_order.rst``.
    * - G4
      - The hand-off SDC sources a file of the sign-off command, so an
        integrator cannot read it without that command.

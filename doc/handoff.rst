@@ -244,15 +244,16 @@ The core clock's insertion delay, from the ``core_clk`` pin to every
 register of the top and the tiles, is limited to 650 ps at every corner, and
 the flat skew over those registers to 120 ps. The ingress flit banks and
 their valid registers (``u_cl_req`` and ``u_sl_rsp`` of each edge) are built
-35 ps ahead of the mean on purpose, and are the block's earliest registers.
+ahead of the mean on purpose, the flit banks by 35 ps and the valid registers
+by 30 ps, and are the block's earliest registers.
 
 =======  ============================  ============================  =================
 Corner   Insertion, earliest to        Flat skew                     Run
          latest register
 =======  ============================  ============================  =================
-SS       349.9 to 421.6 ps             71.7 ps                       own_checks_ingress
-TT       not run                       not run
-FF       234.8 to 299.2 ps             64.4 ps                       own_checks_ingress
+SS       367.5 to 431.8 ps             64.3 ps                       scan_tree
+TT       289.7 to 345.6 ps             55.9 ps                       scan_tree
+FF       248.0 to 300.1 ps             52.1 ps                       scan_tree
 =======  ============================  ============================  =================
 
 Bumps and rails
@@ -292,10 +293,10 @@ grid and 0.3% inside a tile.
 Figure                            Value                   Run
 ================================  ======================  ===================
 Bumps of VDD, VDD_XB, VSS         7, 10, 18               grid_bumps
-Power at TT, workload             178.8 mW                signoff_1_1
-Static drop, VDD                  1.38% (top grid)        signoff_1_1
-Static drop, VDD_XB (sign-off)    3.68% + 0.21% tile      signoff_1_1
-Static drop, VSS (sign-off)       2.67% + 0.23% tile      signoff_1_1
+Power at TT, workload             179.2 mW                scan_tree
+Static drop, VDD                  1.47% (top grid)        scan_tree
+Static drop, VDD_XB (sign-off)    3.68% + 0.21% tile      scan_tree
+Static drop, VSS (sign-off)       2.67% + 0.23% tile      scan_tree
 VDD_XB, tile's own contact map    1.85% + 0.21% tile      grid_bumps
 VSS, tile's own contact map       1.29% + 0.23% tile      grid_bumps
 ================================  ======================  ===================
@@ -337,8 +338,8 @@ routed netlists through the SI and output connections of each flop.
 ================================  ==================  ===================
 Figure                            Value               Run
 ================================  ==================  ===================
-Tile chain length                 563 to 564 flops    own_checks_ingress
-Top chain length                  692 (apb_clk 80)    own_checks_ingress
+Tile chain length                 563 to 564 flops    scan_tree
+Top chain length                  692 (apb_clk 80)    scan_tree
 Flops without scan                12 synchronizers    own_checks_depth3
 ================================  ==================  ===================
 
@@ -382,11 +383,11 @@ Known limitations and open items
   block's own sign-off, not by the models.
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
-- The block is not signed off. Its whole sign-off run (``signoff_1_1``)
+- The block is not signed off. The top's whole sign-off run (``scan_tree``)
   passed every check except the static drop of sign-off's solver, which
   feeds each tile at its strip middles; with the tiles' own current at the
   contacts every net meets its share, as described under Bumps and rails.
   The timing models and figures here come from that layout.
-- The TT corner's insertion delay and skew (340.4 ps latest, 66.0 ps) come
-  from the flat check (``flat_modes``), with the one extraction of each
+- The TT corner's insertion delay and skew (345.6 ps latest, 55.9 ps) come
+  from the flat check (``scan_tree``), with the one extraction of each
   level.

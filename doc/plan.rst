@@ -410,7 +410,10 @@ about 1,000 flops. No chain ends on the first stage of a synchronizer.
   *Pathein-XBAR interface*, section Block ports.
 - In the RTL the tile chains pass straight through the top (through the clamps
   on the way out) and the top chains' outputs are tied to 0. The chains are
-  stitched by location after placement.
+  stitched by location after placement. At the top, each chain is ordered
+  again once the clock tree is built: its flops at the mean first, then the
+  ingress registers that the tree clocks early, each group leaf by leaf of the
+  tree, so that no chain shifts from an early register into one at the mean.
 - ``test_mode`` holds the clamps open and the tile clock gates enabled.
 
 At most 32% of the cells are SLVT.
@@ -660,8 +663,10 @@ register's offset from the mean arrival, at most 42 ps.
 The ingress flit banks and valid registers take data that may change right
 after the mean arrival, so balanced on the mean they need hold delay on every
 port bit, and that delay crowds the channel rows. The clock tree therefore
-builds them 35 ps ahead of the mean, which moves that time to their paths into
-the tiles and stays inside the 42 ps (closure finding F5).
+builds them ahead of the mean, the flit banks by 35 ps and the valid registers
+by 30 ps, which moves that time to their paths into the tiles and stays inside
+the 42 ps (closure finding F5). Each valid register sits on a leaf of its own,
+and the tree overshot its aim by up to 7 ps (finding G3).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

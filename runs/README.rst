@@ -373,6 +373,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - tile SIGNOFF PASS; top SIGNOFF FAIL on the drop alone, 29 checks passed
+   * - `scan_tree`_
+     - top, 3
+     - whole sign-off (--record) of the top with chains ordered on the tree; trial before it
+     - +17.4 (+14.1 before)
+     - 0
+     - +7.4 (+5.4 before), shift at FF the same
+     - none
+     - 0, deck pass
+     - scan-only delay cells 3,151 to 941; 47,283 placed cells (49,451 before); SIGNOFF OPEN on the drop alone
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -411,3 +420,4 @@ derates. Hold is at FF from the clock tree on.
 .. _handoff_sdc_modes: handoff_sdc_modes.rst
 .. _signoff_clean_1_1: signoff_clean_1_1.rst
 .. _release_1_1: release_1_1.rst
+.. _scan_tree: scan_tree.rst

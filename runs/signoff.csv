@@ -4,19 +4,19 @@ pathein_xbar,bench_reply_flits_per_cycle,7.128
 pathein_xbar,bench_request_flits_per_cycle,7.171
 pathein_xbar,bench_window_end_ns,1597.1
 pathein_xbar,bench_window_start_ns,346.1
-pathein_xbar,cell_area_um2,6928.96
+pathein_xbar,cell_area_um2,6828.79
 pathein_xbar,core_area_um2,75294.7
 pathein_xbar,die_area_um2,81591.5
 pathein_xbar,excepted_endpoints,540
 pathein_xbar,exceptions,18
-pathein_xbar,hold_slack_ns,0.005379
+pathein_xbar,hold_slack_ns,0.007378
 pathein_xbar,max_delays_ns,1.1333
 pathein_xbar,period_ns,0.8333
-pathein_xbar,power_mw,178.8
-pathein_xbar,setup_slack_ns,0.014055
+pathein_xbar,power_mw,179.236
+pathein_xbar,setup_slack_ns,0.017437
 pathein_xbar,synth_cells,27472
 pathein_xbar,timed_endpoints,75694
-pathein_xbar,wire_length_um,706197
+pathein_xbar,wire_length_um,702639
 xb_tile,bench_cycles,1951
 xb_tile,bench_reply_flits_per_cycle,7.128
 xb_tile,bench_request_flits_per_cycle,7.171
