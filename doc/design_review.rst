@@ -307,8 +307,9 @@ A review of release 1.0 from a clean clone gave the findings below.
        tile's own drop run fed at that column's contacts, and the top is
        solved with it. On the first bump map VDD_XB read 2.35% against 2.1%,
        a miss of the grid. The bump map was then changed for the tiles'
-       current (G7): VDD_XB now reads 1.85% and VSS 1.29%, and 1.25 x (top
-       + tile) gives 2.58% and 1.90% against 3%. Sign-off's solver, which
+       current (G7): VDD_XB now reads 1.85% and VSS 1.32% (1.29% before the
+       chain order of G3), and 1.25 x (top + tile) gives 2.58% and 1.93%
+       against 3%. Sign-off's solver, which
        feeds each tile's whole current at its strip middles, still reads
        above 2.1%, so the row stays pending as a limit of that solver.
      - ``make ir-tile-map`` (``runs/ir_tile_map.rst``,
@@ -322,9 +323,10 @@ A review of release 1.0 from a clean clone gave the findings below.
        session of its own, setup and hold at SS, FF and TT, and insertion
        and skew in func and shift. Every mode and corner meets both (worst
        setup +6.9 ps in func at SS, worst hold +8.4 ps in func and shift at
-       FF).
+       FF; on the top with its chains ordered on the tree +6.9 ps and
+       +9.1 ps in fabric_off at FF).
      - ``make measure-flat-modes`` in ``make measure-ci``
-       (``runs/flat_modes.rst``).
+       (``runs/flat_modes.rst``, ``runs/scan_tree.rst``).
    * - G3
      - The early ingress clocks moved hold repair to the top's scan inputs,
        where chains cross from the early banks into flops at the mean.

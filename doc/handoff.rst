@@ -298,7 +298,7 @@ Static drop, VDD                  1.47% (top grid)        scan_tree
 Static drop, VDD_XB (sign-off)    3.68% + 0.21% tile      scan_tree
 Static drop, VSS (sign-off)       2.67% + 0.23% tile      scan_tree
 VDD_XB, tile's own contact map    1.85% + 0.21% tile      grid_bumps
-VSS, tile's own contact map       1.29% + 0.23% tile      grid_bumps
+VSS, tile's own contact map       1.32% + 0.23% tile      grid_bumps
 ================================  ======================  ===================
 
 Sign-off's drop solver feeds all of each tile's current in at the middles of
@@ -306,7 +306,7 @@ its M6 pin strips, which crowds it onto the few straps there, and reads
 VDD_XB and VSS above the 2.1% share. With each contact drawing the current
 that the tile's own drop run sends through it, every net meets its share on
 the bump map above, and at 1.25 times the power with the tile's own drop
-VDD_XB reads 2.58%, VSS 1.90% and VDD 1.73% against 3%. The package should
+VDD_XB reads 2.58%, VSS 1.93% and VDD 1.83% against 3%. The package should
 still assume the higher figure where a tile's current crowds toward its
 middle.
 

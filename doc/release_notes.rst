@@ -6,10 +6,12 @@ Release 1.1
 
 Release 1.1 takes the findings of a review of release 1.0 (G1 to G7 in
 *Pathein-XBAR design review*). The RTL is still that of 279ae1e at ``DEPTH``
-3, and the tile is still built by the flow of 9f806cb at 4 threads. The top
-is built by the flow of ee7b7cf at 8 threads with the bump map of 202728d,
-whose floorplan DEF equals that of release 1.0, so both layouts are those of
-release 1.0. The tag ``release-1.1`` marks the release commit, which holds
+3, and the tile is still built by the flow of 9f806cb at 4 threads, so its
+layout is that of release 1.0. The top is built by the flow of 5b1e49a at 8
+threads with the bump map of 202728d, whose floorplan DEF and placement equal
+those of release 1.0; its chains are ordered again on the clock tree, and the
+tree builds the ingress valid registers 30 ps ahead of the mean in place of
+35 ps. The tag ``release-1.1`` marks the release commit, which holds
 these notes; ``release-1.0`` marks commit 173ce9a, release 1.0's. Building
 release 1.0 again from its tag was not tried for these notes.
 
@@ -23,9 +25,9 @@ Sign-off
 =========================================  =====================  ======================
 Run                                        Tile                   Top
 =========================================  =====================  ======================
-Whole run, ``--record``                    SIGNOFF PASS, 14 min   SIGNOFF OPEN (drop), 27 min
+Whole run, ``--record``                    SIGNOFF PASS, 14 min   SIGNOFF OPEN (drop), 26 min
 Release bars, ``--release``                SIGNOFF PASS, 13 min   SIGNOFF FAIL (drop), 28 min
-Record                                     signoff_1_1            signoff_1_1
+Record                                     signoff_1_1            scan_tree
 Release record                             release_1_1            release_1_1
 =========================================  =====================  ======================
 
@@ -64,6 +66,14 @@ Changes since release 1.0
   miss (G6, runs models and bench_starve).
 - The own top drop estimate gives each tile the power of the tile's sign-off
   run (18.29 mW) in place of default activity (88.28 mW) (run handoff_sdc).
+- Each of the top's chains keeps its flops but is ordered again right after
+  the clock tree: the flops at the mean first, then the early ingress
+  registers, each group leaf by leaf of the tree. No chain shifts from an
+  early register into one at the mean, and the scan-only delay cells fall
+  from 3,151 to 941; ``make measure-scan-links`` counts them and fails on an
+  early-to-mean link (G3, run scan_tree). The ingress valid registers, which
+  the tree built up to 7 ps beyond their aim, are aimed 30 ps ahead of the
+  mean, and port registers lie within 35.5 ps of it (39.0 ps before).
 - CI runs ten branches side by side within 15 cores, and builds its
   simulation benches without optimization; a clean clone with an empty HOME
   passed in 24 minutes (run ci_time).
@@ -80,33 +90,34 @@ Starting utilization, tile and top                62% +/- 1              61.7%, 
 Die, top and tile                                 81,600 and 7,890 um2   81,592 um2, 7,883 um2           signoff_1_1
 Aspect of the top                                 1.5:1                  349.8 x 233.3 um                signoff_1_1
 Tile setup, hold                                  0 ps                   +1.0 ps, +11.4 ps               signoff_1_1
-Top setup SS, hold FF, every mode                 0 ps                   +14.1 ps, +5.4 ps               signoff_1_1
-Port registers from the mean arrival              41.7 ps                39.0 ps                         signoff_1_1
-Flat setup SS, hold FF, func                      0 ps                   +6.9 ps, +8.4 ps                flat_modes
-Flat setup SS, hold FF, fabric_off                0 ps                   +20.1 ps, +9.5 ps               flat_modes
-Flat setup SS, hold FF, shift                     0 ps                   +54.3 ps, +8.4 ps               flat_modes
-Flat ``core_clk`` insertion and skew, SS          650 ps, 120 ps         421.6 ps, 71.7 ps               own_checks_ingress
-Flat ``core_clk`` insertion and skew, TT          650 ps, 120 ps         340.4 ps, 66.0 ps               flat_modes
-Flat ``core_clk`` insertion and skew, FF          650 ps, 120 ps         299.2 ps, 64.4 ps               own_checks_ingress
-SLVT share of the block                           at most 32%            18.4%                           own_checks_ingress
-Router violations, DRC, LVS                       0, pass, pass          0, pass, pass at both levels    signoff_1_1
+Top setup SS, hold FF, every mode                 0 ps                   +17.4 ps, +7.4 ps               scan_tree
+Port registers from the mean arrival              41.7 ps                35.5 ps                         scan_tree
+Flat setup SS, hold FF, func                      0 ps                   +6.9 ps, +10.1 ps               scan_tree
+Flat setup SS, hold FF, fabric_off                0 ps                   +11.5 ps, +9.1 ps               scan_tree
+Flat setup SS, hold FF, shift                     0 ps                   +125.6 ps, +10.1 ps             scan_tree
+Flat ``core_clk`` insertion and skew, SS          650 ps, 120 ps         431.8 ps, 64.3 ps               scan_tree
+Flat ``core_clk`` insertion and skew, TT          650 ps, 120 ps         345.6 ps, 55.9 ps               scan_tree
+Flat ``core_clk`` insertion and skew, FF          650 ps, 120 ps         300.1 ps, 52.1 ps               scan_tree
+SLVT share of the block                           at most 32%            18.7%                           scan_tree
+Scan-only delay cells, early-to-mean links        none, 0                941, 0                          scan_tree
+Router violations, DRC, LVS                       0, pass, pass          0, pass, pass at both levels    signoff_1_1, scan_tree
 Drop inside the tile, VDD_XB, VSS                 0.3%                   0.212%, 0.227%                  signoff_1_1
-Drop in the top, VDD, VDD_XB, VSS (sign-off)      2.1%                   1.38%, 3.68%, 2.67% (open)      signoff_1_1
-Drop in the top, tile's own current map           2.1%                   1.85%, 1.29% (VDD_XB, VSS)      grid_bumps
-Drop at 1.25 times the power, top and tile        3%                     1.73%, 2.58%, 1.90%             signoff_1_1, grid_bumps
-Power, TT, workload window                        none                   178.8 mW (tiles 146.4 mW)       signoff_1_1
+Drop in the top, VDD, VDD_XB, VSS (sign-off)      2.1%                   1.47%, 3.68%, 2.67% (open)      scan_tree
+Drop in the top, tile's own current map           2.1%                   1.85%, 1.32% (VDD_XB, VSS)      grid_bumps
+Drop at 1.25 times the power, top and tile        3%                     1.83%, 2.58%, 1.93%             scan_tree, grid_bumps
+Power, TT, workload window                        none                   179.2 mW (tiles 146.4 mW)       scan_tree
 Mutants caught, tile                              85%, 70% control       93.3%, 95%                      signoff_1_1
-Mutants caught, top                               85%, 70% control       86.7%, 80%                      signoff_1_1
+Mutants caught, top                               85%, 70% control       86.7%, 80%                      scan_tree
 Lines, branches, tile and top                     90%                    100%, 100%; 99.6%, 99.2%        signoff_1_1
-Placed cells, block                               nearest 330,000        372,659                         signoff_1_1
-Equivalence, both final netlists                  proved                 proved                          signoff_clean_1_1
-Scan shift, every chain                           all chains             8 tile chains, 80 top ports     signoff_clean_1_1
-No unknown after power-up or outside the window   pass                   pass on both final netlists     signoff_clean_1_1
-Tile outputs only through clamps                  every output           5,072 of 5,072                  signoff_clean_1_1
+Placed cells, block                               nearest 330,000        370,491                         scan_tree
+Equivalence, both final netlists                  proved                 proved                          scan_tree
+Scan shift, every chain                           all chains             8 tile chains, 80 top ports     scan_tree
+No unknown after power-up or outside the window   pass                   pass on both final netlists     scan_tree
+Tile outputs only through clamps                  every output           5,072 of 5,072                  scan_tree
 Hand-off SDC against the project's, every port    0.1 ps                 0.001 ps, 15 of 15                           handoff_sdc_modes
 ================================================  =====================  ==============================  ===================
 
-The drop at 1.25 times the power is the top alone on VDD (1.25 x 1.38%),
+The drop at 1.25 times the power is the top alone on VDD (1.25 x 1.47%),
 and the top's current-map figure plus the tile's own drop on VDD_XB and VSS.
 
 Open
@@ -114,17 +125,12 @@ Open
 
 - The top's drop at sign-off: the solver feeds all of each tile's current at
   its strip middles and reads VDD_XB 3.68% and VSS 2.67%, while the tiles'
-  own current map reads 1.85% and 1.29% (``tool:`` row, G1, G7). Only
+  own current map reads 1.85% and 1.32% (``tool:`` row, G1, G7). Only
   SIGNOFF PASS signs a level off, so the top stays open.
 - The allocator starves a header without bound in the case that the
   allocator model found (G6). The bench run is a listed miss, and the RTL is
   unchanged.
-- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
-  group cut those on the early-to-mean crossings from 909 to 37 but added
-  more between flops at the mean, so the order of record stays; no lock-up
-  latch was tried, and stitching after placement was not tried (G3, run
-  scan_order).
-- The placed block has 372,659 cells, above the planned 330,000, at the
+- The placed block has 370,491 cells, above the planned 330,000, at the
   lowest ``DEPTH`` that the specification allows.
 
 Release 1.0

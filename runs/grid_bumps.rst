@@ -111,6 +111,28 @@ By arithmetic with the tile's own drop, 1.25 x (1.85% + 0.212%) gives 2.58%
 on VDD_XB and 1.25 x (1.29% + 0.227%) gives 1.90% on VSS, both under 3%.
 ``make ir-tile-spread-table`` gives the even split and the drawn abstract.
 
+On the top with its chains ordered on the tree
+----------------------------------------------
+
+``make THREADS=4 ir-tile-map-table`` and ``make ir-tile-map`` ran again on the
+top of 5b1e49a (`scan_tree <scan_tree.rst>`_), whose grid, bumps and tile
+contacts are unchanged, with the top's power of that run (179.2 mW). Both
+tile maps were made again by the runs ``--only power,ir`` of
+``signoff/xb_tile.toml`` and ``signoff/xb_tile_reply.toml`` (about 17 and 20
+minutes at ``-j 2``); each again carries the tile's 26.135 mA within 0.001%.
+
+.. code-block:: text
+
+   PASS ir_tile_map: VDD_XB 1.85% at x1.00 power (at most 2.1%)
+   PASS ir_tile_map: VSS 1.32% at x1.00 power (at most 2.1%)
+   1.25 VDD_XB 2.31 % 16.20 mV 140 sources, power x1.25
+   1.25 VSS 1.64 % 11.50 mV 231 sources, power x1.25
+
+The largest contact current is 0.2752 mA. By arithmetic with the tile's own
+drop, 1.25 x (1.85% + 0.212%) gives 2.58% on VDD_XB and 1.25 x (1.32% +
+0.227%) gives 1.93% on VSS, and sign-off's VDD figure of that run gives
+1.25 x 1.47% = 1.83%, all under 3%.
+
 Not done
 --------
 

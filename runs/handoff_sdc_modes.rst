@@ -63,6 +63,37 @@ case analysis holds): the pin read no slack under the project's SDC and
 under both. A timed-path search for each port gave the same result on the
 small case but took over eight minutes a session on the top, and was dropped.
 
+On the top with its chains ordered on the tree
+----------------------------------------------
+
+``make THREADS=2 release`` on 02db6bd rebuilt nothing of either layout (the
+top of 5b1e49a, `scan_tree <scan_tree.rst>`_, and the tile of record),
+generated and compared the 15 SDC, wrote the top's views and the release
+folder, and passed in 11 min 20 s, with the views, chain and manifest checks:
+
+.. code-block:: text
+
+   PASS pathein_xbar_func_SS: 4991 ports, 19656 delays (largest difference 0.0003 ps) and 9668 slacks (largest difference 0.0005 ps)
+   PASS pathein_xbar_fabric_off_FF: 4991 ports, 19656 delays (largest difference 0.0005 ps) and 9668 slacks (largest difference 0.0008 ps)
+   PASS pathein_xbar_shift_SS: 4991 ports, 10418 delays (largest difference 0.0003 ps) and 451 slacks (largest difference 0.0019 ps)
+   PASS handoff_sdc: 0 of 15 modes and corners differ or cannot be read
+   PASS scan chains of pathein_xbar: 80 chains
+   PASS views
+   PASS manifest: 26 files match
+
+The largest difference over all 15 pairs is 0.0019 ps. The top's shift mode
+now has 10,418 delays and 451 slacks (10,446 and 459 before), since the
+chain heads' buffers changed with the new order. The arrivals written for
+``core_clk`` at the top (late, early):
+
+======  ====================  ===================
+Corner  func and fabric_off   shift
+======  ====================  ===================
+SS      420.8 ps, 365.7 ps    433.4 ps, 380.9 ps
+TT      333.2 ps, 290.1 ps    344.5 ps, 302.7 ps
+FF      286.6 ps, 250.6 ps    297.6 ps, 261.9 ps
+======  ====================  ===================
+
 Self-test
 ---------
 

@@ -33,3 +33,26 @@ Every other bar passed at both levels, and the record check found every
 figure of the whole runs again. The own check that stands in for the drop,
 with each tile's own current at each contact, reads VDD_XB 1.85% and VSS
 1.29% on this layout (`grid_bumps <grid_bumps.rst>`_).
+
+Top with its chains ordered on the tree
+---------------------------------------
+
+The top's layout changed after these runs (`scan_tree <scan_tree.rst>`_), so
+its release run was repeated on the top of 5b1e49a, after that layout's
+whole run with ``--record``, with the files of 4cd299e and that run's record in
+runs/signoff.csv (committed in 02db6bd), in 28 min 4 s:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 3 items passed, 811 s
+           fail drop/VDD_XB: 3.6773 % (at most 2.1), 25.7 mV at u_req_s1_0 (90.489, 30.016) [open: tool: ...]
+           fail drop/VSS: 2.6733 % (at most 2.1), 18.7 mV at u_rsp_s1_0 (259.305, 205.832) [open: tool: ...]
+   PASS  clocks       24 of 24 items passed, 1440 s
+   PASS  mutants      2 of 2 items passed, 1676 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pathein_xbar (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every other bar passed, and the record check found every figure of the
+whole run again. On this layout the stand-in reads VDD_XB 1.85% and VSS
+1.32% (`grid_bumps <grid_bumps.rst>`_). The tile's release run was not
+repeated, since the tile did not change.

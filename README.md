@@ -27,21 +27,22 @@ command's solver ([runs/signoff_1_1.rst](runs/signoff_1_1.rst)). That solver
 feeds all of each tile's current in at the middles of its M6 pin strips and
 reads VDD_XB 3.68% and VSS 2.67% against 2.1%. With each contact drawing the
 current that the tile's own drop run sends through it, the top reads VDD_XB
-1.85% and VSS 1.29% on the bump map of release 1.1 (`make ir-tile-map`,
+1.85% and VSS 1.32% on the bump map of release 1.1 (`make ir-tile-map`,
 [runs/grid_bumps.rst](runs/grid_bumps.rst)); that run stands in for the open
 item.
 
 Figures come from the runs named. The RTL is that of 279ae1e at both levels
-(`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, and the top
-from the flow of ee7b7cf at 8 threads with the bump map of 202728d, which
-builds the ingress registers 35 ps ahead of the mean clock arrival
-([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)). Both layouts
-were rebuilt from the files of 532f510 for the whole runs of release 1.1, with
-the same figures as the layouts of record. Sign-off figures are sign-off's
-own. The own checks ran on the same layouts
-([runs/own_checks_ingress.rst](runs/own_checks_ingress.rst)), and so did the
-drop with the tiles' current map (scripts of 202728d), the flat timing in every
-mode (cbef0a2) and the hand-off SDC check (8225be3).
+(`DEPTH` 3). The tile comes from the flow of 9f806cb at 4 threads, rebuilt
+from the files of 532f510 for its whole run of release 1.1
+([runs/signoff_1_1.rst](runs/signoff_1_1.rst)). The top comes from the flow
+of 5b1e49a at 8 threads with the bump map of 202728d. Its tree builds the
+ingress flit banks 35 ps and their valid registers 30 ps ahead of the mean
+clock arrival ([runs/flow_ingress_clocks.rst](runs/flow_ingress_clocks.rst)),
+and its chains are ordered again on the tree
+([runs/scan_tree.rst](runs/scan_tree.rst)). Sign-off figures are sign-off's
+own. The top's whole run, its own checks, its drop with the tiles' current
+map and its hand-off SDC check ran on that layout (runs scan_tree,
+grid_bumps and handoff_sdc_modes).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,29 +51,30 @@ mode (cbef0a2) and the hand-off SDC check (8225be3).
 | Starting utilization, tile and top (floorplan, port buffers and taps in) | 62% +/- 1 | 61.7%, 62.0% | CI floorplan check on the layouts of record |
 | Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um (81,592 um2), 157.0 x 50.2 um (7,883 um2) | signoff_1_1 |
 | Tile setup, hold (sign-off) | 0 ps | +1.0 ps, +11.4 ps | signoff_1_1 |
-| Top setup, SS, every mode (sign-off) | 0 ps | +14.1 ps | signoff_1_1 |
-| Top hold, FF, every mode (sign-off) | 0 ps | +5.4 ps | signoff_1_1 |
-| Port registers from the mean clock arrival (sign-off) | 41.7 ps | 39.0 ps | signoff_1_1 |
-| Flat setup SS, hold FF, func | 0 ps | +6.9 ps, +8.4 ps | own_checks_ingress |
-| Flat setup SS, hold FF, fabric_off and shift | 0 ps | fabric_off +20.1, +9.5 ps; shift +54.3, +8.4 ps | flat_modes |
-| Flat core_clk insertion, skew, TT, func and shift | 650 ps, 120 ps | 340.4 ps, 66.0 ps | flat_modes |
-| Flat core_clk insertion, skew, SS | 650 ps, 120 ps | 421.6 ps, 71.7 ps | own_checks_ingress |
-| Flat core_clk insertion, skew, FF | 650 ps, 120 ps | 299.2 ps, 64.4 ps | own_checks_ingress |
-| SLVT share, whole block | at most 32% | 18.4% | own_checks_ingress |
-| Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff runs |
+| Top setup, SS, every mode (sign-off) | 0 ps | +17.4 ps | scan_tree |
+| Top hold, FF, every mode, shift included (sign-off) | 0 ps | +7.4 ps | scan_tree |
+| Port registers from the mean clock arrival (sign-off) | 41.7 ps | 35.5 ps | scan_tree |
+| Flat setup SS, hold FF, func | 0 ps | +6.9 ps, +10.1 ps | scan_tree |
+| Flat setup SS, hold FF, fabric_off and shift | 0 ps | fabric_off +11.5, +9.1 ps; shift +125.6, +10.1 ps | scan_tree |
+| Flat core_clk insertion, skew, func and shift, SS | 650 ps, 120 ps | 431.8 ps, 64.3 ps | scan_tree |
+| Flat core_clk insertion, skew, func and shift, TT | 650 ps, 120 ps | 345.6 ps, 55.9 ps | scan_tree |
+| Flat core_clk insertion, skew, func and shift, FF | 650 ps, 120 ps | 300.1 ps, 52.1 ps | scan_tree |
+| SLVT share, whole block | at most 32% | 18.7% | scan_tree |
+| Scan-only delay cells on the top's chains, early-to-mean links | none, 0 | 941 (3,151 before), 0 | scan_tree |
+| Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff_1_1, scan_tree |
 | Static drop, tile, VDD_XB and VSS | 0.3% | 0.212%, 0.227% | signoff_1_1 |
-| Static drop, top, VDD, VDD_XB, VSS (sign-off, tile current at strip middles) | 2.1% | 1.38%, **3.68%**, **2.67%** (open, `tool:`) | signoff_1_1 |
-| Static drop, top, VDD_XB, VSS, tile's own current at each contact (stand-in) | 2.1% | 1.85%, 1.29% | grid_bumps |
-| Drop at 1.25 x peak, VDD (top), VDD_XB and VSS (top map and tile; own arithmetic) | 3% | 1.73%, 2.58%, 1.90% | signoff_1_1, grid_bumps |
-| Power, TT, workload window | none | 178.8 mW (tiles 8 x 18.29 mW) | signoff_1_1 |
+| Static drop, top, VDD, VDD_XB, VSS (sign-off, tile current at strip middles) | 2.1% | 1.47%, **3.68%**, **2.67%** (open, `tool:`) | scan_tree |
+| Static drop, top, VDD_XB, VSS, tile's own current at each contact (stand-in) | 2.1% | 1.85%, 1.32% | grid_bumps |
+| Drop at 1.25 x peak, VDD (top), VDD_XB and VSS (top map and tile; own arithmetic) | 3% | 1.83%, 2.58%, 1.93% | scan_tree, grid_bumps |
+| Power, TT, workload window | none | 179.2 mW (tiles 8 x 18.29 mW) | scan_tree |
 | Mutants caught, tile | 85%, 70% control | 93.3%, 95% | signoff_1_1 |
-| Mutants caught, top | 85%, 70% control | 86.7%, 80% | signoff_1_1 |
+| Mutants caught, top | 85%, 70% control | 86.7%, 80% | scan_tree |
 | Lines, branches covered, tile and top | 90% | 100%, 100%; 99.6%, 99.2% | signoff runs |
-| Placed cells, block | nearest 330,000 | 372,659 (top 49,451, tile 40,401) | signoff runs |
-| Equivalence of each final netlist with its RTL | proved | proved, both levels | own_checks_ingress |
-| Scan shift through every chain | all chains | 8 tile chains, 80 top ports | own_checks_ingress |
-| No unknown at a top register or output after power-up or outside the loss window | pass | pass, RTL and final netlist | own_checks_ingress |
-| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | own_checks_ingress |
+| Placed cells, block | nearest 330,000 | 370,491 (top 47,283, tile 40,401) | signoff_1_1, scan_tree |
+| Equivalence of each final netlist with its RTL | proved | proved, both levels | scan_tree |
+| Scan shift through every chain | all chains | 8 tile chains, 80 top ports | scan_tree |
+| No unknown at a top register or output after power-up or outside the loss window | pass | pass, RTL and final netlist | scan_tree |
+| Tile outputs reach the top only through clamps | every output | 5,072 of 5,072 | scan_tree |
 | Flops behind a clock gate, block | none | 50.2% (top 91.0%) | own_checks_depth3 |
 
 ## RTL freeze
@@ -108,7 +110,9 @@ the tiles' power in the top's power and drop, the bumps as drop sources, the
 bump map for the tiles' own current, which meets 2.1% with each tile's
 current at each contact ([runs/grid_bumps.rst](runs/grid_bumps.rst)), flat
 timing in every mode, clock insertion and skew, SLVT, equivalence, scan
-shift, the strict power-domain and clamp simulations, the clock-gating
+shift, the top's chains ordered on the clock tree so that none shifts from an
+early ingress register into one at the mean (G3,
+[runs/scan_tree.rst](runs/scan_tree.rst)), the strict power-domain and clamp simulations, the clock-gating
 report, the hand-off views and their check (`make release`,
 [doc/handoff.rst](doc/handoff.rst)) with a stand-alone SDC for each level,
 mode and corner that gives the project's delays and slacks at every port
@@ -126,7 +130,7 @@ Open:
   in [signoff/pending](signoff/pending) under `tool:`. The sign-off command's
   solver ties each tile supply pin to one node at the middle of each strip
   and feeds the tile's whole current there. The own check that stands in,
-  with each tile's own current at each contact, reads 1.85% and 1.29%
+  with each tile's own current at each contact, reads 1.85% and 1.32%
   (`make ir-tile-map`). Three grid attempts are named in the pending row.
   Only SIGNOFF PASS signs off, so the top is not signed off.
 - `signoff run --release` passes at the tile and fails at the top on that
@@ -140,9 +144,6 @@ Open:
   [runs/bench_starve.rst](runs/bench_starve.rst)). CI runs `make
   bench-misses`, which passes while that run fails as listed, and its
   self-test; the RTL is unchanged.
-- 1,672 delay cells sit at the top's scan inputs. Chains ordered by clock
-  group were tried and not adopted; lock-up latches and stitching after
-  placement were not tried (G3, [runs/scan_order.rst](runs/scan_order.rst)).
 - The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
 
