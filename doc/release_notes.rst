@@ -31,12 +31,13 @@ Record                                     signoff_1_1            scan_tree
 Release record                             release_1_1            release_1_1
 =========================================  =====================  ======================
 
-``make signoff`` on a clean clone of b768c97 with an empty HOME took 61
+``make signoff`` on a clean clone of 6bbae2d with an empty HOME took 56
 minutes, rebuilt both layouts with every recorded figure found again, ended
 in SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on the drop alone,
 passed every own check, and exited non-zero with the last line
 "pathein_xbar: NOT signed off: top SIGNOFF OPEN (ir)" (run
-signoff_clean_1_1).
+signoff_clean_1_1; the same on b768c97, before the chain order, in 61
+minutes).
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -357,13 +357,13 @@ derates. Hold is at FF from the clock tree on.
      - 15 of 15 pairs agree, largest difference 0.001 ps
    * - `signoff_clean_1_1`_
      - both levels, 3
-     - make signoff on a clean clone of b768c97, empty HOME
-     - +1.0 tile, +14.1 top
+     - make signoff on clean clones of b768c97 and 6bbae2d, empty HOME
+     - +1.0 tile; top +14.1, then +17.4
      - 0
-     - +11.4 tile, +5.4 top
+     - +11.4 tile; top +5.4, then +7.4
      - none
      - 0, deck pass
-     - 61 minutes; tile SIGNOFF PASS, top SIGNOFF OPEN (drop), own checks pass, exit non-zero
+     - 61 and 56 minutes; tile SIGNOFF PASS, top SIGNOFF OPEN (drop), own checks pass, exit non-zero
    * - `release_1_1`_
      - both levels, 3
      - release bars of sign-off

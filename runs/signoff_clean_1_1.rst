@@ -46,3 +46,25 @@ Not run
 - The release bars (``--release``) are in `release_1_1 <release_1_1.rst>`_.
 - The clone's commit is that of the layouts' and checks' scripts of the
   release; later commits changed the hand-off SDC check and documents only.
+
+On the top with its chains ordered on the tree
+----------------------------------------------
+
+A clean clone of 6bbae2d (the top of `scan_tree <scan_tree.rst>`_, the
+tile of record) ran ``make signoff`` in the same way, with an empty HOME. It
+took 3,348 s (56 minutes) and exited non-zero with the same last line:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xb_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   OPEN  ir           1 of 3 items passed, 432 s
+   PASS  clocks       24 of 24 items passed, 1360 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN pathein_xbar (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   pathein_xbar: NOT signed off: top SIGNOFF OPEN (ir)
+
+The record check found every recorded figure of both levels again, so the
+clone rebuilt the layouts of record, the new top included. Every own check
+passed, the scan-link check among them (941 scan-only delay cells, no
+early-to-mean link), and each self-test failed on its bad input.

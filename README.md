@@ -175,8 +175,8 @@ build both levels to GDS in `build/`, the counts at which the recorded
 layouts were made. `make signoff` builds both levels and runs the whole
 sign-off of the tile, then of the top, and then the own checks. It exits 1
 unless both runs end in SIGNOFF PASS and every own check passes, and its last
-line says whether the design is signed off. On a clean clone of b768c97 it
-took 61 minutes, found every recorded figure again, ended in SIGNOFF PASS at
+line says whether the design is signed off. On a clean clone of 6bbae2d it
+took 56 minutes, found every recorded figure again, ended in SIGNOFF PASS at
 the tile and SIGNOFF OPEN at the top on the drop alone, passed every own
 check, and exited non-zero with "pathein_xbar: NOT signed off: top SIGNOFF
 OPEN (ir)" ([runs/signoff_clean_1_1.rst](runs/signoff_clean_1_1.rst)).
