@@ -112,8 +112,8 @@ current at each contact ([runs/grid_bumps.rst](runs/grid_bumps.rst)), flat
 timing in every mode, clock insertion and skew, SLVT, equivalence, scan
 shift, the top's chains ordered on the clock tree so that none shifts from an
 early ingress register into one at the mean (G3,
-[runs/scan_tree.rst](runs/scan_tree.rst)), the strict power-domain and clamp simulations, the clock-gating
-report, the hand-off views and their check (`make release`,
+[runs/scan_tree.rst](runs/scan_tree.rst)), the strict power-domain and clamp
+simulations, the clock-gating report, the hand-off views and their check (`make release`,
 [doc/handoff.rst](doc/handoff.rst)) with a stand-alone SDC for each level,
 mode and corner that gives the project's delays and slacks at every port
 ([runs/handoff_sdc_modes.rst](runs/handoff_sdc_modes.rst)), the notes of
@@ -127,7 +127,8 @@ drop estimate at the tiles' sign-off power
 Open:
 
 - The top's static drop at sign-off (VDD_XB 3.68%, VSS 2.67% against 2.1%),
-  in [signoff/pending](signoff/pending) under `tool:`. The sign-off command's
+  in [signoff/pending](signoff/pending) under `tool:`; a run on sign-off
+  1.6d after the chain order gave the same figures. The sign-off command's
   solver ties each tile supply pin to one node at the middle of each strip
   and feeds the tile's whole current there. The own check that stands in,
   with each tile's own current at each contact, reads 1.85% and 1.32%
@@ -144,7 +145,7 @@ Open:
   [runs/bench_starve.rst](runs/bench_starve.rst)). CI runs `make
   bench-misses`, which passes while that run fails as listed, and its
   self-test; the RTL is unchanged.
-- The placed block has 372,659 cells at the lowest allowed `DEPTH`, above the
+- The placed block has 370,491 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
 
 ## Building and testing
