@@ -93,3 +93,11 @@ Not done
   shared the machine for part of it. The placement branch took 33 s because
   the top's synthesis, floorplan and placement take 8, 4 and 19 s, not
   because a stage was skipped.
+
+On the top with its chains ordered on the tree
+----------------------------------------------
+
+A clean clone of d28e40b ran ``.ci/run`` with an empty HOME in 1,359 s
+(23 minutes; ``CI took 1358 s``, ``CI PASS``). Every one of the ten branches
+passed; the longest was ``function_top`` (1,358 s), and ``final_checks``
+(170 s) now includes the scan-link check on the rebuilt top.
