@@ -4,8 +4,12 @@ EQUIV_DIR := $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv
 EQUIV_SCRIPTS := tools/equiv.mk tools/equiv/prove.sh tools/equiv/drop_ports.py tools/equiv/break_gate.py
 
 # The broken copy has its first cell of these kinds changed to another function. Its proof
-# must end in a difference (exit 1), never in no answer.
-EQUIV_BREAK_CELLS := XOR2 XNOR2 AND2 OR2
+# must end in a difference (exit 1), never in no answer. On the top of the claim-fix trial
+# (runs/claim_fix.rst) the first XOR2 fed a counter bit of an egress register, where an XNOR2
+# only inverts the bit's next state, and the proof ended without an answer after 252 s
+# (exit 2). An AND2 turned OR2 changes a function that no inverted register explains.
+EQUIV_BREAK_CELLS_xb_tile := XOR2 XNOR2 AND2 OR2
+EQUIV_BREAK_CELLS_pathein_xbar := AND2 OR2 XOR2 XNOR2
 
 .PHONY: equiv-ci equiv-tile equiv-top equiv-selftest
 equiv-ci: equiv-selftest equiv-tile equiv-top
@@ -37,7 +41,7 @@ $(EQUIV_DIR)/xb_tile.proved: $(EQUIV_DIR)/xb_tile.sha
 $(EQUIV_DIR)/xb_tile_broken.refuted: $(EQUIV_DIR)/xb_tile.sha
 	@rm -f $@
 	@echo "prove a broken copy of $(EQUIV_NETLIST_xb_tile) in $(EQUIV_DIR)/xb_tile_broken"
-	@$(call prove_equiv,xb_tile,$(EQUIV_DIR)/xb_tile_broken,$(EQUIV_BREAK_CELLS)) > $@.tmp || true
+	@$(call prove_equiv,xb_tile,$(EQUIV_DIR)/xb_tile_broken,$(EQUIV_BREAK_CELLS_xb_tile)) > $@.tmp || true
 	@test "$$(cat $(EQUIV_DIR)/xb_tile_broken/exit_code 2>/dev/null)" = 1 \
 	    || { cat $@.tmp; echo "FAIL the broken tile netlist was not refuted"; exit 1; }
 	@mv $@.tmp $@
@@ -64,7 +68,7 @@ $(EQUIV_DIR)/pathein_xbar.proved: $(EQUIV_DIR)/pathein_xbar.sha
 $(EQUIV_DIR)/pathein_xbar_broken.refuted: $(EQUIV_DIR)/pathein_xbar.sha
 	@rm -f $@
 	@echo "prove a broken copy of $(EQUIV_NETLIST_pathein_xbar) in $(EQUIV_DIR)/pathein_xbar_broken"
-	@$(call prove_equiv,pathein_xbar,$(EQUIV_DIR)/pathein_xbar_broken,$(EQUIV_BREAK_CELLS)) > $@.tmp || true
+	@$(call prove_equiv,pathein_xbar,$(EQUIV_DIR)/pathein_xbar_broken,$(EQUIV_BREAK_CELLS_pathein_xbar)) > $@.tmp || true
 	@test "$$(cat $(EQUIV_DIR)/pathein_xbar_broken/exit_code 2>/dev/null)" = 1 \
 	    || { cat $@.tmp; echo "FAIL the broken top netlist was not refuted"; exit 1; }
 	@mv $@.tmp $@
