@@ -377,6 +377,11 @@ A review of release 1.0 from a clean clone gave the findings below.
        the top: at one phase of the credit return, a header from cluster 0
        waits 542 cycles against the bound of 538 and reaches its slice only
        once the competing stream stops. The run stays in as a listed miss.
+       The fix, a header whose input is inside a packet taking part in the
+       claim, was tried through the models, the bench and both layouts: the
+       starve run and the model pass with it and both levels' sign-off came
+       out as before, but the tile's own setup gate read -1.0 ps, so it was
+       not adopted (``runs/claim_fix.rst``).
      - ``make model`` (``runs/models.rst``), which fails on that case, and
        ``make bench-misses`` with its self-test ``make
        bench-starve-selftest`` (``runs/bench_starve.rst``). CI runs both,

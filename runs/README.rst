@@ -382,6 +382,15 @@ derates. Hold is at FF from the clock tree on.
      - none
      - 0, deck pass
      - scan-only delay cells 3,151 to 941; 47,283 placed cells (49,451 before); SIGNOFF OPEN on the drop alone
+   * - `claim_fix`_
+     - both levels, 3
+     - allocator claim fix tried to whole sign-off (scratch clone)
+     - +2.1 tile, +1.9 top (sign-off)
+     - 0
+     - +13.5 tile, +7.1 top (sign-off)
+     - 596 (tile, global route)
+     - 0 (router)
+     - starve run and models pass; tile PASS, top OPEN on the drop; tile's own setup gate -1.0 ps, not adopted
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -421,3 +430,4 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_clean_1_1: signoff_clean_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _scan_tree: scan_tree.rst
+.. _claim_fix: claim_fix.rst

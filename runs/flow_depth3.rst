@@ -11,8 +11,8 @@ Tile
 ----
 
 =====================================  =========  ========  ===========  ============
-Tile                                    Start      GR WNS    Router DRC   Final WNS,
-                                        util.                            hold (flow)
+Tile                                   Start      GR WNS    Router DRC   Final WNS,
+                                       util.                             hold (flow)
 =====================================  =========  ========  ===========  ============
 157.3 x 49.7 um, no padding            61.9%      -100 ps   65           -45.9, +8.7
 157.5 x 49.7 um, padding 1 site        61.8%      -15 ps    0            +0.5, +9.6
@@ -40,9 +40,9 @@ Top
 
 Each top outline was placed and routed globally with the tile's abstract:
 
-=========================================  ================================================
+==========================================  ================================================
 Outline                                     Global route
-=========================================  ================================================
+==========================================  ================================================
 Bands weighted 1.6, channels 0.9 to 1.1,    failed: 4,286 nets to cross the upper west
 central channel 3.9 um with rows            tiles, 3,258 tracks (M7 over ``u_req_s2_1``)
 Channels twice the bands, central           failed: 456 nets beside the upper tiles in the
@@ -56,7 +56,7 @@ Same, a fifth of tracks left to detailed    global route finished; 904 router vi
 routing, small overflow allowed, tile scan  under the north pins (M3 and M5 pins over the
 ports beside their tiles                    north band's cells)
 Same, north and south pins on M5 alone      routed with no violation
-=========================================  ================================================
+==========================================  ================================================
 
 The congestion maps were read by band and channel. In the first outline the
 egress and link-target banks of the upper rows did not fit beside their tiles,

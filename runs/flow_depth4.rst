@@ -11,22 +11,22 @@ before, on the tile views of that time.
 Tile (``xb_tile``)
 ------------------
 
-========================================  =================================
-Figure                                    Value
-========================================  =================================
-Synthesized cells                         33,296 (5,126 flops, 32 gates)
-Die                                       163.8 x 52.4 um
-Placed cells, utilization                 40,213, 66.8%
-WNS at placement, before and after repair -27.7 ps, +12.6 ps
-WNS after the clock tree                  -3.5 ps
-WNS at global route                       -38.5 ps
-WNS, TNS after detailed route, extracted  -30.3 ps, -734.5 ps
-Hold after detailed route (FF)            +9.3 ps
-Clock insertion, skew (tile alone)        180 to 195 ps, 15 ps
-Largest clock slew at a register          41 ps
-Router DRC violations                     0
-Final cells (no taps, fill)               41,527, SLVT 25.6%
-========================================  =================================
+==========================================  =================================
+Figure                                      Value
+==========================================  =================================
+Synthesized cells                           33,296 (5,126 flops, 32 gates)
+Die                                         163.8 x 52.4 um
+Placed cells, utilization                   40,213, 66.8%
+WNS at placement, before and after repair   -27.7 ps, +12.6 ps
+WNS after the clock tree                    -3.5 ps
+WNS at global route                         -38.5 ps
+WNS, TNS after detailed route, extracted    -30.3 ps, -734.5 ps
+Hold after detailed route (FF)              +9.3 ps
+Clock insertion, skew (tile alone)          180 to 195 ps, 15 ps
+Largest clock slew at a register            41 ps
+Router DRC violations                       0
+Final cells (no taps, fill)                 41,527, SLVT 25.6%
+==========================================  =================================
 
 Every one of the ten worst paths after routing starts at the input
 ``route_stage`` and ends in the allocator (``route_stage -> u_allocator.held[3]``,
@@ -37,19 +37,19 @@ this, so it needs a change in the tile RTL or in the pin's place.
 Top (``pathein_xbar``)
 ----------------------
 
-========================================  =================================
-Figure                                    Value
-========================================  =================================
-Synthesized cells                         27,232 (10,472 flops)
-Die                                       361.5 x 241.1 um (1.499:1)
-Placed standard cells                     45,005
-WNS at placement, hold                    +119.7 ps, +56.8 ps
-WNS, TNS after detailed route, extracted  -20.7 ps, -110 ps
-Hold after detailed route (FF)            +4.8 ps
-Clock insertion at the top's registers    257 to 450 ps
-Router DRC violations                     3
-Final cells (no taps, fill)               48,298, SLVT 7.4%
-========================================  =================================
+==========================================  =================================
+Figure                                      Value
+==========================================  =================================
+Synthesized cells                           27,232 (10,472 flops)
+Die                                         361.5 x 241.1 um (1.499:1)
+Placed standard cells                       45,005
+WNS at placement, hold                      +119.7 ps, +56.8 ps
+WNS, TNS after detailed route, extracted    -20.7 ps, -110 ps
+Hold after detailed route (FF)              +4.8 ps
+Clock insertion at the top's registers      257 to 450 ps
+Router DRC violations                       3
+Final cells (no taps, fill)                 48,298, SLVT 7.4%
+==========================================  =================================
 
 The three router violations are spacing between a VDD strap and the edge of
 ``u_req_s2_1`` on M4 to M6, at (175.7, 180.7) um. The tile clock gates are

@@ -62,19 +62,19 @@ record, which the change leaves as it is, with the tile of record.
 
 Scan links on the final layout:
 
-=============================================  ===========  ===========  ===========
-Figure                                         Before       Trial        Adopted
-=============================================  ===========  ===========  ===========
-Scan-only buffers and delay cells              3,313        1,122        1,195
-of which delay cells                           3,151        924          941
-Scan-only cells that drive an SI pin           1,737        648          741
-of which delay cells                           1,628        510          547
-Early-to-mean links, delay cells on them       390, 929     0, 0         0, 0
-Mean-to-mean links, delay cells on them        7,720, 2,193 8,108, 883   8,108, 890
-Early-to-early links, delay cells on them      1,945, 29    2,324, 26    2,324, 37
-Mean-to-early links, delay cells on them       389, 4       12, 0        12, 0
-Hold buffers after the tree                    3,212        2,332        2,396
-=============================================  ===========  ===========  ===========
+=============================================  ==============  ==============  ==============
+Figure                                         Before          Trial           Adopted
+=============================================  ==============  ==============  ==============
+Scan-only buffers and delay cells              3,313           1,122           1,195
+of which delay cells                           3,151           924             941
+Scan-only cells that drive an SI pin           1,737           648             741
+of which delay cells                           1,628           510             547
+Early-to-mean links, delay cells on them       390, 929        0, 0            0, 0
+Mean-to-mean links, delay cells on them        7,720, 2,193    8,108, 883      8,108, 890
+Early-to-early links, delay cells on them      1,945, 29       2,324, 26       2,324, 37
+Mean-to-early links, delay cells on them       389, 4          12, 0           12, 0
+Hold buffers after the tree                    3,212           2,332           2,396
+=============================================  ==============  ==============  ==============
 
 The flow's own worst setup and hold (ps, SS and FF) by stage:
 
@@ -221,3 +221,21 @@ Not checked
 The picture ``runs/pathein_xbar_final.png`` is the one that ``make
 data-flow-picture`` draws (flow/top/data_flow_picture.py) from the adopted
 layout's final DEF.
+
+Drop retried
+------------
+
+The drop's ``tool:`` row was tried again on the top of record with the
+installed sign-off command, version 1.6d, in a run of its own (``signoff run
+signoff/pathein_xbar.toml --only power,ir -j 4 --out
+build/signoff_ir_retry3``, 5 min 5 s, on the build of 1aa64ea):
+
+.. code-block:: text
+
+   fail drop/VDD_XB: 3.6773 % (at most 2.1), 25.7 mV at u_req_s1_0 (90.489, 30.016)
+   fail drop/VSS: 2.6733 % (at most 2.1), 18.7 mV at u_rsp_s1_0 (259.305, 205.832)
+   figures: power_mw=179.24
+   SIGNOFF PARTIAL pathein_xbar (not signed off): 1 passed; open: ir; not run: lock, design, ...
+
+The figures are those of the whole run above, to the last digit, so the row
+stays open under ``tool:``.

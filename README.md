@@ -127,8 +127,10 @@ drop estimate at the tiles' sign-off power
 Open:
 
 - The top's static drop at sign-off (VDD_XB 3.68%, VSS 2.67% against 2.1%),
-  in [signoff/pending](signoff/pending) under `tool:`; a run on sign-off
-  1.6d after the chain order gave the same figures. The sign-off command's
+  in [signoff/pending](signoff/pending) under `tool:`; runs on sign-off
+  1.6d after the chain order, the last a run of its own on the build of
+  1aa64ea, gave the same figures
+  ([runs/scan_tree.rst](runs/scan_tree.rst), Drop retried). The sign-off command's
   solver ties each tile supply pin to one node at the middle of each strip
   and feeds the tile's whole current there. The own check that stands in,
   with each tile's own current at each contact, reads 1.85% and 1.32%
@@ -144,9 +146,19 @@ Open:
   fails at the top (a header waits 542 cycles against 538,
   [runs/bench_starve.rst](runs/bench_starve.rst)). CI runs `make
   bench-misses`, which passes while that run fails as listed, and its
-  self-test; the RTL is unchanged.
+  self-test; the RTL is unchanged. The fix, a header whose input is inside a
+  packet taking part in the claim, was tried to the whole sign-off of both
+  levels: the starve run and the models pass with it, the trial tile signed off
+  (+2.1 ps) and the trial top stayed open on the drop alone, but the tile's own
+  setup gate read -1.0 ps, and three attempts at that gate failed, so it was
+  not adopted ([runs/claim_fix.rst](runs/claim_fix.rst)).
 - The placed block has 370,491 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
+- The equivalence self-test changes the first gate of one kind in a copy of
+  each netlist. On the trial top of the claim fix the first XOR2 gave no
+  answer, so the top's copy now changes its first AND2 (a difference in 18 s
+  on the top of record); a netlist whose first AND2 cannot be refuted would
+  fail the self-test again ([tools/README.rst](tools/README.rst)).
 
 ## Building and testing
 
