@@ -284,13 +284,13 @@ derates. Hold is at FF from the clock tree on.
      - VDD_XB 2.35%, VSS 1.29% against 2.1% (even split 1.82%, 1.13%); VDD_XB misses
    * - `ci_time`_
      - both levels, 3
-     - make ci on clean clones of 511c10e, 091f6ce and b3f9c0f
+     - make ci on clean clones of 511c10e, 091f6ce, b3f9c0f, d28e40b and 24bdf0e
      - not read
      - not read
      - not read
      - not read
      - 0 (router)
-     - eight branches pass in 42 and 40 minutes; ten branches pass in 24 minutes
+     - eight branches pass in 42 and 40 minutes; ten branches pass in 24, 23 and 23 minutes
    * - `grid_m7_usage`_
      - top, 3
      - M7 usage by region; trial grid to global route (scratch)

@@ -101,3 +101,13 @@ A clean clone of d28e40b ran ``.ci/run`` with an empty HOME in 1,359 s
 (23 minutes; ``CI took 1358 s``, ``CI PASS``). Every one of the ten branches
 passed; the longest was ``function_top`` (1,358 s), and ``final_checks``
 (170 s) now includes the scan-link check on the rebuilt top.
+
+With the AND2 break in the top's equivalence self-test
+------------------------------------------------------
+
+A clean clone of 24bdf0e ran ``.ci/run`` with an empty HOME and only PATH,
+FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment in 1,409 s (23 minutes;
+``CI took 1409 s``, ``CI PASS``). All ten branches passed; the longest was
+``function_top`` (1,409 s). ``final_checks`` (182 s) changed the top's first
+AND2 to OR2 (``_38089_``) and the proof ended in a difference (exit 1). Both
+final DEFs were identical to those of record.

@@ -179,9 +179,9 @@ unmatched constraints, unconnected supplies, unrouted nets, router violations
 and slack) and the netlist simulations (`make netsim-ci`). The flat timing
 covers func, fabric_off and shift at SS, TT and FF
 ([runs/flat_modes.rst](runs/flat_modes.rst)). Each own check has a self-test
-that must fail on a bad input. A clean clone of b3f9c0f with an empty HOME ran
-`.ci/run` in 24 minutes, every branch passing, and rebuilt both layouts
-identical to those of record.
+that must fail on a bad input. A clean clone of 24bdf0e with an empty HOME ran
+`.ci/run` in 23 minutes, every branch passing, and rebuilt both layouts
+identical to those of record ([runs/ci_time.rst](runs/ci_time.rst)).
 
 `make THREADS=4 final-tile views-tile` and then `make THREADS=8 final-top`
 build both levels to GDS in `build/`, the counts at which the recorded
