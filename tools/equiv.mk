@@ -3,12 +3,12 @@
 EQUIV_DIR := $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv
 EQUIV_SCRIPTS := tools/equiv.mk tools/equiv/prove.sh tools/equiv/drop_ports.py tools/equiv/break_gate.py
 
-# The broken copy has its first cell of these kinds changed to another function. Its proof
-# must end in a difference (exit 1), never in no answer. On the top of the claim-fix trial
-# (runs/claim_fix.rst) the first XOR2 fed a counter bit of an egress register, where an XNOR2
-# only inverts the bit's next state, and the proof ended without an answer after 252 s
-# (exit 2). An AND2 turned OR2 changes a function that no inverted register explains.
-EQUIV_BREAK_CELLS_xb_tile := XOR2 XNOR2 AND2 OR2
+# The broken copy has one gate changed to another function, the first of these kinds whose
+# output is a register's D pin, so that the change reaches a compared next state whatever
+# order the netlist has. Its proof must end in a difference (exit 1), never in no answer. An
+# XOR2 made XNOR2 only inverts a next state, and on one top such a copy ended without an answer
+# after 252 s (runs/claim_fix.rst), so AND2 and OR2 come first.
+EQUIV_BREAK_CELLS_xb_tile := AND2 OR2 XOR2 XNOR2
 EQUIV_BREAK_CELLS_pathein_xbar := AND2 OR2 XOR2 XNOR2
 
 .PHONY: equiv-ci equiv-tile equiv-top equiv-selftest

@@ -6,36 +6,52 @@ import sys
 # Cells of another function with the same pins and the same drive strengths
 SWAPS = {"XOR2": "XNOR2", "XNOR2": "XOR2", "AND2": "OR2", "OR2": "AND2"}
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--cell", action="append", choices=sorted(SWAPS),
-                        help="cell kinds to try in order, XOR2 first by default")
+                        help="cell kinds to try in order, AND2 first by default")
     args = parser.parse_args()
-    kinds = args.cell or ["XOR2", "XNOR2", "AND2", "OR2"]
+    kinds = args.cell or ["AND2", "OR2", "XOR2", "XNOR2"]
 
     with open(args.netlist) as source:
-        lines = source.readlines()
+        text = source.read()
 
-    # First instance of the first kind that the netlist has
+    # Nets that feed a flip-flop's data pin
+    data_nets = set()
+    instances = []
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        instances.append((match.start(1), cell, name, pins))
+        if FLOP.match(cell) and "D" in pins:
+            data_nets.add(pins["D"])
+
+    # The first gate of the first kind whose output is a register's next state, so that the
+    # changed function reaches a compared point in the same cycle
     for kind in kinds:
-        pattern = re.compile(r"^(\s*)%s(x\d+f?_ASAP7_75t_\w+)(\s+\S+\s*\()" % kind)
-        for number, line in enumerate(lines):
-            match = pattern.match(line)
-            if match:
+        pattern = re.compile(r"^%s(x\d+f?_ASAP7_75t_\w+)$" % kind)
+        for start, cell, name, pins in instances:
+            match = pattern.match(cell)
+            if match and pins.get("Y") in data_nets:
+                text = text[:start] + SWAPS[kind] + text[start + len(kind):]
+                print("%s: %s%s -> %s%s, drives the D pin of a register on %s"
+                      % (name, kind, match.group(1), SWAPS[kind], match.group(1), pins["Y"]))
                 break
         else:
             continue
-        lines[number] = match.group(1) + SWAPS[kind] + line[match.start(2):]
-        print("%s: %s%s -> %s%s" % (match.group(3).strip(" ("), kind, match.group(2), SWAPS[kind], match.group(2)))
         break
     else:
-        sys.exit("no cell of %s to change in %s" % (", ".join(kinds), args.netlist))
+        sys.exit("no cell of %s drives a register's D pin in %s" % (", ".join(kinds), args.netlist))
 
     with open(args.output, "w") as result:
-        result.writelines(lines)
+        result.write(text)
 
 
 if __name__ == "__main__":
