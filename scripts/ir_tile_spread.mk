@@ -12,6 +12,8 @@ IR_SPREAD_NETS := VDD_XB VSS
 IR_SPREAD_LAYOUT ?= openroad -threads $(THREADS) -no_splash -exit
 
 # Power at the sign-off workload, from the record of both levels' whole runs
+IR_TILE_RECORD ?= xb_tile
+IR_TOP_RECORD ?= pathein_xbar
 record_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 }' $(IR_SPREAD_RECORD))
 
 .PHONY: ir-tile-spread ir-tile-spread-table
@@ -37,12 +39,12 @@ $(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREAD_DIR)/final_pieces.def &: $(IR_SP
 
 # $(call ir_spread_run,TILE LEF,DEF,CUT NETS,POWER SCALE)
 define ir_spread_run
-@test -n "$(call record_power,xb_tile)" -a -n "$(call record_power,pathein_xbar)" \
-    || { echo "FAIL ir_tile_spread: $(IR_SPREAD_RECORD) lacks the power of xb_tile or pathein_xbar"; exit 1; }
+@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_power,$(IR_TOP_RECORD))" \
+    || { echo "FAIL ir_tile_spread: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or $(IR_TOP_RECORD)"; exit 1; }
 @mkdir -p $(@D)
 rm -f $@
 TILE_LEF=$(1) DEF_FILE=$(2) PIECE_NETS="$(3)" POWER_SCALE=$(4) PIN_LAYER=M6 \
-    TILE_POWER_MW=$(call record_power,xb_tile) TOP_POWER_MW=$(call record_power,pathein_xbar) \
+    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) TOP_POWER_MW=$(call record_power,$(IR_TOP_RECORD)) \
     BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
     RESULTS_DIR=$(@D) REPORT_FILE=$@ \
     $(IR_SPREAD_LAYOUT) flow/top/ir_tile_spread.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
@@ -64,7 +66,10 @@ $(IR_SPREAD_DIR)/drawn_%/ir.rpt: $(IR_SPREAD_TILE_LEF) $(IR_SPREAD_TOP)/final.de
 IR_MAP_DIR ?= $(BUILD)/ir_tile_map
 IR_MAP_REQUEST_RUN ?= $(BUILD)/signoff_map_request
 IR_MAP_REPLY_RUN ?= $(BUILD)/signoff_map_reply
-IR_MAP_TILE_INPUTS := $(BUILD)/xb_tile/final.def $(BUILD)/xb_tile/final.gds signoff/xb_tile.limits.toml
+IR_MAP_REQUEST_CONFIG ?= xb_tile
+IR_MAP_REPLY_CONFIG ?= xb_tile_reply
+IR_MAP_TILE_DIR ?= $(BUILD)/xb_tile
+IR_MAP_TILE_INPUTS := $(IR_MAP_TILE_DIR)/final.def $(IR_MAP_TILE_DIR)/final.gds signoff/xb_tile.limits.toml
 
 .PHONY: ir-tile-map ir-tile-map-table
 ir-tile-map: $(IR_MAP_DIR)/1.00/ir.rpt scripts/check_drop.py
@@ -75,11 +80,11 @@ ir-tile-map: $(IR_MAP_DIR)/1.00/ir.rpt scripts/check_drop.py
 ir-tile-map-table: $(IR_MAP_DIR)/1.00/ir.rpt $(IR_MAP_DIR)/1.25/ir.rpt
 	@for report in $^; do sed "s|^|$$(basename $$(dirname $$report)) |" $$report $$(dirname $$report)/contacts.rpt; done
 
-$(IR_MAP_REQUEST_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/xb_tile.toml signoff/xb_tile_sources.toml
-	signoff run signoff/xb_tile.toml --only power,ir -j 2 --out $(@D)
+$(IR_MAP_REQUEST_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/$(IR_MAP_REQUEST_CONFIG).toml signoff/xb_tile_sources.toml
+	signoff run signoff/$(IR_MAP_REQUEST_CONFIG).toml --only power,ir -j 2 --out $(@D)
 
-$(IR_MAP_REPLY_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/xb_tile_reply.toml signoff/xb_tile_sources_reply.toml
-	signoff run signoff/xb_tile_reply.toml --only power,ir -j 2 --out $(@D)
+$(IR_MAP_REPLY_RUN)/report.json: $(IR_MAP_TILE_INPUTS) signoff/$(IR_MAP_REPLY_CONFIG).toml signoff/xb_tile_sources_reply.toml
+	signoff run signoff/$(IR_MAP_REPLY_CONFIG).toml --only power,ir -j 2 --out $(@D)
 
 $(IR_MAP_DIR)/request.csv: $(IR_MAP_REQUEST_RUN)/report.json scripts/tile_current_map.py
 	@mkdir -p $(@D)
@@ -91,13 +96,13 @@ $(IR_MAP_DIR)/reply.csv: $(IR_MAP_REPLY_RUN)/report.json scripts/tile_current_ma
 
 $(IR_MAP_DIR)/%/ir.rpt: $(IR_MAP_DIR)/request.csv $(IR_MAP_DIR)/reply.csv $(IR_SPREAD_DIR)/contacts.csv \
     $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_RUN_INPUTS) flow/top/ir_tile_map.tcl
-	@test -n "$(call record_power,xb_tile)" -a -n "$(call record_power,pathein_xbar)" \
-	    || { echo "FAIL ir_tile_map: $(IR_SPREAD_RECORD) lacks the power of xb_tile or pathein_xbar"; exit 1; }
+	@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_power,$(IR_TOP_RECORD))" \
+	    || { echo "FAIL ir_tile_map: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or $(IR_TOP_RECORD)"; exit 1; }
 	@mkdir -p $(@D)
 	rm -f $@
 	TILE_LEF=$(IR_SPREAD_TILE_LEF) DEF_FILE=$(IR_SPREAD_TOP)/final.def CONTACTS_FILE=$(IR_SPREAD_DIR)/contacts.csv \
 	    MAP_R0=$(IR_MAP_DIR)/request.csv MAP_MX=$(IR_MAP_DIR)/reply.csv POWER_SCALE=$* PIN_LAYER=M6 \
-	    TILE_POWER_MW=$(call record_power,xb_tile) TOP_POWER_MW=$(call record_power,pathein_xbar) \
+	    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) TOP_POWER_MW=$(call record_power,$(IR_TOP_RECORD)) \
 	    BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
 	    RESULTS_DIR=$(@D) REPORT_FILE=$@ \
 	    $(IR_SPREAD_LAYOUT) flow/top/ir_tile_map.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
