@@ -190,6 +190,12 @@ Only an output that is neither held nor claimed can be claimed. The claim is a
 register, so it takes effect in the cycle after its header is found to be the
 oldest, and in that cycle another header can still win the output.
 
+In release 1.1 only headers at inputs between packets took part in the claim.
+A header whose input was inside a packet to another output could then be passed
+by younger claims without bound (review finding G6). From release 1.2 a header
+at an input inside a packet also takes part, and its claim waits for that
+packet to end (see Release 1.2 below).
+
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -771,3 +777,78 @@ the tile's own sign-off run gave 0.21% and 0.23%. At 1.25 times the peak power
 the levels add to 2.0%, 2.5% and 2.3% (``runs/ir_bumps.rst``). This replaces
 the plan's first assignment, ``(i + j) mod 3``, which gave each net the same
 share of bumps although VDD_XB and VSS carry most of the current.
+
+Release 1.2: claim ECO
+----------------------
+
+Release 1.2 brings the claim rule above into the released layouts as a
+functional ECO. The frozen design is release 1.1 (RTL of 279ae1e, flows of
+1aa64ea). Its files stay as they are, so that make still builds release 1.1's
+databases, and the ECO is a script on those databases.
+
+Change
+~~~~~~
+
+The RTL change is one term: ``candidate`` in ``xb_tile_allocator`` no longer
+masks inputs that are ``locked``. Only the fan-in of the claim registers
+(``claimed``, ``claim_owner``) changes, and no register is added, removed or
+renamed, so the clock tree and the scan chains stay. The RTL, bench and model
+changes are patches in ``eco/claim``, which make applies to a copy in
+``build/eco_claim/src``. The rule was chosen by the allocator pipeline model
+with senders that leave gaps inside a packet (``runs/claim_rule.rst``), and the
+interface states it with its bound (*Pathein-XBAR interface*, section Output
+claim).
+
+Tile edit
+~~~~~~~~~
+
+The tile has no spare cells, so this is a base-layer ECO, kept as small as
+the netlist allows:
+
+- ``eco/claim/claim_edit.py`` follows each ``locked`` register through its
+  buffers and inverters, marks the gates whose whole fan-out ends at claim
+  registers, and ties their ``locked`` inputs to the value of ``locked`` = 0.
+  A shared gate that reads ``locked`` and drives claim-only gates would be
+  copied; the released netlist has none.
+- The constants are propagated by the cells' Liberty functions. A gate left
+  with fewer inputs is mapped to a smaller cell of the same flavour at the same
+  origin, and a gate left without loads is removed.
+- On the released tile this gives 64 gates on smaller cells (OR4 to OR3,
+  AND4 to AND3 and similar), one inverter removed and no cell added. No
+  input-port or ``out_credit`` net gains a load.
+- The edited netlist is proved equal to the patched RTL before any layout
+  step, and the final netlist again after it.
+
+Layout
+~~~~~~
+
+``eco/claim/tile_eco.tcl`` reads the released routed tile (before fill),
+applies the edit inside the layout tool's edit session with every released
+cell locked, and routes only the nets whose pins changed. The router may still
+move neighbouring wires to make room. The session's global route may use every
+track, because with the release's reserve of a quarter of the tracks the
+changed nets were routed over capacity and pushed more neighbours aside.
+
+Every endpoint's setup and hold slack is taken before and after the edit in
+the same session. An endpoint that ends more than 0.1 ps below its released
+slack and below the level's margin (5 ps setup, 15 ps hold) stops the stage
+for a repair of its own, so that the ECO never leaves a path worse than the
+release. Fill, extraction, GDS, the timing views and the abstract then come from
+the release's own scripts. The abstract must equal release 1.1's.
+
+The top keeps its own netlist, placement, clock tree and wiring. Its GDS is
+merged again with the ECO tile's, and its sign-off and own checks read the
+ECO tile's views, netlist and current maps.
+
+Sign-off
+~~~~~~~~
+
+Each level has an ECO configuration (``signoff/xb_tile_claim.toml``,
+``signoff/xb_tile_reply_claim.toml`` for the reply column's contacts and
+``signoff/pathein_xbar_claim.toml``). Each includes the level's limits, names
+the design files of the patched copy that make writes, and has a ``[frozen]``
+table. The tile's start is the released routed tile, and it keeps ports, pins,
+pin order, outline, clock tree and placement, with the removed inverter listed.
+The top's start is the released top, and it keeps every item. The release
+configurations stay as they are and describe release 1.1.
+

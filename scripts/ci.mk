@@ -25,7 +25,7 @@ CI_FUNCTION_JOBS := 3
 CI_FINAL_JOBS := 3
 CI_EARLY_JOBS := 4
 CI_BRANCHES := tile top_place top function_top throughput function_tile checks tile_checks placed_checks \
-    final_checks
+    final_checks eco eco_function
 
 .PHONY: ci ci-branches $(foreach branch,$(CI_BRANCHES),ci-branch-$(branch))
 
@@ -104,6 +104,27 @@ ci-branch-placed_checks: ci-branch-top_place ci-branch-tile_checks
 # The flat timing sessions stay serial under -j, as scripts/measure.mk orders them.
 ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 	$(call ci_branch,final_checks,-j$(CI_FINAL_JOBS) -k equiv-ci measure-ci netsim-ci)
+
+# CLAIM ECO
+# The ECO on the released tile through detailed routing, its equivalence proofs and self-tests
+# once the tile's own checks are done, and the ECO configurations' lock, design and bench
+# checks with the ECO's throughput and function self-tests after the tile's function checks.
+ci-branch-eco: ci-branch-tile ci-branch-tile_checks
+	-$(call ci_branch,eco,-j1 THREADS=$(TILE_THREADS) ci-eco)
+
+ci-branch-eco_function: ci-branch-function_tile
+	-$(call ci_branch,eco_function,-j1 $(CI_THROUGHPUT_BUILD) ci-eco-function)
+
+.PHONY: ci-eco ci-eco-function
+ci-eco: eco-claim-layout eco-claim-gates eco-claim-equiv eco-claim-equiv-tile eco-claim-equiv-selftest \
+    eco-claim-worse-selftest
+
+ci-eco-function: eco-claim-designs
+	signoff run signoff/xb_tile_claim.toml --only lock,design,bench -j $(CI_FUNCTION_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci_xb_tile_claim_function
+	signoff run signoff/pathein_xbar_claim.toml --only lock,design,bench -j $(CI_FUNCTION_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci_pathein_xbar_claim_function
+	$(MAKE) --no-print-directory eco-claim-throughput eco-claim-function-selftest
 
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
@@ -192,19 +213,24 @@ ci-throughput-3 ci-throughput-8: ci-throughput-%: $(BENCH_DIR)/depth%/obj/V$(BEN
 	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min $(THROUGHPUT_MIN_$*) --key depth$*_throughput
 
 # SIGN-OFF
-# Both levels from the committed files to GDS, the whole sign-off of the tile and then of the
-# top, which reads the tile's run, and the project's own checks. The design is signed off only
-# when both runs end in SIGNOFF PASS and every own check passes. A run's verdict is the last
-# line of its output, because SIGNOFF OPEN exits 0.
-.PHONY: signoff
+# Release 1.1's layouts from the committed files, the claim ECO on them, the whole sign-off of
+# the ECO tile at both columns' contacts and then of the top, which reads the tile's run, and
+# the project's own checks on the ECO block. The design is signed off only when every run ends
+# in SIGNOFF PASS and every own check passes. A run's verdict is the last line of its output,
+# because SIGNOFF OPEN exits 0. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := xb_tile_claim:tile xb_tile_reply_claim:reply_tile pathein_xbar_claim:top
+
+.PHONY: signoff signoff-own-checks
 signoff:
 	@missing=""; \
 	if $(MAKE) --no-print-directory -j1 THREADS=$(TILE_THREADS) final-tile views-tile \
-	    && $(MAKE) --no-print-directory -j1 THREADS=$(TOP_THREADS) final-top; then \
-	    for level in xb_tile:tile pathein_xbar:top; do \
+	    && $(MAKE) --no-print-directory -j1 THREADS=$(TOP_THREADS) final-top \
+	    && $(MAKE) --no-print-directory -j1 THREADS=$(TILE_THREADS) eco-claim-layout; then \
+	    for level in $(SIGNOFF_CONFIGS); do \
 	        name=$${level%%:*}; label=$${level#*:}; log=$(SIGNOFF_OUT)/$$name.out; \
 	        mkdir -p $(SIGNOFF_OUT); \
-	        signoff run signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name 2>&1 | tee $$log; \
+	        signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name 2>&1 | tee $$log; \
 	        verdict=$$(tail -n 1 $$log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
 	        items=$$(tail -n 1 $$log | tr ';' '\n' | sed -n 's/^ *\(failed\|open\): //p' \
 	            | awk '{ printf "%s%s", (NR > 1 ? ", " : ""), $$0 }'); \
@@ -214,8 +240,7 @@ signoff:
 	            missing="$$missing, $$label SIGNOFF $$verdict$${items:+ ($$items)}"; \
 	        fi; \
 	    done; \
-	    $(MAKE) --no-print-directory -k equiv-ci measure-ci netsim-ci clock-gating \
-	        || missing="$$missing, own checks failed"; \
+	    $(MAKE) --no-print-directory -k signoff-own-checks || missing="$$missing, own checks failed"; \
 	else \
 	    missing=", the layouts did not build"; \
 	fi; \
@@ -224,3 +249,9 @@ signoff:
 	else \
 	    echo "pathein_xbar: NOT signed off: $${missing#, }"; exit 1; \
 	fi
+
+# The own checks on the ECO block: equivalence, flat timing, clocks and gates, the netlist
+# simulations, the bench in four states, throughput, the drop with the ECO tile's current
+# maps and the hand-off SDC check
+signoff-own-checks: eco-claim-checks equiv-top eco-claim-bench-four-state eco-claim-throughput \
+    eco-claim-function-selftest eco-claim-clock-gating eco-claim-ir-map eco-claim-handoff-sdc

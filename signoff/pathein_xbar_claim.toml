@@ -9,9 +9,14 @@ synth = "build/pathein_xbar/synth.v"
 def = "build/eco_claim/top/final.def"
 gds = "build/eco_claim/top/final.gds"
 
-# The top's own layout is release 1.1's, whole. Only the tile's GDS, views and run change.
+# The top's own layout is release 1.1's, whole: its final layout is the release's file. Only the
+# tile's GDS, views and run change. The final layout itself cannot be the start, so the start is
+# the released routed top before fill, and the fill cells that the release's final stage laid are
+# listed.
 [frozen]
-start = "build/pathein_xbar/final.def"
+start = "build/eco_claim/start/pathein_xbar_routed.def"
+except = ["FILLER_*"]
+reason = "the start is release 1.1's routed top before fill, and these are the filler cells of release 1.1's own final stage, in its final layout"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
@@ -109,3 +114,24 @@ to_ns = "window_end_ns"
 [[goal]]
 figure = "macro_power_mw"
 min = 120
+
+# The ECO's own goals at the top: none of its own cells or wires changes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

@@ -50,3 +50,36 @@ reason = "the widest writable tile register has 24 bits, and the top passes the 
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# The ECO's own goals. The edit's counts were set by its first run and are held from then on.
+[[goal]]
+figure = "cells_added"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+min = 1
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+min = 64
+max = 64
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 377
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0

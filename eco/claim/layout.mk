@@ -11,9 +11,10 @@ ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views/xb_tile.lef $(foreach corner,SS TT FF,$(
 ECO_BENCH_RUNS ?= $(BENCH_RUNS) test=starve
 
 .PHONY: eco-claim-designs eco-claim-tile eco-claim-top eco-claim-layout
-eco-claim-designs: $(ECO_DIR)/design.json $(ECO_DIR)/xb_tile.json
+eco-claim-designs: $(ECO_DIR)/design.json $(ECO_DIR)/xb_tile.json $(ECO_DIR)/start/xb_tile_routed.def \
+    $(ECO_DIR)/start/pathein_xbar_routed.def
 eco-claim-tile: $(ECO_TILE_DIR)/final.gds $(ECO_TILE_VIEWS) $(ECO_DIR)/lef_compare.txt
-eco-claim-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.def
+eco-claim-top: $(ECO_TOP_DIR)/final.gds $(foreach file,$(ECO_TOP_FILES),$(ECO_TOP_DIR)/$(file))
 eco-claim-layout: eco-claim-designs eco-claim-tile eco-claim-top
 
 # DESIGN FILES
@@ -29,9 +30,15 @@ $(ECO_DIR)/xb_tile.json: $(ECO_DIR)/design.sha
 
 # START
 # The frozen checks compare the ECO tile with the released routed tile, read as DEF.
+# The top's start is its released routed database before fill: the final layout itself
+# cannot be a start.
 $(ECO_DIR)/start/xb_tile_routed.def: $(ECO_START_DB) eco/claim/write_def.tcl
 	@mkdir -p $(@D)
 	DB_FILE=$< DEF_FILE=$@ $(call run_layout,eco/claim/write_def.tcl,$(@D)/write_def.log)
+
+$(ECO_DIR)/start/pathein_xbar_routed.def: $(TOP_DIR)/eco.odb eco/claim/write_def.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$< DEF_FILE=$@ $(call run_layout,eco/claim/write_def.tcl,$(@D)/write_def_top.log)
 
 # EDIT, PLACEMENT AND ROUTING
 $(ECO_TILE_DIR)/eco.sha: FORCE $(ECO_START_DB) $(ECO_EDIT_TCL) $(ECO_EDIT_FILES) eco/claim/tile_eco.tcl $(ECO_LAYOUT_SETTINGS) \
@@ -93,8 +100,10 @@ $(ECO_DIR)/lef_compare.txt: $(ECO_TILE_DIR)/views/xb_tile.lef $(TILE_DIR)/views/
 	echo "the ECO tile's LEF equals release 1.1's" >> $@
 
 # TOP
-# Release 1.1's top layout, merged again with the ECO tile's GDS
-$(ECO_TOP_DIR)/final.def: $(TOP_DIR)/final.def
+# Release 1.1's top layout, copied whole, and its GDS merged again with the ECO tile's
+ECO_TOP_FILES := final.def final.odb final.v final.spef bumps.csv
+
+$(foreach file,$(ECO_TOP_FILES),$(ECO_TOP_DIR)/$(file)): $(ECO_TOP_DIR)/%: $(TOP_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -112,3 +121,38 @@ ECO_IR_MAP := IR_MAP_DIR=$(ECO_DIR)/ir_tile_map IR_SPREAD_DIR=$(ECO_DIR)/ir_tile
 .PHONY: eco-claim-ir-map
 eco-claim-ir-map: eco-claim-designs $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/views/xb_tile.lef
 	$(MAKE) --no-print-directory $(ECO_IR_MAP) ir-tile-map ir-tile-map-table
+
+# OWN CHECKS ON THE ECO BLOCK
+# The release's own checks, on the ECO tile's layout and netlist and the patched RTL. The top's
+# layout, netlist and chains are release 1.1's.
+ECO_MEASURE := MEASURE_TILE=$(ECO_TILE_DIR) MEASURE_DIR=$(ECO_DIR)/measure
+ECO_NETSIM = NETSIM_DIR=$(ECO_DIR)/netsim NETSIM_TILE_NETLIST=$(ECO_TILE_DIR)/final.v \
+    NETSIM_RTL="$(sort $(ECO_BENCH_RTL))" NETSIM_TILE_LEF=$(ECO_TILE_DIR)/views/xb_tile.lef
+
+.PHONY: eco-claim-gates eco-claim-measure eco-claim-netsim eco-claim-checks
+eco-claim-gates: $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/routed.odb
+	$(MAKE) --no-print-directory $(ECO_MEASURE) measure-gates-tile
+
+eco-claim-measure: eco-claim-layout
+	$(MAKE) --no-print-directory $(ECO_MEASURE) measure-ci
+
+eco-claim-netsim: eco-claim-layout $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO_NETSIM) netsim-ci
+
+eco-claim-checks: eco-claim-measure eco-claim-netsim eco-claim-equiv eco-claim-equiv-tile eco-claim-equiv-selftest \
+    eco-claim-worse-selftest
+
+# HAND-OFF
+# The release's hand-off folder and its checks, built from the ECO databases
+ECO_RELEASE := RELEASE_TILE=$(ECO_TILE_DIR) RELEASE_TOP=$(ECO_TOP_DIR) RELEASE_DIR=$(ECO_DIR)/release \
+    HANDOFF_SDC_DIR=$(ECO_DIR)/handoff_sdc RELEASE_SELFTEST_DIR=$(ECO_DIR)/release_selftest
+
+.PHONY: eco-claim-release eco-claim-handoff-sdc eco-claim-clock-gating
+eco-claim-release: eco-claim-layout
+	$(MAKE) --no-print-directory $(ECO_RELEASE) release
+
+eco-claim-handoff-sdc: eco-claim-layout
+	$(MAKE) --no-print-directory $(ECO_RELEASE) handoff-sdc
+
+eco-claim-clock-gating: eco-claim-layout
+	$(MAKE) --no-print-directory $(ECO_RELEASE) clock-gating
