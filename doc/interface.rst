@@ -616,15 +616,27 @@ register, or states that the order is free.
        last flit.
    * - A multi-flit header and single flits at one output with few credits
      - Once the header is the oldest that wants the output, it claims the
-       output, and from the next cycle the output grants nothing else until
-       that header has been granted, except the remaining flits of a packet
-       that already holds it (see Output claim).
+       output, also while its own input is inside a packet, and from the next
+       cycle the output grants nothing else until that header has been
+       granted, except the remaining flits of a packet that already holds it
+       (see Output claim).
    * - A header that waits while other inputs keep winning its output
      - With ``AGE_TICK`` at 0, two inputs of one tile contending for one
        output, and that output's credits returning one every ``P`` cycles,
        the header that arrived later reaches its egress port within
        ``512 + 2P + 16``
-       cycles of entering the block (618 cycles for ``P`` = 45).
+       cycles of entering the block (618 cycles for ``P`` = 45), with ``P``
+       more for each flit beyond the first of its packet and of the one
+       header that may claim ahead of it, plus the cycles lost to senders'
+       gaps: those in which the packet that holds
+       the output, the open packet of the input that claims it, or the open
+       packet of the header's own input waits for a flit that its sender has
+       not sent (see Output claim).
+   * - A sender's gap inside a packet and another header for the output that
+       the packet's input has claimed
+     - The claimed output grants nothing until the packet has ended and the
+       claiming header has been granted, so the other header waits through
+       the gap.
    * - A packet start and a falling ready signal
      - A packet started within the reaction time is accepted and delivered.
    * - A packet in flight and ``xb_link_rst``
@@ -826,23 +838,101 @@ Output claim
 ~~~~~~~~~~~~
 
 A multi-flit header can wait for credits while single flits keep taking
-them. The claim stops that.
+them. The claim stops that. This section gives the rule of release 1.2.
 
 - In each cycle the output takes the oldest header queued for it, by the
-  output stage's order, among the inputs that are between packets. If that
-  header lacks the credits for its packet, the output is claimed for its
-  input.
+  output stage's order, among all inputs, whether they are between packets or
+  inside one. If that header lacks the credits for its packet, the output is
+  claimed for its input.
 - A claim is set only in a cycle that starts with the output neither held nor
   claimed. A held output therefore takes no new claim. A claim can be set in
   the cycle in which another input's packet starts on the output, and the
   output is then held and claimed at once (STATUS shows both bits). The claim
   waits for that packet to end.
+- A claim of an input that is inside a packet waits for that packet to end,
+  since the input offers nothing but that packet's flits until then. The same
+  holds for an input that starts a packet on another output in the cycle in
+  which its claim is set.
 - The claim takes effect in the cycle after it is set. A younger head can still
   be granted in the cycle in which the claim is set. From the next cycle the
   output grants only the claiming input, besides the remaining flits of a
   packet that already holds it.
 - The claim ends with the grant of the claiming header, and the output is
   open to every input from the next cycle.
+
+In release 1.1 only the inputs between packets took part in the claim. A
+header whose input was inside a packet in every cycle in which its output was
+open and short of credits then found the output claimed by a younger header
+of another input each time, and could wait without bound (*Pathein-XBAR
+design review*, finding G6).
+
+Bound on a waiting header
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Take a header ``h`` at input ``A`` of a tile, for output ``o``, with
+``AGE_TICK`` at 0, another input ``B`` contending for ``o``, and the credits of
+``o`` returning one every ``P`` cycles. A packet that has started on an output
+holds the credits for all its flits, so once started it waits for nothing but
+its sender.
+
+- Age. The waited time of ``h`` counts from its entry into the block. Within
+  512 cycles ``h`` is saturated, and from then on no header is older. A
+  saturated header of ``B`` ties with it, in least-recently-granted order.
+- Claim. From then on, in every cycle that starts with ``o`` neither held nor
+  claimed and in which ``h`` lacks the credits for its packet, ``h`` claims
+  ``o``, whether ``A`` is between packets or inside one, unless a saturated
+  header of ``B`` that is ahead of it in that order claims first. That header
+  is granted first, and ``h`` is then ahead of ``B``. Release 1.1 left ``h``
+  out while ``A`` was inside a packet, and a younger header of ``B`` could
+  claim in each such cycle (G6).
+- Credits. The two claims, that of the header ahead of ``h`` and that of
+  ``h``, wait for the credits their packets lack, one every ``P`` cycles: the
+  ``2P`` for single-flit headers, and ``P`` more for each further flit of
+  either packet.
+- What else a claim waits for. The packet that holds ``o``, and the open
+  packet of the claiming input, ``A`` or ``B``, each with at most two flits to
+  go. These leave in consecutive cycles once their sender has sent them, and
+  a claim is set only while its header lacks credits, so they leave while
+  the credits are awaited. With the pipeline from the block's ingress port to
+  the tile and from the tile to the egress port, this is the ``16``.
+
+The bound is thus ``512 + 2P + 16`` cycles for single-flit headers, as in
+release 1.1, with ``P`` more for each further flit, plus the cycles lost to
+senders' gaps, counted apart:
+
+- ``G_hold``, the cycles in which the packet that holds ``o`` waits for a
+  flit that its sender has not sent;
+- ``G_claim``, the cycles in which the open packet of the input that claims
+  ``o`` waits for such a flit. This is the case that release 1.2 widens: the
+  claimed output then idles, and so do the other inputs' headers for it. In
+  release 1.1 it arose only for a claim set in the cycle in which the
+  claiming input started a packet on another output;
+- ``G_own``, the cycles in which the open packet of ``A`` itself waits for
+  such a flit, since ``A`` offers nothing else meanwhile.
+
+A sender's gap has no bound in the block, and neither has the wait behind it.
+The three terms say which part of a wait is the sender's and which the
+block's. A header can lose cycles to gaps in several packets in turn, each
+counted once.
+
+A narrower rule was considered, in which an input inside a packet claims
+only once that packet's last flit is in its buffer, so that a claim never
+waits for the claiming input's gap. It was not taken: it needs new logic on
+the claim path, a claim set in the cycle in which its input starts a packet
+elsewhere can still wait for a gap, and a sender that sends each packet's
+last flit in the cycle in which the tile needs it, or one cycle later, keeps
+its input out of the claim and starves the header as in release 1.1 (run
+record *Choice of the claim rule*).
+
+The bound needs the output to lack credits at times: the claim acts only
+then. At the tile's own ports, with credits returned as fast as flits leave,
+a header whose own input is inside a packet whenever its output is free,
+while the other input holds the output with packets whenever ``A`` is free,
+never lacks credits, makes no claim and can wait without bound. In the block
+an output gets back at most ``DEPTH`` credits in each of its credit loops,
+which are several cycles long, so traffic that keeps it busy leaves it short
+of credits for part of each loop. A bench try of the case in the block found
+no wait longer than 12 cycles.
 
 Errors at the tile ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,6 @@ ECO_START_DB := $(TILE_DIR)/eco.odb
 ECO_LAYOUT_SETTINGS := tools/eco_layout.tcl
 ECO_TILE_ENV = $(TILE_CORNER_ENV) RESULTS_DIR=$(ECO_TILE_DIR) ECO_LAYOUT_SETTINGS=$(ECO_LAYOUT_SETTINGS)
 ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views/xb_tile.lef $(foreach corner,SS TT FF,$(ECO_TILE_DIR)/views/xb_tile_$(corner).lib)
-ECO_BENCH_RUNS ?= $(BENCH_RUNS) test=starve
 
 .PHONY: eco-claim-designs eco-claim-tile eco-claim-top eco-claim-layout
 eco-claim-designs: $(ECO_DIR)/design.json $(ECO_DIR)/xb_tile.json $(ECO_DIR)/start/xb_tile_routed.def \
@@ -18,15 +17,16 @@ eco-claim-top: $(ECO_TOP_DIR)/final.gds $(foreach file,$(ECO_TOP_FILES),$(ECO_TO
 eco-claim-layout: eco-claim-designs eco-claim-tile eco-claim-top
 
 # DESIGN FILES
-# Sign-off reads the patched copy through these, at both levels.
+# Sign-off reads the patched copy through these, at both levels. Sign-off takes at most 12
+# runs, so its list has the ECO's three runs in one (test=claim).
 $(ECO_DIR)/design.sha: FORCE $(ECO_SRC)/applied design.json designs/xb_tile.json eco/claim/design_files.py
-	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(ECO_BENCH_RUNS)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) "=$(ECO_SIGNOFF_RUNS)"
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/design.sha
-	python3 eco/claim/design_files.py design.json $@ --source $(ECO_SRC) --runs "$(ECO_BENCH_RUNS)"
+	python3 eco/claim/design_files.py design.json $@ --source $(ECO_SRC) --runs "$(ECO_SIGNOFF_RUNS)"
 
 $(ECO_DIR)/xb_tile.json: $(ECO_DIR)/design.sha
-	python3 eco/claim/design_files.py designs/xb_tile.json $@ --source $(ECO_SRC) --runs "$(ECO_BENCH_RUNS)"
+	python3 eco/claim/design_files.py designs/xb_tile.json $@ --source $(ECO_SRC) --runs "$(ECO_SIGNOFF_RUNS)"
 
 # START
 # The frozen checks compare the ECO tile with the released routed tile, read as DEF.
