@@ -381,11 +381,13 @@ A review of release 1.0 from a clean clone gave the findings below.
        claim, was tried through the models, the bench and both layouts: the
        starve run and the model pass with it and both levels' sign-off came
        out as before, but the tile's own setup gate read -1.0 ps, so it was
-       not adopted (``runs/claim_fix.rst``).
-     - ``make model`` (``runs/models.rst``), which fails on that case, and
-       ``make bench-misses`` with its self-test ``make
-       bench-starve-selftest`` (``runs/bench_starve.rst``). CI runs both,
-       every other model size and every switched-off fix.
+       not adopted in release 1.1 (``runs/claim_fix.rst``). Release 1.2
+       brings it in as an ECO on the released layouts (E6 below).
+     - Release 1.1: ``make MODEL_SOURCE=model model`` (``runs/models.rst``),
+       which fails on that case, and ``make bench-misses`` with its
+       self-test ``make bench-starve-selftest``
+       (``runs/bench_starve.rst``). Release 1.2: ``make model`` and the
+       ECO's bench runs (E6).
    * - G7
      - Plan change: the bump map. With the tiles' own current at each
        contact, the first map (VDD on every third column) left the request
@@ -402,3 +404,96 @@ A review of release 1.0 from a clean clone gave the findings below.
        bumps from the tiles' middles.
      - ``make ir-tile-map`` (``runs/grid_bumps.rst``) and the top's whole
        sign-off run (``runs/signoff_1_1.rst``).
+
+Findings on release 1.1 and on the claim ECO
+--------------------------------------------
+
+A review of release 1.1's records gave E5 and E6, and a review of the plan's
+section Release 1.2 gave F1 to F5. Neither ran a flow. These F1 to F5 are that
+review's and not the closure findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E5
+     - The release notes said that tags mark the release commits, but a clean
+       clone of the main line has no tags, so a release could not be built
+       from what they said.
+     - minor
+     - The release notes and the README name each release's commit (1.0
+       173ce9a, 1.1 1aa64ea, 1.2 in the commit after it) and the commands
+       that build a release from its commit. Tags stay, but are not the only
+       record.
+     - ``make signoff`` on a clean clone, which builds release 1.1's
+       layouts from the committed files before the ECO
+       (``runs/signoff_clean_1_2.rst``).
+   * - E6
+     - Release 1.1 shipped with G6, a header starved without bound, although
+       its fix had passed both levels' whole sign-off.
+     - serious
+     - The fix comes in as a functional ECO on the released databases
+       (*Pathein-XBAR design specification*, section Release 1.2).
+     - The starve run on both networks and at both stages, ``make model``
+       (``runs/claim_rule.rst``), and the ECO's sign-off runs
+       (``runs/claim_eco_tile.rst``, ``runs/signoff_1_2.rst``).
+   * - F1
+     - With the fix, a claim of an input inside a packet waits for that
+       packet's flits, and a sender may leave gaps between them, so a
+       sender's gap can idle a second output.
+     - serious
+     - Gaps stay legal at the ports. The interface's bound on a waiting
+       header counts the cycles lost to senders' gaps apart, in the packet
+       that holds the output, the claiming input's packet and the header's
+       own input. The narrower rule (a claim only once the open packet has
+       arrived) was modelled and starves G6's header again, because a sender
+       that sends each data flit just in time keeps its input out of the
+       claim. The model also shows the case in release 1.1, for a claim set
+       in the cycle in which its input starts a packet elsewhere.
+     - The allocator model with senders that leave gaps, every gap kind a
+       cover, and ``+test=gap`` (``runs/claim_rule.rst``).
+   * - F2
+     - A resynthesized claim cone copied into the tile duplicates front logic
+       on the port nets, and incremental routing moves neighbouring wires,
+       at a tile whose own setup gate reads 0.0 ps.
+     - serious
+     - The edit ties the ``locked`` inputs of the 64 claim-only gates to the
+       value of ``locked`` = 0 and maps them to smaller cells; no gate is
+       copied and no port net gains a load. Only the changed nets are
+       routed, with every released cell locked and no reserve of tracks in
+       the edit's global route. Every endpoint is compared with the release,
+       and none lost more than 0.1 ps below the margins.
+     - The tile ECO's sign-off and own setup gate against release 1.1
+       (``runs/claim_eco_tile.rst``).
+   * - F3
+     - ECO configurations that keep release 1.1's design files simulate
+       release 1.1's allocator, and ``levels`` finds no tile run on the ECO's
+       GDS and RTL.
+     - serious
+     - Make writes design files for the patched copy at both levels, every
+       ECO configuration names them, and the top's tile macro names the
+       ``xb_tile_claim`` run's report.
+     - The top's ECO whole run, bench and levels (``runs/signoff_1_2.rst``).
+   * - F4
+     - The workload run offers single flits only, so no input is ever
+       locked there and a throughput comparison passes whatever the fix
+       costs.
+     - minor
+     - A run of uniform 1 to 3 flit packets, measured on release 1.1 and on
+       the ECO over four seeds, held within 1% or to the cycle model's
+       prediction.
+     - ``make eco-claim-throughput`` (``runs/claim_rule.rst``).
+   * - F5
+     - A pending key names a configuration, so release 1.1's ``tool:`` row
+       on the top's drop does not cover the ECO configuration's run.
+     - minor
+     - The row is repeated under ``pathein_xbar_claim``, with the ECO tile's
+       current maps as stand-in, and no other row is added.
+     - The top's ECO whole run ending in SIGNOFF OPEN on the drop alone
+       (``runs/signoff_1_2.rst``), and ``make eco-claim-ir-map``.
+

@@ -1,6 +1,25 @@
 Pathein-XBAR release notes
 ==========================
 
+Each release is one commit of the main line. A clone of the main line has no
+tags, so the commits are named here, and a release is built from its commit:
+
+=======  ===========================  ================================================
+Release  Commit                       Build
+=======  ===========================  ================================================
+1.0      173ce9a                      ``git checkout 173ce9a``, then ``make release``
+1.1      1aa64ea                      ``git checkout 1aa64ea``, then ``make release``
+1.2      named by the commit after    ``git checkout`` that commit, then ``make release``
+         the one that adds its notes
+=======  ===========================  ================================================
+
+``make release`` stops on uncommitted changes, rebuilds every layout from the
+committed files at the thread counts of record and writes the hand-off folder
+to ``build/release``. ``make signoff`` rebuilds the same layouts and runs the
+whole sign-off and the own checks. Release 1.2 builds release 1.1's layouts
+first and applies the claim ECO to them, so its commit also rebuilds release
+1.1's databases (``build/xb_tile`` and ``build/pathein_xbar``).
+
 Release 1.1
 -----------
 

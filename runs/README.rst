@@ -391,6 +391,24 @@ derates. Hold is at FF from the clock tree on.
      - 596 (tile, global route)
      - 0 (router)
      - starve run and models pass; tile PASS, top OPEN on the drop; tile's own setup gate -1.0 ps, not adopted
+   * - `claim_rule`_
+     - function, 3
+     - claim rule of release 1.2 chosen by the allocator model with sender gaps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - trial rule kept (the narrower rule starves G6's header); starve, gap and 1 to 3 flit runs pass; throughput +0.15%, -0.26%
+   * - `claim_eco_tile`_
+     - tile, 3
+     - claim ECO on the released routed tile, to GDS
+     - +1.6 (sign-off), +0.3 (own gate)
+     - 0
+     - +10.1 (sign-off)
+     - 29 (edit's global route)
+     - 0 (router)
+     - 64 gates retargeted, 1 removed, 0 added, 0 moved, 377 nets rerouted; every check but the record passed
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -431,3 +449,5 @@ derates. Hold is at FF from the clock tree on.
 .. _release_1_1: release_1_1.rst
 .. _scan_tree: scan_tree.rst
 .. _claim_fix: claim_fix.rst
+.. _claim_rule: claim_rule.rst
+.. _claim_eco_tile: claim_eco_tile.rst
