@@ -254,4 +254,4 @@ signoff:
 # simulations, the bench in four states, throughput, the drop with the ECO tile's current
 # maps and the hand-off SDC check
 signoff-own-checks: eco-claim-checks equiv-top eco-claim-bench-four-state eco-claim-throughput \
-    eco-claim-function-selftest eco-claim-clock-gating eco-claim-ir-map eco-claim-handoff-sdc
+    eco-claim-function-selftest clock-gating eco-claim-ir-map handoff-sdc

@@ -141,18 +141,3 @@ eco-claim-netsim: eco-claim-layout $(ECO_SRC)/applied
 
 eco-claim-checks: eco-claim-measure eco-claim-netsim eco-claim-equiv eco-claim-equiv-tile eco-claim-equiv-selftest \
     eco-claim-worse-selftest
-
-# HAND-OFF
-# The release's hand-off folder and its checks, built from the ECO databases
-ECO_RELEASE := RELEASE_TILE=$(ECO_TILE_DIR) RELEASE_TOP=$(ECO_TOP_DIR) RELEASE_DIR=$(ECO_DIR)/release \
-    HANDOFF_SDC_DIR=$(ECO_DIR)/handoff_sdc RELEASE_SELFTEST_DIR=$(ECO_DIR)/release_selftest
-
-.PHONY: eco-claim-release eco-claim-handoff-sdc eco-claim-clock-gating
-eco-claim-release: eco-claim-layout
-	$(MAKE) --no-print-directory $(ECO_RELEASE) release
-
-eco-claim-handoff-sdc: eco-claim-layout
-	$(MAKE) --no-print-directory $(ECO_RELEASE) handoff-sdc
-
-eco-claim-clock-gating: eco-claim-layout
-	$(MAKE) --no-print-directory $(ECO_RELEASE) clock-gating
