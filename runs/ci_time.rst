@@ -111,3 +111,35 @@ FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment in 1,409 s (23 minutes;
 ``function_top`` (1,409 s). ``final_checks`` (182 s) changed the top's first
 AND2 to OR2 (``_38089_``) and the proof ended in a difference (exit 1). Both
 final DEFs were identical to those of record.
+
+With the claim ECO
+------------------
+
+CI gained two branches: ``eco`` (the ECO on the rebuilt tile through detailed
+routing, its own setup gate, both equivalence proofs and their self-tests) and
+``eco_function`` (sign-off's lock, design and bench checks on the two ECO
+configurations, the ECO's throughput and its function self-tests). A clean
+clone of e492a1c ran ``.ci/run`` with an empty HOME and only PATH, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE in the environment in 1,408 s (``CI took 1408 s``,
+``CI PASS``):
+
+=============  ==========  ==========  ==============
+Branch         Time (s)    CPU (s)     Ended
+=============  ==========  ==========  ==============
+throughput     122         240         07:31:01
+tile           431         1,041       07:36:10
+top placement  31          72          07:36:41
+function tile  463         1,170       07:38:44
+checks         527         1,218       07:39:48
+tile checks    159         376         07:42:27
+top            364         1,167       07:42:45
+placed checks  129         244         07:44:36
+eco            203         462         07:45:50
+final checks   170         711         07:47:26
+function top   1,333       3,529       07:51:12
+eco function   823         1,579       07:52:27
+=============  ==========  ==========  ==============
+
+All twelve passed. The longest branch is still ``function_top``; the ECO's
+function branch ends a minute after it. Two phases ask for 18 cores (the
+phase table in ``scripts/ci.mk``), which the times above include.

@@ -10,17 +10,19 @@ TOP_THREADS := 8
 
 # CI BRANCHES
 # make ci runs these branches side by side, each into its own log in CI_LOGS. Their
-# prerequisites order them so that no phase asks for more than 15 cores:
+# prerequisites order them so that most phases ask for no more than 15 cores:
 #
 #   phase                 branches and their cores                                        cores
 #   throughput builds     tile 4, function_top 3, throughput 8                             15
 #   rest of the tile      tile 4, function_top 3, function_tile 3, checks 4                14
-#   top layout            top 8, function_top 3, then function_tile 3, tile_checks 4
-#                         and placed_checks 4 one after another                            15
-#   after the top         final_checks 12 (3 jobs of 4 threads), function_top 3            15
+#   top layout            top 8, function_top 3, eco_function 3, then tile_checks 4,       18
+#                         placed_checks 4 and eco 4 one after another
+#   after the top         final_checks 12 (3 jobs of 4 threads), function_top 3,          18
+#                         eco_function 3
 #
 # The top's function checks are the longest branch. They run at -j 3, because at 4 the
-# top layout phase would leave 3 cores for the 4-thread tile checks.
+# top layout phase would leave 3 cores for the 4-thread tile checks. The ECO's function
+# branch puts the last two phases 3 cores over, for about ten minutes each.
 CI_FUNCTION_JOBS := 3
 CI_FINAL_JOBS := 3
 CI_EARLY_JOBS := 4

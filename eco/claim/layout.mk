@@ -12,7 +12,7 @@ ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views/xb_tile.lef $(foreach corner,SS TT FF,$(
 .PHONY: eco-claim-designs eco-claim-tile eco-claim-top eco-claim-layout
 eco-claim-designs: $(ECO_DIR)/design.json $(ECO_DIR)/xb_tile.json $(ECO_DIR)/start/xb_tile_routed.def \
     $(ECO_DIR)/start/pathein_xbar_routed.def
-eco-claim-tile: $(ECO_TILE_DIR)/final.gds $(ECO_TILE_VIEWS) $(ECO_DIR)/lef_compare.txt
+eco-claim-tile: $(ECO_EDIT_DIR)/edited.v $(ECO_TILE_DIR)/final.gds $(ECO_TILE_VIEWS) $(ECO_DIR)/lef_compare.txt
 eco-claim-top: $(ECO_TOP_DIR)/final.gds $(foreach file,$(ECO_TOP_FILES),$(ECO_TOP_DIR)/$(file))
 eco-claim-layout: eco-claim-designs eco-claim-tile eco-claim-top
 
