@@ -17,6 +17,26 @@ pathein_xbar,setup_slack_ns,0.017437
 pathein_xbar,synth_cells,27472
 pathein_xbar,timed_endpoints,75694
 pathein_xbar,wire_length_um,702639
+pathein_xbar_claim,bench_cycles,1951
+pathein_xbar_claim,bench_packets_reply_flits_per_cycle,4.077
+pathein_xbar_claim,bench_packets_request_flits_per_cycle,4.089
+pathein_xbar_claim,bench_reply_flits_per_cycle,7.128
+pathein_xbar_claim,bench_request_flits_per_cycle,7.171
+pathein_xbar_claim,bench_window_end_ns,1597.1
+pathein_xbar_claim,bench_window_start_ns,346.1
+pathein_xbar_claim,cell_area_um2,6828.79
+pathein_xbar_claim,core_area_um2,75294.7
+pathein_xbar_claim,die_area_um2,81591.5
+pathein_xbar_claim,excepted_endpoints,540
+pathein_xbar_claim,exceptions,18
+pathein_xbar_claim,hold_slack_ns,0.007378
+pathein_xbar_claim,max_delays_ns,1.1333
+pathein_xbar_claim,period_ns,0.8333
+pathein_xbar_claim,power_mw,179.242
+pathein_xbar_claim,setup_slack_ns,0.017677
+pathein_xbar_claim,synth_cells,27472
+pathein_xbar_claim,timed_endpoints,75694
+pathein_xbar_claim,wire_length_um,702639
 xb_tile,bench_cycles,1951
 xb_tile,bench_reply_flits_per_cycle,7.128
 xb_tile,bench_request_flits_per_cycle,7.171
@@ -34,3 +54,41 @@ xb_tile,setup_slack_ns,0.000984
 xb_tile,synth_cells,30455
 xb_tile,timed_endpoints,19360
 xb_tile,wire_length_um,385103
+xb_tile_claim,bench_cycles,1951
+xb_tile_claim,bench_packets_reply_flits_per_cycle,4.077
+xb_tile_claim,bench_packets_request_flits_per_cycle,4.089
+xb_tile_claim,bench_reply_flits_per_cycle,7.128
+xb_tile_claim,bench_request_flits_per_cycle,7.171
+xb_tile_claim,bench_window_end_ns,1597.1
+xb_tile_claim,bench_window_start_ns,346.1
+xb_tile_claim,cell_area_um2,5180.74
+xb_tile_claim,core_area_um2,7440.55
+xb_tile_claim,die_area_um2,7883.44
+xb_tile_claim,excepted_endpoints,0
+xb_tile_claim,exceptions,2
+xb_tile_claim,hold_slack_ns,0.010052
+xb_tile_claim,period_ns,0.8333
+xb_tile_claim,power_mw,18.2954
+xb_tile_claim,setup_slack_ns,0.001583
+xb_tile_claim,synth_cells,40400
+xb_tile_claim,timed_endpoints,19360
+xb_tile_claim,wire_length_um,385059
+xb_tile_reply_claim,bench_cycles,1951
+xb_tile_reply_claim,bench_packets_reply_flits_per_cycle,4.077
+xb_tile_reply_claim,bench_packets_request_flits_per_cycle,4.089
+xb_tile_reply_claim,bench_reply_flits_per_cycle,7.128
+xb_tile_reply_claim,bench_request_flits_per_cycle,7.171
+xb_tile_reply_claim,bench_window_end_ns,1597.1
+xb_tile_reply_claim,bench_window_start_ns,346.1
+xb_tile_reply_claim,cell_area_um2,5180.74
+xb_tile_reply_claim,core_area_um2,7440.55
+xb_tile_reply_claim,die_area_um2,7883.44
+xb_tile_reply_claim,excepted_endpoints,0
+xb_tile_reply_claim,exceptions,2
+xb_tile_reply_claim,hold_slack_ns,0.010052
+xb_tile_reply_claim,period_ns,0.8333
+xb_tile_reply_claim,power_mw,18.2954
+xb_tile_reply_claim,setup_slack_ns,0.001583
+xb_tile_reply_claim,synth_cells,40400
+xb_tile_reply_claim,timed_endpoints,19360
+xb_tile_reply_claim,wire_length_um,385059

@@ -83,3 +83,14 @@ min = 0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0
+
+# Throughput of the claim run's 1 to 3 flit packets, held within 1% of the ECO's first whole run
+# (4.089 and 4.077 flits a cycle). make eco-claim-throughput holds the mean of four longer runs to
+# release 1.1's.
+[[goal]]
+figure = "bench_packets_request_flits_per_cycle"
+min = 4.048
+
+[[goal]]
+figure = "bench_packets_reply_flits_per_cycle"
+min = 4.036

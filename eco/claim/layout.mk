@@ -4,6 +4,7 @@
 # release's own scripts on the ECO's folder.
 ECO_TILE_DIR := $(ECO_DIR)/tile
 ECO_TOP_DIR := $(ECO_DIR)/top
+ECO_TOP_FILES := final.def final.odb final.v final.spef bumps.csv
 ECO_START_DB := $(TILE_DIR)/eco.odb
 ECO_LAYOUT_SETTINGS := tools/eco_layout.tcl
 ECO_TILE_ENV = $(TILE_CORNER_ENV) RESULTS_DIR=$(ECO_TILE_DIR) ECO_LAYOUT_SETTINGS=$(ECO_LAYOUT_SETTINGS)
@@ -101,7 +102,6 @@ $(ECO_DIR)/lef_compare.txt: $(ECO_TILE_DIR)/views/xb_tile.lef $(TILE_DIR)/views/
 
 # TOP
 # Release 1.1's top layout, copied whole, and its GDS merged again with the ECO tile's
-ECO_TOP_FILES := final.def final.odb final.v final.spef bumps.csv
 
 $(foreach file,$(ECO_TOP_FILES),$(ECO_TOP_DIR)/$(file)): $(ECO_TOP_DIR)/%: $(TOP_DIR)/%
 	@mkdir -p $(@D)
