@@ -441,7 +441,7 @@ review's and not the closure findings above.
        (*Pathein-XBAR design specification*, section Release 1.2).
      - The starve run on both networks and at both stages, ``make model``
        (``runs/claim_rule.rst``), and the ECO's sign-off runs
-       (``runs/claim_eco_tile.rst``, ``runs/signoff_1_2.rst``).
+       (``runs/claim_eco_tile.rst``, ``runs/signoff_clean_1_2.rst``).
    * - F1
      - With the fix, a claim of an input inside a packet waits for that
        packet's flits, and a sender may leave gaps between them, so a
@@ -478,7 +478,7 @@ review's and not the closure findings above.
      - Make writes design files for the patched copy at both levels, every
        ECO configuration names them, and the top's tile macro names the
        ``xb_tile_claim`` run's report.
-     - The top's ECO whole run, bench and levels (``runs/signoff_1_2.rst``).
+     - The top's ECO whole run, bench and levels (``runs/signoff_clean_1_2.rst``).
    * - F4
      - The workload run offers single flits only, so no input is ever
        locked there and a throughput comparison passes whatever the fix
@@ -495,5 +495,5 @@ review's and not the closure findings above.
      - The row is repeated under ``pathein_xbar_claim``, with the ECO tile's
        current maps as stand-in, and no other row is added.
      - The top's ECO whole run ending in SIGNOFF OPEN on the drop alone
-       (``runs/signoff_1_2.rst``), and ``make eco-claim-ir-map``.
+       (``runs/signoff_clean_1_2.rst``), and ``make eco-claim-ir-map``.
 

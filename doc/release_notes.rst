@@ -20,6 +20,102 @@ whole sign-off and the own checks. Release 1.2 builds release 1.1's layouts
 first and applies the claim ECO to them, so its commit also rebuilds release
 1.1's databases (``build/xb_tile`` and ``build/pathein_xbar``).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the output-claim fix of finding G6, brought
+in as a functional ECO on release 1.1's routed databases (*Pathein-XBAR design
+specification*, section Release 1.2). Release 1.1's RTL and scripts are
+unchanged, and make still builds its databases. The RTL, bench and model
+changes are patches in ``eco/claim``, applied to a copy, and the tile ECO is a
+script on the released routed tile. The top keeps its own netlist, placement,
+clock tree and wiring, and takes the ECO tile's GDS, views and current maps.
+
+The ECO tile is signed off at both columns' contacts. The top is not: its
+whole run passed every check except the static drop, which stays open under
+the same ``tool:`` row as in release 1.1, repeated for the ECO's
+configuration, and its release run fails on that check alone.
+
+Sign-off
+~~~~~~~~
+
+====================================  =====================  ====================  ============================
+Run                                   Tile (request column)  Tile (reply column)   Top
+====================================  =====================  ====================  ============================
+Whole run, ``--record``, clean clone  SIGNOFF PASS, 11 min   SIGNOFF PASS, 12 min  SIGNOFF OPEN (drop), 22 min
+Release bars, ``--release``           SIGNOFF PASS, 22 min   not run               SIGNOFF FAIL (drop), 32 min
+Record                                signoff_clean_1_2      signoff_clean_1_2     signoff_clean_1_2
+Release record                        release_1_2            --                    release_1_2
+====================================  =====================  ====================  ============================
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A header at an input inside a packet takes part in the output claim, and
+  its claim waits for that packet to end (G6, E6). The allocator model with
+  senders that leave gaps chose this rule over the narrower one, which
+  starves the header again (F1, run claim_rule). The interface restates the
+  bound on a waiting header with the cycles lost to senders' gaps counted
+  apart.
+- The tile ECO ties the ``locked`` inputs of the 64 claim-only gates to the
+  value of ``locked`` = 0 and maps them to smaller cells, removes one
+  inverter left without loads, adds no cell and moves none. Only the changed
+  nets are routed, and no endpoint ends worse than in release 1.1 (F2, run
+  claim_eco_tile).
+- Three sign-off configurations for the ECO name the patched copy and the
+  released databases as their frozen start (F3, F5).
+- The throughput of uniform 1 to 3 flit packets is measured against release
+  1.1 (F4).
+- The equivalence self-test breaks the first AND2 that drives a register's D
+  pin, at both levels.
+- The release notes and the README name each release's commit (E5).
+- CI runs the ECO to detailed routing, its proofs and the ECO configurations'
+  lock, design and bench checks; a clean clone passed in 23 minutes (run
+  ci_time).
+
+Targets
+~~~~~~~
+
+==================================================  =========================  ==========================  =================
+Target                                              Limit                      Measured                    Run
+==================================================  =========================  ==========================  =================
+Starved header (G6), both networks and stages       within 538 and 540 cycles  at most 25 cycles           claim_rule
+Model, packets size with the fix                    no error                   112,400 states, no error    claim_rule
+Throughput, workload, request and reply             at least 6.4 flits         7.17, 7.13                  signoff_clean_1_2
+Throughput, 1 to 3 flit packets, against 1.1        within 1%                  +0.15%, -0.26%              claim_rule
+Tile setup, hold (sign-off)                         0 ps                       +1.58 ps, +10.05 ps         signoff_clean_1_2
+Tile setup, hold (own gate)                         0 ps                       +0.3 ps, +12.3 ps           claim_eco_tile
+Cells added, removed, resized, moved                held                       0, 1, 64, 0                 signoff_clean_1_2
+Nets rerouted                                       held                       377                         signoff_clean_1_2
+Endpoints left worse than release 1.1               none                       none                        claim_eco_tile
+Tile abstract against release 1.1                   equal                      equal                       signoff_clean_1_2
+Equivalence with the patched RTL, edited and final  proved                     proved                      signoff_clean_1_2
+Top setup SS, hold FF, every mode                   0 ps                       +17.7 ps, +7.4 ps           signoff_clean_1_2
+Flat setup SS, hold FF, func                        0 ps                       +6.9 ps, +8.7 ps            signoff_clean_1_2
+Drop in the top, ECO tiles' own current map         2.1%                       1.85%, 1.32% (VDD_XB, VSS)  signoff_clean_1_2
+Drop at 1.25 times the power, map and tile          3%                         2.54%, 1.87%                signoff_clean_1_2
+Drop in the top (sign-off)                          2.1%                       3.68%, 2.67% (open)         signoff_clean_1_2
+Power, TT, workload window                          none                       179.2 mW                    signoff_clean_1_2
+Mutants caught, tile and top                        85%, 70% control           93.3%, 95%; 86.7%, 80%      signoff_clean_1_2
+==================================================  =========================  ==========================  =================
+
+Figures of release 1.1 that the ECO does not touch stand in the targets of
+release 1.1 below.
+
+Open
+~~~~
+
+- The top's drop at sign-off (``tool:``, as in release 1.1). Only SIGNOFF
+  PASS signs a level off, so the top stays open.
+- At the tile's own ports, two inputs that send 2-flit packets with credits
+  returned every cycle can starve a header that never lacks credits, under
+  both rules. The block's credit loops do not allow it (run claim_rule).
+- The router moves neighbouring wires of the changed nets (377 nets against
+  225), and the moved clock load shifts sign-off's port reference register,
+  so the tile's hold reads 1.4 ps less and the flat hold of the top's input
+  ports 1.4 ps less, with no data path changed.
+- The placed block has 370,483 cells, above the planned 330,000.
+
 Release 1.1
 -----------
 

@@ -409,6 +409,24 @@ derates. Hold is at FF from the clock tree on.
      - 29 (edit's global route)
      - 0 (router)
      - 64 gates retargeted, 1 removed, 0 added, 0 moved, 377 nets rerouted; every check but the record passed
+   * - `signoff_clean_1_2`_
+     - both levels, 3
+     - make signoff with --record on a clean clone: release 1.1 rebuilt, claim ECO, three whole runs, own checks
+     - +1.6 tile, +17.7 top (sign-off)
+     - 0
+     - +10.1 tile, +7.4 top (sign-off)
+     - --
+     - 0 (router), DRC and LVS pass
+     - tiles PASS at both columns, top OPEN on the drop; clock-gating check failed on a missing copy, mended in 7bc102d
+   * - `release_1_2`_
+     - both levels, 3
+     - release runs of the ECO tile and the top
+     - +1.6 tile, +17.7 top (sign-off)
+     - 0
+     - +10.1 tile, +7.4 top (sign-off)
+     - --
+     - 0
+     - tile PASS, top FAIL on the drop alone
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -451,3 +469,5 @@ derates. Hold is at FF from the clock tree on.
 .. _claim_fix: claim_fix.rst
 .. _claim_rule: claim_rule.rst
 .. _claim_eco_tile: claim_eco_tile.rst
+.. _signoff_clean_1_2: signoff_clean_1_2.rst
+.. _release_1_2: release_1_2.rst
