@@ -143,3 +143,9 @@ eco function   823         1,579       07:52:27
 All twelve passed. The longest branch is still ``function_top``; the ECO's
 function branch ends a minute after it. Two phases ask for 18 cores (the
 phase table in ``scripts/ci.mk``), which the times above include.
+
+A second clean clone, of 5979a6d, with the release 1.2 records and the ECO's
+mended top target, ran ``.ci/run`` in 1,919 s (``CI took 1919 s``, ``CI
+PASS``), every one of the twelve branches passing, while ``make release``
+shared the machine for 24 of its 32 minutes; the longest branch was again
+``function_top`` (1,586 s).

@@ -42,3 +42,21 @@ for the drop, with each ECO tile's own current at each contact, reads VDD_XB
 1.85% and VSS 1.32%. The reply column's configuration had its whole run in
 the clean clone and no release run of its own; it differs from the request
 column's only in the tile's feed points.
+
+Hand-off folder
+---------------
+
+``make release`` on 5979a6d (24 min 16 s, beside a CI run, with every layout
+already built) rebuilt nothing, applied nothing new, and wrote
+``build/release`` from the ECO's databases: the top's netlist, DEF, GDS with
+eight copies of the ECO tile's layout, LEF and Liberty at SS, TT and FF, the
+tile's netlist, both levels' SPEF, the UPF, the pin, bump and scan tables and a
+stand-alone SDC for each level, mode and corner. Its checks passed:
+
+.. code-block:: text
+
+   PASS gds: pathein_xbar holds 8 copies of xb_tile with their layout
+   PASS handoff_sdc: 0 of 15 modes and corners differ or cannot be read
+   PASS scan chains of pathein_xbar: 80 chains
+   PASS views
+   PASS manifest: 26 files match

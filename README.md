@@ -193,8 +193,8 @@ slack) and the netlist simulations (`make netsim-ci`). The flat timing covers
 func, fabric_off and shift at SS, TT and FF
 ([runs/flat_modes.rst](runs/flat_modes.rst)). Each own check has a self-test
 that must fail on a bad input. A clean clone of e492a1c with an empty HOME
-ran `.ci/run` in 23 minutes, every branch passing
-([runs/ci_time.rst](runs/ci_time.rst)).
+ran `.ci/run` in 23 minutes, every branch passing, and one of 5979a6d in 32
+minutes with `make release` beside it ([runs/ci_time.rst](runs/ci_time.rst)).
 
 `make THREADS=4 final-tile views-tile` and then `make THREADS=8 final-top`
 build release 1.1's levels to GDS in `build/`, the counts at which the
