@@ -4,14 +4,13 @@ Pathein-XBAR release notes
 Each release is one commit of the main line. A clone of the main line has no
 tags, so the commits are named here, and a release is built from its commit:
 
-=======  ===========================  ================================================
-Release  Commit                       Build
-=======  ===========================  ================================================
-1.0      173ce9a                      ``git checkout 173ce9a``, then ``make release``
-1.1      1aa64ea                      ``git checkout 1aa64ea``, then ``make release``
-1.2      named by the commit after    ``git checkout`` that commit, then ``make release``
-         the one that adds its notes
-=======  ===========================  ================================================
+=======  =======  ============================================
+Release  Commit   Build
+=======  =======  ============================================
+1.0      173ce9a  ``git checkout 173ce9a``, then ``make release``
+1.1      1aa64ea  ``git checkout 1aa64ea``, then ``make release``
+1.2      e885213  ``git checkout e885213``, then ``make release``
+=======  =======  ============================================
 
 ``make release`` stops on uncommitted changes, rebuilds every layout from the
 committed files at the thread counts of record and writes the hand-off folder
@@ -23,8 +22,8 @@ first and applies the claim ECO to them, so its commit also rebuilds release
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with the output-claim fix of finding G6, brought
-in as a functional ECO on release 1.1's routed databases (*Pathein-XBAR design
+Release 1.2 is commit e885213, tagged ``release-1.2``: release 1.1 with the
+output-claim fix of finding G6, brought in as a functional ECO on release 1.1's routed databases (*Pathein-XBAR design
 specification*, section Release 1.2). Release 1.1's RTL and scripts are
 unchanged, and make still builds its databases. The RTL, bench and model
 changes are patches in ``eco/claim``, applied to a copy, and the tile ECO is a

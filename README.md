@@ -21,7 +21,9 @@ brought in as a functional ECO on the released layouts: the RTL, bench and
 model changes are patches in `eco/claim`, applied by make to a copy, and the
 ECO is a script on release 1.1's routed tile (*Pathein-XBAR design
 specification*, section Release 1.2). Each release's commit and the way to
-build it are in [doc/release_notes.rst](doc/release_notes.rst).
+build it are in [doc/release_notes.rst](doc/release_notes.rst): release 1.0 is
+173ce9a, 1.1 is 1aa64ea and 1.2 is e885213, and `git checkout COMMIT` followed
+by `make release` builds each from its own files.
 
 ## Targets and results
 
