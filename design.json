@@ -69,7 +69,8 @@
       "+test=rail_loss",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=regs"
+      "+test=regs",
+      "+test=claim"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,12 +9,22 @@ const
   TICK_GAP: 1;                     -- most cycles in a row without an age tick
   BYPASS_LIMIT: 3;
   SINGLES_ONLY: false;             -- every input sends one-flit packets to output 0
+  SECOND_PACKETS: false;           -- input 1 sends 2-flit packets to output 0 as well
 
   -- FIXES, SWITCHED OFF ONE AT A TIME BY MAKE MODEL-FAULTS
   OUTPUT_CLAIM: true;              -- R5
+  CLAIM_INSIDE_PACKET: true;       -- G6, a header whose input is inside a packet claims too
   LRG_TIES: true;                  -- C2
   STICKY_SATURATION: true;         -- C2
   OPEN_PACKET_HOLDS_INPUT: true;   -- C6
+
+  -- SETTINGS OF THE CLAIM
+  CLAIM_AFTER_ARRIVAL: false;      -- the narrower rule: an input inside a packet claims only
+                                   -- once that packet's last flit is in its buffer
+  ARRIVAL_COMPLETES: false;        -- with it, a last flit arriving in the claim cycle counts
+  FIND_CLAIM_GAP: false;           -- report a claimed output that idles for a gap in the
+                                   -- claiming input's open packet
+  LOST_LIMIT: 4;                   -- waiting cycles of a header, less credits and gaps
 
 type
   Input: 0..INPUTS - 1;
@@ -25,7 +35,8 @@ type
   Slot: 0..DEPTH - 1;
   Count: 0..DEPTH;
   Arrival: 0..OUTPUTS * MAX_LENGTH + 2;   -- none, data flit, a header per output and length, a saturated one-flit header
-  Single: 0..2;                           -- none, a one-flit packet to output 0, the same arriving saturated
+  Single: 0..4;                           -- none, a one-flit packet to output 0, the same arriving saturated,
+                                          -- a data flit, a 2-flit packet to output 0
 
   Entry: record
     length: Length;
@@ -77,6 +88,7 @@ var
   end;
 
   bypassed: array [Input] of array [Output] of 0..BYPASS_LIMIT;
+  lost: array [Input] of array [Output] of 0..LOST_LIMIT;
   since_tick: 0..TICK_GAP;
 
 -- TABLE LOOKUPS
@@ -154,6 +166,13 @@ begin
          & available[o] >= queue[i][o].entries[0].length;
 end;
 
+-- An input inside a packet whose next flit has not arrived: the sender's gap. A packet that
+-- has started on an output had the credits for all its flits, so it waits for nothing else.
+function in_gap(i: Input): boolean;
+begin
+  return open[i].left > 0 & queue[i][open[i].output].count = 0;
+end;
+
 -- ENVIRONMENT
 
 function arrival_output(a: Arrival): Output;
@@ -176,6 +195,10 @@ function single(s: Single): Arrival;
 begin
   if s = 2 then
     return OUTPUTS * MAX_LENGTH + 2;
+  elsif s = 3 then
+    return 1;
+  elsif s = 4 then
+    return 3;
   end;
   return s * 2;
 end;
@@ -296,6 +319,7 @@ begin
   grant[o].input := i;
   grant[o].length := length;
   bypassed[i][o] := 0;
+  lost[i][o] := 0;
 
   if length > 0 then
     make_most_recent_output(i, o);
@@ -327,6 +351,7 @@ var
   winner: Winners;
   claiming: Winners;
   was_head: array [Input] of array [Output] of boolean;
+  candidate: array [Input] of boolean;
   oldest: Input;
   grants: 0..OUTPUTS;
 begin
@@ -355,9 +380,17 @@ begin
     for o: Output do
       was_head[i][o] := queue[i][o].count > 0;
     end;
+    -- Claim candidates on the state at the start of the cycle: between packets, or, with the
+    -- fix, inside one, and with the narrower rule only once its last flit is in the buffer.
+    candidate[i] := open[i].left = 0
+                    | (CLAIM_INSIDE_PACKET
+                       & (!CLAIM_AFTER_ARRIVAL | queue[i][open[i].output].count >= open[i].left));
   end;
   for i: Input do
     arrive(i, arrival[i]);
+    if ARRIVAL_COMPLETES & open[i].left > 0 & CLAIM_INSIDE_PACKET then
+      candidate[i] := queue[i][open[i].output].count >= open[i].left;
+    end;
   end;
 
   -- INPUT STAGE
@@ -405,13 +438,14 @@ begin
   -- OUTPUT CLAIM
   -- The claim is decided on the state at the start of the cycle, as in the
   -- tile, and set only after this cycle's grants, so that it binds from the
-  -- next cycle. Arrivals and inputs inside a packet take no part.
+  -- next cycle. Arrivals take no part, and inputs inside a packet only with
+  -- CLAIM_INSIDE_PACKET.
   undefine claiming;
   for o: Output do
     if OUTPUT_CLAIM & isundefined(held[o]) & isundefined(claim[o]) then
       undefine oldest;
       for i: Input do
-        if was_head[i][o] & open[i].left = 0 & is_header(i, o) then
+        if was_head[i][o] & candidate[i] & is_header(i, o) then
           if isundefined(oldest) then
             oldest := i;
           elsif output_beats(o, i, oldest) then
@@ -442,6 +476,47 @@ begin
             error "header starved";
           end;
           bypassed[i][o] := bypassed[i][o] + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- WAITING CYCLES
+  -- A waiting header loses a cycle when it is not granted although its output has the credits
+  -- for it and for the header that claims it. Cycles lost to a sender's gap are counted
+  -- apart: in the packet that holds the output, in the open packet of the input that claims
+  -- it, and at the header's own input. The rest must stay within LOST_LIMIT.
+  for i: Input do
+    for o: Output do
+      if is_header(i, o) & (isundefined(winner[o]) | winner[o] != i)
+         & available[o] >= queue[i][o].entries[0].length
+         & (isundefined(claim[o]) | claim[o] = i
+            | (is_header(claim[o], o) & available[o] >= queue[claim[o]][o].entries[0].length)) then
+        if !isundefined(held[o]) & in_gap(held[o]) then
+          cover "gap in the packet that holds the output" true;
+        elsif !isundefined(claim[o]) & claim[o] != i & in_gap(claim[o]) then
+          cover "gap in the open packet of the claiming input" true;
+        elsif in_gap(i) then
+          cover "gap at the header's own input" true;
+        else
+          if lost[i][o] = LOST_LIMIT then
+            error "header lost too many cycles";
+          end;
+          lost[i][o] := lost[i][o] + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- F1: a claimed output idles while the claiming input waits for its sender, and another
+  -- input's header waits for it with the credits it needs.
+  if FIND_CLAIM_GAP then
+    for o: Output do
+      if !isundefined(claim[o]) & isundefined(winner[o]) & in_gap(claim[o]) then
+        if exists x: Input do
+             x != claim[o] & is_header(x, o) & available[o] >= queue[x][o].entries[0].length
+           end then
+          error "claimed output idles for a gap in the claiming input's packet";
         end;
       end;
     end;
@@ -540,6 +615,7 @@ begin
       queue[i][o].count := 0;
       registered[i][o] := false;
       bypassed[i][o] := 0;
+      lost[i][o] := 0;
     end;
     for a: Output do
       for b: Output do
@@ -571,7 +647,9 @@ end;
 
 -- Unless SINGLES_ONLY, input 0 sends packets of 1 to 3 flits to either output,
 -- fresh only. Inputs 1 and 2 send one-flit packets to output 0 only, fresh or
--- saturated, as from an upstream tile. This keeps the state count down.
+-- saturated, as from an upstream tile. This keeps the state count down. With
+-- SECOND_PACKETS input 1 sends fresh 2-flit packets to output 0 too. Every
+-- sender may hold back a data flit of its open packet for any number of cycles.
 ruleset first: Arrival; second: Single; third: Single; returned_first: boolean;
         returned_second: boolean; tick: boolean do
   rule "clock"
@@ -580,6 +658,8 @@ ruleset first: Arrival; second: Single; third: Single; returned_first: boolean;
     & (!SINGLES_ONLY -> first != OUTPUTS * MAX_LENGTH + 2)
     & (INPUTS > 1 -> legal(1, single(second)))
     & (INPUTS > 2 -> legal(2, single(third)))
+    & (!SECOND_PACKETS -> second < 3)
+    & third < 3
     & (INPUTS < 2 -> second = 0)
     & (INPUTS < 3 -> third = 0)
     & (returned_first -> sink[0].count > 0)

@@ -45,11 +45,12 @@ def main():
     parser.add_argument("--without", help="switch a fix off and expect the model to fail")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--read", metavar="LOG", help="judge a saved run output instead of running")
+    parser.add_argument("--covers", action="store_true", help="fail unless every cover is hit")
     arguments = parser.parse_args()
 
     if arguments.read:
         return judge(pathlib.Path(arguments.read).stem, pathlib.Path(arguments.read).read_text(),
-                     0, arguments.without, 0.0, "")
+                     0, arguments.without, 0.0, "", covers=arguments.covers)
 
     if shutil.which("rumur") is None:
         print("rumur is not installed (Debian package rumur)")
@@ -91,19 +92,27 @@ def main():
     seconds = time.monotonic() - start
     log = run.stdout + run.stderr
     (build / f"{name}.log").write_text(log)
-    return judge(name, log, run.returncode, arguments.without, seconds, text, build)
+    return judge(name, log, run.returncode, arguments.without, seconds, text, build, arguments.covers)
 
 
-def judge(name, log, code, without, seconds, text, build=None):
-    # A run counts only with its state count and one of the two verdicts
+def judge(name, log, code, without, seconds, text, build=None, covers=False):
+    # A run counts only with its state count and one of the two verdicts. Rumur counts a cover
+    # that was never hit as an error without a trace: that alone is no error of the model here,
+    # and it fails the run only where every cover must be hit.
     counts = re.search(r"(\d+) states, (\d+) rules fired", log)
-    clean = "No error found" in log
+    hit = re.findall(r'cover "([^"]+)" hit (\d+) times', log)
+    missed = re.findall(r'cover "([^"]+)" not hit', log)
+    errors = re.search(r"(\d+) error\(s\) found", log)
+    clean = "No error found" in log or (bool(missed) and errors is not None and int(errors.group(1)) == len(missed))
     traced = "error trace for the error" in log or re.search(r'liveness property "[^"]+" violated', log)
     if not counts or clean == bool(traced):
         print(f"{name}: FAIL, the run's output can't be read")
         return 1
     size = f"{counts.group(1)} states, {counts.group(2)} rules, {seconds:.0f} s"
-    passed = code == 0 and clean
+    passed = (code == 0 or missed) and clean
+    if passed and covers and missed:
+        print(f"{name}: FAIL, cover not hit: {', '.join(missed)} ({size})")
+        return 1
 
     # REPORT
     if without:
@@ -118,6 +127,10 @@ def judge(name, log, code, without, seconds, text, build=None):
     print(f"{name}: no error ({size})")
     for checked in properties(text):
         print(f"  checked {checked}")
+    for cover, times in hit:
+        print(f"  covered {cover}: {times} times")
+    for cover in missed:
+        print(f"  not covered {cover}")
     return 0
 
 if __name__ == "__main__":

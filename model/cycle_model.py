@@ -28,9 +28,12 @@ class Delay:
 
 
 class Tile:
-    def __init__(self, depth, route_stage):
+    def __init__(self, depth, route_stage, claim_inside=True):
         self.depth = depth
         self.route_stage = route_stage
+        # Release 1.2: a header whose input is inside a packet claims too (claim_inside).
+        # Release 1.1: only inputs between packets claim.
+        self.claim_inside = claim_inside
         self.queues = [[collections.deque() for _ in range(PORTS)] for _ in range(PORTS)]
         self.occupancy = [0] * PORTS
         self.credits = [depth] * PORTS
@@ -58,7 +61,7 @@ class Tile:
         in_credit = [0] * PORTS
 
         # The claim is decided on the state at the start of the cycle: heads already queued,
-        # holds and claims as registered, and inputs between packets.
+        # holds and claims as registered, and the inputs inside a packet.
         start_heads = [[queue[0] if queue else None for queue in row] for row in self.queues]
         start_held = list(self.held)
         start_claim = list(self.claim)
@@ -115,7 +118,8 @@ class Tile:
         # OUTPUT CLAIM
         # A claim set in this cycle binds the output from the next one, so a younger head can
         # still be granted now. A held output takes no new claim, but a claim can be set in the
-        # cycle in which another packet starts, and then waits for that packet to end.
+        # cycle in which another packet starts, and then waits for that packet to end. A claim
+        # of an input inside a packet waits for that packet to end as well.
         for o in range(PORTS):
             if start_held[o] is not None or start_claim[o] is not None:
                 continue
@@ -123,7 +127,7 @@ class Tile:
             oldest = None
             for i in range(PORTS):
                 head = start_heads[i][o]
-                if head is not None and head.length and not start_locked[i]:
+                if head is not None and head.length and (self.claim_inside or not start_locked[i]):
                     key = (self.waited(head, cycle), -order.index(i))
                     if oldest is None or key > oldest[0]:
                         oldest = (key, i, head)
@@ -185,12 +189,12 @@ class Source:
 
 
 class Network:
-    def __init__(self, depth, lengths, seed):
+    def __init__(self, depth, lengths, seed, claim_inside=True):
         rng = random.Random(seed)
         self.depth = depth
         self.sources = [Source(depth, lengths, rng) for _ in range(16)]
-        self.stage1 = [Tile(depth, 0), Tile(depth, 0)]
-        self.stage2 = [Tile(depth, 1), Tile(depth, 1)]
+        self.stage1 = [Tile(depth, 0, claim_inside), Tile(depth, 0, claim_inside)]
+        self.stage2 = [Tile(depth, 1, claim_inside), Tile(depth, 1, claim_inside)]
 
         # PIPELINES
         self.source_to_tile = Delay(2, 16, None)         # endpoint register, edge register
@@ -256,9 +260,9 @@ class Network:
             self.stage2_credit_in[u] = [sink_returned[2 * k + u] for k in range(PORTS)]
 
 
-def measure(depth, lengths, seed, warm_up, cycles):
-    request = Network(depth, lengths, seed)
-    reply = Network(depth, lengths, seed + 1)
+def measure(depth, lengths, seed, warm_up, cycles, claim_inside=True):
+    request = Network(depth, lengths, seed, claim_inside)
+    reply = Network(depth, lengths, seed + 1, claim_inside)
     for cycle in range(warm_up + cycles):
         if cycle == warm_up:
             request.delivered = 0
@@ -274,13 +278,17 @@ def main():
     parser.add_argument("--warm-up", type=int, default=2000)
     parser.add_argument("--cycles", type=int, default=10000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--claim", choices=["inside", "between"], default="inside",
+                        help="inside: release 1.2, a header inside a packet claims too; "
+                             "between: release 1.1, only inputs between packets claim")
     arguments = parser.parse_args()
+    inside = arguments.claim == "inside"
 
     for depth in [int(d) for d in arguments.depths.split(",")]:
-        request, reply = measure(depth, [1], arguments.seed, arguments.warm_up, arguments.cycles)
+        request, reply = measure(depth, [1], arguments.seed, arguments.warm_up, arguments.cycles, inside)
         print(f"DEPTH {depth} request {request:.2f} reply {reply:.2f}", flush=True)
     for depth in [int(d) for d in arguments.depths.split(",")]:
-        request, reply = measure(depth, [1, 2, 3], arguments.seed, arguments.warm_up, arguments.cycles)
+        request, reply = measure(depth, [1, 2, 3], arguments.seed, arguments.warm_up, arguments.cycles, inside)
         print(f"DEPTH {depth} mixed request {request:.2f} reply {reply:.2f}", flush=True)
 
 

@@ -11,7 +11,8 @@ BENCH_RUN_BINARY ?= $(BENCH_BINARY)
 
 # Runs, with commas between the plusargs of one run
 BENCH_RUNS := test=workload test=all_pairs test=mixed test=mixed,seed=2 test=age test=held \
-              test=power test=rail_loss test=resets test=resets,seed=2 test=regs
+              test=power test=rail_loss test=resets test=resets,seed=2 test=regs test=starve test=gap \
+              test=packets
 
 .PHONY: bench bench-one bench-build
 
