@@ -170,11 +170,3 @@ $(TOP_DIR)/data_flow.png: $(TOP_DIR)/final.def flow/top/data_flow_picture.py
 outline: $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v scripts/outline.py
 	python3 scripts/outline.py --tile-netlist $(TILE_DIR)/synth.v --top-netlist $(TOP_DIR)/synth.v \
 	    --lef $(SC_LEF) --output flow/common/outline.tcl
-
-# CLAIM ECO
-# Release 1.2's change on the released layouts, after every stage of release 1.1 is known
--include eco/claim/source.mk
--include eco/claim/function.mk
--include eco/claim/edit.mk
--include eco/claim/layout.mk
--include tools/eco_claim.mk

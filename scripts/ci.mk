@@ -15,19 +15,17 @@ TOP_THREADS := 8
 #   phase                 branches and their cores                                        cores
 #   throughput builds     tile 4, function_top 3, throughput 8                             15
 #   rest of the tile      tile 4, function_top 3, function_tile 3, checks 4                14
-#   top layout            top 8, function_top 3, eco_function 3, then tile_checks 4,       18
-#                         placed_checks 4 and eco 4 one after another
-#   after the top         final_checks 12 (3 jobs of 4 threads), function_top 3,          18
-#                         eco_function 3
+#   top layout            top 8, function_top 3, then tile_checks 4 and placed_checks 4    15
+#                         one after another
+#   after the top         final_checks 12 (3 jobs of 4 threads), function_top 3           15
 #
 # The top's function checks are the longest branch. They run at -j 3, because at 4 the
-# top layout phase would leave 3 cores for the 4-thread tile checks. The ECO's function
-# branch puts the last two phases 3 cores over, for about ten minutes each.
+# top layout phase would leave 3 cores for the 4-thread tile checks.
 CI_FUNCTION_JOBS := 3
 CI_FINAL_JOBS := 3
 CI_EARLY_JOBS := 4
 CI_BRANCHES := tile top_place top function_top throughput function_tile checks tile_checks placed_checks \
-    final_checks eco eco_function
+    final_checks
 
 .PHONY: ci ci-branches $(foreach branch,$(CI_BRANCHES),ci-branch-$(branch))
 
@@ -107,27 +105,6 @@ ci-branch-placed_checks: ci-branch-top_place ci-branch-tile_checks
 ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 	$(call ci_branch,final_checks,-j$(CI_FINAL_JOBS) -k equiv-ci measure-ci netsim-ci)
 
-# CLAIM ECO
-# The ECO on the released tile through detailed routing, its equivalence proofs and self-tests
-# once the tile's own checks are done, and the ECO configurations' lock, design and bench
-# checks with the ECO's throughput and function self-tests after the tile's function checks.
-ci-branch-eco: ci-branch-tile ci-branch-tile_checks
-	-$(call ci_branch,eco,-j1 THREADS=$(TILE_THREADS) ci-eco)
-
-ci-branch-eco_function: ci-branch-function_tile
-	-$(call ci_branch,eco_function,-j1 $(CI_THROUGHPUT_BUILD) ci-eco-function)
-
-.PHONY: ci-eco ci-eco-function
-ci-eco: eco-claim-layout eco-claim-gates eco-claim-equiv eco-claim-equiv-tile eco-claim-equiv-selftest \
-    eco-claim-worse-selftest
-
-ci-eco-function: eco-claim-designs
-	signoff run signoff/xb_tile_claim.toml --only lock,design,bench -j $(CI_FUNCTION_JOBS) \
-	    --out $(SIGNOFF_OUT)/ci_xb_tile_claim_function
-	signoff run signoff/pathein_xbar_claim.toml --only lock,design,bench -j $(CI_FUNCTION_JOBS) \
-	    --out $(SIGNOFF_OUT)/ci_pathein_xbar_claim_function
-	$(MAKE) --no-print-directory eco-claim-throughput eco-claim-function-selftest
-
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
@@ -179,7 +156,7 @@ ci-four-state: bench-four-state-selftest bench-four-state
 
 # The listed misses must fail as listed, and their check must fail on a copy that passes.
 # Both benches are built without optimization here, as the throughput builds are.
-ci-bench-misses: bench-misses bench-starve-selftest
+ci-bench-misses: bench-misses bench-claim-selftest
 
 ci-early: ci-early-tile ci-early-top
 
@@ -215,20 +192,19 @@ ci-throughput-3 ci-throughput-8: ci-throughput-%: $(BENCH_DIR)/depth%/obj/V$(BEN
 	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min $(THROUGHPUT_MIN_$*) --key depth$*_throughput
 
 # SIGN-OFF
-# Release 1.1's layouts from the committed files, the claim ECO on them, the whole sign-off of
-# the ECO tile at both columns' contacts and then of the top, which reads the tile's run, and
-# the project's own checks on the ECO block. The design is signed off only when every run ends
-# in SIGNOFF PASS and every own check passes. A run's verdict is the last line of its output,
-# because SIGNOFF OPEN exits 0. SIGNOFF_FLAGS may add --record.
+# Both levels from the committed files, the whole sign-off of the tile at both columns'
+# contacts and then of the top, which reads the tile's run, and the project's own checks. The
+# design is signed off only when every run ends in SIGNOFF PASS and every own check passes. A
+# run's verdict is the last line of its output, because SIGNOFF OPEN exits 0. SIGNOFF_FLAGS may
+# add --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := xb_tile_claim:tile xb_tile_reply_claim:reply_tile pathein_xbar_claim:top
+SIGNOFF_CONFIGS := xb_tile:tile xb_tile_reply:reply_tile pathein_xbar:top
 
 .PHONY: signoff signoff-own-checks
 signoff:
 	@missing=""; \
 	if $(MAKE) --no-print-directory -j1 THREADS=$(TILE_THREADS) final-tile views-tile \
-	    && $(MAKE) --no-print-directory -j1 THREADS=$(TOP_THREADS) final-top \
-	    && $(MAKE) --no-print-directory -j1 THREADS=$(TILE_THREADS) eco-claim-layout; then \
+	    && $(MAKE) --no-print-directory -j1 THREADS=$(TOP_THREADS) final-top; then \
 	    for level in $(SIGNOFF_CONFIGS); do \
 	        name=$${level%%:*}; label=$${level#*:}; log=$(SIGNOFF_OUT)/$$name.out; \
 	        mkdir -p $(SIGNOFF_OUT); \
@@ -252,8 +228,6 @@ signoff:
 	    echo "pathein_xbar: NOT signed off: $${missing#, }"; exit 1; \
 	fi
 
-# The own checks on the ECO block: equivalence, flat timing, clocks and gates, the netlist
-# simulations, the bench in four states, throughput, the drop with the ECO tile's current
-# maps and the hand-off SDC check
-signoff-own-checks: eco-claim-checks equiv-top eco-claim-bench-four-state eco-claim-throughput \
-    eco-claim-function-selftest clock-gating eco-claim-ir-map handoff-sdc
+# The own checks: equivalence, flat timing, clocks and gates, the netlist simulations, the bench
+# in four states, the drop with the tile's current maps and the hand-off SDC check
+signoff-own-checks: equiv-ci measure-ci netsim-ci bench-four-state clock-gating ir-tile-map handoff-sdc

@@ -125,12 +125,12 @@ bench-four-state-selftest: tests/cases/bench_pready_unknown.sed $(BENCH_RTL) $(B
 # LISTED MISSES
 # Runs that fail on the RTL as it stands. Each must fail with its listed message and with no
 # other failure, so CI stays green while the miss is in view, and a miss that starts to pass
-# fails the target until it is moved to BENCH_RUNS.
-BENCH_MISSES := starve
-BENCH_MISS_MESSAGE_starve := header starved: cluster 0 (u_req_s1_0 input 0)
+# fails the target until it is moved to BENCH_RUNS. None is listed now: the starve run, the
+# miss of release 1.1, passes with the claim fix and stands in BENCH_RUNS.
+BENCH_MISSES :=
 BENCH_MISS_DIR ?= $(BENCH_DIR)/misses
 
-.PHONY: bench-misses bench-miss-one bench-starve-selftest
+.PHONY: bench-misses bench-miss-one bench-claim-selftest
 
 bench-misses: $(BENCH_RUN_BINARY)
 	@status=0; \
@@ -162,27 +162,38 @@ bench-miss-one: $(BENCH_RUN_BINARY)
 	    echo "MISS $(NAME) fails as listed ($$seconds s)"; echo "$$failures"; \
 	fi
 
-# A copy of the RTL in which an input inside a packet stays a claim candidate must pass the
-# starve run, so the miss check must fail on it. The copy is compiled without optimization,
-# since its run is short and the build would otherwise dominate.
-BENCH_CLAIM_DIR := $(BENCH_DIR)/claim_locked
+# CLAIM RUNS ON BROKEN COPIES
+# The starve run must fail on a copy with release 1.1's claim rule, in which an input inside a
+# packet is no claim candidate, and the gap run on a copy whose claim never ends. Both copies
+# are compiled without optimization, since their runs are short.
+BENCH_CLAIM_DIR := $(BENCH_DIR)/claim_between
+BENCH_STUCK_DIR := $(BENCH_DIR)/claim_stuck
+bench_copy_build = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module $(BENCH_TOP) -Mdir $(1)/obj $(1)/rtl/*.v $(BENCH_MODELS) $(BENCH_SOURCES) > $(1)/build.log 2>&1 \
+    || (tail -40 $(1)/build.log; exit 1)
 
-$(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP): tests/cases/bench_claim_locked.sed $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP): tests/cases/bench_claim_between.sed $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	rm -rf $(BENCH_CLAIM_DIR)
 	mkdir -p $(BENCH_CLAIM_DIR)/rtl
 	cp $(BENCH_RTL) $(BENCH_CLAIM_DIR)/rtl/
-	sed -i -f tests/cases/bench_claim_locked.sed $(BENCH_CLAIM_DIR)/rtl/xb_tile_allocator.v
+	sed -i -f tests/cases/bench_claim_between.sed $(BENCH_CLAIM_DIR)/rtl/xb_tile_allocator.v
 	! cmp -s rtl/xb_tile_allocator.v $(BENCH_CLAIM_DIR)/rtl/xb_tile_allocator.v
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	    --top-module $(BENCH_TOP) -Mdir $(BENCH_CLAIM_DIR)/obj \
-	    $(BENCH_CLAIM_DIR)/rtl/*.v $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_CLAIM_DIR)/build.log 2>&1 \
-	    || (tail -40 $(BENCH_CLAIM_DIR)/build.log; exit 1)
+	$(call bench_copy_build,$(BENCH_CLAIM_DIR))
 
-bench-starve-selftest: $(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP)
-	! $(MAKE) --no-print-directory bench-miss-one NAME=starve BENCH_RUN_BINARY=$< \
-	    BENCH_MISS_DIR=$(BENCH_CLAIM_DIR)/misses > $(BENCH_CLAIM_DIR)/judge.txt 2>&1
-	grep -q 'FAIL miss starve.*the run passes' $(BENCH_CLAIM_DIR)/judge.txt
-	grep -c '^starve: phase [0-4], the header from cluster 0 reached slice 0' $(BENCH_CLAIM_DIR)/misses/starve.log \
-	    | grep -qx 5
-	@echo "PASS the miss check fails once the starve run passes on a copy that keeps locked inputs as claim candidates"
+$(BENCH_STUCK_DIR)/obj/V$(BENCH_TOP): tests/cases/claim_gap_stuck.sed $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	rm -rf $(BENCH_STUCK_DIR)
+	mkdir -p $(BENCH_STUCK_DIR)/rtl
+	cp $(BENCH_RTL) $(BENCH_STUCK_DIR)/rtl/
+	sed -i -f tests/cases/claim_gap_stuck.sed $(BENCH_STUCK_DIR)/rtl/xb_tile_allocator.v
+	! cmp -s rtl/xb_tile_allocator.v $(BENCH_STUCK_DIR)/rtl/xb_tile_allocator.v
+	$(call bench_copy_build,$(BENCH_STUCK_DIR))
+
+bench-claim-selftest: $(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP) $(BENCH_STUCK_DIR)/obj/V$(BENCH_TOP)
+	! $(MAKE) --no-print-directory bench-one RUN=test=starve BENCH_DIR=$(BENCH_CLAIM_DIR) \
+	    BENCH_RUN_BINARY=$(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP) > $(BENCH_CLAIM_DIR)/judge.txt 2>&1
+	grep -q 'BENCH FAIL cycle [0-9]*: header starved' "$(BENCH_CLAIM_DIR)/runs/test=starve.log"
+	! $(MAKE) --no-print-directory bench-one RUN=test=gap BENCH_DIR=$(BENCH_STUCK_DIR) \
+	    BENCH_RUN_BINARY=$(BENCH_STUCK_DIR)/obj/V$(BENCH_TOP) > $(BENCH_STUCK_DIR)/judge.txt 2>&1
+	grep -q 'BENCH FAIL cycle [0-9]*: gap' "$(BENCH_STUCK_DIR)/runs/test=gap.log"
+	@echo "PASS the starve run fails with release 1.1's claim rule, and the gap run on a claim that never ends"
