@@ -1,13 +1,12 @@
 # RELEASE
 # `make release` stops on any change to the sources that is not committed, builds both levels
-# of release 1.1 through the flow's own targets at the thread counts that repeat, applies the
-# claim ECO, and then gathers the block's hand-off files, tables and checks from the ECO's
-# databases in RELEASE_DIR with a sha256 manifest.
+# through the flow's own targets at the thread counts that repeat, and then gathers the block's
+# hand-off files, tables and checks in RELEASE_DIR with a sha256 manifest.
 RELEASE_DIR ?= $(BUILD)/release
-RELEASE_SOURCES := Makefile design.json rtl constraints flow tools upf scripts eco signoff
+RELEASE_SOURCES := Makefile design.json rtl constraints flow tools upf scripts signoff
 RELEASE_CORNERS := SS TT FF
-RELEASE_TILE ?= $(BUILD)/eco_claim/tile
-RELEASE_TOP ?= $(BUILD)/eco_claim/top
+RELEASE_TILE ?= $(BUILD)/xb_tile
+RELEASE_TOP ?= $(BUILD)/pathein_xbar
 RELEASE_LOGS := $(RELEASE_DIR)/logs
 RELEASE_REPORTS := $(RELEASE_DIR)/reports
 RELEASE_INSTANCES := u_req_s1_0 u_req_s1_1 u_req_s2_0 u_req_s2_1 u_rsp_s1_0 u_rsp_s1_1 u_rsp_s2_0 u_rsp_s2_1
@@ -20,7 +19,6 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 release: release-clean-tree
 	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) final-tile views-tile
 	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) final-top
-	$(MAKE) --no-print-directory THREADS=$(TILE_THREADS) eco-claim-layout
 	rm -rf $(RELEASE_DIR)
 	$(MAKE) --no-print-directory release-files
 
