@@ -13,6 +13,8 @@ include tools/tools.mk
 -include scripts/measure.mk
 -include scripts/ir_tile_spread.mk
 -include tools/release.mk
+-include tools/power.mk
+-include scripts/power/power.mk
 include scripts/ci.mk
 
 # TILE
