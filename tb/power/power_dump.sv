@@ -1,4 +1,4 @@
-// Value dump of one scope of the bench between two times, for power and enable duty.
+// Value dump of up to two scopes of the bench between two times, for power and enable duty.
 module power_dump;
     timeunit 1ns;
     timeprecision 1ps;
@@ -22,6 +22,9 @@ module power_dump;
 `define POWER_DEPTH 0
 `endif
         $dumpvars(`POWER_DEPTH, `POWER_SCOPE);
+`ifdef POWER_SECOND_SCOPE
+        $dumpvars(`POWER_DEPTH, `POWER_SECOND_SCOPE);
+`endif
         $dumpoff;
         #(from_ns);
         $dumpon;
