@@ -146,7 +146,10 @@ class Attribution:
         return bit
 
     def gated_unit(self, gate):
-        """Unit of the first named register behind a clock gate."""
+        """Unit of a clock gate by its own name, else of the first named register behind it."""
+        unit = unit_by_name(self.rules, gate.name)
+        if unit:
+            return unit
         pending = [self.graph.net_of(gate, "GCLK")]
         seen = set()
         while pending:
@@ -217,16 +220,18 @@ class Attribution:
         return True
 
     def load_mask(self, instance, pin):
+        if GATE.match(instance.cell) and pin != "CLK":
+            return self.endpoint(("gate", instance.name), self.gated_unit(instance))
         if instance.name in self.clock:
             return 0
         if instance.name in self.named:
             return self.endpoint(("cell", instance.name), self.named[instance.name])
-        if GATE.match(instance.cell):
-            return self.endpoint(("gate", instance.name), self.gated_unit(instance))
         if not netlist.is_kit_cell(instance.cell):
             unit = self.driver_unit(self.graph.net_of(instance, pin))
             return self.endpoint(("macro", instance.name, pin), unit or "tile ports")
-        if FLOP.match(instance.cell) and pin == "CLK":
+        # The scan input is no functional endpoint; through it a cone would reach the next flop
+        # of the chain, whatever unit that is in.
+        if FLOP.match(instance.cell) and pin in ("CLK", "SI"):
             return 0
         mask = 0
         for out_pin in instance.pins:
