@@ -427,6 +427,15 @@ derates. Hold is at FF from the clock tree on.
      - --
      - 0
      - tile PASS, top FAIL on the drop alone
+   * - `power_breakdown`_
+     - both levels, 3
+     - power of release 1.2 by group and unit, idle power, enable duty
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle, regs run 7600.0 to 7920.0 ns: tile 6.70 mW, top's own cells 5.72 mW (workload 18.30, 32.88)
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -471,3 +480,4 @@ derates. Hold is at FF from the clock tree on.
 .. _claim_eco_tile: claim_eco_tile.rst
 .. _signoff_clean_1_2: signoff_clean_1_2.rst
 .. _release_1_2: release_1_2.rst
+.. _power_breakdown: power_breakdown.rst
