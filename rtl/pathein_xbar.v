@@ -164,6 +164,7 @@ module pathein_xbar (
         .clk            (apb_clk),
         .rst            (apb_rst),
         .core_rst       (core_rst),
+        .scan_en        (scan_en),
         .psel           (apb_psel),
         .penable        (apb_penable),
         .pwrite         (apb_pwrite),
@@ -184,6 +185,7 @@ module pathein_xbar (
     xb_top_cfg_bridge u_cfg_bridge (
         .clk            (core_clk),
         .rst            (core_rst),
+        .scan_en        (scan_en),
         .request        (handshake_request),
         .request_write  (handshake_write),
         .request_addr   (handshake_addr),

@@ -113,6 +113,7 @@ module xb_tile #(
     xb_tile_allocator u_allocator (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .arrival_match  (arrival_match),
         .arrival_len    (arrival_len),
         .open_packet    (open_packet),
@@ -143,6 +144,7 @@ module xb_tile #(
             ) u_output (
                 .clk          (clk),
                 .rst          (rst),
+                .scan_en      (scan_en),
                 .out_credit   (out_credit[k]),
                 .busy         (output_busy[k]),
                 .grant        (output_grant[8*k +: 8]),
@@ -164,6 +166,7 @@ module xb_tile #(
     ) u_regs (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .route_stage  (stage_select),
         .cfg_req      (cfg_req),
         .cfg_write    (cfg_write),

@@ -2,6 +2,7 @@
 module xb_tile_allocator (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire [63:0]  arrival_match,  // [8*i+o]
     input  wire [15:0]  arrival_len,    // [2*i +: 2]
     input  wire [7:0]   open_packet,

@@ -4,6 +4,7 @@ module xb_tile_output_port #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         out_credit,
     input  wire         busy,           // a flit is granted this cycle
     input  wire [7:0]   grant,          // one-hot input

@@ -4,6 +4,7 @@ module xb_tile_regs #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        route_stage,
     input  wire        cfg_req,
     input  wire        cfg_write,

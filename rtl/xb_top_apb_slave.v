@@ -3,6 +3,7 @@ module xb_top_apb_slave (
     input  wire        clk,
     input  wire        rst,                // synchronized APB reset
     input  wire        core_rst,           // core-domain reset, asynchronous here
+    input  wire        scan_en,
 
     input  wire        psel,
     input  wire        penable,

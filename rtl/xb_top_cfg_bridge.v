@@ -2,6 +2,7 @@
 module xb_top_cfg_bridge (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // handshake from the APB side
     input  wire         request,           // asynchronous
