@@ -52,14 +52,22 @@ module xb_tile_regs #(
         for (k = 0; k < 8; k = k + 1) begin : g_count
             wire clear_sent;
             wire clear_blocked;
+            wire sent_clk;
 
             assign clear_sent = write & (cfg_addr == k);
             assign clear_blocked = write & (cfg_addr == k + 8);
 
-            always @(posedge clk) begin
+            xb_clock_gate u_sent_gate (
+                .clk         (clk),
+                .enable      (rst | clear_sent | sent[k]),
+                .test_enable (scan_en),
+                .gated_clk   (sent_clk)
+            );
+
+            always @(posedge sent_clk) begin
                 if (rst | clear_sent)
                     out_flits[32*k +: 32] <= 32'd0;
-                else if (sent[k])
+                else
                     out_flits[32*k +: 32] <= out_flits[32*k +: 32] + 32'd1;
             end
 
