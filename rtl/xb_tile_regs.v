@@ -53,6 +53,7 @@ module xb_tile_regs #(
             wire clear_sent;
             wire clear_blocked;
             wire sent_clk;
+            wire blocked_clk;
 
             assign clear_sent = write & (cfg_addr == k);
             assign clear_blocked = write & (cfg_addr == k + 8);
@@ -71,10 +72,17 @@ module xb_tile_regs #(
                     out_flits[32*k +: 32] <= out_flits[32*k +: 32] + 32'd1;
             end
 
-            always @(posedge clk) begin
+            xb_clock_gate u_blocked_gate (
+                .clk         (clk),
+                .enable      (rst | clear_blocked | blocked_seen[k]),
+                .test_enable (scan_en),
+                .gated_clk   (blocked_clk)
+            );
+
+            always @(posedge blocked_clk) begin
                 if (rst | clear_blocked)
                     in_blocked[32*k +: 32] <= 32'd0;
-                else if (blocked_seen[k])
+                else
                     in_blocked[32*k +: 32] <= in_blocked[32*k +: 32] + 32'd1;
             end
         end
