@@ -130,13 +130,28 @@ module xb_tile_regs #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             cfg_ack <= 1'b0;
-            cfg_rdata <= 32'd0;
-        end else begin
+        else
             cfg_ack <= cfg_req;
+    end
+
+    // Read data is non-zero only in the cycle after a read, so it is clocked on a request and
+    // for as long as it holds a value to clear.
+    wire rdata_clk;
+
+    xb_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rst | cfg_req | (|cfg_rdata)),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        if (rst)
+            cfg_rdata <= 32'd0;
+        else
             cfg_rdata <= (cfg_req & ~cfg_write) ? read_value : 32'd0;
-        end
     end
 
 endmodule
