@@ -219,6 +219,7 @@ module xb_tile_allocator (
             wire [7:0] ends;
             wire       claim_set;
             wire       claim_done;
+            wire       owner_clk;
 
             for (i = 0; i < 8; i = i + 1) begin : g_by_input
                 assign starts[i] = output_grant[8*o+i] & ~locked[i] & granted_len[2*i+1];
@@ -244,9 +245,15 @@ module xb_tile_allocator (
                     claimed[o] <= 1'b0;
             end
 
-            always @(posedge clk) begin
-                if (claim_set)
-                    claim_owner[8*o +: 8] <= oldest[8*o +: 8];
+            xb_clock_gate u_owner_gate (
+                .clk         (clk),
+                .enable      (claim_set),
+                .test_enable (scan_en),
+                .gated_clk   (owner_clk)
+            );
+
+            always @(posedge owner_clk) begin
+                claim_owner[8*o +: 8] <= oldest[8*o +: 8];
             end
         end
     endgenerate
