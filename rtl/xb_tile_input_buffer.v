@@ -223,6 +223,18 @@ module xb_tile_input_buffer #(
 
     // QUEUE HEAD UPDATE
     // Both outcomes are prepared from flops, and the grant only selects between them at the end.
+    // The head of an empty queue follows the free slot, so the heads are clocked on a grant and
+    // while an empty queue's head differs from the slot.
+    wire [7:0] head_stale;
+    wire       head_clk;
+
+    xb_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (granted | (|head_stale)),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
     generate
         for (o = 0; o < 8; o = o + 1) begin : g_update
             wire [IW-1:0] kept_index;
@@ -249,8 +261,13 @@ module xb_tile_input_buffer #(
                 end
             end
 
-            always @(posedge clk) begin
+            assign head_stale[o] = ~head_valid[o] & (head_index[IW*o +: IW] != slot_index);
+
+            always @(posedge head_clk) begin
                 head_index[IW*o +: IW] <= dequeue[o] ? advanced_index : kept_index;
+            end
+
+            always @(posedge clk) begin
                 tail_index[IW*o +: IW] <= dequeue[o] ? advanced_tail : kept_tail;
             end
         end
