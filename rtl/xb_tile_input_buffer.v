@@ -235,6 +235,16 @@ module xb_tile_input_buffer #(
         .gated_clk   (head_clk)
     );
 
+    // A tail moves only when a flit is written to its queue
+    wire tail_clk;
+
+    xb_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (arrival_accept),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
     generate
         for (o = 0; o < 8; o = o + 1) begin : g_update
             wire [IW-1:0] kept_index;
@@ -267,7 +277,7 @@ module xb_tile_input_buffer #(
                 head_index[IW*o +: IW] <= dequeue[o] ? advanced_index : kept_index;
             end
 
-            always @(posedge clk) begin
+            always @(posedge tail_clk) begin
                 tail_index[IW*o +: IW] <= dequeue[o] ? advanced_tail : kept_tail;
             end
         end
