@@ -62,6 +62,8 @@ module xb_tile #(
     wire [63:0]  head_settled;
     wire [63:0]  dequeue;
     wire [575:0] read_flit;
+    wire [7:0]   read_active;
+    wire         read_clk;
     wire [7:0]   occupied;
     wire [7:0]   blocked;
     wire [7:0]   credit_owed;
@@ -74,6 +76,7 @@ module xb_tile #(
                 .DEPTH (DEPTH)
             ) u_input (
                 .clk            (clk),
+                .read_clk       (read_clk),
                 .rst            (rst),
                 .scan_en        (scan_en),
                 .route_stage    (stage_select),
@@ -92,6 +95,7 @@ module xb_tile #(
                 .head_settled   (head_settled[8*k +: 8]),
                 .dequeue        (dequeue[8*k +: 8]),
                 .read_flit      (read_flit[72*k +: 72]),
+                .read_active    (read_active[k]),
                 .occupied       (occupied[k]),
                 .blocked        (blocked[k]),
                 .credit_owed    (credit_owed[k]),
@@ -131,6 +135,16 @@ module xb_tile #(
         .output_busy    (output_busy),
         .held           (held),
         .claimed        (claimed)
+    );
+
+    // CROSSBAR READ CLOCK
+    // The read selects of all inputs share one gate. An input's select loads only with a grant
+    // at that input or to clear, and every grant raises its output's busy.
+    xb_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (rst | (|output_busy) | (|read_active)),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
     );
 
     // OUTPUT PORTS

@@ -3,6 +3,7 @@ module xb_tile_input_buffer #(
     parameter DEPTH = 8
 ) (
     input  wire         clk,
+    input  wire         read_clk,       // gated at the tile
     input  wire         rst,
     input  wire         scan_en,
     input  wire         route_stage,
@@ -21,6 +22,7 @@ module xb_tile_input_buffer #(
     output wire [7:0]   head_settled,
     input  wire [7:0]   dequeue,
     output wire [71:0]  read_flit,
+    output wire         read_active,
     output wire         occupied,
     output wire         blocked,
     output wire         credit_owed,
@@ -288,7 +290,7 @@ module xb_tile_input_buffer #(
     reg              read_sat;
     reg  [71:0]      read_raw;
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (rst) begin
             read_select <= {DEPTH{1'b0}};
             read_sat <= 1'b0;
@@ -297,6 +299,8 @@ module xb_tile_input_buffer #(
             read_sat <= |(dequeue & head_sat);
         end
     end
+
+    assign read_active = (|read_select) | read_sat;
 
     always @(*) begin : p_read
         integer j;
