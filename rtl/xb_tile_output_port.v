@@ -42,16 +42,30 @@ module xb_tile_output_port #(
     assign credit_three = |count[3:2] | &count[1:0];
 
     // CROSSBAR
-    reg [7:0] select;
+    // The select takes the grant, which is non-zero only while the output is busy, so it is
+    // clocked then and while it still holds a grant to clear.
+    reg  [7:0] select;
+    wire       select_clk;
 
     always @(posedge clk) begin
-        if (rst) begin
-            select <= 8'd0;
+        if (rst)
             out_valid <= 1'b0;
-        end else begin
-            select <= grant;
+        else
             out_valid <= busy;
-        end
+    end
+
+    xb_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (rst | busy | (|select)),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk) begin
+        if (rst)
+            select <= 8'd0;
+        else
+            select <= grant;
     end
 
     always @(*) begin : p_mux
