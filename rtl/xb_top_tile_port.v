@@ -169,7 +169,18 @@ module xb_top_tile_port (
         end
     end
 
-    always @(posedge clk) begin
+    // The tile's read data is zero outside the cycle after a read, so the copy is clocked while
+    // either side is non-zero, and during the core reset so that it starts known.
+    wire rdata_clk;
+
+    xb_clock_gate u_rdata_clock_gate (
+        .clk         (clk),
+        .enable      (rst | (|clamped_cfg_rdata) | (|cfg_rdata_q)),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
         cfg_rdata_q <= clamped_cfg_rdata;
     end
 
