@@ -68,13 +68,21 @@ module xb_top_cfg_bridge (
     reg  [31:0] command_wdata;
 
     wire accept = state_q == S_IDLE && request_sync && request_seen_low;
+    wire command_clk;
 
-    always @(posedge clk) begin
+    xb_clock_gate u_command_clock_gate (
+        .clk         (clk),
+        .enable      (rst | accept),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always @(posedge command_clk) begin
         if (rst) begin
             command_write <= 1'b0;
             command_addr  <= 12'd0;
             command_wdata <= 32'd0;
-        end else if (accept) begin
+        end else begin
             command_write <= request_write;
             command_addr  <= request_addr;
             command_wdata <= request_wdata;
