@@ -159,8 +159,6 @@ module xb_top_cfg_bridge (
         if (rst) begin
             state_q          <= S_IDLE;
             acknowledge_q    <= 1'b0;
-            response_rdata_q <= 32'd0;
-            response_error_q <= 1'b0;
         end else begin
             case (state_q)
                 S_IDLE: begin
@@ -174,23 +172,14 @@ module xb_top_cfg_bridge (
                     end else begin
                         state_q          <= S_DONE;
                         acknowledge_q    <= 1'b1;
-                        response_error_q <= !local_hit;
-                        response_rdata_q <= (local_hit && !command_write) ? local_rdata : 32'd0;
                     end
                 end
 
                 // A loss of the rail cancels the access, because the clamped tile will never answer.
                 S_TILE: begin
-                    if (!power_good) begin
+                    if (!power_good || selected_ack) begin
                         state_q          <= S_DONE;
                         acknowledge_q    <= 1'b1;
-                        response_error_q <= 1'b1;
-                        response_rdata_q <= 32'd0;
-                    end else if (selected_ack) begin
-                        state_q          <= S_DONE;
-                        acknowledge_q    <= 1'b1;
-                        response_error_q <= 1'b0;
-                        response_rdata_q <= command_write ? 32'd0 : selected_rdata;
                     end
                 end
 
@@ -201,6 +190,33 @@ module xb_top_cfg_bridge (
                     end
                 end
             endcase
+        end
+    end
+
+    // The response loads only where the state machine raises acknowledge
+    wire response_load = (state_q == S_DECODE && !tile_start) || (state_q == S_TILE && (!power_good || selected_ack));
+    wire response_clk;
+
+    xb_clock_gate u_response_clock_gate (
+        .clk         (clk),
+        .enable      (rst | response_load),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        if (rst) begin
+            response_error_q <= 1'b0;
+            response_rdata_q <= 32'd0;
+        end else if (state_q == S_DECODE) begin
+            response_error_q <= !local_hit;
+            response_rdata_q <= (local_hit && !command_write) ? local_rdata : 32'd0;
+        end else if (!power_good) begin
+            response_error_q <= 1'b1;
+            response_rdata_q <= 32'd0;
+        end else begin
+            response_error_q <= 1'b0;
+            response_rdata_q <= command_write ? 32'd0 : selected_rdata;
         end
     end
 
