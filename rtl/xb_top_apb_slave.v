@@ -57,12 +57,21 @@ module xb_top_apb_slave (
     wire abandon = (access || request_q) && core_in_reset;
     wire finish  = request_q && acknowledge_sync && !core_in_reset;
 
-    always @(posedge clk) begin
+    wire request_clk;
+
+    xb_clock_gate u_request_clock_gate (
+        .clk         (clk),
+        .enable      (rst | launch),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (rst) begin
             request_write_q <= 1'b0;
             request_addr_q  <= 12'd0;
             request_wdata_q <= 32'd0;
-        end else if (launch) begin
+        end else begin
             request_write_q <= pwrite;
             request_addr_q  <= paddr;
             request_wdata_q <= pwdata;
