@@ -91,18 +91,34 @@ module xb_top_apb_slave (
     always @(posedge clk) begin
         if (rst) begin
             pready_q  <= 1'b0;
+        end else if (abandon) begin
+            pready_q  <= 1'b1;
+        end else if (finish) begin
+            pready_q  <= 1'b1;
+        end else begin
+            pready_q  <= 1'b0;
+        end
+    end
+
+    wire response_clk;
+
+    xb_clock_gate u_response_clock_gate (
+        .clk         (clk),
+        .enable      (rst | abandon | finish),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        if (rst) begin
             pslverr_q <= 1'b0;
             prdata_q  <= 32'd0;
         end else if (abandon) begin
-            pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
             prdata_q  <= 32'd0;
-        end else if (finish) begin
-            pready_q  <= 1'b1;
+        end else begin
             pslverr_q <= response_error;
             prdata_q  <= response_rdata;
-        end else begin
-            pready_q  <= 1'b0;
         end
     end
 
