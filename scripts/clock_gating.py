@@ -25,22 +25,17 @@ tile | stage_select | small | one flop, the registered route strap
 tile | g_input[*].u_input.entry_valid[*] | cycle | entry occupancy, written by every arrival and grant
 tile | g_input[*].u_input.entry_sat[*] | small | one saturated bit per entry, each with its own enable
 tile | g_input[*].u_input.entry_next[*] | small | 2-bit link of one entry, each entry with its own enable
-tile | g_input[*].u_input.head_index[*] | cycle | loaded in every cycle with the kept or the advanced head
-tile | g_input[*].u_input.tail_index[*] | cycle | loaded in every cycle with the kept or the new tail
 tile | g_input[*].u_input.head_valid[*] | cycle | queue state, written in every cycle
 tile | g_input[*].u_input.settled[*] | cycle | registered head valid, written in every cycle
 tile | g_input[*].u_input.open_packet | small | packet tracking, one flop per input
 tile | g_input[*].u_input.open_left[*] | small | packet tracking, two flops per input
 tile | g_input[*].u_input.owed[*] | small | 4-bit pending-credit counter per input
-tile | g_input[*].u_input.read_select[*] | cycle | crossbar read select, the grant of every cycle
-tile | g_input[*].u_input.read_sat | cycle | re-age flag of the granted header, every cycle
 tile | g_output[*].u_output.count[*] | cycle | credit count, moved by every grant and returned credit
-tile | g_output[*].u_output.select[*] | cycle | crossbar select, the grant of every cycle
 tile | g_output[*].u_output.out_valid | cycle | output valid, a new value in every cycle
-tile | u_allocator.g_input[*].u_compare.greater[*] | cycle | age compares, recomputed from the queue heads in every cycle
-tile | u_allocator.g_input[*].u_compare.equal[*] | cycle | age compares, recomputed from the queue heads in every cycle
-tile | u_allocator.g_output[*].u_compare.greater[*] | cycle | age compares, recomputed from the queue heads in every cycle
-tile | u_allocator.g_output[*].u_compare.equal[*] | cycle | age compares, recomputed from the queue heads in every cycle
+tile | u_allocator.g_input[*].u_compare.greater[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
+tile | u_allocator.g_input[*].u_compare.equal[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
+tile | u_allocator.g_output[*].u_compare.greater[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
+tile | u_allocator.g_output[*].u_compare.equal[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
 tile | u_allocator.g_input[*].u_priority.recent[*] | small | LRG matrix, each bit with its own enable (a grant of its pair)
 tile | u_allocator.g_output[*].u_priority.recent[*] | small | LRG matrix, each bit with its own enable (a grant of its pair)
 tile | u_allocator.held[*] | small | one flop per output
@@ -48,14 +43,10 @@ tile | u_allocator.claimed[*] | small | one flop per output
 tile | u_allocator.locked[*] | small | one flop per input
 tile | u_allocator.lock_left[*] | small | two flops per input, counting the flits of a granted packet
 tile | u_allocator.lock_voq[*] | cycle | loaded in every cycle in which its input holds no packet
-tile | u_allocator.claim_owner[*] | candidate | 8 flops per output, loaded only when a claim is set
-tile | u_regs.out_flits[*] | candidate | eight 32-bit counters, each loaded only on a sent flit, a clear or reset
-tile | u_regs.in_blocked[*] | candidate | eight 32-bit counters, each loaded only on a blocked cycle, a clear or reset
 tile | u_regs.blocked_seen[*] | cycle | delayed blocked flags, a new value in every cycle
 tile | u_regs.error[*] | small | sticky error bits, each set by its own event
 tile | u_regs.idle | small | one flop
 tile | u_regs.cfg_ack | small | one flop
-tile | u_regs.cfg_rdata[*] | candidate | 32 flops loaded in every cycle, non-zero only in the cycle after a read
 top | g_edge[*].u_cl_req.valid_q | cycle | port valid, a new value in every cycle
 top | g_edge[*].u_cl_rsp.valid_q | cycle | port valid, a new value in every cycle
 top | g_edge[*].u_sl_req.valid_q | cycle | port valid, a new value in every cycle
@@ -79,7 +70,6 @@ top | g_tile_port[*].u_port.tile_rst_q | small | one flop per tile
 top | g_tile_port[*].u_port.cfg_req_q | small | one flop per tile
 top | g_tile_port[*].u_port.cfg_ack_q | small | one flop per tile
 top | g_tile_port[*].u_port.idle_q | small | one flop per tile
-top | g_tile_port[*].u_port.cfg_rdata_q[*] | candidate | 32 flops per tile loaded in every cycle, non-zero only with cfg_ack
 top | u_age_counter.count[*] | cycle | the age counter, which steps in every cycle at AGE_TICK = 0
 top | u_age_counter.divider_count[*] | cycle | tick divider, counts in every cycle
 top | u_age_counter.request_stamp_q[*] | cycle | stamping copy of the age counter
@@ -100,19 +90,9 @@ top | u_cfg_bridge.acknowledge_q | small | one flop
 top | u_cfg_bridge.request_seen_low | small | one flop
 top | u_cfg_bridge.fabric_on_q | small | one flop
 top | u_cfg_bridge.power_lost_flag | small | one flop
-top | u_cfg_bridge.response_error_q | small | one flop
 top | u_cfg_bridge.age_tick_q[*] | small | 8 flops, written only by software
-top | u_cfg_bridge.command_write | small | one flop
-top | u_cfg_bridge.command_addr[*] | candidate | 12 flops loaded only when an access is accepted
-top | u_cfg_bridge.command_wdata[*] | candidate | 32 flops loaded only when an access is accepted
-top | u_cfg_bridge.response_rdata_q[*] | candidate | 32 flops loaded only at the end of an access
 top | u_apb_slave.pready_q | small | one flop
-top | u_apb_slave.pslverr_q | small | one flop
 top | u_apb_slave.request_q | small | one flop
-top | u_apb_slave.request_write_q | small | one flop
-top | u_apb_slave.request_addr_q[*] | candidate | 12 flops on apb_clk, loaded only when an access starts
-top | u_apb_slave.request_wdata_q[*] | candidate | 32 flops on apb_clk, loaded only when an access starts
-top | u_apb_slave.prdata_q[*] | candidate | 32 flops on apb_clk, loaded only when an access ends
 """
 
 CLASSES = ("cycle", "small", "sync", "candidate")
