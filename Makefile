@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include scripts/measure.mk
 -include scripts/ir_tile_spread.mk
+-include scripts/gate_proof.mk
 -include tools/release.mk
 include scripts/ci.mk
 
