@@ -186,3 +186,63 @@ bench-starve-selftest: $(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP)
 	grep -c '^starve: phase [0-4], the header from cluster 0 reached slice 0' $(BENCH_CLAIM_DIR)/misses/starve.log \
 	    | grep -qx 5
 	@echo "PASS the miss check fails once the starve run passes on a copy that keeps locked inputs as claim candidates"
+
+# GATE ENABLES IN RESET
+# A four-state run with a watch bound to every module whose clock gates serve banks with a reset
+# value. Each such enable must read 1, not 0 or unknown, in every cycle of its module's reset,
+# so that a synchronous reset loads the bank from whatever the flops held at power-up.
+BENCH_GATE_RESET_DIR := $(BENCH_DIR)/gate_reset
+BENCH_GATE_RESET_WATCH := tb/gate_reset_watch.sv
+BENCH_GATE_RESET_RUNS := test=resets test=resets,seed=2 test=power test=rail_loss
+BENCH_GATE_RESET_GATES := 212
+
+# $(call judge_gate_reset,LOG): exits 0 when the run passed and every watched enable read 1
+judge_gate_reset = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL\|GATE RESET FAIL' $(1) && \
+    awk '/^GATE RESET WATCH / { gates += $$5; watches++; if ($$7 == 0 || $$10 != 0) bad++ } \
+         END { exit !(watches > 0 && gates == $(BENCH_GATE_RESET_GATES) && bad == 0) }' $(1)
+
+.PHONY: bench-gate-reset bench-gate-reset-one bench-gate-reset-selftest
+
+$(BENCH_GATE_RESET_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_GATE_RESET_WATCH)
+	mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+bench-gate-reset: $(BENCH_GATE_RESET_DIR)/files.f
+	@status=0; \
+	for run in $(BENCH_GATE_RESET_RUNS); do \
+	    $(MAKE) --no-print-directory bench-gate-reset-one RUN=$$run || status=1; \
+	done; \
+	exit $$status
+
+bench-gate-reset-one: $(BENCH_GATE_RESET_DIR)/files.f
+	@test -n "$(RUN)" || (echo "bench-gate-reset-one needs RUN=test=NAME[,key=value]"; exit 2)
+	@$(if $(value run_four_state),true,echo "FAIL $(RUN): no four-state simulator is set"; exit 2)
+	@mkdir -p $(BENCH_GATE_RESET_DIR)/runs
+	@log=$(BENCH_GATE_RESET_DIR)/runs/$(RUN).log; \
+	$(call run_four_state,$<,$(BENCH_TOP),$(BENCH_GATE_RESET_DIR)/work,$$(echo "+$(RUN)" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 0 ] && $(call judge_gate_reset,$$log); then \
+	    echo "PASS gate enables in reset, $(RUN): $$(grep -c '^GATE RESET WATCH' $$log) watches, $(BENCH_GATE_RESET_GATES) gates"; \
+	else \
+	    echo "FAIL gate enables in reset, $(RUN), see $$log"; grep -m 5 'BENCH FAIL\|GATE RESET FAIL\|rror' $$log; exit 1; \
+	fi
+
+# A copy whose output select gate has lost its reset term must fail the resets run on that gate
+BENCH_GATE_RESET_BAD_DIR := $(BENCH_GATE_RESET_DIR)/select_unreset
+
+bench-gate-reset-selftest: tests/cases/gate_reset_select_unreset.sed $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) \
+    $(BENCH_GATE_RESET_WATCH)
+	@$(if $(value run_four_state),true,echo "FAIL self-test: no four-state simulator is set"; exit 2)
+	rm -rf $(BENCH_GATE_RESET_BAD_DIR)
+	mkdir -p $(BENCH_GATE_RESET_BAD_DIR)/rtl
+	cp $(BENCH_RTL) $(BENCH_GATE_RESET_BAD_DIR)/rtl/
+	sed -i -f tests/cases/gate_reset_select_unreset.sed $(BENCH_GATE_RESET_BAD_DIR)/rtl/xb_tile_output_port.v
+	! cmp -s rtl/xb_tile_output_port.v $(BENCH_GATE_RESET_BAD_DIR)/rtl/xb_tile_output_port.v
+	printf '%s\n' $(BENCH_GATE_RESET_BAD_DIR)/rtl/*.v $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_GATE_RESET_WATCH) \
+	    > $(BENCH_GATE_RESET_BAD_DIR)/files.f
+	-$(call run_four_state,$(BENCH_GATE_RESET_BAD_DIR)/files.f,$(BENCH_TOP),$(BENCH_GATE_RESET_BAD_DIR)/work,+test=resets +period_ns=$(BENCH_PERIOD_NS)) \
+	    > $(BENCH_GATE_RESET_BAD_DIR)/resets.log 2>&1
+	! ( $(call judge_gate_reset,$(BENCH_GATE_RESET_BAD_DIR)/resets.log) )
+	grep -q 'GATE RESET FAIL .*\.u_output\.u_gate_reset_watch' $(BENCH_GATE_RESET_BAD_DIR)/resets.log
+	! grep 'GATE RESET FAIL' $(BENCH_GATE_RESET_BAD_DIR)/resets.log | grep -v -q '\.u_output\.u_gate_reset_watch'
+	@echo "PASS the four-state reset run fails on an output select gate without its reset term"
