@@ -94,7 +94,8 @@ ci-branch-function_tile: ci-branch-throughput
 	-$(call ci_branch,function_tile,-j1 ci-function-tile)
 
 ci-branch-checks: ci-branch-throughput
-	-$(call ci_branch,checks,-j1 -k $(CI_THROUGHPUT_BUILD) ci-selftest $(CI_MODEL) ci-four-state ci-bench-misses)
+	-$(call ci_branch,checks,-j1 -k $(CI_THROUGHPUT_BUILD) ci-selftest $(CI_MODEL) ci-four-state ci-bench-misses \
+	    ci-gate-proof)
 
 # CHECKS ON THE LAYOUTS
 ci-branch-tile_checks: ci-branch-tile ci-branch-function_tile ci-branch-checks
@@ -131,7 +132,7 @@ ci-eco-function: eco-claim-designs
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
-    ci-floorplan-top ci-bench-misses ci-function ci-function-tile ci-function-top ci-four-state ci-selftest ci-throughput \
+    ci-floorplan-top ci-bench-misses ci-function ci-function-tile ci-function-top ci-four-state ci-gate-proof ci-selftest ci-throughput \
     ci-throughput-3 ci-throughput-8
 
 ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
@@ -175,7 +176,9 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/pathein_xbar.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci_pathein_xbar_function
 
-ci-four-state: bench-four-state-selftest bench-four-state
+ci-four-state: bench-four-state-selftest bench-four-state bench-gate-reset-selftest bench-gate-reset
+
+ci-gate-proof: gate-proof-selftest gate-proof
 
 # The listed misses must fail as listed, and their check must fail on a copy that passes.
 # Both benches are built without optimization here, as the throughput builds are.
