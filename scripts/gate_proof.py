@@ -14,7 +14,10 @@ GATE = "xb_clock_gate"
 # Each unit is proved flat against the same unit of the reference RTL. The tile holds every
 # gate of its level, and the top's gates sit in three modules of their own.
 UNITS = ("xb_tile", "xb_top_tile_port", "xb_top_cfg_bridge", "xb_top_apb_slave")
-PARTS = ("xb_tile_regs", "xb_tile_input_buffer", "xb_tile_output_port", "xb_tile_allocator")
+
+# Tile modules whose gate enables depend on their own ports alone, for quicker runs. The other
+# tile enables rest on how the allocator drives its neighbours, so they are proved in the tile.
+PARTS = ("xb_tile_regs", "xb_tile_allocator")
 
 
 class ProofError(Exception):
