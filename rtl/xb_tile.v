@@ -62,6 +62,8 @@ module xb_tile #(
     wire [63:0]  head_settled;
     wire [63:0]  dequeue;
     wire [575:0] read_flit;
+    wire [7:0]   read_active;
+    wire         read_clk;
     wire [7:0]   occupied;
     wire [7:0]   blocked;
     wire [7:0]   credit_owed;
@@ -74,6 +76,7 @@ module xb_tile #(
                 .DEPTH (DEPTH)
             ) u_input (
                 .clk            (clk),
+                .read_clk       (read_clk),
                 .rst            (rst),
                 .scan_en        (scan_en),
                 .route_stage    (stage_select),
@@ -92,6 +95,7 @@ module xb_tile #(
                 .head_settled   (head_settled[8*k +: 8]),
                 .dequeue        (dequeue[8*k +: 8]),
                 .read_flit      (read_flit[72*k +: 72]),
+                .read_active    (read_active[k]),
                 .occupied       (occupied[k]),
                 .blocked        (blocked[k]),
                 .credit_owed    (credit_owed[k]),
@@ -113,6 +117,7 @@ module xb_tile #(
     xb_tile_allocator u_allocator (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .arrival_match  (arrival_match),
         .arrival_len    (arrival_len),
         .open_packet    (open_packet),
@@ -132,6 +137,16 @@ module xb_tile #(
         .claimed        (claimed)
     );
 
+    // CROSSBAR READ CLOCK
+    // The read selects of all inputs share one gate. An input's select loads only with a grant
+    // at that input or to clear, and every grant raises its output's busy.
+    xb_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (rst | (|output_busy) | (|read_active)),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
     // OUTPUT PORTS
     wire [7:0] full;
     wire [7:0] overflow;
@@ -143,6 +158,7 @@ module xb_tile #(
             ) u_output (
                 .clk          (clk),
                 .rst          (rst),
+                .scan_en      (scan_en),
                 .out_credit   (out_credit[k]),
                 .busy         (output_busy[k]),
                 .grant        (output_grant[8*k +: 8]),
@@ -164,6 +180,7 @@ module xb_tile #(
     ) u_regs (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .route_stage  (stage_select),
         .cfg_req      (cfg_req),
         .cfg_write    (cfg_write),

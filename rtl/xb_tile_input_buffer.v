@@ -3,6 +3,7 @@ module xb_tile_input_buffer #(
     parameter DEPTH = 8
 ) (
     input  wire         clk,
+    input  wire         read_clk,       // gated at the tile
     input  wire         rst,
     input  wire         scan_en,
     input  wire         route_stage,
@@ -21,6 +22,7 @@ module xb_tile_input_buffer #(
     output wire [7:0]   head_settled,
     input  wire [7:0]   dequeue,
     output wire [71:0]  read_flit,
+    output wire         read_active,
     output wire         occupied,
     output wire         blocked,
     output wire         credit_owed,
@@ -223,6 +225,28 @@ module xb_tile_input_buffer #(
 
     // QUEUE HEAD UPDATE
     // Both outcomes are prepared from flops, and the grant only selects between them at the end.
+    // The head of an empty queue follows the free slot, so the heads are clocked on a grant and
+    // while an empty queue's head differs from the slot.
+    wire [7:0] head_stale;
+    wire       head_clk;
+
+    xb_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (granted | (|head_stale)),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    // A tail moves only when a flit is written to its queue
+    wire tail_clk;
+
+    xb_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (arrival_accept),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
     generate
         for (o = 0; o < 8; o = o + 1) begin : g_update
             wire [IW-1:0] kept_index;
@@ -249,8 +273,13 @@ module xb_tile_input_buffer #(
                 end
             end
 
-            always @(posedge clk) begin
+            assign head_stale[o] = ~head_valid[o] & (head_index[IW*o +: IW] != slot_index);
+
+            always @(posedge head_clk) begin
                 head_index[IW*o +: IW] <= dequeue[o] ? advanced_index : kept_index;
+            end
+
+            always @(posedge tail_clk) begin
                 tail_index[IW*o +: IW] <= dequeue[o] ? advanced_tail : kept_tail;
             end
         end
@@ -261,7 +290,7 @@ module xb_tile_input_buffer #(
     reg              read_sat;
     reg  [71:0]      read_raw;
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (rst) begin
             read_select <= {DEPTH{1'b0}};
             read_sat <= 1'b0;
@@ -270,6 +299,8 @@ module xb_tile_input_buffer #(
             read_sat <= |(dequeue & head_sat);
         end
     end
+
+    assign read_active = (|read_select) | read_sat;
 
     always @(*) begin : p_read
         integer j;

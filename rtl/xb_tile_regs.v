@@ -4,6 +4,7 @@ module xb_tile_regs #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        route_stage,
     input  wire        cfg_req,
     input  wire        cfg_write,
@@ -51,21 +52,37 @@ module xb_tile_regs #(
         for (k = 0; k < 8; k = k + 1) begin : g_count
             wire clear_sent;
             wire clear_blocked;
+            wire sent_clk;
+            wire blocked_clk;
 
             assign clear_sent = write & (cfg_addr == k);
             assign clear_blocked = write & (cfg_addr == k + 8);
 
-            always @(posedge clk) begin
+            xb_clock_gate u_sent_gate (
+                .clk         (clk),
+                .enable      (rst | clear_sent | sent[k]),
+                .test_enable (scan_en),
+                .gated_clk   (sent_clk)
+            );
+
+            always @(posedge sent_clk) begin
                 if (rst | clear_sent)
                     out_flits[32*k +: 32] <= 32'd0;
-                else if (sent[k])
+                else
                     out_flits[32*k +: 32] <= out_flits[32*k +: 32] + 32'd1;
             end
 
-            always @(posedge clk) begin
+            xb_clock_gate u_blocked_gate (
+                .clk         (clk),
+                .enable      (rst | clear_blocked | blocked_seen[k]),
+                .test_enable (scan_en),
+                .gated_clk   (blocked_clk)
+            );
+
+            always @(posedge blocked_clk) begin
                 if (rst | clear_blocked)
                     in_blocked[32*k +: 32] <= 32'd0;
-                else if (blocked_seen[k])
+                else
                     in_blocked[32*k +: 32] <= in_blocked[32*k +: 32] + 32'd1;
             end
         end
@@ -113,13 +130,28 @@ module xb_tile_regs #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             cfg_ack <= 1'b0;
-            cfg_rdata <= 32'd0;
-        end else begin
+        else
             cfg_ack <= cfg_req;
+    end
+
+    // Read data is non-zero only in the cycle after a read, so it is clocked on a request and
+    // for as long as it holds a value to clear.
+    wire rdata_clk;
+
+    xb_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rst | cfg_req | (|cfg_rdata)),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        if (rst)
+            cfg_rdata <= 32'd0;
+        else
             cfg_rdata <= (cfg_req & ~cfg_write) ? read_value : 32'd0;
-        end
     end
 
 endmodule

@@ -3,6 +3,7 @@ module xb_top_apb_slave (
     input  wire        clk,
     input  wire        rst,                // synchronized APB reset
     input  wire        core_rst,           // core-domain reset, asynchronous here
+    input  wire        scan_en,
 
     input  wire        psel,
     input  wire        penable,
@@ -56,12 +57,21 @@ module xb_top_apb_slave (
     wire abandon = (access || request_q) && core_in_reset;
     wire finish  = request_q && acknowledge_sync && !core_in_reset;
 
-    always @(posedge clk) begin
+    wire request_clk;
+
+    xb_clock_gate u_request_clock_gate (
+        .clk         (clk),
+        .enable      (rst | launch),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (rst) begin
             request_write_q <= 1'b0;
             request_addr_q  <= 12'd0;
             request_wdata_q <= 32'd0;
-        end else if (launch) begin
+        end else begin
             request_write_q <= pwrite;
             request_addr_q  <= paddr;
             request_wdata_q <= pwdata;
@@ -81,18 +91,34 @@ module xb_top_apb_slave (
     always @(posedge clk) begin
         if (rst) begin
             pready_q  <= 1'b0;
+        end else if (abandon) begin
+            pready_q  <= 1'b1;
+        end else if (finish) begin
+            pready_q  <= 1'b1;
+        end else begin
+            pready_q  <= 1'b0;
+        end
+    end
+
+    wire response_clk;
+
+    xb_clock_gate u_response_clock_gate (
+        .clk         (clk),
+        .enable      (rst | abandon | finish),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        if (rst) begin
             pslverr_q <= 1'b0;
             prdata_q  <= 32'd0;
         end else if (abandon) begin
-            pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
             prdata_q  <= 32'd0;
-        end else if (finish) begin
-            pready_q  <= 1'b1;
+        end else begin
             pslverr_q <= response_error;
             prdata_q  <= response_rdata;
-        end else begin
-            pready_q  <= 1'b0;
         end
     end
 
