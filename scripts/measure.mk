@@ -367,3 +367,36 @@ measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(M
 	    $(foreach summary,$(MEASURE_SUMMARIES),--summary $(basename $(notdir $(summary)))=$(summary)) --notes 0 \
 	    | sed -n '/^Sessions/,/^$$/p'; \
 	exit $$status
+
+# CLOCK GATES AFTER THE FIRST TREE
+# Each clock gate that release 1.3 adds, judged on the database after the clock tree with
+# propagated clocks and the SDC's 5% derates: its enable, and every path that ends at its
+# registers or starts there, must keep non-negative setup and hold slack. The entry gates of the
+# tile and the top's flit bank, link and tile clock gates came before and are left out.
+GATE_PATHS_SKIP_tile := \.u_entry\.u_gate\.
+GATE_PATHS_SKIP_top := (u_cl_req|u_cl_rsp|u_sl_req|u_sl_rsp|u_source_stage|u_target_stage|u_tile_clock_gate)\.
+
+.PHONY: gate-paths-tile gate-paths-top gate-paths-selftest
+
+gate-paths-tile: $(TILE_DIR)/cts.odb scripts/measure/gate_paths.tcl
+	@mkdir -p $(MEASURE_DIR)
+	$(TILE_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_DIR)/gate_paths_tile.rpt GATE_PATTERN='*u_icg' \
+	    GATE_SKIP='$(GATE_PATHS_SKIP_tile)' $(call run_layout,scripts/measure/gate_paths.tcl,$(MEASURE_DIR)/gate_paths_tile.log)
+	@cat $(MEASURE_DIR)/gate_paths_tile.rpt
+	@! grep -q ' FAIL' $(MEASURE_DIR)/gate_paths_tile.rpt
+
+gate-paths-top: $(TOP_DIR)/cts.odb scripts/measure/gate_paths.tcl
+	@mkdir -p $(MEASURE_DIR)
+	$(TOP_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_DIR)/gate_paths_top.rpt GATE_PATTERN='*u_icg' \
+	    GATE_SKIP='$(GATE_PATHS_SKIP_top)' $(call run_layout,scripts/measure/gate_paths.tcl,$(MEASURE_DIR)/gate_paths_top.log)
+	@cat $(MEASURE_DIR)/gate_paths_top.rpt
+	@! grep -q ' FAIL' $(MEASURE_DIR)/gate_paths_top.rpt
+
+# With every path 400 ps short the judgement must fail
+gate-paths-selftest: $(TILE_DIR)/cts.odb scripts/measure/gate_paths.tcl tests/cases/gate_paths_tight.sdc
+	@mkdir -p $(MEASURE_SELFTEST)
+	$(TILE_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_SELFTEST)/gate_paths_tight.rpt GATE_PATTERN='*u_icg' \
+	    GATE_SKIP='^$$' EXTRA_SDC=tests/cases/gate_paths_tight.sdc \
+	    $(call run_layout,scripts/measure/gate_paths.tcl,$(MEASURE_SELFTEST)/gate_paths_tight.log)
+	grep -q ' FAIL$$' $(MEASURE_SELFTEST)/gate_paths_tight.rpt
+	@echo "PASS the gate judgement fails on paths 400 ps short"
