@@ -93,7 +93,7 @@ ci-branch-function_tile: ci-branch-throughput
 
 ci-branch-checks: ci-branch-throughput
 	-$(call ci_branch,checks,-j1 -k $(CI_THROUGHPUT_BUILD) ci-selftest $(CI_MODEL) ci-four-state ci-bench-misses \
-	    ci-gate-proof)
+	    ci-gate-proof ci-bench-figures)
 
 # CHECKS ON THE LAYOUTS
 ci-branch-tile_checks: ci-branch-tile ci-branch-function_tile ci-branch-checks
@@ -109,7 +109,7 @@ ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
-    ci-floorplan-top ci-bench-misses ci-function ci-function-tile ci-function-top ci-four-state ci-gate-proof ci-selftest ci-throughput \
+    ci-floorplan-top ci-bench-misses ci-bench-figures ci-function ci-function-tile ci-function-top ci-four-state ci-gate-proof ci-selftest ci-throughput \
     ci-throughput-3 ci-throughput-8
 
 ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
@@ -160,6 +160,10 @@ ci-gate-proof: gate-proof-selftest gate-proof
 # The listed misses must fail as listed, and their check must fail on a copy that passes.
 # Both benches are built without optimization here, as the throughput builds are.
 ci-bench-misses: bench-misses bench-claim-selftest
+
+# Every run gives release 1.2's figures, and the check fails on a changed table
+ci-bench-figures: bench-figures
+	$(MAKE) --no-print-directory bench-figures-selftest
 
 ci-early: ci-early-tile ci-early-top
 

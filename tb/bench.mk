@@ -257,3 +257,20 @@ bench-gate-reset-selftest: tests/cases/gate_reset_select_unreset.sed $(BENCH_RTL
 	grep -q 'GATE RESET FAIL .*\.u_output\.u_gate_reset_watch' $(BENCH_GATE_RESET_BAD_DIR)/resets.log
 	! grep 'GATE RESET FAIL' $(BENCH_GATE_RESET_BAD_DIR)/resets.log | grep -v -q '\.u_output\.u_gate_reset_watch'
 	@echo "PASS the four-state reset run fails on an output select gate without its reset term"
+
+# RELEASE 1.2'S FIGURES
+# Clock gating changes when a register is clocked, never what it holds, so every run must print
+# release 1.2's cycle counts and throughput figures exactly. The table was written by
+# scripts/bench_figures.py --write from the runs of release 1.2's RTL.
+BENCH_FIGURES := tests/cases/bench_figures_release_1_2.txt
+
+.PHONY: bench-figures bench-figures-selftest
+
+bench-figures: bench
+	python3 -B scripts/bench_figures.py --logs $(BENCH_DIR)/runs --table $(BENCH_FIGURES) --runs $(BENCH_RUNS)
+
+bench-figures-selftest: tests/cases/bench_figures_cycles_off.txt
+	! python3 -B scripts/bench_figures.py --logs $(BENCH_DIR)/runs --table $< --runs $(BENCH_RUNS) \
+	    > $(BENCH_DIR)/figures_selftest.txt
+	grep -q '^FAIL test=workload: figures differ from release 1.2.s (cycles 1951)' $(BENCH_DIR)/figures_selftest.txt
+	@echo "PASS the figure check fails on a table with the workload run one cycle longer"
