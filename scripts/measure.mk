@@ -372,9 +372,9 @@ measure-ci: measure-selftest $(MEASURE_SUMMARIES) $(MEASURE_TILE)/routed.odb $(M
 # Each clock gate that release 1.3 adds, judged on the database after the clock tree with
 # propagated clocks and the SDC's 5% derates: its enable, and every path that ends at its
 # registers or starts there, must keep non-negative setup and hold slack. The entry gates of the
-# tile and the top's flit bank, link and tile clock gates came before and are left out.
+# tile and the top's flit bank, tile clock and register-strobe gates came before and are left out.
 GATE_PATHS_SKIP_tile := \.u_entry\.u_gate\.
-GATE_PATHS_SKIP_top := (u_cl_req|u_cl_rsp|u_sl_req|u_sl_rsp|u_source_stage|u_target_stage|u_tile_clock_gate)\.
+GATE_PATHS_SKIP_top := \.(u_flit_clock_gate|u_clock_gate|u_cfg_clock_gate)\.
 
 .PHONY: gate-paths-tile gate-paths-top gate-paths-selftest
 
