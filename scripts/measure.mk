@@ -378,14 +378,14 @@ GATE_PATHS_SKIP_top := \.(u_flit_clock_gate|u_clock_gate|u_cfg_clock_gate)\.
 
 .PHONY: gate-paths-tile gate-paths-top gate-paths-selftest
 
-gate-paths-tile: $(TILE_DIR)/cts.odb scripts/measure/gate_paths.tcl
+gate-paths-tile: $(MEASURE_TILE)/cts.odb scripts/measure/gate_paths.tcl
 	@mkdir -p $(MEASURE_DIR)
 	$(TILE_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_DIR)/gate_paths_tile.rpt GATE_PATTERN='*u_icg' \
 	    GATE_SKIP='$(GATE_PATHS_SKIP_tile)' $(call run_layout,scripts/measure/gate_paths.tcl,$(MEASURE_DIR)/gate_paths_tile.log)
 	@cat $(MEASURE_DIR)/gate_paths_tile.rpt
 	@! grep -q ' FAIL' $(MEASURE_DIR)/gate_paths_tile.rpt
 
-gate-paths-top: $(TOP_DIR)/cts.odb scripts/measure/gate_paths.tcl
+gate-paths-top: $(MEASURE_TOP)/cts.odb scripts/measure/gate_paths.tcl
 	@mkdir -p $(MEASURE_DIR)
 	$(TOP_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_DIR)/gate_paths_top.rpt GATE_PATTERN='*u_icg' \
 	    GATE_SKIP='$(GATE_PATHS_SKIP_top)' $(call run_layout,scripts/measure/gate_paths.tcl,$(MEASURE_DIR)/gate_paths_top.log)
@@ -393,7 +393,7 @@ gate-paths-top: $(TOP_DIR)/cts.odb scripts/measure/gate_paths.tcl
 	@! grep -q ' FAIL' $(MEASURE_DIR)/gate_paths_top.rpt
 
 # With every path 400 ps short the judgement must fail
-gate-paths-selftest: $(TILE_DIR)/cts.odb scripts/measure/gate_paths.tcl tests/cases/gate_paths_tight.sdc
+gate-paths-selftest: $(MEASURE_TILE)/cts.odb scripts/measure/gate_paths.tcl tests/cases/gate_paths_tight.sdc
 	@mkdir -p $(MEASURE_SELFTEST)
 	$(TILE_CORNER_ENV) DATABASE=$< REPORT=$(MEASURE_SELFTEST)/gate_paths_tight.rpt GATE_PATTERN='*u_icg' \
 	    GATE_SKIP='^$$' EXTRA_SDC=tests/cases/gate_paths_tight.sdc \
