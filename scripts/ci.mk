@@ -104,7 +104,7 @@ ci-branch-placed_checks: ci-branch-top_place ci-branch-tile_checks
 
 # The flat timing sessions stay serial under -j, as scripts/measure.mk orders them.
 ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
-	$(call ci_branch,final_checks,-j$(CI_FINAL_JOBS) -k equiv-ci measure-ci netsim-ci)
+	$(call ci_branch,final_checks,-j$(CI_FINAL_JOBS) -k equiv-ci measure-ci netsim-ci gate-paths-top)
 
 # CHECKS ON THE TILE AND THE PLACED TOP
 # These read only finished layout files, while the top's later stages are still being built.
@@ -112,7 +112,7 @@ ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
     ci-floorplan-top ci-bench-misses ci-bench-figures ci-function ci-function-tile ci-function-top ci-four-state ci-gate-proof ci-selftest ci-throughput \
     ci-throughput-3 ci-throughput-8
 
-ci-tile-checks: ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
+ci-tile-checks: gate-paths-tile gate-paths-selftest ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
     $(LEVEL_SUMMARIES_tile) netsim-shift-tile netsim-power-rtl netsim-reset-rtl netsim-selftest-rtl
 
 ci-placed-checks: ci-early-top ci-floorplan-top netsim-clamps-placed
@@ -236,5 +236,7 @@ signoff:
 	fi
 
 # The own checks: equivalence, flat timing, clocks and gates, the netlist simulations, the bench
-# in four states, the drop with the tile's current maps and the hand-off SDC check
-signoff-own-checks: equiv-ci measure-ci netsim-ci bench-four-state clock-gating ir-tile-map handoff-sdc
+# in four states, the drop with the tile's current maps, the hand-off SDC check, the gate enable
+# proof, the gate enables in reset, release 1.2's bench figures and the new gates' paths
+signoff-own-checks: equiv-ci measure-ci netsim-ci bench-four-state clock-gating ir-tile-map handoff-sdc \
+    gate-proof bench-gate-reset bench-figures gate-paths-tile gate-paths-top
