@@ -101,3 +101,40 @@ to_ns = "window_end_ns"
 [[goal]]
 figure = "macro_power_mw"
 min = 120
+
+# RELEASE 1.3 GOALS
+# Every bench figure stays exactly release 1.2's. The block's power is the tile goal eight times
+# and the top's own cells at release 1.2's 32.8 mW, which they may not exceed.
+[[goal]]
+figure = "bench_cycles"
+min = 1951
+max = 1951
+
+[[goal]]
+figure = "bench_request_flits_per_cycle"
+min = 7.171
+max = 7.171
+
+[[goal]]
+figure = "bench_reply_flits_per_cycle"
+min = 7.128
+max = 7.128
+
+[[goal]]
+figure = "bench_packets_request_flits_per_cycle"
+min = 4.089
+max = 4.089
+
+[[goal]]
+figure = "bench_packets_reply_flits_per_cycle"
+min = 4.077
+max = 4.077
+
+[[goal]]
+figure = "power_mw"
+max = 164.6
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 32.8

@@ -42,3 +42,35 @@ reason = "the widest writable tile register has 24 bits, and the top passes the 
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# RELEASE 1.3 GOALS
+# Clock gating changes when a register is clocked, never what it holds, so every bench figure
+# stays exactly release 1.2's. The workload's power is held 10% below release 1.2's 18.30 mW.
+[[goal]]
+figure = "bench_cycles"
+min = 1951
+max = 1951
+
+[[goal]]
+figure = "bench_request_flits_per_cycle"
+min = 7.171
+max = 7.171
+
+[[goal]]
+figure = "bench_reply_flits_per_cycle"
+min = 7.128
+max = 7.128
+
+[[goal]]
+figure = "bench_packets_request_flits_per_cycle"
+min = 4.089
+max = 4.089
+
+[[goal]]
+figure = "bench_packets_reply_flits_per_cycle"
+min = 4.077
+max = 4.077
+
+[[goal]]
+figure = "power_mw"
+max = 16.47
