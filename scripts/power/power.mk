@@ -2,10 +2,10 @@
 # Breakdown from a sign-off power run, enable duty from RTL dumps of the bench, idle power from
 # dumps of the final netlists. The simulator command, power_simulate, is set in the tool layer.
 POWER_DIR := $(BUILD)/power
-POWER_TILE_SIGNOFF ?= $(BUILD)/signoff/xb_tile_claim
-POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/pathein_xbar_claim
-POWER_TILE_DIR ?= $(BUILD)/eco_claim/tile
-POWER_TOP_DIR ?= $(BUILD)/eco_claim/top
+POWER_TILE_SIGNOFF ?= $(BUILD)/signoff/xb_tile
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/pathein_xbar
+POWER_TILE_DIR ?= $(BUILD)/xb_tile
+POWER_TOP_DIR ?= $(BUILD)/pathein_xbar
 POWER_TILE_NETLIST ?= $(POWER_TILE_DIR)/final.v
 POWER_TOP_NETLIST ?= $(POWER_TOP_DIR)/final.v
 
