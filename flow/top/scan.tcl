@@ -57,14 +57,51 @@ proc top_scan::connect_chain {block order port_index} {
     $port connect $previous
 }
 
-# A chain must not end on a flop whose output already drives a port.
+# A flop whose output feeds a synchronizer, through its inverters and buffers, launches a
+# crossing, and a chain that ended on it would take that output to a scan port as well.
+proc top_scan::feeds_synchronizer {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[is_synchronizer $load]} {
+                    return 1
+                }
+                if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+                    lappend next [repeater_output $load]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# A chain must not end on a flop whose output already drives a port, nor on one that launches
+# a crossing.
 proc top_scan::move_port_driver {order} {
     set end [llength $order]
     while {[incr end -1] > 0} {
-        set net [[[lindex $order $end] findITerm QN] getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} break
+        set inst [lindex $order $end]
+        set net [[$inst findITerm QN] getNet]
+        if {($net eq "NULL" || [llength [$net getBTerms]] == 0) && ![feeds_synchronizer $inst]} break
     }
     concat [lreplace $order $end $end] [list [lindex $order $end]]
+}
+
+# The clock net at a flop's own clock gate, or at the flop where it has none
+proc top_scan::root_clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm CLK] getNet]
+        }
+    }
+    return $net
 }
 
 # Chains of the core clock take equal shares of its scan flops in horizontal slices from the
@@ -76,7 +113,7 @@ proc top_scan::stitch_chains {block first_port chain_count column_width} {
     set apb_flops {}
     foreach inst [$block getInsts] {
         if {![scan::is_scan_flop $inst]} continue
-        if {[[$inst findITerm CLK] getNet] eq $apb_net} {
+        if {[root_clock_net $inst] eq $apb_net} {
             lappend apb_flops $inst
         } else {
             lappend core_flops [list $inst {*}[scan::centre $inst]]
