@@ -70,8 +70,9 @@ proc free_test_ports {} {
 # the tree up to 7 ps ahead of their aim in two layouts, while the flit banks kept within 3 ps
 # of it. On the layout with the chains ordered on the tree, g_edge[13].u_cl_req.valid_q stood
 # 41.9 ps ahead of the mean at SS against sign-off's bound of 41.7 ps (run scan_tree), so the
-# valid registers are aimed 5 ps later.
-set ingress_early -35
+# valid registers are aimed 5 ps later. With the gates of release 1.3 the flit banks came out up
+# to 42.9 ps ahead of the mean against 41.7 ps, 53 of them over, so they are aimed 4 ps later.
+set ingress_early -31
 set ingress_valid_early -30
 proc aim_ingress_clocks {} {
     set flit_pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK}]
@@ -88,7 +89,9 @@ proc aim_ingress_clocks {} {
 # OUTPUT PORT BUFFERS
 # The tile scan outputs leave through the scan clamps, which stand fixed at the tile pins, and
 # placement gives a net with a fixed driver no port buffer. Each such output gets one beside
-# its pin here, with the clamp freed for the insertion only.
+# its pin here, with the clamp freed for the insertion only. The buffer drives the port alone:
+# the chains ordered after the tree join each scan output to its last flop's net, and a buffer
+# for the whole net put that flop's functional loads behind the port, 400 ps away.
 proc buffer_bare_outputs {buffer_cell} {
     set block [ord::get_db_block]
     set count 0
@@ -113,7 +116,8 @@ proc buffer_bare_outputs {buffer_cell} {
         set box [$bterm getBBox]
         set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location -buffer_name port_buffer
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
+            -buffer_name port_buffer -net_name port_net
         foreach inst $fixed {
             $inst setDoNotTouch 1
         }

@@ -61,7 +61,7 @@ proc top_scan::connect_chain {block order port_index} {
 # crossing, and a chain that ended on it would take that output to a scan port as well.
 proc top_scan::feeds_synchronizer {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 50 && [llength $nets] > 0} {incr level} {
         set next {}
         foreach net $nets {
             if {$net eq "NULL"} continue
