@@ -142,6 +142,7 @@ ci-selftest:
 	    --out $(BUILD)/selftest_current_map_bad.csv >> $(BUILD)/selftest_current_map.log
 	grep -q "FAIL VDD_XB: 2 feed points carry 2.7000 mA" $(BUILD)/selftest_current_map.log
 	$(MAKE) --no-print-directory release-selftest
+	$(MAKE) --no-print-directory power-idle-targets-selftest
 	@echo "PASS own checks fail on their bad inputs"
 
 
@@ -237,6 +238,7 @@ signoff:
 
 # The own checks: equivalence, flat timing, clocks and gates, the netlist simulations, the bench
 # in four states, the drop with the tile's current maps, the hand-off SDC check, the gate enable
-# proof, the gate enables in reset, release 1.2's bench figures and the new gates' paths
+# proof, the gate enables in reset, release 1.2's bench figures, the new gates' paths and the
+# idle power against its targets
 signoff-own-checks: equiv-ci measure-ci netsim-ci bench-four-state clock-gating ir-tile-map handoff-sdc \
-    gate-proof bench-gate-reset bench-figures gate-paths-tile gate-paths-top
+    gate-proof bench-gate-reset bench-figures gate-paths-tile gate-paths-top power-idle-targets power-idle-selftest

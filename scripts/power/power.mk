@@ -162,3 +162,19 @@ power-idle-selftest: $(POWER_IDLE_DIR)/netlist.vcd tests/cases/power_idle_busy.w
 	@$(call power_must_fail,idle_busy_top,python3 -B scripts/power/idle_window.py --vcd $(POWER_IDLE_DIR)/netlist.vcd \
 	    $(POWER_TOP_WINDOW_ARGS) --from-ns $(word 1,$(POWER_BUSY_WINDOW)) --to-ns $(word 2,$(POWER_BUSY_WINDOW)) \
 	    --activity $(POWER_BAD_DIR)/busy_top.tcl,^FAIL idle window: traffic in the window)
+
+# IDLE TARGETS
+# A tile at most half of release 1.2's idle power (6.702 mW) and the top's own cells no more than
+# release 1.2's (5.718 mW), both measured with this script on release 1.2's databases. A miss
+# must be listed in signoff/pending under its key.
+POWER_IDLE_TARGETS := power_idle_tile=$(POWER_IDLE_DIR)/tile.json=3.351 power_idle_top=$(POWER_IDLE_DIR)/top.json=5.718
+
+.PHONY: power-idle-targets power-idle-targets-selftest
+
+power-idle-targets: power-idle
+	python3 -B scripts/power/idle_targets.py --pending signoff/pending --figures $(POWER_IDLE_TARGETS)
+
+# Release 1.2's own idle figure must miss the tile's target when nothing lists it
+power-idle-targets-selftest: tests/cases/power_idle_high.json
+	! python3 -B scripts/power/idle_targets.py --pending /dev/null --figures power_idle_tile=$<=3.351
+	@echo "PASS the idle target fails on release 1.2's tile figure when it is not listed"
