@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LOGS := $(BUILD)/ci
 CI_MODEL := model-selftest model-ci
 
