@@ -226,13 +226,15 @@ module xb_tile_input_buffer #(
     // QUEUE HEAD UPDATE
     // Both outcomes are prepared from flops, and the grant only selects between them at the end.
     // The head of an empty queue follows the free slot, so the heads are clocked on a grant and
-    // while an empty queue's head differs from the slot.
+    // while an empty queue's head differs from the slot. They are clocked during reset too,
+    // because the heads have no reset of their own and the compare with the slot stays unknown
+    // until they have loaded it.
     wire [7:0] head_stale;
     wire       head_clk;
 
     xb_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (granted | (|head_stale)),
+        .enable      (rst | granted | (|head_stale)),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
