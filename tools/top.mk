@@ -54,7 +54,7 @@ TOP_TILE_GDS ?= $(BUILD)/xb_tile/final.gds
 # laypnr's tree builder reads pin latencies as an aim only with -latency_as_skew, and then takes
 # them out of the constraints; the top aims its ingress registers early (flow/top/load_corners.tcl).
 TOP_CTS_ARGS := -max_skew 80 -latency_as_skew
-TOP_MARGINS := 5 10
+TOP_MARGINS := 5 13
 TOP_CORNER_ENV := $(TOP_ENV) LEVEL=top TOP_ROUTING_LAYER=M7 SETUP_MARGIN=$(word 1,$(TOP_MARGINS)) \
     HOLD_MARGIN=$(word 2,$(TOP_MARGINS)) SLOW_LIB_FILES="$(KIT_LIBS_SS)" \
     FAST_LIB_FILES="$(KIT_LIBS_FF)" TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
