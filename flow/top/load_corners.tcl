@@ -71,10 +71,10 @@ proc free_test_ports {} {
 # of it. On the layout with the chains ordered on the tree, g_edge[13].u_cl_req.valid_q stood
 # 41.9 ps ahead of the mean at SS against sign-off's bound of 41.7 ps (run scan_tree), so the
 # valid registers are aimed 5 ps later. With the gates of release 1.3 the flit banks came out up
-# to 42.9 ps ahead of the mean against 41.7 ps, 53 of them over. Aimed 4 ps later, their input
-# paths read -4.0 ps of hold at FF in the flat timing, so they are aimed 2 ps later, and the
+# to 42.9 ps ahead of the mean against 41.7 ps, 53 of them over. Aimed 4 and 2 ps later, their
+# input paths read -4.0 and -3.7 ps of hold at FF in the flat timing, so the aim stays, and the
 # routed repair keeps 3 ps more hold in hand (TOP_MARGINS).
-set ingress_early -33
+set ingress_early -35
 set ingress_valid_early -30
 proc aim_ingress_clocks {} {
     set flit_pins [get_pins -hierarchical {g_edge*.u_cl_req.flit_q*/CLK g_edge*.u_sl_rsp.flit_q*/CLK}]

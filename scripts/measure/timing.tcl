@@ -53,12 +53,47 @@ foreach line $warnings {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Every driver must be annotated, or the figures below rest on estimates.
+# Every driver of a loaded net must be annotated, or the figures below rest on estimates. An
+# output that drives nothing (an adder's unused carry) has no net in the extraction and counts
+# apart.
 if {[llength $parasitics]} {
-    set text [capture {report_parasitic_annotation}]
+    set text [capture {report_parasitic_annotation -report_unannotated}]
     if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]
         && [regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        figure unannotated_drivers $unannotated
+        set listed {}
+        set inside 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^Found \d+ unannotated drivers} $line]} {
+                set inside 1
+            } elseif {[regexp {^Found } $line]} {
+                set inside 0
+            } elseif {$inside && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+                lappend listed $name
+            }
+        }
+        set loaded 0
+        set floating 0
+        foreach name $listed {
+            set name [string trim $name]
+            if {$name eq ""} continue
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                set pin [get_ports -quiet $name]
+            }
+            set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+            if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+                incr floating
+            } else {
+                incr loaded
+            }
+        }
+        if {$loaded + $floating != $unannotated} {
+            note "annotation report not understood: $unannotated unannotated drivers, [expr {$loaded + $floating}] listed"
+        } else {
+            figure unannotated_drivers $loaded
+            figure unannotated_unloaded_drivers $floating
+        }
         figure partially_annotated_drivers $partial
     } else {
         note "annotation report not understood: [string range $text 0 200]"
