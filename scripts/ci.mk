@@ -204,8 +204,10 @@ ci-throughput-3 ci-throughput-8: ci-throughput-%: $(BENCH_DIR)/depth%/obj/V$(BEN
 # contacts and then of the top, which reads the tile's run, and the project's own checks. The
 # design is signed off only when every run ends in SIGNOFF PASS and every own check passes. A
 # run's verdict is the last line of its output, because SIGNOFF OPEN exits 0. SIGNOFF_FLAGS may
-# add --record.
+# add --record, and the configurations named in SIGNOFF_RELEASE_CONFIGS run with the release
+# bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE_CONFIGS ?=
 SIGNOFF_CONFIGS := xb_tile:tile xb_tile_reply:reply_tile pathein_xbar:top
 
 .PHONY: signoff signoff-own-checks
@@ -216,7 +218,9 @@ signoff:
 	    for level in $(SIGNOFF_CONFIGS); do \
 	        name=$${level%%:*}; label=$${level#*:}; log=$(SIGNOFF_OUT)/$$name.out; \
 	        mkdir -p $(SIGNOFF_OUT); \
-	        signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name 2>&1 | tee $$log; \
+	        flags="$(SIGNOFF_FLAGS)"; \
+	        case " $(SIGNOFF_RELEASE_CONFIGS) " in *" $$name "*) flags="$$flags --release" ;; esac; \
+	        signoff run signoff/$$name.toml $$flags --out $(SIGNOFF_OUT)/$$name 2>&1 | tee $$log; \
 	        verdict=$$(tail -n 1 $$log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
 	        items=$$(tail -n 1 $$log | tr ';' '\n' | sed -n 's/^ *\(failed\|open\): //p' \
 	            | awk '{ printf "%s%s", (NR > 1 ? ", " : ""), $$0 }'); \
