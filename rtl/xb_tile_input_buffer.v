@@ -225,19 +225,9 @@ module xb_tile_input_buffer #(
 
     // QUEUE HEAD UPDATE
     // Both outcomes are prepared from flops, and the grant only selects between them at the end.
-    // The head of an empty queue follows the free slot, so the heads are clocked on a grant and
-    // while an empty queue's head differs from the slot. They are clocked during reset too,
-    // because the heads have no reset of their own and the compare with the slot stays unknown
-    // until they have loaded it.
-    wire [7:0] head_stale;
-    wire       head_clk;
-
-    xb_clock_gate u_head_gate (
-        .clk         (clk),
-        .enable      (rst | granted | (|head_stale)),
-        .test_enable (scan_en),
-        .gated_clk   (head_clk)
-    );
+    // The heads stay on the free clock: a gate that compares an empty queue's head with the free
+    // slot keeps an unknown head unknown in four-state netlist simulation, where the free clock
+    // reloads it from the slot.
 
     // A tail moves only when a flit is written to its queue
     wire tail_clk;
@@ -275,9 +265,7 @@ module xb_tile_input_buffer #(
                 end
             end
 
-            assign head_stale[o] = ~head_valid[o] & (head_index[IW*o +: IW] != slot_index);
-
-            always @(posedge head_clk) begin
+            always @(posedge clk) begin
                 head_index[IW*o +: IW] <= dequeue[o] ? advanced_index : kept_index;
             end
 

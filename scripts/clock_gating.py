@@ -25,6 +25,7 @@ tile | stage_select | small | one flop, the registered route strap
 tile | g_input[*].u_input.entry_valid[*] | cycle | entry occupancy, written by every arrival and grant
 tile | g_input[*].u_input.entry_sat[*] | small | one saturated bit per entry, each with its own enable
 tile | g_input[*].u_input.entry_next[*] | small | 2-bit link of one entry, each entry with its own enable
+tile | g_input[*].u_input.head_index[*] | cycle | queue heads, reloaded from the free slot while their queue is empty; a gate on that compare kept unknown heads unknown in four-state netlist simulation
 tile | g_input[*].u_input.head_valid[*] | cycle | queue state, written in every cycle
 tile | g_input[*].u_input.settled[*] | cycle | registered head valid, written in every cycle
 tile | g_input[*].u_input.open_packet | small | packet tracking, one flop per input
