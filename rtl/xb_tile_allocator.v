@@ -116,7 +116,6 @@ module xb_tile_allocator (
             xb_tile_priority u_priority (
                 .clk     (clk),
                 .rst     (rst),
-                .scan_en (scan_en),
                 .settled (head_settled[8*i +: 8]),
                 .greater (greater),
                 .equal   (equal),
@@ -164,7 +163,6 @@ module xb_tile_allocator (
             xb_tile_priority u_priority (
                 .clk     (clk),
                 .rst     (rst),
-                .scan_en (scan_en),
                 .settled (settled),
                 .greater (greater),
                 .equal   (equal),

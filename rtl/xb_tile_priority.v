@@ -2,7 +2,6 @@
 module xb_tile_priority (
     input  wire        clk,
     input  wire        rst,
-    input  wire        scan_en,
     input  wire [7:0]  settled,     // compares of this head are registered
     input  wire [27:0] greater,
     input  wire [27:0] equal,
@@ -11,17 +10,6 @@ module xb_tile_priority (
 );
 
     reg [27:0] recent;              // pair (a,b), a < b: a was granted after b
-
-    // Every bit moves only on reset or a grant of its pair, so the matrix is clocked on reset
-    // and on any grant.
-    wire recent_clk;
-
-    xb_clock_gate u_recent_gate (
-        .clk         (clk),
-        .enable      (rst | (|granted)),
-        .test_enable (scan_en),
-        .gated_clk   (recent_clk)
-    );
 
     genvar a;
     genvar b;
@@ -49,7 +37,7 @@ module xb_tile_priority (
                 assign ahead[8*b+a] = ~older;
 
                 // LRG UPDATE
-                always @(posedge recent_clk) begin
+                always @(posedge clk) begin
                     if (rst)
                         recent[P] <= 1'b0;
                     else if (granted[a])
