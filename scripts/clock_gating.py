@@ -37,6 +37,8 @@ tile | u_allocator.g_input[*].u_compare.greater[*] | cycle | age compares, recom
 tile | u_allocator.g_input[*].u_compare.equal[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
 tile | u_allocator.g_output[*].u_compare.greater[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
 tile | u_allocator.g_output[*].u_compare.equal[*] | cycle | age compares, recomputed in every cycle and left ungated, because an enable on head changes alone can deadlock an output (design review, finding P1)
+tile | u_allocator.g_input[*].u_priority.recent[*] | small | LRG matrix, each bit with its own enable (a grant of its pair); a gate on any grant missed its enable's setup after the first tree
+tile | u_allocator.g_output[*].u_priority.recent[*] | small | LRG matrix, each bit with its own enable (a grant of its pair); a gate on any grant missed its enable's setup after the first tree
 tile | u_allocator.held[*] | small | one flop per output
 tile | u_allocator.claimed[*] | small | one flop per output
 tile | u_allocator.locked[*] | small | one flop per input

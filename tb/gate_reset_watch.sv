@@ -61,14 +61,6 @@ bind xb_tile_output_port xb_gate_reset_watch #(
     .enable (u_select_gate.enable)
 );
 
-bind xb_tile_priority xb_gate_reset_watch #(
-    .WIDTH (1)
-) u_gate_reset_watch (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (u_recent_gate.enable)
-);
-
 // TOP
 bind xb_top_cfg_bridge xb_gate_reset_watch #(
     .WIDTH (2)
