@@ -170,12 +170,13 @@ module xb_top_tile_port (
     end
 
     // The tile's read data is zero outside the cycle after a read, so the copy is clocked while
-    // either side is non-zero, and during the core reset so that it starts known.
+    // either side is non-zero, during the core reset so that it starts known, and while the tile
+    // is clamped, so that a copy made unknown by a rail loss is cleared once the clamps close.
     wire rdata_clk;
 
     xb_clock_gate u_rdata_clock_gate (
         .clk         (clk),
-        .enable      (rst | (|clamped_cfg_rdata) | (|cfg_rdata_q)),
+        .enable      (rst | clamped | (|clamped_cfg_rdata) | (|cfg_rdata_q)),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );
