@@ -220,7 +220,7 @@ netsim-selftest: netsim-selftest-rtl $(NETSIM_DIR)/flavours.v $(NETSIM_DIR)/tile
 	    $(NETSIM_TILE_NETLIST) $(NETSIM_BAD)/top_unclamped.v),NETSIM power FAIL)
 	@rm -f $(NETSIM_BAD)/rtl/*.v
 	@cp $(NETSIM_RTL) $(NETSIM_BAD)/rtl/
-	@sed -i '/^ *pslverr_q <= 1.b0;$$/d' $(NETSIM_BAD)/rtl/xb_top_apb_slave.v
+	@sed -i 's/^\( *pslverr_q <= \)1.b0;$$/\11'"'"'bx;/' $(NETSIM_BAD)/rtl/xb_top_apb_slave.v
 	@! cmp -s rtl/xb_top_apb_slave.v $(NETSIM_BAD)/rtl/xb_top_apb_slave.v
 	@$(call netsim_must_fail,reset_rtl,$(NETSIM_SIM) --top power_tb +test=reset $(NETSIM_CELLS) \
 	    $(addprefix $(NETSIM_BAD)/rtl/,$(notdir $(NETSIM_RTL))) tb/netlist/power_tb.sv,apb_pslverr = x)
