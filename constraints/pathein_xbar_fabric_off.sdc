@@ -28,6 +28,10 @@ set_case_analysis 0 [get_pins {g_tile_port*u_clamp_*u_and/B}]
 # The controller also stops the tile clocks.
 set_case_analysis 0 [get_pins {g_tile_port*u_clock_gate.u_icg/ENA}]
 
+# Each tile's read data copy is clocked while its tile is clamped and then loads the clamps'
+# zeros, so with the fabric off it holds 0 (QN at 1) from the first clamped cycle on.
+set_case_analysis 1 [get_pins {g_tile_port*.u_port.cfg_rdata_q*/QN}]
+
 source constraints/pathein_xbar_ports.sdc
 
 # SCAN OUTPUTS
