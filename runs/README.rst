@@ -437,6 +437,25 @@ derates. Hold is at FF from the clock tree on.
      - --
      - idle, regs run 7600.0 to 7920.0 ns: tile 6.70 mW, top's own cells 5.72 mW (workload 18.30, 32.88)
 
+   * - `reference_1_3`_
+     - both levels, 3
+     - GDS, claim fix folded in, no new gate
+     - tile +7.2 (final report; -2.0 before the hold clock buffers), top +6.8
+     - 0
+     - tile +15.1, top +7.5
+     - --
+     - 0
+     - tile 17.99 mW, top's own cells 32.74 mW (sign-off, TT workload)
+   * - `gating_1_3`_
+     - both levels, 3
+     - GDS with 42 new tile gates and 12 new top gates; gate judgement on the first tree
+     - tile +5.0, top +6.5 (final reports); every new gate's paths non-negative on the first tree
+     - 0
+     - tile +14.0, top +8.4
+     - --
+     - 0
+     - tile 17.63 mW, idle 5.22 mW (release 1.2 18.30, 6.70); top's own cells idle 4.95 mW (5.72)
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -481,3 +500,5 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_clean_1_2: signoff_clean_1_2.rst
 .. _release_1_2: release_1_2.rst
 .. _power_breakdown: power_breakdown.rst
+.. _reference_1_3: reference_1_3.rst
+.. _gating_1_3: gating_1_3.rst

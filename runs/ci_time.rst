@@ -149,3 +149,19 @@ mended top target, ran ``.ci/run`` in 1,919 s (``CI took 1919 s``, ``CI
 PASS``), every one of the twelve branches passing, while ``make release``
 shared the machine for 24 of its 32 minutes; the longest branch was again
 ``function_top`` (1,586 s).
+
+Release 1.3
+-----------
+
+``make ci`` has ten branches again: the ECO's two left with the ECO stage,
+the function branches take coverage too, the checks branch gained the enable
+proof, the reset watch and release 1.2's bench figures, the tile checks the
+gate judgement on the first tree and its self-test, and the final checks the
+top's gate judgement. A whole ``.ci/run`` on a clean clone of release 1.3 was
+not made. The new and changed targets ran one by one in a worktree on the
+same layouts and passed: ``ci-selftest``, ``model-selftest model-ci``,
+``ci-four-state``, ``ci-bench-misses``, ``ci-bench-figures``,
+``gate-proof gate-proof-selftest``, ``gate-paths-tile gate-paths-top
+gate-paths-selftest``, ``ci-early``, ``ci-floorplan``, ``equiv-ci``,
+``measure-ci`` and ``netsim-ci``. The function branches' checks are part of
+the whole runs of ``make signoff`` (``runs/signoff_clean_1_3.rst``).

@@ -470,3 +470,31 @@ What was estimated or left out
 - The RTL dumps come from the four-state simulator. Changes out of an unknown
   value are not counted, which does not matter inside these windows, as no
   bank is unknown there.
+
+Release 1.3
+-----------
+
+The same scripts on release 1.3's layouts (``make power-breakdown`` on the
+``--record`` runs of 6a05d93, ``make power-idle`` on the same databases):
+
+===========================  ===========  ===========
+Tile unit (mW)               Release 1.2  Release 1.3
+===========================  ===========  ===========
+Input ports                  3.930        3.851
+Allocator input stage        2.830        2.424
+Allocator output stage       3.765        3.776
+Allocator rest               0.772        0.691
+Output ports                 3.499        3.608
+Register unit                1.022        0.584
+Clock network                2.476        2.692
+Total                        18.295       17.627
+===========================  ===========  ===========
+
+The top's own cells read 32.19 mW (32.88 in release 1.2): the tile ports fell
+from 0.75 to 0.40 mW and the APB slave and bridge from 0.19 to 0.05 mW. At
+idle a tile reads 5.22 mW (clock network 1.99, registers 2.95, combinational
+0.27) and the top's own cells 4.95 mW. The enable duty of every bank, gated
+or not, is in ``build/power/duty.rpt``; the remaining ungated tile banks
+with a low duty at the workload are the priority matrices (41 to 42%) and the
+input-stage compares (54 to 64%), which stay ungated for the reasons in
+``runs/gating_1_3.rst``.
