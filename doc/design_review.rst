@@ -497,3 +497,101 @@ review's and not the closure findings above.
      - The top's ECO whole run ending in SIGNOFF OPEN on the drop alone
        (``runs/signoff_clean_1_2.rst``), and ``make eco-claim-ir-map``.
 
+Findings on release 1.2 and on the release 1.3 plan
+---------------------------------------------------
+
+A reading of release 1.2's records gave H1 to H4, and a review of the plan's
+section Release 1.3 gave P1 to P5. Neither ran a flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Release 1.2's ``make signoff`` ran on a clean clone of an earlier
+       commit, one own check failed there, and the mended target was run
+       alone. No end-to-end run exists of the released files.
+     - serious
+     - Release 1.3's ``make signoff`` runs on a clean clone of the release
+       commit, end to end, with nothing mended after it.
+     - ``runs/signoff_clean_1_3.rst``.
+   * - H2
+     - The reply column's configuration had a whole run but no release run.
+     - minor
+     - Every configuration of the release gets its ``--release`` run.
+     - ``runs/release_1_3.rst``.
+   * - H3
+     - One tile path read +1.58 ps in sign-off, +0.3 ps in the own gate and
+       -0.7 ps in the final stage's own report.
+     - minor
+     - The output hold registers get one buffer in their clock after the
+       tree, which moves the margin of their outgoing paths to the port
+       paths into them. The final report, the own gate and sign-off all read
+       positive setup, and the record names the parasitics and derates of
+       each.
+     - ``runs/reference_1_3.rst``, ``runs/signoff_clean_1_3.rst``.
+   * - H4
+     - Only 38.3% of tile flops were behind a clock gate: hold muxes and
+       ungated counters, claim owners and read data clocked every cycle.
+     - serious
+     - Release 1.3 gates the counters, the queue tails, the read and output
+       selects, the claim owners and the read data in the tile, and the
+       read data copies, bridge and APB registers at the top: 56.8% of tile
+       flops are behind a gate. The queue heads and the priority matrices
+       were gated and taken back, for the reasons in the clock-gating
+       report.
+     - ``make clock-gating``, ``make power-idle`` and the power runs
+       (``runs/gating_1_3.rst``).
+   * - P1
+     - Age compares gated on head changes alone keep a stale order once the
+       waits saturate, and an output can stop for good.
+     - serious
+     - The compare banks stay ungated. An enable that also covers every
+       saturation step needs an invariant over the cycle before, which the
+       enable proof cannot express.
+     - ``make clock-gating`` (reason in the report) and ``+test=age``.
+   * - P2
+     - A gated bank with a reset value sees no enable during a synchronous
+       reset and keeps its power-up value, while a four-state run hides it.
+     - serious
+     - Reset is in the enable of every gated bank with a reset value. A
+       watch reads each of the 212 enables at 1 in every reset cycle of four
+       four-state runs, and fails on a copy without the reset term.
+     - ``make bench-gate-reset``, ``bench-gate-reset-selftest``.
+   * - P3
+     - A gate clocks its bank later and its latch captures the enable early,
+       on allocator paths with little margin, and neither shows at
+       placement.
+     - serious
+     - The reference was built and closed with no new gate first. Each new
+       gate is judged after the first tree with propagated clocks and the
+       5% derates, on its enable and on every path into or out of its bank.
+       The priority matrices, whose enables come from the grants, missed on
+       one build and stay ungated; the 42 remaining tile gates and the 12
+       top gates passed, the tightest at 35.0 ps.
+     - ``make gate-paths-tile``, ``gate-paths-top``
+       (``runs/gating_1_3.rst``).
+   * - P4
+     - A block goal of 161.3 mW needs the top's own cells cut by 3.3 mW,
+       while their candidates hold about 0.6 mW.
+     - minor
+     - The block goal is the tile goal eight times plus the top's own cells
+       at 32.8 mW (164.6 mW). Idle is measured for one tile and for the
+       top's own cells apart over one named window.
+     - The goals of the three configurations, ``make power-idle``
+       (``runs/gating_1_3.rst``).
+   * - P5
+     - A mutant that holds an enable at 1 reloads its bank every cycle and
+       changes no output.
+     - minor
+     - None in the design. Sign-off replaces such a mutant when its proof
+       decides. The tile's draw left one undecided: the read gate's
+       ``|read_active`` term stuck at 0. A stale read select reaches no
+       output, because the output selects load only in a cycle after a
+       grant, so no test can catch it, and it stays a listed survivor.
+     - The mutant check at both levels (``runs/signoff_clean_1_3.rst``).

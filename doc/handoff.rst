@@ -346,24 +346,24 @@ Flops without scan                12 synchronizers    own_checks_depth3
 Clock gating
 ------------
 
-The tile's entry data registers, the top's flit registers of the edge and
-link stages and the tile command registers are loaded through clock gates
-(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). Every tile clock also
-passes a gate at the top, which stops the tile only while the fabric is off.
-``reports/clock_gating.rpt`` gives the share of flops behind a gate at each
-level and the reason for every ungated register bank. Most ungated flops
-take a new value in nearly every cycle (valids, credits, queue state,
-allocator compares) or belong to banks too small for a gate. The candidates
-for further gating are the tile's flit and blocked-cycle counters, the
-tile's claim owners and read data, the top's tile read-data registers and
-the registers of the APB handshake.
+The tile's entry data registers, counters, queue tails, read and output
+selects, claim owners and read data, and the top's flit registers of the edge
+and link stages, tile command and read data registers and the bridge and APB
+registers are loaded through clock gates (``ICGx1_ASAP7_75t_R``, test enable
+on ``scan_en``). Every tile clock also passes a gate at the top, which stops
+the tile only while the fabric is off. ``reports/clock_gating.rpt`` gives the
+share of flops behind a gate at each level and the reason for every ungated
+register bank. Most ungated flops take a new value in nearly every cycle
+(valids, credits, queue state, allocator compares) or belong to banks too
+small for a gate. The queue heads and the priority matrices have an enable
+but stay ungated (*Pathein-XBAR design specification*, section Release 1.3).
 
 ================================  ==================  =================
 Figure                            Value               Run
 ================================  ==================  =================
-Flops behind a gate, tile         38.3%               own_checks_depth3
-Flops behind a gate, top          91.0%               own_checks_depth3
-Flops behind a gate, block        50.2%               own_checks_depth3
+Flops behind a gate, tile         56.8%               gating_1_3
+Flops behind a gate, top          94.9%               gating_1_3
+Flops behind a gate, block        65.3%               gating_1_3
 ================================  ==================  =================
 
 Known limitations and open items

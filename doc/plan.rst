@@ -778,77 +778,99 @@ the levels add to 2.0%, 2.5% and 2.3% (``runs/ir_bumps.rst``). This replaces
 the plan's first assignment, ``(i + j) mod 3``, which gave each net the same
 share of bumps although VDD_XB and VSS carry most of the current.
 
-Release 1.2: claim ECO
-----------------------
+Release history
+---------------
 
-Release 1.2 brings the claim rule above into the released layouts as a
-functional ECO. The frozen design is release 1.1 (RTL of 279ae1e, flows of
-1aa64ea). Its files stay as they are, so that make still builds release 1.1's
-databases, and the ECO is a script on those databases.
+Release 1.2 brought the claim rule in as a functional ECO on release 1.1's
+routed databases, with the RTL, bench and model changes as patches in
+``eco/claim`` and a scripted edit of the routed tile. Release 1.3 folds those
+patches into the source, so the claim rule above is part of the RTL and the
+ECO stage has left the main line. Release 1.2 is still built from its own
+commit (*Pathein-XBAR release notes*).
 
-Change
-~~~~~~
+Release 1.3: clock gating
+-------------------------
 
-The RTL change is one term: ``candidate`` in ``xb_tile_allocator`` no longer
-masks inputs that are ``locked``. Only the fan-in of the claim registers
-(``claimed``, ``claim_owner``) changes, and no register is added, removed or
-renamed, so the clock tree and the scan chains stay. The RTL, bench and model
-changes are patches in ``eco/claim``, which make applies to a copy in
-``build/eco_claim/src``. The rule was chosen by the allocator pipeline model
-with senders that leave gaps inside a packet (``runs/claim_rule.rst``), and the
-interface states it with its bound (*Pathein-XBAR interface*, section Output
-claim).
+Release 1.3 recovers power without changing what any register holds in any
+cycle. A gated bank is clocked only when its next value can differ from the
+present one, so every bench run keeps release 1.2's cycle counts and figures.
 
-Tile edit
-~~~~~~~~~
+Gated banks
+~~~~~~~~~~~
 
-The tile has no spare cells, so this is a base-layer ECO, kept as small as
-the netlist allows:
+Every gate is an ``xb_clock_gate`` with ``scan_en`` as its test enable, so
+each flop stays on its chain and is clocked in shift.
 
-- ``eco/claim/claim_edit.py`` follows each ``locked`` register through its
-  buffers and inverters, marks the gates whose whole fan-out ends at claim
-  registers, and ties their ``locked`` inputs to the value of ``locked`` = 0.
-  A shared gate that reads ``locked`` and drives claim-only gates would be
-  copied; the released netlist has none.
-- The constants are propagated by the cells' Liberty functions. A gate left
-  with fewer inputs is mapped to a smaller cell of the same flavour at the same
-  origin, and a gate left without loads is removed.
-- On the released tile this gives 64 gates on smaller cells (OR4 to OR3,
-  AND4 to AND3 and similar), one inverter removed and no cell added. No
-  input-port or ``out_credit`` net gains a load.
-- The edited netlist is proved equal to the patched RTL before any layout
-  step, and the final netlist again after it.
+===============================  ===================================  ===============
+Bank                             Enable                               Why it holds
+===============================  ===================================  ===============
+``out_flits``, one a counter     reset, its clear or a sent flit      load condition
+``in_blocked``, one a counter    reset, its clear or a blocked cycle  load condition
+``claim_owner``, one an output   ``claim_set``                        load condition
+``tail_index``, one an input     an accepted arrival                  proof
+``read_select``, one a tile      reset, any busy output or a select   proof
+output ``select``, one an        reset, busy or a select set          proof
+output
+tile ``cfg_rdata``               reset, a request or non-zero         proof
+top ``cfg_rdata_q``, one a tile  reset, tile data or copy non-zero    proof
+bridge command                   reset or an accepted access          load condition
+bridge response                  reset or a state that acknowledges   proof
+APB request (``apb_clk``)        reset or a launched access           load condition
+APB response (``apb_clk``)       reset, an abandoned or a finished    proof
+                                 access
+===============================  ===================================  ===============
 
-Layout
-~~~~~~
+An enable that is the bank's own load condition in the RTL covers every
+change by construction. Every other enable is proved against release 1.2's
+RTL (``make gate-proof``): each gate is modelled as a load enable, the
+registers of both RTLs are paired by name, and an induction shows that every
+register stays equal. The proof is seen to fail with one term left out of one
+enable.
 
-``eco/claim/tile_eco.tcl`` reads the released routed tile (before fill),
-applies the edit inside the layout tool's edit session with every released
-cell locked, and routes only the nets whose pins changed. The router may still
-move neighbouring wires to make room. The session's global route may use every
-track, because with the release's reserve of a quarter of the tracks the
-changed nets were routed over capacity and pushed more neighbours aside.
+Three banks stay on the free clock although they have an enable:
 
-Every endpoint's setup and hold slack is taken before and after the edit in
-the same session. An endpoint that ends more than 0.1 ps below its released
-slack and below the level's margin (5 ps setup, 15 ps hold) stops the stage
-for a repair of its own, so that the ECO never leaves a path worse than the
-release. Fill, extraction, GDS, the timing views and the abstract then come from
-the release's own scripts. The abstract must equal release 1.1's.
+- The queue heads (``head_index``). Their enable compares an empty queue's
+  head with the free slot, so an unknown head keeps its own gate unknown in
+  four-state netlist simulation, and the power-up run then read unknown
+  credits. The free clock reloads the head from the slot every cycle.
+- The priority matrices (``recent``). Their enable is any grant at the pick,
+  the end of the allocator's longest paths, and two of the sixteen enables
+  missed setup on the first clock tree.
+- The age compares. Their inputs are the queue heads and the saturation
+  flags, and a flag can rise on a stale head at any age step, so an enable
+  from head changes alone can leave a stale order and stop an output (design
+  review, finding P1). An enable that covers those steps needs the inputs of
+  the cycle before, which the proof above cannot pair.
 
-The top keeps its own netlist, placement, clock tree and wiring. Its GDS is
-merged again with the ECO tile's, and its sign-off and own checks read the
-ECO tile's views, netlist and current maps.
+Reset
+~~~~~
 
-Sign-off
-~~~~~~~~
+Every gated bank with a reset value has the reset in its enable, so a
+synchronous reset loads it whatever the flops held at power-up. A watch in
+the four-state runs reads every such enable at 1 in every reset cycle
+(``make bench-gate-reset``).
 
-Each level has an ECO configuration (``signoff/xb_tile_claim.toml``,
-``signoff/xb_tile_reply_claim.toml`` for the reply column's contacts and
-``signoff/pathein_xbar_claim.toml``). Each includes the level's limits, names
-the design files of the patched copy that make writes, and has a ``[frozen]``
-table. The tile's start is the released routed tile, and it keeps ports, pins,
-pin order, outline, clock tree and placement, with the removed inverter listed.
-The top's start is the released top, and it keeps every item. The release
-configurations stay as they are and describe release 1.1.
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
 
+A gated bank is clocked one gate later than before, and the gate's latch
+takes its enable a gate delay early. Each new gate is judged on the first
+clock tree, with propagated clocks and the 5% derates, on its enable and on
+every path into or out of its bank (``make gate-paths-tile``,
+``gate-paths-top``), and a bank whose gate misses there stays ungated.
+
+The tile's output hold registers end the longest port paths, from
+``out_credit`` through the credit check and the output pick. Each gets one
+buffer in its clock after the tree, because the tree clocked them about 25 ps
+ahead of the mean arrival while their own outgoing paths kept 14 ps or more.
+
+Power targets
+~~~~~~~~~~~~~
+
+On the workload at TT, a tile is held to 16.47 mW, 10% below release 1.2's
+18.30 mW, and the block to 164.6 mW, the tile goal eight times plus the top's
+own cells at release 1.2's 32.8 mW, which they may not exceed. Idle power is
+measured over the ``regs`` run from 7600 to 7920 ns, where the fabric is on,
+the clocks run and no input offers (``make power-idle``). A tile is held to
+half of release 1.2's idle power and the top's own cells to no more than
+theirs.
