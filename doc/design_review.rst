@@ -524,7 +524,7 @@ section Release 1.3 gave P1 to P5. Neither ran a flow.
      - The reply column's configuration had a whole run but no release run.
      - minor
      - Every configuration of the release gets its ``--release`` run.
-     - ``runs/release_1_3.rst``.
+     - The release-bar runs of ``make signoff`` (``runs/signoff_clean_1_3.rst``).
    * - H3
      - One tile path read +1.58 ps in sign-off, +0.3 ps in the own gate and
        -0.7 ps in the final stage's own report.

@@ -10,6 +10,7 @@ Release  Commit   Build
 1.0      173ce9a  ``git checkout 173ce9a``, then ``make release``
 1.1      1aa64ea  ``git checkout 1aa64ea``, then ``make release``
 1.2      e885213  ``git checkout e885213``, then ``make release``
+1.3      6a05d93  ``git checkout 6a05d93``, then ``make release``
 =======  =======  ============================================
 
 ``make release`` stops on uncommitted changes, rebuilds every layout from the
@@ -17,7 +18,135 @@ committed files at the thread counts of record and writes the hand-off folder
 to ``build/release``. ``make signoff`` rebuilds the same layouts and runs the
 whole sign-off and the own checks. Release 1.2 builds release 1.1's layouts
 first and applies the claim ECO to them, so its commit also rebuilds release
-1.1's databases (``build/xb_tile`` and ``build/pathein_xbar``).
+1.1's databases (``build/xb_tile`` and ``build/pathein_xbar``). From release
+1.3 on the claim fix is part of the source and the ECO stage is gone.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 6a05d93: the claim fix folded into the source, and
+clock gating that recovers power without changing what any register holds in
+any cycle (*Pathein-XBAR design specification*, section Release 1.3). Both
+levels are built again from the new RTL with the outline, pins, rows, grid
+and bump map of release 1.2, and the tile's LEF is unchanged.
+
+Neither level is signed off. The tile misses its power goal after three
+attempts and its own drop by 0.007 points, and the top is open on the drop
+(``tool:``), its power goal, its mutants and the tile's runs.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean clone of 6a05d93, at the release bars for every
+configuration (runs signoff_clean_1_3):
+
+====================  =====================  ======================  ===============================
+Run                   Tile (request column)  Tile (reply column)     Top
+====================  =====================  ======================  ===============================
+Verdict               SIGNOFF FAIL           SIGNOFF FAIL            SIGNOFF FAIL
+Failed items          goals (power), ir      goals (power), ir       ir (``tool:``), goals (power),
+                      (0.307%)               (0.307%)                levels, record (power), mutants
+                                                                     (83.3%), a stale pending row
+Time                  11 min                 11 min                  20 min
+====================  =====================  ======================  ===============================
+
+Every failed item but the top's mutants and its stale port skew row was on
+the pending list of the run, so a run without the release bars reads OPEN on
+them; ``signoff/pending`` after the release lists the rest.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The claim fix is in ``rtl/``, the models and the bench. The ECO stage, its
+  patches and its three configurations have left the main line. The starve
+  and gap runs fail on copies with release 1.1's rule and with a claim that
+  never ends.
+- The tile's output hold registers are clocked one buffer later after the
+  tree: the reference build read -2.0 ps in the final report on
+  ``out_credit`` to ``held`` (H3, run reference_1_3).
+- Clock gates on the tile's counters, queue tails, read and output selects,
+  claim owners and read data, and on the top's read data copies and the
+  bridge and APB registers (H4). The queue heads and the priority matrices
+  were gated and taken back (run gating_1_3).
+- New checks: the enable proof against release 1.2's RTL, the reset watch of
+  the gate enables (P2), release 1.2's bench figures, the gate judgement on
+  the first tree (P3), the idle power and its targets, each with a self-test.
+- The APB chain takes every flop whose gate hangs on ``apb_clk``, and no
+  chain ends on a flop that launches a crossing. Each bare output of the top
+  gets a buffer for its port alone.
+- The flat timing counts only unannotated drivers of loaded nets.
+- ``make signoff`` runs the reply column too and can run configurations at
+  the release bars.
+
+Power
+~~~~~
+
+Power at TT over the workload window is sign-off's (release 1.2's whole runs,
+the reference's ``--only`` runs, release 1.3's ``--record`` runs). Idle power
+is ``make power-idle`` over the ``regs`` run from 7600 to 7920 ns, on release
+1.2's databases and on release 1.3's. The top's own cells exclude the tiles.
+
+==========================================  ===========  ===========  ===========
+Figure                                      Release 1.2  Reference    Release 1.3
+==========================================  ===========  ===========  ===========
+Tile, workload (mW)                         18.30        17.99        17.63
+Tile, clock network                         2.48         2.35         2.69
+Tile, registers                             5.78         5.78         5.09
+Tile, combinational                         10.04        9.85         9.85
+Tile, leakage                               0.11         0.11         0.11
+Top's own cells, workload (mW)              32.88        32.74        32.19
+Top's own cells, clock network              7.39         7.21         7.00
+Tile, idle (mW)                             6.70         not run      5.22
+Top's own cells, idle (mW)                  5.72         not run      4.95
+Flops behind a gate, tile                   38.3%        38.3%        56.8%
+Flops behind a gate, top                    91.0%        91.0%        94.9%
+Tile setup, hold (sign-off, ps)             +1.6, +10.1  +8.9, +11.4  +4.4, +10.7
+Top setup, hold (sign-off, top only, ps)    +17.7, +7.4  +4.2, +7.4   +2.0, +6.3
+Flat setup SS, hold FF, func (ps)           +6.9, +8.7   not run      +6.5, +4.2
+core_clk insertion, skew, SS (ps)           431.8, 64.3  not run      410.1, 63.6
+SLVT share, block                           18.7%        not run      16.4%
+Placed cells, tile and top                  40,400,      not read     40,467,
+                                            47,283                    47,433
+Die, tile and top                           unchanged    unchanged    unchanged
+==========================================  ===========  ===========  ===========
+
+Targets
+~~~~~~~
+
+==================================================  =========================  ==========================  ================
+Target                                              Limit                      Measured                    Run
+==================================================  =========================  ==========================  ================
+Bench cycles and figures against release 1.2        equal in every run         equal, 14 runs              gating_1_3
+Throughput, workload, request and reply             at least 6.4 flits         7.171, 7.128                signoff_clean_1_3
+Tile power, TT workload                             at most 16.47 mW           17.63 mW (open)             signoff_clean_1_3
+Top's own cells, TT workload                        at most 32.8 mW            32.19 mW                    signoff_clean_1_3
+Tile idle power                                     at most 3.35 mW            5.22 mW (open)              gating_1_3
+Top's own cells, idle                               at most 5.72 mW            4.95 mW                     gating_1_3
+Enables proved or by construction                   every gate                 54 gates, proved            gating_1_3
+Gate enables at 1 in reset                          every reset bank           212 of 212                  gating_1_3
+New gates on the first tree                         setup, hold >= 0           42 tile, 12 top, all pass   gating_1_3
+Tile setup, hold: sign-off                          0 ps                       +4.4, +10.7 ps              signoff_clean_1_3
+Tile setup, hold: own gate                          0 ps                       +3.9, +14.0 ps              signoff_clean_1_3
+Tile setup, hold: final stage's own report          0 ps                       +5.0, +14.0 ps              signoff_clean_1_3
+Top setup, hold, every mode (sign-off, top only)    0 ps                       +2.0, +6.3 ps               signoff_clean_1_3
+Flat setup SS, hold FF, func, fabric_off, shift     0 ps                       +6.5, +4.2 ps at worst      signoff_clean_1_3
+core_clk insertion, skew, SS, TT, FF                650 ps, 120 ps             410.1, 63.6 ps at worst     signoff_clean_1_3
+SLVT share, block                                   at most 32%                16.4%                       signoff_clean_1_3
+Tile drop, request column                           0.3%                       0.307% (open)               signoff_clean_1_3
+Port registers from the mean arrival (top)          41.7 ps                    34.5 ps                     signoff_clean_1_3
+==================================================  =========================  ==========================  ================
+
+Open
+~~~~
+
+- The tile's power goal, and with it the block's goal and the top's
+  ``levels`` item (``signoff/pending``).
+- The tile's idle power against half of release 1.2's.
+- The tile's own drop at its clock root buffer (0.307% against 0.3%).
+- The top's drop at sign-off (``tool:``), and its mutants (83.3% against
+  85%).
+- The listed weakness at the tile's own ports (run claim_rule) and the
+  placed size above 330,000 cells, as in release 1.2.
 
 Release 1.2
 -----------
