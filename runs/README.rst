@@ -456,6 +456,16 @@ derates. Hold is at FF from the clock tree on.
      - 0
      - tile 17.63 mW, idle 5.22 mW (release 1.2 18.30, 6.70); top's own cells idle 4.95 mW (5.72)
 
+   * - `signoff_clean_1_3`_
+     - both levels, 3
+     - make signoff on a clean clone of 6a05d93, release bars
+     - tile +4.4, top +2.0 (sign-off)
+     - 0
+     - tile +10.7, top +6.3
+     - --
+     - 0
+     - tile 17.63 mW, block 173.21 mW; SIGNOFF FAIL at every level, on listed items but the top's mutants
+
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
 .. _depth_choice: depth_choice.rst
@@ -502,3 +512,4 @@ derates. Hold is at FF from the clock tree on.
 .. _power_breakdown: power_breakdown.rst
 .. _reference_1_3: reference_1_3.rst
 .. _gating_1_3: gating_1_3.rst
+.. _signoff_clean_1_3: signoff_clean_1_3.rst
