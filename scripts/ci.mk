@@ -141,6 +141,10 @@ ci-selftest:
 	! python3 scripts/tile_current_map.py --run tests/cases/tile_current_map_bad --net VDD_XB \
 	    --out $(BUILD)/selftest_current_map_bad.csv >> $(BUILD)/selftest_current_map.log
 	grep -q "FAIL VDD_XB: 2 feed points carry 2.7000 mA" $(BUILD)/selftest_current_map.log
+	! env OWN_POWER_MW=-108.8 openroad -no_splash -no_init -exit flow/top/ir_tile_map.tcl > $(BUILD)/selftest_own_power.log 2>&1
+	grep -q "the top's own cells draw '-108.8' mW" $(BUILD)/selftest_own_power.log
+	! env OWN_POWER_MW= openroad -no_splash -no_init -exit flow/top/ir_tile_spread.tcl >> $(BUILD)/selftest_own_power.log 2>&1
+	grep -q "the top's own cells draw '' mW" $(BUILD)/selftest_own_power.log
 	$(MAKE) --no-print-directory release-selftest
 	$(MAKE) --no-print-directory power-idle-targets-selftest
 	@echo "PASS own checks fail on their bad inputs"

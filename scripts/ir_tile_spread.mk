@@ -11,10 +11,13 @@ IR_SPREAD_MAX := 2.1
 IR_SPREAD_NETS := VDD_XB VSS
 IR_SPREAD_LAYOUT ?= openroad -threads $(THREADS) -no_splash -exit
 
-# Power at the sign-off workload, from the record of both levels' whole runs
+# Power at the sign-off workload, from the record of both levels' whole runs: each tile's own,
+# and the top's without its tiles
 IR_TILE_RECORD ?= xb_tile
 IR_TOP_RECORD ?= pathein_xbar
-record_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 }' $(IR_SPREAD_RECORD))
+record_figure = $(shell awk -F, '$$1 == "$(1)" && $$2 == "$(2)" { print $$3 }' $(IR_SPREAD_RECORD))
+record_power = $(call record_figure,$(1),power_mw)
+record_own_power = $(call record_figure,$(IR_TOP_RECORD),own_power_mw)
 
 .PHONY: ir-tile-spread ir-tile-spread-table
 ir-tile-spread: $(IR_SPREAD_DIR)/pieces_1.00/ir.rpt scripts/check_drop.py
@@ -39,12 +42,12 @@ $(IR_SPREAD_DIR)/xb_tile_pieces.lef $(IR_SPREAD_DIR)/final_pieces.def &: $(IR_SP
 
 # $(call ir_spread_run,TILE LEF,DEF,CUT NETS,POWER SCALE)
 define ir_spread_run
-@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_power,$(IR_TOP_RECORD))" \
-    || { echo "FAIL ir_tile_spread: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or $(IR_TOP_RECORD)"; exit 1; }
+@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_own_power)" \
+    || { echo "FAIL ir_tile_spread: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or the own power of $(IR_TOP_RECORD)"; exit 1; }
 @mkdir -p $(@D)
 rm -f $@
 TILE_LEF=$(1) DEF_FILE=$(2) PIECE_NETS="$(3)" POWER_SCALE=$(4) PIN_LAYER=M6 \
-    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) TOP_POWER_MW=$(call record_power,$(IR_TOP_RECORD)) \
+    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) OWN_POWER_MW=$(call record_own_power) \
     BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
     RESULTS_DIR=$(@D) REPORT_FILE=$@ \
     $(IR_SPREAD_LAYOUT) flow/top/ir_tile_spread.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }
@@ -96,13 +99,13 @@ $(IR_MAP_DIR)/reply.csv: $(IR_MAP_REPLY_RUN)/report.json scripts/tile_current_ma
 
 $(IR_MAP_DIR)/%/ir.rpt: $(IR_MAP_DIR)/request.csv $(IR_MAP_DIR)/reply.csv $(IR_SPREAD_DIR)/contacts.csv \
     $(IR_SPREAD_TOP)/final.def $(IR_SPREAD_RUN_INPUTS) flow/top/ir_tile_map.tcl
-	@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_power,$(IR_TOP_RECORD))" \
-	    || { echo "FAIL ir_tile_map: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or $(IR_TOP_RECORD)"; exit 1; }
+	@test -n "$(call record_power,$(IR_TILE_RECORD))" -a -n "$(call record_own_power)" \
+	    || { echo "FAIL ir_tile_map: $(IR_SPREAD_RECORD) lacks the power of $(IR_TILE_RECORD) or the own power of $(IR_TOP_RECORD)"; exit 1; }
 	@mkdir -p $(@D)
 	rm -f $@
 	TILE_LEF=$(IR_SPREAD_TILE_LEF) DEF_FILE=$(IR_SPREAD_TOP)/final.def CONTACTS_FILE=$(IR_SPREAD_DIR)/contacts.csv \
 	    MAP_R0=$(IR_MAP_DIR)/request.csv MAP_MX=$(IR_MAP_DIR)/reply.csv POWER_SCALE=$* PIN_LAYER=M6 \
-	    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) TOP_POWER_MW=$(call record_power,$(IR_TOP_RECORD)) \
+	    TILE_POWER_MW=$(call record_power,$(IR_TILE_RECORD)) OWN_POWER_MW=$(call record_own_power) \
 	    BUMPS_FILE=$(IR_SPREAD_TOP)/bumps.csv SUPPLY_NETS="$(IR_SPREAD_NETS)" SUPPLY_VOLTS=0.7 \
 	    RESULTS_DIR=$(@D) REPORT_FILE=$@ \
 	    $(IR_SPREAD_LAYOUT) flow/top/ir_tile_map.tcl > $(@D)/ir.log 2>&1 || { tail -n 20 $(@D)/ir.log; exit 1; }

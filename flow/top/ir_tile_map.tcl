@@ -1,3 +1,10 @@
+# POWER OF THE TOP'S OWN CELLS
+# Sign-off's own_power_mw of the top's whole run: its power without the tiles' own runs.
+set own_power $::env(OWN_POWER_MW)
+if {![string is double -strict $own_power] || $own_power <= 0} {
+    error "the top's own cells draw '$own_power' mW, which is no power to share among them"
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
     read_lef $lef
@@ -115,8 +122,8 @@ if {$faults} {
     error "$faults faults in the current map"
 }
 
-# POWER OF THE TOP'S OWN CELLS
-drop::share_cell_power $cells [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}] $scale
+# OWN CELLS' SHARE
+drop::share_cell_power $cells $own_power $scale
 drop::set_net_voltages $block $volts
 
 source flow/common/grid_resistance.tcl

@@ -1,3 +1,10 @@
+# POWER OF THE TOP'S OWN CELLS
+# Sign-off's own_power_mw of the top's whole run: its power without the tiles' own runs.
+set cell_power $::env(OWN_POWER_MW)
+if {![string is double -strict $cell_power] || $cell_power <= 0} {
+    error "the top's own cells draw '$cell_power' mW, which is no power to share among them"
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
     read_lef $lef
@@ -82,13 +89,9 @@ if {$faults} {
 }
 
 # POWER
-# Each tile draws its own whole run's power, and the top's own cells share the rest of the top's
-# power by area.
+# Each tile draws its own whole run's power, and the top's own cells share their own power by
+# area.
 set scale $::env(POWER_SCALE)
-set cell_power [expr {$::env(TOP_POWER_MW) - [llength $tiles] * $::env(TILE_POWER_MW)}]
-if {$cell_power <= 0} {
-    error "the top's power $::env(TOP_POWER_MW) mW leaves none for its own cells"
-}
 foreach inst $tiles {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(TILE_POWER_MW) * $scale / 1000.0}]
 }
