@@ -7,6 +7,7 @@ flow: place-tile views-tile
 include tools/tools.mk
 -include tools/top.mk
 -include tb/bench.mk
+-include tb/core_reset.mk
 -include model/model.mk
 -include tools/netsim.mk
 -include tools/equiv.mk

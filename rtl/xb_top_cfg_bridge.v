@@ -193,22 +193,22 @@ module xb_top_cfg_bridge (
         end
     end
 
-    // The response loads only where the state machine raises acknowledge
-    wire response_load = (state_q == S_DECODE && !tile_start) || (state_q == S_TILE && (!power_good || selected_ack));
+    // The response loads only where the state machine raises acknowledge, and the core reset
+    // leaves it as it is. An acknowledge that rose just before the reset can still be passing
+    // the APB side's synchronizer, and the APB slave then loads the response it belongs to.
+    wire response_load = !rst && ((state_q == S_DECODE && !tile_start)
+                                  || (state_q == S_TILE && (!power_good || selected_ack)));
     wire response_clk;
 
     xb_clock_gate u_response_clock_gate (
         .clk         (clk),
-        .enable      (rst | response_load),
+        .enable      (response_load),
         .test_enable (scan_en),
         .gated_clk   (response_clk)
     );
 
     always @(posedge response_clk) begin
-        if (rst) begin
-            response_error_q <= 1'b0;
-            response_rdata_q <= 32'd0;
-        end else if (state_q == S_DECODE) begin
+        if (state_q == S_DECODE) begin
             response_error_q <= !local_hit;
             response_rdata_q <= (local_hit && !command_write) ? local_rdata : 32'd0;
         end else if (!power_good) begin

@@ -29,12 +29,13 @@ module xb_top_egress_edge (
     end
 
     // The flit bank loads with its valid, and also while the tile is clamped, so that it
-    // takes the clamp's zeros after a loss of the rail.
+    // takes the clamp's zeros after a loss of the rail. It skips a flit whose valid the flush
+    // drops, so that the port holds the last flit sent until the clamps of its tile close.
     wire flit_clk;
 
     xb_clock_gate u_flit_clock_gate (
         .clk         (clk),
-        .enable      (tile_valid | source_clamped),
+        .enable      ((tile_valid & ~flush) | source_clamped),
         .test_enable (scan_en),
         .gated_clk   (flit_clk)
     );

@@ -26,12 +26,13 @@ module xb_top_link_stage (
     end
 
     // The flit bank loads with its valid, and also while the source tile is clamped, so
-    // that it takes the clamp's zeros after a loss of the rail.
+    // that it takes the clamp's zeros after a loss of the rail. A flit whose valid the flush
+    // drops is not loaded.
     wire flit_clk;
 
     xb_clock_gate u_flit_clock_gate (
         .clk         (clk),
-        .enable      (source_valid | source_clamped),
+        .enable      ((source_valid & ~flush) | source_clamped),
         .test_enable (scan_en),
         .gated_clk   (flit_clk)
     );

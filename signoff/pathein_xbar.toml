@@ -81,7 +81,7 @@ reason = "the APB slave holds the access while its request passes the two-flop s
 scheme = "qualified"
 from = ["u_cfg_bridge.response_error_q", "u_cfg_bridge.response_rdata_q"]
 to = ["u_apb_slave.pslverr_q", "u_apb_slave.prdata_q"]
-reason = "the core side holds the response while its acknowledge passes the two-flop synchronizer, and the APB slave loads it on the synchronized acknowledge"
+reason = "the core side loads the response only where its acknowledge rises and keeps it, also across a core reset, until the next access, so it is stable while the acknowledge passes the two-flop synchronizer and the APB slave loads it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"

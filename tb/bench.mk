@@ -205,7 +205,7 @@ bench-claim-selftest: $(BENCH_CLAIM_DIR)/obj/V$(BENCH_TOP) $(BENCH_STUCK_DIR)/ob
 BENCH_GATE_RESET_DIR := $(BENCH_DIR)/gate_reset
 BENCH_GATE_RESET_WATCH := tb/gate_reset_watch.sv
 BENCH_GATE_RESET_RUNS := test=resets test=resets,seed=2 test=power test=rail_loss
-BENCH_GATE_RESET_GATES := 212
+BENCH_GATE_RESET_GATES := 211
 
 # $(call judge_gate_reset,LOG): exits 0 when the run passed and every watched enable read 1
 judge_gate_reset = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL\|GATE RESET FAIL' $(1) && \

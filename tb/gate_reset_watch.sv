@@ -63,11 +63,11 @@ bind xb_tile_output_port xb_gate_reset_watch #(
 
 // TOP
 bind xb_top_cfg_bridge xb_gate_reset_watch #(
-    .WIDTH (2)
+    .WIDTH (1)
 ) u_gate_reset_watch (
     .clk    (clk),
     .rst    (rst),
-    .enable ({u_command_clock_gate.enable, u_response_clock_gate.enable})
+    .enable (u_command_clock_gate.enable)
 );
 
 bind xb_top_apb_slave xb_gate_reset_watch #(

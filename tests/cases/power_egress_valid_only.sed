@@ -1,1 +1,1 @@
-s/\.enable      (tile_valid | source_clamped),/.enable      (tile_valid),/
+s/\.enable      ((tile_valid \& ~flush) | source_clamped),/.enable      (tile_valid \& ~flush),/
