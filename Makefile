@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tools/top.mk
 -include tb/bench.mk
 -include tb/core_reset.mk
+-include tb/starve_depth.mk
 -include model/model.mk
 -include tools/netsim.mk
 -include tools/equiv.mk

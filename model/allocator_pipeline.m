@@ -14,6 +14,7 @@ const
   -- FIXES, SWITCHED OFF ONE AT A TIME BY MAKE MODEL-FAULTS
   OUTPUT_CLAIM: true;              -- R5
   CLAIM_INSIDE_PACKET: true;       -- G6, a header whose input is inside a packet claims too
+  CLAIM_BUSY_INPUT: true;          -- it claims then even with the credits it needs
   LRG_TIES: true;                  -- C2
   STICKY_SATURATION: true;         -- C2
   OPEN_PACKET_HOLDS_INPUT: true;   -- C6
@@ -171,6 +172,12 @@ end;
 function in_gap(i: Input): boolean;
 begin
   return open[i].left > 0 & queue[i][open[i].output].count = 0;
+end;
+
+-- An input inside a packet offers that packet's next flit and nothing else
+function packet_only(i: Input): boolean;
+begin
+  return open[i].left > 0 & (OPEN_PACKET_HOLDS_INPUT | queue[i][open[i].output].count > 0);
 end;
 
 -- ENVIRONMENT
@@ -396,7 +403,7 @@ begin
   -- INPUT STAGE
   undefine pick;
   for i: Input do
-    if open[i].left > 0 & (OPEN_PACKET_HOLDS_INPUT | queue[i][open[i].output].count > 0) then
+    if packet_only(i) then
       if queue[i][open[i].output].count > 0 & available[open[i].output] > 0 then
         if is_header(i, open[i].output) then
           error "header ahead of the data flits of an open packet";
@@ -439,7 +446,8 @@ begin
   -- The claim is decided on the state at the start of the cycle, as in the
   -- tile, and set only after this cycle's grants, so that it binds from the
   -- next cycle. Arrivals take no part, and inputs inside a packet only with
-  -- CLAIM_INSIDE_PACKET.
+  -- CLAIM_INSIDE_PACKET. The oldest header claims when it lacks credits, and
+  -- with CLAIM_BUSY_INPUT also when its input offers nothing but its packet.
   undefine claiming;
   for o: Output do
     if OUTPUT_CLAIM & isundefined(held[o]) & isundefined(claim[o]) then
@@ -454,7 +462,8 @@ begin
         end;
       end;
       if !isundefined(oldest) then
-        if queue[oldest][o].entries[0].length > available[o] then
+        if queue[oldest][o].entries[0].length > available[o]
+           | (CLAIM_BUSY_INPUT & packet_only(oldest)) then
           claiming[o] := oldest;
         end;
       end;

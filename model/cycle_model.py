@@ -28,12 +28,14 @@ class Delay:
 
 
 class Tile:
-    def __init__(self, depth, route_stage, claim_inside=True):
+    def __init__(self, depth, route_stage, claim="busy"):
         self.depth = depth
         self.route_stage = route_stage
-        # Release 1.2: a header whose input is inside a packet claims too (claim_inside).
-        # Release 1.1: only inputs between packets claim.
-        self.claim_inside = claim_inside
+        # busy: the oldest header claims when it lacks credits or its input is inside a packet.
+        # inside: it claims only when it lacks credits. between: as inside, and a header whose
+        # input is inside a packet takes no part.
+        self.claim_inside = claim != "between"
+        self.claim_busy = claim == "busy"
         self.queues = [[collections.deque() for _ in range(PORTS)] for _ in range(PORTS)]
         self.occupancy = [0] * PORTS
         self.credits = [depth] * PORTS
@@ -119,7 +121,8 @@ class Tile:
         # A claim set in this cycle binds the output from the next one, so a younger head can
         # still be granted now. A held output takes no new claim, but a claim can be set in the
         # cycle in which another packet starts, and then waits for that packet to end. A claim
-        # of an input inside a packet waits for that packet to end as well.
+        # of an input inside a packet waits for that packet to end as well. A header that claims
+        # is never granted in its claim cycle: it lacks credits or its input is inside a packet.
         for o in range(PORTS):
             if start_held[o] is not None or start_claim[o] is not None:
                 continue
@@ -131,7 +134,7 @@ class Tile:
                     key = (self.waited(head, cycle), -order.index(i))
                     if oldest is None or key > oldest[0]:
                         oldest = (key, i, head)
-            if oldest is not None and available[o] < oldest[2].length:
+            if oldest is not None and (available[o] < oldest[2].length or (self.claim_busy and start_locked[oldest[1]])):
                 self.claim[o] = oldest[1]
 
         # CREDIT COUNTERS
@@ -189,12 +192,12 @@ class Source:
 
 
 class Network:
-    def __init__(self, depth, lengths, seed, claim_inside=True):
+    def __init__(self, depth, lengths, seed, claim="busy"):
         rng = random.Random(seed)
         self.depth = depth
         self.sources = [Source(depth, lengths, rng) for _ in range(16)]
-        self.stage1 = [Tile(depth, 0, claim_inside), Tile(depth, 0, claim_inside)]
-        self.stage2 = [Tile(depth, 1, claim_inside), Tile(depth, 1, claim_inside)]
+        self.stage1 = [Tile(depth, 0, claim), Tile(depth, 0, claim)]
+        self.stage2 = [Tile(depth, 1, claim), Tile(depth, 1, claim)]
 
         # PIPELINES
         self.source_to_tile = Delay(2, 16, None)         # endpoint register, edge register
@@ -260,9 +263,9 @@ class Network:
             self.stage2_credit_in[u] = [sink_returned[2 * k + u] for k in range(PORTS)]
 
 
-def measure(depth, lengths, seed, warm_up, cycles, claim_inside=True):
-    request = Network(depth, lengths, seed, claim_inside)
-    reply = Network(depth, lengths, seed + 1, claim_inside)
+def measure(depth, lengths, seed, warm_up, cycles, claim="busy"):
+    request = Network(depth, lengths, seed, claim)
+    reply = Network(depth, lengths, seed + 1, claim)
     for cycle in range(warm_up + cycles):
         if cycle == warm_up:
             request.delivered = 0
@@ -278,17 +281,17 @@ def main():
     parser.add_argument("--warm-up", type=int, default=2000)
     parser.add_argument("--cycles", type=int, default=10000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--claim", choices=["inside", "between"], default="inside",
-                        help="inside: release 1.2, a header inside a packet claims too; "
-                             "between: release 1.1, only inputs between packets claim")
+    parser.add_argument("--claim", choices=["busy", "inside", "between"], default="busy",
+                        help="busy: the oldest header claims when it lacks credits or its input is "
+                             "inside a packet, as in the tile; inside: only when it lacks credits; "
+                             "between: as inside, among inputs between packets only")
     arguments = parser.parse_args()
-    inside = arguments.claim == "inside"
 
     for depth in [int(d) for d in arguments.depths.split(",")]:
-        request, reply = measure(depth, [1], arguments.seed, arguments.warm_up, arguments.cycles, inside)
+        request, reply = measure(depth, [1], arguments.seed, arguments.warm_up, arguments.cycles, arguments.claim)
         print(f"DEPTH {depth} request {request:.2f} reply {reply:.2f}", flush=True)
     for depth in [int(d) for d in arguments.depths.split(",")]:
-        request, reply = measure(depth, [1, 2, 3], arguments.seed, arguments.warm_up, arguments.cycles, inside)
+        request, reply = measure(depth, [1, 2, 3], arguments.seed, arguments.warm_up, arguments.cycles, arguments.claim)
         print(f"DEPTH {depth} mixed request {request:.2f} reply {reply:.2f}", flush=True)
 
 

@@ -9,9 +9,13 @@ MODEL_LINK = $(MODEL_SOURCE)/link_protocol.m
 # Allocator sizes: two inputs with packets of 1 to 3 flits, three inputs for
 # the tie order, and one input at DEPTH 4 for a second packet inside a gap.
 # The packets size must also reach each kind of gap that a waiting header's count leaves out.
+# In the second packets size both inputs send packets of up to 2 flits. A claim of a busy input
+# can let that input start one more packet elsewhere while the output is still held, so a
+# header there loses up to 8 cycles; at 7 the size fails.
 ALLOCATOR_PACKETS := --covers
 ALLOCATOR_THREE_INPUTS := --set INPUTS=3 --set SINGLES_ONLY=true
 ALLOCATOR_DEEP := --set INPUTS=1 --set DEPTH=4
+ALLOCATOR_SECOND := --set SECOND_PACKETS=true --set MAX_LENGTH=2 --set LOST_LIMIT=8
 
 .PHONY: model model-runs model-ci model-faults model-selftest cycle-model
 
@@ -25,6 +29,7 @@ model-runs:
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_PACKETS)
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_THREE_INPUTS)
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_DEEP)
+	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_SECOND)
 
 # With the claim fix the packets size passes, so CI runs every size.
 model-ci: model-faults
@@ -32,6 +37,7 @@ model-ci: model-faults
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_PACKETS)
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_THREE_INPUTS)
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_DEEP)
+	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_SECOND)
 
 # Each fix is switched off in turn, and the model must find its case again.
 model-faults:
@@ -41,6 +47,7 @@ model-faults:
 	$(MODEL_CHECK) $(MODEL_LINK) --without ABORT_ON_LINK_RESET
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_PACKETS) --without OUTPUT_CLAIM
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_PACKETS) --without CLAIM_INSIDE_PACKET
+	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_SECOND) --without CLAIM_BUSY_INPUT
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_THREE_INPUTS) --without LRG_TIES
 	$(MODEL_CHECK) $(MODEL_ALLOCATOR) $(ALLOCATOR_DEEP) --without OPEN_PACKET_HOLDS_INPUT
 

@@ -233,7 +233,9 @@ module xb_tile_allocator (
                     held[o] <= (held[o] & ~|ends) | |starts;
             end
 
-            assign claim_set = |(oldest[8*o +: 8] & short[8*o +: 8]);
+            // The oldest header claims when it lacks credits, and also when its input is inside a
+            // packet, so that an output that frees while that input is busy waits for it.
+            assign claim_set = |(oldest[8*o +: 8] & (short[8*o +: 8] | locked));
             assign claim_done = claimed[o] & |(output_grant[8*o +: 8] & claim_owner[8*o +: 8]);
 
             always @(posedge clk) begin

@@ -93,7 +93,7 @@ ci-branch-function_tile: ci-branch-throughput
 
 ci-branch-checks: ci-branch-throughput
 	-$(call ci_branch,checks,-j1 -k $(CI_THROUGHPUT_BUILD) ci-selftest $(CI_MODEL) ci-four-state ci-bench-misses \
-	    ci-gate-proof ci-bench-figures)
+	    ci-gate-proof ci-bench-figures ci-repairs)
 
 # CHECKS ON THE LAYOUTS
 ci-branch-tile_checks: ci-branch-tile ci-branch-function_tile ci-branch-checks
@@ -110,7 +110,7 @@ ci-branch-final_checks: ci-branch-top ci-branch-placed_checks
 # These read only finished layout files, while the top's later stages are still being built.
 .PHONY: ci-tile-checks ci-placed-checks ci-early ci-early-tile ci-early-top ci-floorplan ci-floorplan-tile \
     ci-floorplan-top ci-bench-misses ci-bench-figures ci-function ci-function-tile ci-function-top ci-four-state ci-gate-proof ci-selftest ci-throughput \
-    ci-throughput-3 ci-throughput-8
+    ci-throughput-3 ci-throughput-8 ci-throughput-packets-3 ci-throughput-packets-8
 
 ci-tile-checks: gate-paths-tile gate-paths-selftest ci-early-tile ci-floorplan-tile $(EQUIV_DIR)/xb_tile.proved $(EQUIV_DIR)/xb_tile_broken.refuted \
     $(LEVEL_SUMMARIES_tile) netsim-shift-tile netsim-power-rtl netsim-reset-rtl netsim-selftest-rtl
@@ -162,6 +162,9 @@ ci-four-state: bench-four-state-selftest bench-four-state bench-gate-reset-selft
 
 ci-gate-proof: gate-proof-selftest gate-proof
 
+# The core reset and starved header runs, each of which must fail on a copy without its mend
+ci-repairs: bench-core-reset bench-core-reset-selftest bench-starve-depth bench-starve-depth-selftest
+
 # The listed misses must fail as listed, and their check must fail on a copy that passes.
 # Both benches are built without optimization here, as the throughput builds are.
 ci-bench-misses: bench-misses bench-claim-selftest
@@ -202,6 +205,17 @@ ci-throughput-3 ci-throughput-8: ci-throughput-%: $(BENCH_DIR)/depth%/obj/V$(BEN
 	$(MAKE) --no-print-directory bench-one RUN=test=workload,depth=$* BENCH_BINARY=$<
 	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=workload,depth=$*.log" \
 	    --figure request_flits_per_cycle --figure reply_flits_per_cycle --min $(THROUGHPUT_MIN_$*) --key depth$*_throughput
+
+# The packets run holds the same targets. At DEPTH 3 it misses, and passes only while the miss is
+# listed in signoff/pending.
+ci-throughput-3: ci-throughput-packets-3
+ci-throughput-8: ci-throughput-packets-8
+
+ci-throughput-packets-3 ci-throughput-packets-8: ci-throughput-packets-%: $(BENCH_DIR)/depth%/obj/V$(BENCH_TOP)
+	$(MAKE) --no-print-directory bench-one RUN=test=packets,depth=$* BENCH_BINARY=$<
+	python3 scripts/check_figure.py --log "$(BENCH_DIR)/runs/test=packets,depth=$*.log" \
+	    --figure packets_request_flits_per_cycle --figure packets_reply_flits_per_cycle --min $(THROUGHPUT_MIN_$*) \
+	    --key depth$*_packets_throughput
 
 # SIGN-OFF
 # Both levels from the committed files, the whole sign-off of the tile at both columns'
@@ -246,7 +260,7 @@ signoff:
 
 # The own checks: equivalence, flat timing, clocks and gates, the netlist simulations, the bench
 # in four states, the drop with the tile's current maps, the hand-off SDC check, the gate enable
-# proof, the gate enables in reset, release 1.2's bench figures, the new gates' paths and the
-# idle power against its targets
+# proof, the gate enables in reset, release 1.2's bench figures, the core reset and starved header
+# runs, the new gates' paths and the idle power against its targets
 signoff-own-checks: equiv-ci measure-ci netsim-ci bench-four-state clock-gating ir-tile-map handoff-sdc \
-    gate-proof bench-gate-reset bench-figures gate-paths-tile gate-paths-top power-idle-targets power-idle-selftest
+    gate-proof bench-gate-reset bench-figures bench-core-reset bench-starve-depth gate-paths-tile gate-paths-top power-idle-targets power-idle-selftest

@@ -1,8 +1,11 @@
 # GATE ENABLE PROOF
 # Each clock gate's enable must cover every cycle in which its registers change. The proof pairs
 # the registers of the gated RTL with those of release 1.2's RTL by name, models each gate as a
-# load enable and proves by induction that every register stays equal.
+# load enable and proves by induction that every register stays equal. The reference carries the
+# repairs made since, the claim of a header whose input is inside a packet and the bridge's
+# response kept through a core reset, as a patch.
 GATE_PROOF_REFERENCE := bb34105
+GATE_PROOF_REPAIRS := tests/cases/gate_proof_reference_repairs.patch
 GATE_PROOF_DIR := $(BUILD)/gate_proof
 GATE_PROOF_MODELS := tb/models/AND2x2_ASAP7_75t_R.v
 GATE_PROOF_ARGS = --reference $(GATE_PROOF_DIR)/reference/rtl $(foreach model,$(GATE_PROOF_MODELS),--model $(model))
@@ -13,6 +16,7 @@ gate-proof-reference:
 	rm -rf $(GATE_PROOF_DIR)/reference
 	mkdir -p $(GATE_PROOF_DIR)/reference
 	git archive $(GATE_PROOF_REFERENCE) rtl | tar -x -C $(GATE_PROOF_DIR)/reference
+	patch --quiet --forward -p1 -d $(GATE_PROOF_DIR)/reference < $(GATE_PROOF_REPAIRS)
 
 gate-proof: gate-proof-reference
 	@python3 -B scripts/gate_proof.py $(GATE_PROOF_ARGS) --rtl rtl --work $(GATE_PROOF_DIR)/work \
