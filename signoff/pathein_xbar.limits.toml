@@ -58,6 +58,17 @@ min = 6.4
 figure = "bench_reply_flits_per_cycle"
 min = 6.4
 
+# The same target on the block's own traffic, packets of 1 to 3 flits with
+# uniform lengths and destinations (the bench's packets run): a workload of
+# single flits carries no data flit.
+[[goal]]
+figure = "bench_packets_request_flits_per_cycle"
+min = 6.4
+
+[[goal]]
+figure = "bench_packets_reply_flits_per_cycle"
+min = 6.4
+
 # The outline at the specification's starting utilization of 62%, from both
 # synthesized netlists at DEPTH 3: 349.8 x 233.3 um at 1.5:1, 81,592 um2.
 [[goal]]
