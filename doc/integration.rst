@@ -63,6 +63,9 @@ The board must keep these rules:
   the fabric up again until it has seen ``xb_power_good`` low.
 - A core reset drops ``xb_off_ready``. If the rail has not been removed by
   then, it must stay on.
+- Hold ``xb_power_good`` low for at least 3 ``core_clk`` cycles, and keep
+  VDD_XB on for at least 4 ``core_clk`` cycles after raising
+  ``xb_power_good``.
 - Keep VDD_XB on during scan test, because ``test_mode`` opens the clamps and
   the tile chains run through the tiles.
 

@@ -290,7 +290,9 @@ packet can be accepted in the first cycle in which a ready signal is high.
 
 ``xb_off_ready`` tells the board that it may remove VDD_XB. ``xb_power_good``
 tells the block that VDD_XB is up. It is asynchronous and passes a two-flop
-synchronizer.
+synchronizer. A low level of ``xb_power_good`` lasts at least 3 ``core_clk``
+cycles, and the board keeps VDD_XB on for at least 4 ``core_clk`` cycles after
+raising ``xb_power_good``.
 
 Fabric power
 ------------
@@ -488,7 +490,8 @@ before that. From OFF_DOWN the power-up starts when FAB_CTRL.on is 1 and
 Unexpected rail loss
 ~~~~~~~~~~~~~~~~~~~~
 
-The board must remove VDD_XB only while ``xb_off_ready`` is high. If the
+The board must remove VDD_XB only while ``xb_off_ready`` is high, and holds
+the levels of ``xb_power_good`` as in Readiness and link reset. If the
 synchronized ``xb_power_good`` falls in any state other than RESET_WAIT, OFF
 and OFF_DOWN, the controller treats it as an unexpected loss:
 
@@ -498,7 +501,9 @@ and OFF_DOWN, the controller treats it as an unexpected loss:
 - FAB_STATUS.PG_LOST is set.
 - A tile register access that is outstanding is cancelled. APB completes it
   with ``apb_pslverr`` and ``apb_prdata`` = 0.
-- The controller moves to OFF_DOWN and powers up again as described above.
+- The controller is in OFF_DOWN, with ``xb_off_ready`` high, by the fifth
+  rising edge of ``core_clk`` after ``xb_power_good`` falls, and powers up
+  again as described above.
 
 This is an error case, and flits inside the fabric are lost.
 
@@ -533,7 +538,8 @@ The APB slave follows APB3. An access has a setup phase (``apb_psel`` high,
 ``apb_pready`` is high. ``apb_pslverr`` and, for a read, ``apb_prdata`` are
 valid in the cycle in which ``apb_pready`` is high. ``apb_pready`` rises
 within 16 ``apb_clk`` cycles of the first cycle of the access phase in all
-cases but an APB reset, which abandons the access.
+cases but an APB reset, which abandons the access. ``apb_clk`` may stop
+between accesses, but not during a core reset.
 
 Each access is forwarded to the core side through a four-phase request and
 acknowledge handshake. The core side executes it and returns the read data
@@ -614,18 +620,20 @@ register, or states that the order is free.
    * - Two packets for one output, at a tile or an egress port
      - Never interleaved. The packet granted first keeps the output until its
        last flit.
-   * - A multi-flit header and single flits at one output with few credits
+   * - A header and other inputs' packets at one output
      - Once the header is the oldest that wants the output, it claims the
-       output, also while its own input is inside a packet, and from the next
-       cycle the output grants nothing else until that header has been
-       granted, except the remaining flits of a packet that already holds it
-       (see Output claim).
+       output if it lacks credits or its own input is inside a packet, and
+       from the next cycle the output grants nothing else until that header
+       has been granted, except the remaining flits of a packet that already
+       holds it (see Output claim).
    * - A header that waits while other inputs keep winning its output
      - With ``AGE_TICK`` at 0, two inputs of one tile contending for one
        output, and that output's credits returning one every ``P`` cycles,
        the header that arrived later reaches its egress port within
        ``512 + 2P + 16``
-       cycles of entering the block (618 cycles for ``P`` = 45), with ``P``
+       cycles of entering the block, counting the one tile at which it
+       contends and for a header with no earlier packet of its own input
+       queued for the same output (618 cycles for ``P`` = 45), with ``P``
        more for each flit beyond the first of its packet and of the one
        header that may claim ahead of it, plus the cycles lost to senders'
        gaps: those in which the packet that holds
@@ -645,8 +653,9 @@ register, or states that the order is free.
    * - An error event and a write of 1 to its W1C bit in the same cycle
      - The bit stays set.
    * - A counter event and a write that clears the counter in the same cycle
-     - The counter reads 0 afterwards. The event of that cycle is not
-       counted.
+     - The counter reads 0 afterwards. A clearing write drops the event that
+       is counted in the cycle in which the write acts (see Tile registers
+       for the cycle in which each counter counts).
    * - A tile register read and an update of that register in the same cycle
      - The read returns the value before the update.
    * - A tile register access and a drain or power-down
@@ -665,7 +674,9 @@ register, or states that the order is free.
      - Remembered. The power-up starts only after ``xb_power_good`` has been
        seen low and then high again.
    * - An APB access and a core reset
-     - ``apb_pslverr``, no effect.
+     - ``apb_pslverr``, read data 0, no effect. An access that the core side
+       executed before the reset reached it completes with its own response
+       and effect, or with ``apb_pslverr``.
 
 Resets
 ------
@@ -690,7 +701,9 @@ reset.
        counter, power controller (to RESET_WAIT) and the core-side registers.
        ``xb_link_rst`` rises, and both readies and ``xb_off_ready`` fall.
        Tile register contents are lost. APB accesses during the reset, and one that is outstanding when
-       it starts, complete with ``apb_pslverr``. After the reset the fabric
+       it starts, complete with ``apb_pslverr`` and read data 0. An access
+       that the core side executed before the reset reached it may instead
+       complete with its own response. After the reset the fabric
        powers up as in Power-up.
      - 32 ``core_clk`` cycles
      - The APB side must see the core side's reset through its own two-flop
@@ -837,13 +850,14 @@ the next flit of that packet.
 Output claim
 ~~~~~~~~~~~~
 
-A multi-flit header can wait for credits while single flits keep taking
-them. The claim stops that. This section gives the rule of release 1.2.
+A header can wait for credits while single flits keep taking them, or miss
+its output whenever its own input is busy with another packet. The claim
+stops both.
 
 - In each cycle the output takes the oldest header queued for it, by the
   output stage's order, among all inputs, whether they are between packets or
-  inside one. If that header lacks the credits for its packet, the output is
-  claimed for its input.
+  inside one. If that header lacks the credits for its packet, or its input
+  is inside a packet, the output is claimed for its input.
 - A claim is set only in a cycle that starts with the output neither held nor
   claimed. A held output therefore takes no new claim. A claim can be set in
   the cycle in which another input's packet starts on the output, and the
@@ -860,79 +874,51 @@ them. The claim stops that. This section gives the rule of release 1.2.
 - The claim ends with the grant of the claiming header, and the output is
   open to every input from the next cycle.
 
-In release 1.1 only the inputs between packets took part in the claim. A
-header whose input was inside a packet in every cycle in which its output was
-open and short of credits then found the output claimed by a younger header
-of another input each time, and could wait without bound (*Pathein-XBAR
-design review*, finding G6).
-
 Bound on a waiting header
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Take a header ``h`` at input ``A`` of a tile, for output ``o``, with
-``AGE_TICK`` at 0, another input ``B`` contending for ``o``, and the credits of
-``o`` returning one every ``P`` cycles. A packet that has started on an output
-holds the credits for all its flits, so once started it waits for nothing but
-its sender.
+``AGE_TICK`` at 0, another input ``B`` contending for ``o``, the credits of
+``o`` returning one every ``P`` cycles or faster, and no earlier packet of
+``A`` queued for ``o``. The bound counts the one tile at which ``h``
+contends. A packet that has started on an output holds the credits for all
+its flits, so once started it waits for nothing but its sender.
 
 - Age. The waited time of ``h`` counts from its entry into the block. Within
   512 cycles ``h`` is saturated, and from then on no header is older. A
   saturated header of ``B`` ties with it, in least-recently-granted order.
 - Claim. From then on, in every cycle that starts with ``o`` neither held nor
-  claimed and in which ``h`` lacks the credits for its packet, ``h`` claims
-  ``o``, whether ``A`` is between packets or inside one, unless a saturated
-  header of ``B`` that is ahead of it in that order claims first. That header
-  is granted first, and ``h`` is then ahead of ``B``. Release 1.1 left ``h``
-  out while ``A`` was inside a packet, and a younger header of ``B`` could
-  claim in each such cycle (G6).
+  claimed, ``h`` is granted, or claims ``o`` because it lacks credits or
+  because ``A`` is inside a packet, unless a saturated header of ``B`` that is
+  ahead of it in that order is granted or claims first. That header then goes
+  first, and ``h`` is ahead of ``B`` after it.
 - Credits. The two claims, that of the header ahead of ``h`` and that of
   ``h``, wait for the credits their packets lack, one every ``P`` cycles: the
   ``2P`` for single-flit headers, and ``P`` more for each further flit of
   either packet.
 - What else a claim waits for. The packet that holds ``o``, and the open
   packet of the claiming input, ``A`` or ``B``, each with at most two flits to
-  go. These leave in consecutive cycles once their sender has sent them, and
-  a claim is set only while its header lacks credits, so they leave while
-  the credits are awaited. With the pipeline from the block's ingress port to
-  the tile and from the tile to the egress port, this is the ``16``.
+  go. These leave in consecutive cycles once their sender has sent them.
+  With the pipeline from the block's ingress port to the tile and from the
+  tile to the egress port, this is the ``16``.
 
-The bound is thus ``512 + 2P + 16`` cycles for single-flit headers, as in
-release 1.1, with ``P`` more for each further flit, plus the cycles lost to
-senders' gaps, counted apart:
+The bound is thus ``512 + 2P + 16`` cycles for single-flit headers, with
+``P`` more for each further flit, plus the cycles lost to senders' gaps,
+counted apart:
 
 - ``G_hold``, the cycles in which the packet that holds ``o`` waits for a
   flit that its sender has not sent;
 - ``G_claim``, the cycles in which the open packet of the input that claims
-  ``o`` waits for such a flit. This is the case that release 1.2 widens: the
-  claimed output then idles, and so do the other inputs' headers for it. In
-  release 1.1 it arose only for a claim set in the cycle in which the
-  claiming input started a packet on another output;
+  ``o`` waits for such a flit, while the claimed output idles and so do the
+  other inputs' headers for it;
 - ``G_own``, the cycles in which the open packet of ``A`` itself waits for
   such a flit, since ``A`` offers nothing else meanwhile.
 
 A sender's gap has no bound in the block, and neither has the wait behind it.
 The three terms say which part of a wait is the sender's and which the
 block's. A header can lose cycles to gaps in several packets in turn, each
-counted once.
-
-A narrower rule was considered, in which an input inside a packet claims
-only once that packet's last flit is in its buffer, so that a claim never
-waits for the claiming input's gap. It was not taken: it needs new logic on
-the claim path, a claim set in the cycle in which its input starts a packet
-elsewhere can still wait for a gap, and a sender that sends each packet's
-last flit in the cycle in which the tile needs it, or one cycle later, keeps
-its input out of the claim and starves the header as in release 1.1 (run
-record *Choice of the claim rule*).
-
-The bound needs the output to lack credits at times: the claim acts only
-then. At the tile's own ports, with credits returned as fast as flits leave,
-a header whose own input is inside a packet whenever its output is free,
-while the other input holds the output with packets whenever ``A`` is free,
-never lacks credits, makes no claim and can wait without bound. In the block
-an output gets back at most ``DEPTH`` credits in each of its credit loops,
-which are several cycles long, so traffic that keeps it busy leaves it short
-of credits for part of each loop. A bench try of the case in the block found
-no wait longer than 12 cycles.
+counted once. The bound holds at every ``DEPTH`` from 3 to 10, in the block
+and at the tile's own ports with credits returned in every cycle.
 
 Errors at the tile ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -960,7 +946,7 @@ Tile registers
 ``cfg_addr``   Name            Access               Content
 =============  ==============  ===================  ==============================================================
 0x00 to 0x07   OUT_FLITS[o]    RO, a write clears   flits sent on output ``o``, 32 bits, wraps
-0x08 to 0x0F   IN_BLOCKED[i]   RO, a write clears   cycles in which input ``i`` held a flit and sent none, 32 bits, wraps
+0x08 to 0x0F   IN_BLOCKED[i]   RO, a write clears   cycles in which input ``i`` held a flit or took one in and sent none, 32 bits, wraps
 0x10           ERROR           W1C                  [7:0] credit overflow per output
                                                     [15:8] unexpected data flit per input
                                                     [23:16] header inside an open packet per input
@@ -971,7 +957,9 @@ other          none            RO                   0
 =============  ==============  ===================  ==============================================================
 
 All registers reset to 0, except the fields of STATUS and PARAM, which
-reflect the tile's state and parameter.
+reflect the tile's state and parameter. OUT_FLITS counts a flit in the cycle
+in which it is on the output. IN_BLOCKED counts a blocked cycle one cycle
+after it.
 
 Tile reset
 ~~~~~~~~~~
