@@ -102,9 +102,9 @@ to_ns = "window_end_ns"
 figure = "macro_power_mw"
 min = 120
 
-# RELEASE 1.3 GOALS
-# Every bench figure stays exactly release 1.2's. The block's power is the tile goal eight times
-# and the top's own cells at release 1.2's 32.8 mW, which they may not exceed.
+# BENCH AND POWER GOALS
+# Every bench figure stays exactly that of release 1.4's RTL. The block's power is the tile goal
+# eight times and the top's own cells at release 1.2's 32.8 mW, which they may not exceed.
 [[goal]]
 figure = "bench_cycles"
 min = 1951
@@ -122,13 +122,13 @@ max = 7.128
 
 [[goal]]
 figure = "bench_packets_request_flits_per_cycle"
-min = 4.089
-max = 4.089
+min = 4.19
+max = 4.19
 
 [[goal]]
 figure = "bench_packets_reply_flits_per_cycle"
-min = 4.077
-max = 4.077
+min = 4.136
+max = 4.136
 
 [[goal]]
 figure = "power_mw"

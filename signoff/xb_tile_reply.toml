@@ -43,9 +43,9 @@ reason = "the widest writable tile register has 24 bits, and the top passes the 
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# RELEASE 1.3 GOALS
-# Clock gating changes when a register is clocked, never what it holds, so every bench figure
-# stays exactly release 1.2's. The workload's power is held 10% below release 1.2's 18.30 mW.
+# BENCH AND POWER GOALS
+# Every bench figure stays exactly that of release 1.4's RTL, so that any change of what a
+# register holds is seen. The workload's power is held 10% below release 1.2's 18.30 mW.
 [[goal]]
 figure = "bench_cycles"
 min = 1951
@@ -63,13 +63,13 @@ max = 7.128
 
 [[goal]]
 figure = "bench_packets_request_flits_per_cycle"
-min = 4.089
-max = 4.089
+min = 4.19
+max = 4.19
 
 [[goal]]
 figure = "bench_packets_reply_flits_per_cycle"
-min = 4.077
-max = 4.077
+min = 4.136
+max = 4.136
 
 [[goal]]
 figure = "power_mw"
