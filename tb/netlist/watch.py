@@ -8,6 +8,15 @@ import netlist
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 REGISTER_OUTPUTS = ("QN", "Q")
 
+# The bridge's response has no reset: it loads where the acknowledge rises and must stay as it is
+# across a core reset, while an acknowledge can still be crossing. The APB slave reads it only on
+# that acknowledge, so it may be unknown until the first access.
+UNRESET_DATA = ("u_cfg_bridge.response_rdata_q", "u_cfg_bridge.response_error_q")
+
+
+def unreset(register):
+    return register.split("[")[0] in UNRESET_DATA
+
 
 def reference(scope, net):
     if net.startswith("\\"):
@@ -25,16 +34,19 @@ def from_netlist(path, top, scope):
         sys.exit(f"watch: no module {top} in {path}")
 
     watched = []
-    counts = {"register": 0}
+    counts = {"register": 0, "unreset data register": 0}
     for instance in modules[top].instances:
         if not REGISTER.match(instance.cell):
             continue
         pins = [pin for pin in REGISTER_OUTPUTS if instance.pins.get(pin)]
         if not pins:
             sys.exit(f"watch: register {instance.name} drives no net")
+        register = instance.name.lstrip("\\").split("$")[0]
+        if unreset(register):
+            counts["unreset data register"] += 1
+            continue
         counts["register"] += 1
         for pin in pins:
-            register = instance.name.lstrip("\\").split("$")[0]
             watched.append((reference(scope, instance.pins[pin]), f"{register}/{pin}"))
     return watched, [], counts
 
@@ -71,10 +83,12 @@ def from_rtl(path, top, scope, macros):
 
     watched = []
     variables = {}
-    counts = {"register": 0, "macro register": 0}
+    counts = {"register": 0, "unreset data register": 0, "macro register": 0}
     for inside, prefix, (name, index, width) in found:
         selected = f"{name}[{index}]" if width > 1 else name
-        if inside is None:
+        if inside is None and unreset(f"{prefix}{name}"):
+            counts["unreset data register"] += 1
+        elif inside is None:
             counts["register"] += 1
             watched.append((f"{scope}.{prefix}{selected}", f"{prefix}{selected}"))
         else:
