@@ -560,7 +560,7 @@ section Release 1.3 gave P1 to P5. Neither ran a flow.
        reset and keeps its power-up value, while a four-state run hides it.
      - serious
      - Reset is in the enable of every gated bank with a reset value. A
-       watch reads each of the 212 enables at 1 in every reset cycle of four
+       watch reads each of the 211 enables at 1 in every reset cycle of four
        four-state runs, and fails on a copy without the reset term.
      - ``make bench-gate-reset``, ``bench-gate-reset-selftest``.
    * - P3

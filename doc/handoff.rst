@@ -245,15 +245,17 @@ register of the top and the tiles, is limited to 650 ps at every corner, and
 the flat skew over those registers to 120 ps. The ingress flit banks and
 their valid registers (``u_cl_req`` and ``u_sl_rsp`` of each edge) are built
 ahead of the mean on purpose, the flit banks by 35 ps and the valid registers
-by 30 ps, and are the block's earliest registers.
+by 30 ps, and are the block's earliest registers. The clock of each
+second-stage tile passes two buffers after its gate, so its registers are the
+block's latest.
 
 =======  ============================  ============================  =================
 Corner   Insertion, earliest to        Flat skew                     Run
          latest register
 =======  ============================  ============================  =================
-SS       367.5 to 431.8 ps             64.3 ps                       scan_tree
-TT       289.7 to 345.6 ps             55.9 ps                       scan_tree
-FF       248.0 to 300.1 ps             52.1 ps                       scan_tree
+SS       402.2 to 477.2 ps             74.9 ps                       signoff_clean_1_4
+TT       315.4 to 371.6 ps             56.3 ps                       signoff_clean_1_4
+FF       268.4 to 316.8 ps             48.4 ps                       signoff_clean_1_4
 =======  ============================  ============================  =================
 
 Bumps and rails
@@ -293,22 +295,23 @@ grid and 0.3% inside a tile.
 Figure                            Value                   Run
 ================================  ======================  ===================
 Bumps of VDD, VDD_XB, VSS         7, 10, 18               grid_bumps
-Power at TT, workload             179.2 mW                scan_tree
-Static drop, VDD                  1.47% (top grid)        scan_tree
-Static drop, VDD_XB (sign-off)    3.68% + 0.21% tile      scan_tree
-Static drop, VSS (sign-off)       2.67% + 0.23% tile      scan_tree
-VDD_XB, tile's own contact map    1.85% + 0.21% tile      grid_bumps
-VSS, tile's own contact map       1.32% + 0.23% tile      grid_bumps
+Power at TT, workload             172.75 mW               signoff_clean_1_4
+Static drop, VDD                  1.34% (top grid)        signoff_clean_1_4
+Static drop, VDD_XB (sign-off)    3.59% + 0.29% tile      signoff_clean_1_4
+Static drop, VSS (sign-off)       2.60% + 0.33% tile      signoff_clean_1_4
+VDD_XB, tile's own contact map    1.74% + 0.29% tile      repairs_1_4
+VSS, tile's own contact map       1.19% + 0.33% tile      repairs_1_4
 ================================  ======================  ===================
 
 Sign-off's drop solver feeds all of each tile's current in at the middles of
 its M6 pin strips, which crowds it onto the few straps there, and reads
 VDD_XB and VSS above the 2.1% share. With each contact drawing the current
-that the tile's own drop run sends through it, every net meets its share on
-the bump map above, and at 1.25 times the power with the tile's own drop
-VDD_XB reads 2.58%, VSS 1.93% and VDD 1.83% against 3%. The package should
-still assume the higher figure where a tile's current crowds toward its
-middle.
+that the tile's own drop run sends through it, the top's grid meets its share
+on every net, and at 1.25 times the power with the tile's own drop VDD_XB
+reads 2.55% and VSS 1.90% against 3%. The tile's own VSS drop, 0.33%, is
+above its 0.3% share at a cell on its east edge, beyond the last VSS contact
+column of the top's straps. The package should still assume the higher
+figure where a tile's current crowds toward its middle.
 
 Scan
 ----
@@ -338,8 +341,8 @@ routed netlists through the SI and output connections of each flop.
 ================================  ==================  ===================
 Figure                            Value               Run
 ================================  ==================  ===================
-Tile chain length                 563 to 564 flops    scan_tree
-Top chain length                  692 (apb_clk 80)    scan_tree
+Tile chain length                 at most 564 flops   signoff_clean_1_4
+Top chain length                  at most 692 flops   signoff_clean_1_4
 Flops without scan                12 synchronizers    own_checks_depth3
 ================================  ==================  ===================
 
@@ -361,9 +364,9 @@ but stay ungated (*Pathein-XBAR design specification*, section Release 1.3).
 ================================  ==================  =================
 Figure                            Value               Run
 ================================  ==================  =================
-Flops behind a gate, tile         56.8%               gating_1_3
-Flops behind a gate, top          94.9%               gating_1_3
-Flops behind a gate, block        65.3%               gating_1_3
+Flops behind a gate, tile         56.8%               signoff_clean_1_4
+Flops behind a gate, top          94.9%               signoff_clean_1_4
+Flops behind a gate, block        65.3%               signoff_clean_1_4
 ================================  ==================  =================
 
 Known limitations and open items
@@ -383,11 +386,15 @@ Known limitations and open items
   block's own sign-off, not by the models.
 - The three SPEF files of each level hold one extraction, because the kit
   has a single rule set.
-- The block is not signed off. The top's whole sign-off run (``scan_tree``)
-  passed every check except the static drop of sign-off's solver, which
-  feeds each tile at its strip middles; with the tiles' own current at the
-  contacts every net meets its share, as described under Bumps and rails.
-  The timing models and figures here come from that layout.
-- The TT corner's insertion delay and skew (345.6 ps latest, 55.9 ps) come
-  from the flat check (``scan_tree``), with the one extraction of each
-  level.
+- The block is not signed off. In release 1.4's ``make signoff``
+  (``signoff_clean_1_4``) every failed item is on the pending list: the
+  tile's power goal and its own VSS drop (0.33% against 0.3% at its east
+  edge), and at the top the static drop of sign-off's solver, which feeds
+  each tile at its strip middles (with the tiles' own current at the
+  contacts every net meets its share, as described under Bumps and rails),
+  the block's power goal, the top's mutants and the throughput on packets of
+  1 to 3 flits at ``DEPTH`` 3 (4.19 flits a cycle against 6.4). The timing
+  models and figures here come from that layout.
+- The TT corner's insertion delay and skew (371.6 ps latest, 56.3 ps) come
+  from the flat check (``signoff_clean_1_4``), with the one extraction of
+  each level.

@@ -181,20 +181,18 @@ Output claim
 ~~~~~~~~~~~~
 
 When the oldest header that wants output ``o`` lacks credits for its whole
-packet, ``o`` is claimed for that header's input. A claimed output grants
-nothing else until the credits have arrived and that header has been granted.
-This keeps a three-flit packet from starving behind single flits that use each
-returning credit at once.
+packet, or its input is inside a packet, ``o`` is claimed for that header's
+input. A claimed output grants nothing else until that header has been
+granted, besides the remaining flits of a packet that already holds it. This
+keeps a three-flit packet from starving behind single flits that use each
+returning credit at once, and keeps a header whose input is busy whenever
+``o`` is free from starving behind another input's back-to-back packets,
+which at ``DEPTH`` 8 and above never leave ``o`` short of credits.
 
 Only an output that is neither held nor claimed can be claimed. The claim is a
 register, so it takes effect in the cycle after its header is found to be the
-oldest, and in that cycle another header can still win the output.
-
-In release 1.1 only headers at inputs between packets took part in the claim.
-A header whose input was inside a packet to another output could then be passed
-by younger claims without bound (review finding G6). From release 1.2 a header
-at an input inside a packet also takes part, and its claim waits for that
-packet to end (see Release 1.2 below).
+oldest, and in that cycle another header can still win the output. A claim of
+an input inside a packet waits for that packet to end.
 
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -721,8 +719,33 @@ estimated 7.0. The specification asks for 40% of peak, 6.4 flits a cycle per
 network, at ``DEPTH`` 3, and for 55%, 8.8 flits a cycle, at ``DEPTH`` 8. A seven-cycle loop
 (registered credit, no arrival-cycle request) would give 3/7 = 43% per link and
 about 5.5 flits a cycle, which is why the tile requests in the arrival cycle
-and sends ``in_credit`` from the allocator's decision. The cycle model and the
-workload run of the testbench measure both figures.
+and sends ``in_credit`` from the allocator's decision.
+
+The testbench measures throughput on two kinds of traffic, with uniform
+destinations and sinks that always take:
+
+- the workload run, in which every input offers a single-flit packet in
+  every cycle;
+- the packets run, in which every input offers packets of 1 to 3 flits with
+  uniform lengths.
+
+A header needs the credits for its whole packet, so at ``DEPTH`` 3 a 3-flit
+packet waits until the 3-entry buffer downstream is empty, and an
+inter-stage link then carries 3 flits in 7 cycles.
+
+=====================  ===============  ================  ===========================
+Run, ``DEPTH``         Request          Reply             Against the target
+=====================  ===============  ================  ===========================
+workload, 3            7.171            7.128             met (6.4)
+packets, 3             4.187            4.197             missed (6.4)
+packets, 4             5.684            5.643             no target
+packets, 5             7.404            7.493             no target
+workload, 8            10.067           10.056            met (8.8)
+packets, 8             10.531           10.709            met (8.8)
+=====================  ===============  ================  ===========================
+
+The figures are flits a cycle per network from the bench's runs of release
+1.4's RTL (run record *Repairs of release 1.4*).
 
 IR drop
 ~~~~~~~
@@ -793,7 +816,8 @@ Release 1.3: clock gating
 
 Release 1.3 recovers power without changing what any register holds in any
 cycle. A gated bank is clocked only when its next value can differ from the
-present one, so every bench run keeps release 1.2's cycle counts and figures.
+present one, so every bench run keeps the cycle counts and figures of the same
+RTL without gates.
 
 Gated banks
 ~~~~~~~~~~~
@@ -814,7 +838,7 @@ output
 tile ``cfg_rdata``               reset, a request or non-zero         proof
 top ``cfg_rdata_q``, one a tile  reset, tile data or copy non-zero    proof
 bridge command                   reset or an accepted access          load condition
-bridge response                  reset or a state that acknowledges   proof
+bridge response                  a state that acknowledges            proof
 APB request (``apb_clk``)        reset or a launched access           load condition
 APB response (``apb_clk``)       reset, an abandoned or a finished    proof
                                  access
@@ -822,7 +846,9 @@ APB response (``apb_clk``)       reset, an abandoned or a finished    proof
 
 An enable that is the bank's own load condition in the RTL covers every
 change by construction. Every other enable is proved against release 1.2's
-RTL (``make gate-proof``): each gate is modelled as a load enable, the
+RTL with the later repairs applied as a patch (the claim of a header whose
+input is inside a packet, and the bridge's response kept through a core
+reset) (``make gate-proof``): each gate is modelled as a load enable, the
 registers of both RTLs are paired by name, and an induction shows that every
 register stays equal. The proof is seen to fail with one term left out of one
 enable.

@@ -11,6 +11,7 @@ Release  Commit   Build
 1.1      1aa64ea  ``git checkout 1aa64ea``, then ``make release``
 1.2      e885213  ``git checkout e885213``, then ``make release``
 1.3      6a05d93  ``git checkout 6a05d93``, then ``make release``
+1.4      87beeb7  ``git checkout 87beeb7``, then ``make release``
 =======  =======  ============================================
 
 ``make release`` stops on uncommitted changes, rebuilds every layout from the
@@ -20,6 +21,87 @@ whole sign-off and the own checks. Release 1.2 builds release 1.1's layouts
 first and applies the claim ECO to them, so its commit also rebuilds release
 1.1's databases (``build/xb_tile`` and ``build/pathein_xbar``). From release
 1.3 on the claim fix is part of the source and the ECO stage is gone.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 87beeb7: release 1.3 with three repairs of the RTL and
+one of the drop stand-in, and both levels built once more with all of them
+(run records *Repairs of release 1.4* and *Release 1.4 sign-off*).
+
+- An APB access outstanding at a core reset completes with ``apb_pslverr``
+  and read data 0, or with its own response if the core side executed it
+  before the reset reached it. The bridge's response registers load only
+  where the acknowledge rises and keep their value across a core reset.
+- The oldest header that waits for a free output claims it also while its
+  own input is inside a packet, so that a header no longer waits without
+  bound at ``DEPTH`` 8 and 10 or at the tile's own ports.
+- The flit banks of the egress edges and link stages load no flit whose
+  valid the flush drops, so an egress flit output holds the last flit sent
+  until the clamps of its tile close.
+- The drop stand-ins give the top's own cells sign-off's own power figure of
+  the top's whole run and stop on a missing or non-positive figure.
+- The top's routed repair clocks each second-stage tile two buffers later.
+- The specification's throughput target also holds for the packets run, and
+  is missed at ``DEPTH`` 3 (listed).
+
+Neither level is signed off. The tile misses its power goal and its own VSS
+drop, and the top is open on its drop (``tool:``), its power goal, its
+mutants, the packets throughput and the tile's runs.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean clone, at the release bars for every
+configuration (run signoff_clean_1_4):
+
+====================  =====================  ======================  ===============================
+Run                   Tile (request column)  Tile (reply column)     Top
+====================  =====================  ======================  ===============================
+Verdict               SIGNOFF FAIL           SIGNOFF FAIL            SIGNOFF FAIL
+Failed items          goals (power), ir      goals (power), ir       ir (``tool:``), goals (power,
+                      (VSS 0.332%)           (VSS 0.317%)            packets throughput), levels,
+                                                                     mutants (80%)
+====================  =====================  ======================  ===============================
+
+Every failed item is on the pending list of the run, so a run without the
+release bars reads OPEN on all of them.
+
+Figures
+~~~~~~~
+
+==========================================  ===========  ===========
+Figure                                      Release 1.3  Release 1.4
+==========================================  ===========  ===========
+Tile, workload (mW)                         17.63        17.87
+Tile, clock network, registers,             2.69, 5.09,  2.75, 5.22,
+combinational (mW)                          9.85         9.90
+Top's own cells, workload (mW)              32.19        29.76
+Block, workload (mW)                        173.21       172.75
+Tile, idle (mW)                             5.22         5.29
+Top's own cells, idle (mW)                  4.95         4.47
+Tile setup, hold (sign-off, ps)             +4.4, +10.7  +15.3, +10.7
+Top setup, hold (sign-off, top only, ps)    +2.0, +6.3   +5.5, +9.4
+Flat setup SS, hold FF, func (ps)           +6.5, +4.2   +8.3, +8.8
+core_clk insertion, skew, SS (ps)           410.1, 63.6  477.2, 74.9
+SLVT share, block                           16.4%        17.4%
+Tile drop, request column, VDD_XB, VSS      0.307%,      within,
+                                            within       0.332%
+Placed cells, tile and top                  40,467,      40,254,
+                                            47,433       46,332
+Mutants caught, top                         83.3%        80%
+==========================================  ===========  ===========
+
+Open
+~~~~
+
+- The packets throughput at ``DEPTH`` 3 (4.19 and 4.136 against 6.4).
+- The tile's power goal, and with it the block's goal and the top's
+  ``levels`` item (``signoff/pending``).
+- The tile's idle power against half of release 1.2's.
+- The tile's own VSS drop at its east edge (0.332% against 0.3%).
+- The top's drop at sign-off (``tool:``), and its mutants (80% against 85%).
+- The placed size above 330,000 cells.
 
 Release 1.3
 -----------

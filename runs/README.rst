@@ -465,6 +465,24 @@ derates. Hold is at FF from the clock tree on.
      - --
      - 0
      - tile 17.63 mW, block 173.21 mW; SIGNOFF FAIL at every level, on listed items but the top's mutants
+   * - `repairs_1_4`_
+     - both levels, 3
+     - whole --record runs of both tile columns and the top, then the top's routed repair with the second-stage tile clocks two buffers later
+     - tile +15.3, top -3.1, then +5.5 (sign-off)
+     - 0
+     - tile +10.7, top +8.8, then +9.4
+     - --
+     - 0
+     - tile 17.87 mW, block 172.75 mW; tile VSS drop 0.332%
+   * - `signoff_clean_1_4`_
+     - both levels, 3
+     - make signoff on a clean clone, release bars
+     - tile +15.3, top +5.5 (sign-off)
+     - 0
+     - tile +10.7, top +9.4
+     - --
+     - 0
+     - tile 17.87 mW, block 172.75 mW; SIGNOFF FAIL at every level, on listed items only
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -513,3 +531,5 @@ derates. Hold is at FF from the clock tree on.
 .. _reference_1_3: reference_1_3.rst
 .. _gating_1_3: gating_1_3.rst
 .. _signoff_clean_1_3: signoff_clean_1_3.rst
+.. _repairs_1_4: repairs_1_4.rst
+.. _signoff_clean_1_4: signoff_clean_1_4.rst

@@ -165,3 +165,19 @@ same layouts and passed: ``ci-selftest``, ``model-selftest model-ci``,
 gate-paths-selftest``, ``ci-early``, ``ci-floorplan``, ``equiv-ci``,
 ``measure-ci`` and ``netsim-ci``. The function branches' checks are part of
 the whole runs of ``make signoff`` (``runs/signoff_clean_1_3.rst``).
+
+Release 1.4
+-----------
+
+``.ci/run`` was not run on a clean clone of release 1.4. Its new and changed
+targets ran one by one on the same RTL and layouts: the throughput branch
+(``ci-throughput``, with the packets runs at both depths, DEPTH 3 OPEN as
+listed), the self-tests (``ci-selftest``, with the drop stand-in's own power
+cases), the gate enable proof, the top's function checks (``ci-function-top``,
+mutants OPEN at 80% as listed), the core reset and starved header runs with
+their self-tests and the models (``model-ci``, 9 min 33 s), the early
+sign-off, floorplan and tile checks (``ci-early``, ``ci-floorplan``,
+``ci-tile-checks``), and the equivalence, measurement and netlist simulation
+checks within release 1.4's ``make signoff`` (run signoff_clean_1_4). The
+checks branch gains the core reset and starved header runs and the allocator
+model's new size. How long the whole of CI takes with them was not measured.

@@ -17,116 +17,111 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 [doc/handoff.rst](doc/handoff.rst). The tile buffer depth is 3
 ([runs/depth_choice.rst](runs/depth_choice.rst)).
 
-Release 1.3 folds release 1.2's claim fix into the source and recovers power
-by clock gating without changing what any register holds in any cycle
-(*Pathein-XBAR design specification*, section Release 1.3). Both levels are
-built again from the new RTL. Each release's commit and the way to build it
-are in [doc/release_notes.rst](doc/release_notes.rst): release 1.0 is
-173ce9a, 1.1 is 1aa64ea, 1.2 is e885213 and 1.3 is 6a05d93, and
-`git checkout COMMIT` followed by `make release` builds each from its own
-files.
+Release 1.4 mends three faults of the RTL, an APB access outstanding at a
+core reset, a header that could wait without bound at `DEPTH` 8 and 10 and at
+the tile's own ports, and an egress flit output that changed with its valid
+low at a core reset, and the drop stand-in's power of the top's own cells.
+Both levels are built once more with all of them. Each release's commit and
+the way to build it are in [doc/release_notes.rst](doc/release_notes.rst):
+release 1.0 is 173ce9a, 1.1 is 1aa64ea, 1.2 is e885213, 1.3 is 6a05d93 and
+1.4 is 87beeb7, and `git checkout COMMIT` followed by `make release`
+builds each from its own files. The claim ECO of release 1.2 (its scripts and
+patches in `eco/claim`, which later releases no longer need) runs at
+e885213.
 
 ## Targets and results
 
-Neither level is signed off. `make signoff` on a clean clone of 6a05d93 ran
-the whole sign-off of the tile at both columns' contacts and of the top at
-the release bars, where an open item fails
-([runs/signoff_clean_1_3.rst](runs/signoff_clean_1_3.rst)). The tile failed
-on its power goal and its own drop alone, and the top on its drop (the
-`tool:` row of earlier releases), its power goal, the tile's runs, the
-record of its power, its mutants and a pending row that had nothing left to
-cover (its port skew passed). Every failing item now stands in
-[signoff/pending](signoff/pending). Figures come from that run unless another
-run is named; sign-off figures are sign-off's own.
+Neither level is signed off. `make signoff` on a clean clone ran the whole
+sign-off of the tile at both columns' contacts and of the top at the release
+bars, where an open item fails ([runs/signoff_clean_1_4.rst](runs/signoff_clean_1_4.rst)).
+Every item that failed stands in [signoff/pending](signoff/pending). Figures
+come from that run unless another run is named; sign-off figures are
+sign-off's own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Every bench run's cycles and figures against release 1.2 | equal | equal in all 14 runs | gating_1_3 |
-| Request, reply throughput, workload, DEPTH 3 | at least 6.4 flits/cycle | 7.171, 7.128 | signoff_clean_1_3 |
-| Throughput at DEPTH 8 | 8.8 | 10.07, 10.06 | depth_choice (CI repeats it) |
-| Tile power, TT workload | at most 16.47 mW | **17.63 mW** (open; release 1.2 18.30) | signoff_clean_1_3 |
-| Top's own cells, TT workload | at most 32.8 mW | 32.19 mW | signoff_clean_1_3 |
-| Block power, TT workload | at most 164.6 mW | **173.21 mW** (open) | signoff_clean_1_3 |
-| Tile idle power, regs run 7600 to 7920 ns | at most 3.35 mW (half of 6.70) | **5.22 mW** (open) | gating_1_3 |
-| Top's own cells, idle | at most 5.72 mW | 4.95 mW | gating_1_3 |
-| Flops behind a gate, tile, top, block | clock gating throughout | 56.8%, 94.9%, 65.3% (release 1.2: 38.3%, 91.0%, 50.2%) | gating_1_3 |
-| Gate enables proved or their own load condition | every new gate | 54 gates | gating_1_3 |
-| Gate enables at 1 in every reset cycle | every gated bank with a reset | 212 of 212 | gating_1_3 |
-| New gates on the first tree, enable and bank paths | setup, hold >= 0 | 42 tile, 12 top, tightest +35.0 ps | gating_1_3 |
-| Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um, 157.0 x 50.2 um (unchanged) | signoff_clean_1_3 |
-| Tile setup, hold: sign-off, own gate, final report | 0 ps | +4.4, +10.7; +3.9, +14.0; +5.0, +14.0 ps | signoff_clean_1_3 |
-| Top setup, hold, every mode (sign-off, SS and FF) | 0 ps | +2.0, +6.3 ps | signoff_clean_1_3 |
-| Port registers from the mean clock arrival (top, sign-off) | 41.7 ps | 34.5 ps | signoff_clean_1_3 |
-| Flat setup SS, hold FF, func, fabric_off, shift | 0 ps | +6.5, +4.2 ps at worst | signoff_clean_1_3 |
-| Flat core_clk insertion, skew, SS, TT, FF | 650 ps, 120 ps | 410.1, 63.6 ps at worst (SS) | signoff_clean_1_3 |
-| SLVT share, block | at most 32% | 16.4% | signoff_clean_1_3 |
-| Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff_clean_1_3 |
-| Static drop, tile, VDD_XB | 0.3% | **0.307%** (open) at the request column | signoff_clean_1_3 |
-| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | VDD_XB **3.54%**, VSS **2.58%** (open, `tool:`) | signoff_clean_1_3 |
-| Mutants caught, tile and top | 85%, 70% control | 93.3%, 95%; **83.3%**, 70% (open) | signoff_clean_1_3 |
-| Placed cells, block | nearest 330,000 | 371,169 (top 47,433, tile 40,467) | signoff_clean_1_3 |
-| Equivalence of each final netlist with its RTL | proved | proved, both levels | signoff_clean_1_3 |
-| Scan shift through every chain, four-state power-up and loss, clamps | pass | pass on the final netlists | signoff_clean_1_3 |
+| Request, reply throughput at DEPTH 3, workload run (every input offers a single-flit packet every cycle) | at least 6.4 flits/cycle | 7.171, 7.128 | signoff_clean_1_4 |
+| Request, reply throughput at DEPTH 3, packets run (packets of 1 to 3 flits, uniform lengths and destinations, sinks always taking) | at least 6.4 flits/cycle | **4.19, 4.136** (open; bench's own run 4.187, 4.197) | signoff_clean_1_4, repairs_1_4 |
+| Request, reply throughput at DEPTH 8, workload and packets runs | 8.8 flits/cycle | 10.067, 10.056; 10.531, 10.709 | repairs_1_4 (CI repeats them) |
+| APB access at a core reset, 42 offsets, reads, writes | `apb_pslverr` or its own response | pass (33 failures before) | repairs_1_4 |
+| Egress flit output in the first flush cycle, both networks | last flit sent | pass (12 failures before) | repairs_1_4 |
+| Header wait, block at DEPTH 8 and 10, tile at DEPTH 3 to 10 | 560, 561 cycles | 41, 41; 36 cycles (2,408 and 803 before) | repairs_1_4 |
+| Tile power, TT workload | at most 16.47 mW | **17.87 mW** (open) | signoff_clean_1_4 |
+| Top's own cells, TT workload | at most 32.8 mW | 29.76 mW | signoff_clean_1_4 |
+| Block power, TT workload | at most 164.6 mW | **172.75 mW** (open) | signoff_clean_1_4 |
+| Tile idle power, regs run 7600 to 7920 ns | at most 3.35 mW (half of 6.70) | **5.29 mW** (open) | signoff_clean_1_4 |
+| Top's own cells, idle | at most 5.72 mW | 4.47 mW | signoff_clean_1_4 |
+| Flops behind a gate, tile, top, block | clock gating throughout | 56.8%, 94.9%, 65.3% (unchanged) | signoff_clean_1_4 |
+| Gate enables proved or their own load condition | every gate | 54 gates, proved against release 1.2's RTL with the repairs | signoff_clean_1_4 |
+| Gate enables at 1 in every reset cycle | every gated bank with a reset | 211 of 211 | signoff_clean_1_4 |
+| Die, top and tile, aspect of the top | at most 81,600 um2 and 7,890 um2, 1.5:1 | 349.8 x 233.3 um, 157.0 x 50.2 um (unchanged) | signoff_clean_1_4 |
+| Tile setup, hold (sign-off) | 0 ps | +15.3, +10.7 ps | signoff_clean_1_4 |
+| Top setup, hold, every mode (sign-off, SS and FF) | 0 ps | +5.5, +9.4 ps | signoff_clean_1_4 |
+| Port registers from the mean clock arrival (top, sign-off) | 41.7 ps | 35.8 ps | signoff_clean_1_4 |
+| Flat setup SS, hold FF, func, fabric_off, shift | 0 ps | +8.3, +8.8 ps at worst | signoff_clean_1_4 |
+| Flat core_clk insertion, skew, SS, TT, FF | 650 ps, 120 ps | 477.2, 74.9 ps at worst (SS) | signoff_clean_1_4 |
+| SLVT share, block | at most 32% | 17.4% | signoff_clean_1_4 |
+| Router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass at both levels | signoff_clean_1_4 |
+| Static drop, tile, VDD_XB and VSS | 0.3% | VDD_XB 0.294%; VSS **0.332%** request column, **0.317%** reply column (open) | signoff_clean_1_4 |
+| Static drop, top, VDD, VDD_XB, VSS (sign-off) | 2.1% | 1.34%; **3.59%**, **2.60%** (open, `tool:`) | signoff_clean_1_4 |
+| Static drop, top, with each tile's own current map, at 1.0 times the power; at 1.25 times with the tile's own drop | 2.1%; 3% | VDD_XB 1.74%, VSS 1.19%; 2.55%, 1.90% | repairs_1_4 |
+| Mutants caught, tile and top | 85%, 70% control | 93.3%, 95%; **80%**, 70% (open) | signoff_clean_1_4 |
+| Placed cells, block | nearest 330,000 | 368,364 (top 46,332, tile 40,254) | signoff_clean_1_4 |
+| Equivalence of each final netlist with its RTL | proved | proved, both levels | signoff_clean_1_4 |
+| Scan shift through every chain, four-state power-up and loss, clamps | pass | pass on the final netlists | signoff_clean_1_4 |
 
 ## RTL freeze
 
-The RTL is frozen at 6a05d93: the claim fix in the allocator and the clock
-gates of release 1.3 at `DEPTH` 3. The bench is release 1.2's, unchanged,
-and every run gives release 1.2's cycle counts and figures
-(`make bench-figures`). After the freeze an RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL is frozen at 87beeb7 at `DEPTH` 3: release 1.3's RTL with
+the APB response kept through a core reset, the claim of a header whose input
+is inside a packet, and the egress and link flit banks held in the first
+flush cycle. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 The outline, pins and pin order, rows and channels, power grid and bump map
 are release 1.2's, and the tile's LEF is unchanged: a tile of 157.0 x 50.2 um
 in a block of 349.8 x 233.3 um ([doc/plan.rst](doc/plan.rst), section
-Outline and channels).
+Outline and channels). The top's routed repair clocks each second-stage tile
+two buffers later, so that the link stages' paths into its inputs meet setup
+at sign-off.
 
 ## Status
 
-Closed: specification and interface, the review table with H1 to H4 and P1
-to P5, the claim fix in the source (the starve, gap and packet runs pass, and
-fail on copies with release 1.1's rule and with a claim that never ends), the
-cycle and protocol models, the RTL with its gates (the enable proof against
-release 1.2's RTL, the reset watch, release 1.2's bench figures), the
-reference build closed before any gate (the tile's output hold registers
-clocked one buffer later, so that sign-off, the own gate and the final report
-all read positive setup), the gate judgement on the first tree at both
-levels, both levels routed to GDS with no router violation, DRC and LVS,
-setup and hold in every mode and corner at both levels, flat and by level,
-insertion, skew and port skew, SLVT, every own check of release 1.2 again
-(scan shift, the four-state runs, the power-off and clamp simulations, the
-hand-off SDC), the clock-gating report, the top's own power at the workload
-and at idle, and `make signoff` end to end on a clean clone of the release
-commit at the release bars for all three configurations.
+Closed: specification and interface, the review table, the three RTL repairs
+(each with a run that fails on a copy without it: `make bench-core-reset`,
+`make bench-starve-depth` and their self-tests), the drop stand-in's power
+of the top's own cells (it stops on a missing or non-positive figure), the
+cycle and protocol models with the new claim rule, the gate enable proof and
+the reset watch, both levels routed to GDS with no router violation, DRC and
+LVS, setup and hold in every mode and corner at both levels, flat and by
+level, insertion, skew and port skew, SLVT, the top's own power at the
+workload and at idle, the record of both levels' figures from whole runs,
+every own check, and `make signoff` end to end on a clean clone at the
+release bars for all three configurations.
 
 Open:
 
-- The tile's power on the workload, 17.63 mW against the goal of
-  16.47 mW, after three attempts (gating, the tree's leaf clusters, power
-  recovery by sizing; [runs/gating_1_3.rst](runs/gating_1_3.rst)). The
-  workload keeps most gated banks loaded in most cycles, so the tile, and
-  with it the block's goal of 164.6 mW (173.21 mW) and the top's `levels`
-  item, stay open.
-- The tile's idle power, 5.22 mW against half of release 1.2's 6.70 mW. The
-  age compares stay ungated (finding P1), and so do the queue heads and the
-  priority matrices: the first locked unknown values in four-state netlist
-  simulation, the second missed its enables' setup on the first tree.
-- The tile's own drop, 0.307% against 0.3% at the clock root buffer, at both
-  columns' contacts (release 1.2 read 0.212%). Not yet mended.
-- The top's drop at sign-off (`tool:`), as in earlier releases, with the
-  tiles' own current maps as stand-in (`make ir-tile-map`).
-- The top's mutants, 83.3% against 85%: the RTL changes moved the draw, and
-  five survivors in tile and link logic wait for sharper tests in a new file.
-- The top's recorded power holds its own cells alone (32.19 mW), because the
-  `--record` runs could not be release runs and had no whole tile run beside
-  them.
-- `.ci/run` was not run on a clean clone of this release; its targets ran
-  one by one ([runs/ci_time.rst](runs/ci_time.rst)).
-- Listed weakness: at the tile's own ports, two inputs that send 2-flit
-  packets with credits returned in every cycle can starve a header without
-  bound. The block's credit loops cannot return credits that fast
-  ([runs/claim_rule.rst](runs/claim_rule.rst)).
-- The placed block has 371,169 cells at the lowest allowed `DEPTH`, above the
+- Throughput on packets of 1 to 3 flits at `DEPTH` 3, 4.19 and 4.136 flits a
+  cycle against 6.4. A header needs the credits for its whole packet, so a
+  3-flit packet waits until the 3-entry buffer downstream is empty. No change
+  of the RTL or of the flow control has been tried
+  ([runs/repairs_1_4.rst](runs/repairs_1_4.rst)).
+- The tile's power on the workload, 17.87 mW against the goal of 16.47 mW,
+  after three attempts in release 1.3 (gating, the tree's leaf clusters,
+  power recovery by sizing; [runs/gating_1_3.rst](runs/gating_1_3.rst)), and
+  with it the block's goal of 164.6 mW (172.75 mW) and the top's `levels`
+  item.
+- The tile's idle power, 5.29 mW against half of release 1.2's 6.70 mW.
+  The age compares, the queue heads and the priority matrices stay ungated.
+- The tile's own VSS drop, 0.332% and 0.317% against 0.3% at a cell on the
+  tile's east edge, beyond the last VSS contact column of the top's straps.
+  Not mended.
+- The top's drop at sign-off (`tool:`), as in earlier releases: sign-off's
+  solver feeds each tile at its strip middles. With each tile's own current
+  map the top meets its share (`make ir-tile-map-table`).
+- The top's mutants, 80% against 85%: six survivors in tile, link and edge
+  logic wait for sharper tests.
+- The placed block has 368,364 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
 
 ## Building and testing
@@ -140,7 +135,9 @@ It runs ten branches side by side, each into its own log in `build/ci`
 bench, mutant and coverage checks at each level, the self-tests, the protocol
 models, the four-state bench runs with the gate enables in reset, the bench
 against release 1.2's figures, the gate enable proof, the starve and gap runs
-on broken copies, the throughput runs at DEPTH 3 and 8, the flow of both
+on broken copies, the core reset and starved header runs with their runs on
+broken copies, the workload and packets throughput runs at DEPTH 3 and 8 (the
+packets run at DEPTH 3 passes only while its miss is listed), the flow of both
 levels through detailed routing to GDS, the gate judgement on both levels'
 first trees, early sign-off of each placed level, the floorplan check,
 equivalence of both final netlists, the measurements and flow gates
@@ -149,7 +146,8 @@ utilization, unconstrained endpoints, unmatched constraints, unconnected
 supplies, unrouted nets, router violations and slack) and the netlist
 simulations (`make netsim-ci`). Each own check has a self-test that must fail
 on a bad input. A clean clone of e492a1c (release 1.2) ran `.ci/run` in 23
-minutes; release 1.3's targets ran one by one ([runs/ci_time.rst](runs/ci_time.rst)).
+minutes. For release 1.4, `.ci/run` was not run on a clean clone. Its
+new and changed targets ran one by one ([runs/ci_time.rst](runs/ci_time.rst)).
 
 `make THREADS=4 final-tile views-tile` and then `make THREADS=8 final-top`
 build both levels to GDS in `build/`, the counts at which the recorded
@@ -172,15 +170,16 @@ SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
 tools listed with their versions and steps in [tools/README.rst](tools/README.rst),
 Verilator, Yosys (the enable proof and the RTL register list of the power
 simulation), OpenROAD (pictures, checks and the idle power), KLayout and its
-Python module (GDS and the data-flow picture), Python 3 and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Python module (GDS and the data-flow picture), Python 3, `patch` (the enable
+proof's reference) and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file |
-| `tb/` | top-level testbench, the gate-enable watch, the power dump, models of two kit cells |
+| `tb/` | top-level testbench, the core reset and starved header benches, the gate-enable watch, the power dump, models of two kit cells |
 | `model/` | cycle model and Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts |
