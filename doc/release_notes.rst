@@ -102,6 +102,8 @@ Open
 - The tile's own VSS drop at its east edge (0.332% against 0.3%).
 - The top's drop at sign-off (``tool:``), and its mutants (80% against 85%).
 - The placed size above 330,000 cells.
+- ``make release`` and ``.ci/run`` were not run on a clean clone of release
+  1.4.
 
 Release 1.3
 -----------

@@ -96,8 +96,9 @@ the reset watch, both levels routed to GDS with no router violation, DRC and
 LVS, setup and hold in every mode and corner at both levels, flat and by
 level, insertion, skew and port skew, SLVT, the top's own power at the
 workload and at idle, the record of both levels' figures from whole runs,
-every own check, and `make signoff` end to end on a clean clone at the
-release bars for all three configurations.
+the own checks (the power-up and loss simulations after their watch list was
+mended, run again in the same clone), and `make signoff` end to end on a
+clean clone at the release bars for all three configurations.
 
 Open:
 
@@ -123,6 +124,7 @@ Open:
   logic wait for sharper tests.
 - The placed block has 368,364 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
+- `make release` and `.ci/run` were not run on a clean clone of release 1.4.
 
 ## Building and testing
 
