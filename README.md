@@ -25,9 +25,9 @@ Both levels are built once more with all of them. Each release's commit and
 the way to build it are in [doc/release_notes.rst](doc/release_notes.rst):
 release 1.0 is 173ce9a, 1.1 is 1aa64ea, 1.2 is e885213, 1.3 is 6a05d93 and
 1.4 is 87beeb7, and `git checkout COMMIT` followed by `make release`
-builds each from its own files. The claim ECO of release 1.2 (its scripts and
-patches in `eco/claim`, which later releases no longer need) runs at
-e885213.
+builds each from its own files. The claim ECO of release 1.2 runs at
+e885213, whose `eco/claim` holds its scripts and patches. Later releases
+carry the claim rule in the source and need no ECO.
 
 ## Targets and results
 
