@@ -104,8 +104,9 @@ Wake:
    drain has started and is remembered.
 2. The block waits until it has seen ``xb_power_good`` low. The board restores
    VDD_XB and raises ``xb_power_good`` once the rail is within its range.
-3. The tiles see 16 cycles of reset with their clocks running, are released,
-   and after 8 more cycles the clamps open.
+3. The power-up starts (*Pathein-XBAR interface*, section Power-up).
+   UP_RESET holds the tile reset for 16 cycles with the tile clocks running,
+   the reset is released, and after 8 more cycles the clamps open.
 4. ``xb_link_rst`` falls one cycle later, and ``xb_ready`` and
    ``xb_rsp_ready`` rise in the cycle after that.
 
@@ -152,14 +153,10 @@ the block treats it as an error:
 - The block then waits for ``xb_power_good`` and FAB_CTRL.on as after a
   normal power-down.
 
-Flits inside the fabric are lost. Registers fed by a tile may load unknown
-values at the first two rising edges after the fall, load the clamps' zeros
-from the third, and the link target stages from the fourth. From the fall
-up to and including the first cycle in which ``xb_link_rst`` is high, the
-values on ``cl_rsp_valid``, ``cl_rsp_flit``, ``sl_req_valid``,
-``sl_req_flit``, ``cl_req_credit`` and ``sl_rsp_credit`` are undefined. The
-endpoints discard them once ``xb_link_rst`` is high, but a flit consumed
-inside that window is not protected.
+Flits inside the fabric are lost, and the flit, valid and credit outputs
+that the tiles feed are undefined for a few cycles after the fall, in the
+window given in *Pathein-XBAR interface*, section Outputs after a rail loss.
+A flit consumed inside that window is not protected.
 
 Reset sequence
 --------------
@@ -171,8 +168,8 @@ synchronized inside. They can be applied in any order and alone.
 Reset           Minimum length        Effect
 ==============  ====================  ===================================================================
 ``core_rst_n``  32 ``core_clk``       Resets the core side, the tiles, the edge and link registers and
-                cycles                the power controller. ``xb_link_rst`` rises, the readies and
-                                      ``xb_off_ready`` fall, and APB accesses end with ``apb_pslverr``.
+                cycles and 4          the power controller. ``xb_link_rst`` rises, the readies and
+                ``apb_clk`` cycles    ``xb_off_ready`` fall, and APB accesses end with ``apb_pslverr``.
 ``apb_rst_n``   4 ``apb_clk`` cycles  Returns the APB side to idle and keeps ``apb_pready`` low. An access
                                       in progress is abandoned.
 ==============  ====================  ===================================================================
@@ -219,8 +216,8 @@ Clock              Frequency                      Notes
 =================  =============================  ===================================================
 ``core_clk``       1.2 GHz (833.3 ps) at SS,      all endpoint, status and scan ports except scan
                    100 MHz in shift               port 79
-``apb_clk``        200 MHz, 100 MHz in shift      APB ports and scan port 79, asynchronous to
-                                                  ``core_clk``
+``apb_clk``        up to 200 MHz, 100 MHz in      APB ports and scan port 79, asynchronous to
+                   shift                          ``core_clk``
 =================  =============================  ===================================================
 
 The port budgets are external delays, counted from the mean arrival of the
@@ -343,7 +340,7 @@ Figure                            Value               Run
 ================================  ==================  ===================
 Tile chain length                 at most 564 flops   signoff_clean_1_4
 Top chain length                  at most 692 flops   signoff_clean_1_4
-Flops without scan                12 synchronizers    own_checks_depth3
+Flops without scan                12 synchronizers    signoff_clean_1_4
 ================================  ==================  ===================
 
 Clock gating

@@ -79,7 +79,8 @@ Clocks and resets
 Pin               Frequency                     Notes
 ================  ============================  ===========================================
 ``core_clk``      1.2 GHz, 100 MHz in shift     insertion and skew limited inside the block
-``apb_clk``       200 MHz, 100 MHz in shift     asynchronous to ``core_clk``
+``apb_clk``       up to 200 MHz, 100 MHz in     asynchronous to ``core_clk``
+                  shift
 ================  ============================  ===========================================
 
 The core clock's insertion delay is held within the limit in *Pathein-XBAR
@@ -118,8 +119,8 @@ Scan
 
 Scan is muxed-D with 80 chains, 64 through the tiles and 16 in the top,
 mapped to ``scan_in`` and ``scan_out`` as in *Pathein-XBAR interface*, section
-Block ports. A tile chain holds about 975 flops and a top chain about 625
-(estimates). Each chain has a single clock. The chains of the APB domain
+Block ports. Their lengths are given in *Pathein-XBAR hand-off notes*,
+section Scan. Each chain has a single clock. The chains of the APB domain
 shift on ``apb_clk`` and the others on ``core_clk``, both at 100 MHz.
 
 In scan test ``test_mode`` is held at 1, which opens the clamps and enables

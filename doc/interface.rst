@@ -44,7 +44,7 @@ of a flit bus.
      - 1
      - in
      -
-     - APB clock, 200 MHz, asynchronous to ``core_clk``
+     - APB clock, up to 200 MHz, asynchronous to ``core_clk``
    * - ``apb_rst_n``
      - 1
      - in
@@ -448,11 +448,13 @@ Power-up
 ~~~~~~~~
 
 After a core reset the controller is in RESET_WAIT, with the tile clocks
-running so that the tiles can take the reset. It starts a power-up when
-the synchronized ``xb_power_good`` is high and FAB_CTRL.on is 1. FAB_CTRL.on
-resets to 1, so a block whose rail is up powers up by itself after reset.
+running so that the tiles can take the reset. The power-up starts in the
+cycle after the first in which the synchronized ``xb_power_good`` is high
+with FAB_CTRL.on at 1. FAB_CTRL.on resets to 1, so a block whose rail is up
+powers up by itself after reset.
 
-1. UP_RESET. The tile clocks run and the tiles see 16 cycles of reset.
+1. UP_RESET, 16 cycles. The tile clocks run and the tile reset stays
+   asserted.
 2. UP_RELEASE. The tile reset is released and the controller waits 8 cycles.
 3. UP_CLAMP. The clamps open, for one cycle before the next step.
 4. UP_LINK. ``xb_link_rst`` falls, one cycle before the next step.
@@ -484,7 +486,7 @@ that withholds credits delays the drain without bound.
 In OFF the controller holds the clamps, the tile reset and ``xb_off_ready``
 until it has seen the synchronized ``xb_power_good`` low, and then moves to
 OFF_DOWN. A write of FAB_CTRL.on = 1 in OFF is remembered and is not acted on
-before that. From OFF_DOWN the power-up starts when FAB_CTRL.on is 1 and
+before that. From OFF_DOWN the power-up starts as from RESET_WAIT, once
 ``xb_power_good`` is high again. ``xb_off_ready`` stays high until then.
 
 Unexpected rail loss
@@ -705,12 +707,13 @@ reset.
        that the core side executed before the reset reached it may instead
        complete with its own response. After the reset the fabric
        powers up as in Power-up.
-     - 32 ``core_clk`` cycles
+     - 32 ``core_clk`` cycles and 4 ``apb_clk`` cycles
      - The APB side must see the core side's reset through its own two-flop
-       synchronizer to end an outstanding access. One APB cycle is six core
-       cycles, so a shorter pulse could fall between APB edges. 32 cycles
-       (26.7 ns) cover the core synchronizer (3 cycles) and more than three
-       APB cycles.
+       synchronizer to end an outstanding access. 32 core cycles cover the
+       core synchronizer (3 cycles), and 4 APB cycles let the APB
+       synchronizer pass the reset whatever the clock ratio. A shorter reset
+       can end before the APB side sees it, and a write then completes with
+       ``apb_pslverr`` and still takes effect after the reset.
    * - ``apb_rst_n``
      - The APB side returns to idle and ``apb_pready`` stays low. An access in
        progress is abandoned. The core side is not reset, so a forwarded
@@ -726,7 +729,8 @@ the APB side learns it within 3 more APB cycles. An APB access in that time
 completes with ``apb_pslverr`` or is served normally. After the core side has
 left reset it serves a request only after it has seen the request low once.
 After ``apb_rst_n`` rises, an access whose setup phase falls while the APB side
-is still in reset is served once it leaves reset, within the 16-cycle bound.
+is still in reset is served within 16 ``apb_clk`` cycles of the APB side
+leaving reset.
 
 Tile ports
 ----------
@@ -833,10 +837,10 @@ the next flit of that packet.
 
 - Both stages take the oldest head first, by the waited time of headers,
   from compares registered in the cycle before. A head counts as the youngest
-  in its first cycle at the front of its queue, and an arriving flit, which
-  can be granted in its arrival cycle, counts as the youngest too. A
-  saturated header (waited 511 ticks or more) is older than every unsaturated
-  one, and two saturated headers are equal.
+  in its first cycle at the front of its queue, even a saturated one, and an
+  arriving flit, which can be granted in its arrival cycle, counts as the
+  youngest too. A saturated header (waited 511 ticks or more) is older than
+  every unsaturated one, and two saturated headers are equal.
 - Equal heads go in least-recently-granted order, of outputs at the input
   stage and of inputs at the output stage. Every granted flit, header or
   data, makes its input and output the most recently granted.
