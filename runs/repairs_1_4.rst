@@ -122,6 +122,17 @@ block reads 2.55% on VDD_XB and 1.90% on VSS against 3%. Sign-off's own
 solver, which feeds each tile at its strip middles, reads 3.59% and 2.60% on
 the same layout.
 
+The ``tool:`` row was tried again afterwards with the installed sign-off
+command, version 1.6d, in a run of its own on the same build (``signoff run
+signoff/pathein_xbar.toml --only power,ir -j 4``, 4 min 56 s). It gave the
+whole run's figures:
+
+.. code-block:: text
+
+   fail drop/VDD_XB: 3.5927 % (at most 2.1), 25.1 mV at u_req_s1_0 (90.489, 30.016)
+   fail drop/VSS: 2.5999 % (at most 2.1), 18.2 mV at u_rsp_s1_0 (259.305, 205.832)
+   figures: power_mw=172.75
+
 Throughput on packets
 ---------------------
 

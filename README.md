@@ -118,8 +118,9 @@ Open:
   tile's east edge, beyond the last VSS contact column of the top's straps.
   Not mended.
 - The top's drop at sign-off (`tool:`), as in earlier releases: sign-off's
-  solver feeds each tile at its strip middles. With each tile's own current
-  map the top meets its share (`make ir-tile-map-table`).
+  solver feeds each tile at its strip middles. A run of its own with
+  sign-off 1.6d after the release gave the same figures. With each tile's
+  own current map the top meets its share (`make ir-tile-map-table`).
 - The top's mutants, 80% against 85%: six survivors in tile, link and edge
   logic wait for sharper tests.
 - The placed block has 368,364 cells at the lowest allowed `DEPTH`, above the
