@@ -181,3 +181,43 @@ The eleven four-state runs and their self-test also pass with this
 testbench. The top's uncovered lines and branches are the power
 controller's default state and a DRAIN_CFG that waits for a tile access, as
 before.
+
+Release 1.4's draw
+------------------
+
+Release 1.4's whole run of the top (*Release 1.4 sign-off*) caught 24 of 30
+(80%). Survivors 1, 2, 6 and 20 are those argued above. Two are new, and both
+are masked at the block's ports in functional operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 26 40
+
+   * - Id
+     - Place
+     - Change
+     - State
+   * - 10
+     - ``xb_tile_regs.v:134``, ``u_req_s2_1``
+     - ``cfg_ack`` takes 1 in reset
+     - Argued. The tile is in reset only while its clamps are closed: the
+       controller closes them and asks for the tile reset at the same edge
+       (STOP, OFF, OFF_DOWN, RESET_WAIT, UP_RESET), the tile port registers
+       the reset request one cycle later, and the clamps open only at
+       UP_CLAMP, eight cycles after the tile reset is released, when
+       ``cfg_ack`` has long followed ``cfg_req`` again. Only ``test_mode``
+       opens the clamps otherwise, and the bench holds it at 0.
+   * - 18
+     - ``xb_top_egress_edge.v:59``, reply edge 4 toward the clusters
+     - ``empty`` stuck at 1
+     - Argued as 20. A flit in the edge register in cycle ``t`` was granted
+       by its tile in ``t - 1``, and its credit comes back from the cluster
+       no earlier than ``t + 2``, so the tile's ``idle`` is low from ``t - 1``
+       and the top's copy of it from ``t``. ``reply_quiet``, the only reader
+       of ``empty``, is low anyway whenever the term matters, as long as the
+       cluster keeps the credit rule.
+
+So each survivor of release 1.4's draw is argued unreachable at the block's
+ports in functional operation. None of the six was proved; the command's own
+proof replaced none of them.
+

@@ -121,8 +121,10 @@ Open:
   solver feeds each tile at its strip middles. A run of its own with
   sign-off 1.6d after the release gave the same figures. With each tile's
   own current map the top meets its share (`make ir-tile-map-table`).
-- The top's mutants, 80% against 85%: six survivors in tile, link and edge
-  logic wait for sharper tests.
+- The top's mutants, 80% against 85%. Each of the six survivors is argued,
+  not proved, unreachable at the block's ports in functional operation
+  ([runs/mutants_top.rst](runs/mutants_top.rst)). If the arguments hold, no
+  test at the block's ports can catch them.
 - The placed block has 368,364 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
 - `make release` and `.ci/run` were not run on a clean clone of release 1.4.
