@@ -338,9 +338,9 @@ routed netlists through the SI and output connections of each flop.
 ================================  ==================  ===================
 Figure                            Value               Run
 ================================  ==================  ===================
-Tile chain length                 at most 564 flops   signoff_clean_1_4
-Top chain length                  at most 692 flops   signoff_clean_1_4
-Flops without scan                12 synchronizers    signoff_clean_1_4
+Tile chain length                 at most 564 flops   release_1_4
+Top chain length                  at most 692 flops   release_1_4
+Flops without scan                12 synchronizers    release_1_4
 ================================  ==================  ===================
 
 Clock gating

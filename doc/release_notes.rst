@@ -67,6 +67,10 @@ Failed items          goals (power), ir      goals (power), ir       ir (``tool:
 Every failed item is on the pending list of the run, so a run without the
 release bars reads OPEN on all of them.
 
+``make release`` on a clean clone of 8f96a53, which changes only documents
+against 87beeb7, rebuilt both layouts byte for byte and passed every
+hand-off check (run release_1_4).
+
 Figures
 ~~~~~~~
 
@@ -100,10 +104,10 @@ Open
   ``levels`` item (``signoff/pending``).
 - The tile's idle power against half of release 1.2's.
 - The tile's own VSS drop at its east edge (0.332% against 0.3%).
-- The top's drop at sign-off (``tool:``), and its mutants (80% against 85%).
+- The top's drop at sign-off (``tool:``), and its mutants (80% against 85%),
+  whose six survivors are each argued unreachable at the block's ports in
+  functional operation (run mutants_top).
 - The placed size above 330,000 cells.
-- ``make release`` and ``.ci/run`` were not run on a clean clone of release
-  1.4.
 
 Release 1.3
 -----------

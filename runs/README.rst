@@ -483,6 +483,15 @@ derates. Hold is at FF from the clock tree on.
      - --
      - 0
      - tile 17.87 mW, block 172.75 mW; SIGNOFF FAIL at every level, on listed items only
+   * - `release_1_4`_
+     - both levels, 3
+     - make release on a clean clone, layouts identical to signoff_clean_1_4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every hand-off check passed; chains 563 to 564 and 80 to 692 flops
 
 .. _tile_trial_depth8: tile_trial_depth8.rst
 .. _top_trial_depth8: top_trial_depth8.rst
@@ -533,3 +542,4 @@ derates. Hold is at FF from the clock tree on.
 .. _signoff_clean_1_3: signoff_clean_1_3.rst
 .. _repairs_1_4: repairs_1_4.rst
 .. _signoff_clean_1_4: signoff_clean_1_4.rst
+.. _release_1_4: release_1_4.rst

@@ -116,14 +116,3 @@ netlists:
 
    chains: 8 traced, 4511 flops, lengths 563 to 564
    chains: 80 traced, 46548 flops, lengths 80 to 692
-
-The hand-off's chain table generator, run afterwards on the same two final
-netlists (``scripts/handoff/scan_chains.py``), found the same lengths and
-the flops that no chain holds, the 12 flops of the six two-flop
-synchronizers:
-
-.. code-block:: text
-
-   xb_tile: 8 chains, 4511 of 4511 scan flops, lengths 563 to 564, 0 flops without scan
-   pathein_xbar: 80 chains, 10460 of 10460 top scan flops, 46548 flops in all, lengths 80 to 692; 12 top flops without scan: ...
-   PASS scan chains of pathein_xbar: 80 chains

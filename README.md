@@ -97,8 +97,12 @@ LVS, setup and hold in every mode and corner at both levels, flat and by
 level, insertion, skew and port skew, SLVT, the top's own power at the
 workload and at idle, the record of both levels' figures from whole runs,
 the own checks (the power-up and loss simulations after their watch list was
-mended, run again in the same clone), and `make signoff` end to end on a
-clean clone at the release bars for all three configurations.
+mended, run again in the same clone), `make signoff` end to end on a
+clean clone at the release bars for all three configurations, and `make
+release` on a clean clone, which rebuilt both layouts byte for byte and
+passed every hand-off check
+([runs/release_1_4.rst](runs/release_1_4.rst)). CI's `.ci/run` passed on
+the landing of ad5d13d (35 min).
 
 Open:
 
@@ -127,7 +131,6 @@ Open:
   test at the block's ports can catch them.
 - The placed block has 368,364 cells at the lowest allowed `DEPTH`, above the
   planned 330,000.
-- `make release` and `.ci/run` were not run on a clean clone of release 1.4.
 
 ## Building and testing
 
